@@ -1,0 +1,450 @@
+.. ======================================================================
+.. specification.rst
+.. Hunter-SYNC block specification
+.. ======================================================================
+
+=====================================
+Hunter-SYNC guard-interval synchronizer
+=====================================
+
+1. Design
+=========
+
+Hunter-SYNC sits between the digital front end and the FFT of a DVB-T,
+DVB-T2 and ISDB-T demodulator. It derotates and resamples the incoming
+12-bit I/Q stream, finds symbol start and fractional frequency offset from
+the guard-interval correlation, finds the integer frequency offset from
+continual-pilot power, and tracks timing and sampling rate from the
+scattered pilots that the FFT returns. The level and top module are both
+named ``hunter_sync``. It is one flat block in sky130hd with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros as the guard-interval delay
+line.
+
+The core clock ``clk`` runs at 82.29 MHz (12.152 ns), nine times the
+64/7 Msps sample rate of an 8 MHz channel, so every sample has a slot of
+nine cycles. The AHB-Lite fabric clock ``hclk`` runs at 50 MHz and is
+asynchronous to ``clk``.
+
+The size is set by the parameter ``CP_CANDIDATES`` (odd, 65 to 97), the
+number of integer frequency offsets that the continual-pilot correlator
+tests. It sets the acquisition range (plus or minus
+``(CP_CANDIDATES - 1) / 2`` carriers), not the throughput. Section 12
+records the value chosen and the cell count that set it.
+
+Ports and registers are given in doc/interface.rst. This document gives
+the function, bit-exact, together with the pipeline, clocking and physical
+plan. The Python model in model/ implements sections 3 to 9 exactly and is
+the reference for the testbench.
+
+1.1 Conventions
+---------------
+
+All arithmetic is two's complement. The following operators are used
+throughout and are exact.
+
+=================  =====================================================
+Operator           Meaning
+=================  =====================================================
+``x >>> k``        Arithmetic shift right by k (floor of x / 2^k)
+``rnd(x, k)``      ``(x + 2^(k-1)) >>> k``, rounding half up
+``sat(x, w)``      x clamped to [-2^(w-1), 2^(w-1) - 1]
+``usat(x, w)``     x clamped to [0, 2^w - 1]
+``wrap(x, w)``     x modulo 2^w, read back as signed w-bit
+=================  =====================================================
+
+A complex value is written (I, Q). A sample is 12-bit I and 12-bit Q
+(``fe_data[23:12]`` is I, ``fe_data[11:0]`` is Q), and the same packing is
+used on ``fft_data`` and ``car_data``.
+
+``N = 1024 << NMODE`` is the FFT size (``NMODE`` 0 to 5, 1K to 32K) and
+``G`` is the guard length in samples (8 to 8,192, with N + G at most
+40,960).
+
+2. Data flow and units
+======================
+
+Samples enter on the west, are derotated and resampled, and leave on the
+east with symbol start. The corrected stream is also quantized into the
+delay line. Carriers come back on the east into the pilot units, and the
+loop filters close three loops once per symbol. The units are listed in
+the following table.
+
+=====================  ====================================================
+Unit                   Function
+=====================  ====================================================
+``fe_nco``             32-bit phase accumulator, quarter-wave sine table
+``fe_derotator``       12 x 12 complex multiplier (four products)
+``fe_farrow``          Resampler control and four-tap cubic Farrow filter
+``gi_delay_line``      40,960-sample delay line on ten SRAM macros
+``gi_correlator``      Quantizer, running sums, metric, peak, CORDIC
+``cp_correlator``      Carrier power, candidate window, accumulators, argmax
+``sp_estimator``       Scattered-pilot timing error and pilot phase detector
+``loop_filters``       Three PI filters with gains as shifts
+``sym_timing``         Sample counter, FFT window start, acquisition control
+``ahb_slave``          AHB-Lite slave in the fabric domain
+``reg_bridge``         Request and acknowledge crossing to the core
+``reg_file``           Registers and 64-entry continual-pilot table
+``hs_sram``            Wrapper of one SRAM macro
+``hs_clock_gate``      Wrapper of ``sky130_fd_sc_hd__sdlclkp``
+``hs_sync``            Two-flop synchronizer
+``hs_reset_sync``      Reset synchronizer with test bypass
+``vec_cordic``         Vectoring CORDIC shared by the two angle estimators
+=====================  ====================================================
+
+3. Frequency correction
+=======================
+
+3.1 Phase accumulator
+---------------------
+
+``fe_nco`` keeps a 32-bit phase ``P``, cleared by reset and by restart.
+Each accepted input sample is derotated by the current ``P``, and then
+``P`` advances by the 32-bit NCO step ``S`` (``P = wrap(P + S, 32)``). The
+step is a register of ``loop_filters`` (section 7.4). The value of ``S``
+that an input sample adds is the one held in the cycle after its
+``fe_valid`` (section 10.3 gives when updates become visible).
+
+3.2 Sine table
+--------------
+
+The phase index is ``a = P[31:22]``, with quadrant ``q = a[9:8]`` and
+offset ``i = a[7:0]``. The quarter-wave table has 257 entries,
+``T[j] = round(2047 * sin(pi * j / 512))`` for j = 0 to 256, rounded half
+away from zero. Sine and cosine of ``2 * pi * a / 1024`` are:
+
+=====  ==============  ==============
+q      sin             cos
+=====  ==============  ==============
+0      ``T[i]``        ``T[256-i]``
+1      ``T[256-i]``    ``-T[i]``
+2      ``-T[i]``       ``-T[256-i]``
+3      ``-T[256-i]``   ``T[i]``
+=====  ==============  ==============
+
+3.3 Derotation
+--------------
+
+With input (xI, xQ), cosine c and sine s, the derotated sample is::
+
+    yI = sat(rnd(xI * c + xQ * s, 11), 12)
+    yQ = sat(rnd(xQ * c - xI * s, 11), 12)
+
+which is ``x * exp(-j * 2 * pi * a / 1024)``.
+
+4. Sampling-rate correction
+===========================
+
+4.1 Resampler control
+---------------------
+
+``fe_farrow`` holds four taps p0 (oldest) to p3 (newest) of derotated
+samples, a fill count and a 26-bit unsigned position ``A`` with 24
+fractional bits, all cleared by reset and restart. The step ``R`` (26 bits
+unsigned, 24 fractional bits, about 2^24) comes from ``loop_filters``
+(section 7.3). For each derotated sample:
+
+1. The taps shift (p0 = p1, p1 = p2, p2 = p3, p3 = new sample) and the
+   fill count increments, saturating at 4.
+2. If the fill count is below 4, nothing else happens.
+3. Otherwise, while ``A < 2^24`` and fewer than two outputs have been made
+   for this sample, an output is made with ``mu = A[23:12]`` and then
+   ``A = A + R``.
+4. Finally ``A = A - 2^24`` if ``A >= 2^24`` (always true after step 3).
+
+Because ``R`` is held within 2^23 + 1 and 3 * 2^23, each input gives zero,
+one or two outputs. The second output of a sample (a burst) leaves one
+cycle after the first.
+
+4.2 Interpolator
+----------------
+
+The interpolator is a cubic convolution (Catmull-Rom) filter in Farrow
+form, interpolating between p1 and p2 at fractional position mu. With mu
+as an unsigned 12-bit fraction::
+
+    b1 = p2 - p0
+    b2 = 2*p0 - 5*p1 + 4*p2 - p3
+    b3 = -p0 + 3*p1 - 3*p2 + p3
+    mu2 = (mu * mu) >> 12
+    mu3 = (mu2 * mu) >> 12
+    y   = sat(p1 + rnd(b1*mu + b2*mu2 + b3*mu3, 13), 12)
+
+for I and Q alike. The outputs y form the corrected stream, numbered
+m = 0, 1, 2 and so on from restart. Every corrected sample leaves on
+``fft_data`` with ``fft_valid`` and enters the guard-interval correlator.
+
+5. Guard-interval correlation
+=============================
+
+5.1 Quantizer
+-------------
+
+Each corrected component v is quantized to a 2-bit code {sign, mag}, with
+``sign = v < 0`` and ``mag = (v >= 0 ? v : ~v) >= TQ``, where ``~v`` is
+the one's complement and ``TQ`` is the 11-bit threshold register. The code
+stands for the value ``(sign ? -1 : 1) * (mag ? 3 : 1)``. A sample is the
+4-bit nibble {I code, Q code}, I in bits 3:2.
+
+5.2 Delay line
+--------------
+
+The delay line holds 40,960 nibbles, eight per 32-bit word, in ten macros
+of 512 words. Corrected sample m is written at line index
+``s = m mod 40,960``, in word ``s / 8``, macro ``(s / 8) / 512``, row
+``(s / 8) mod 512`` and lane ``s mod 8`` (lane 0 in bits 3:0). Port 0 only
+writes, one whole word when lane 7 of a packing register is filled. Port 1
+serves three taps that read the samples at delays N, G and N + G. Each
+tap prefetches its next word at least eight samples ahead, so port 1
+makes at most three reads every eight samples. The G tap takes its
+samples from a 24-sample history register when G is below 24, so ports 0
+and 1 never address one word in the same cycle. Port 1 of one macro is
+never read in two consecutive cycles, because the kit's model drives its
+read data unknown after every rising edge of its clock. Each port of each
+macro has its own clock gate, open only in the cycle of its access.
+
+Read data leaves a macro after the falling edge, so capture is a
+half-cycle path. A capture register for each column of two macros takes
+the word, and the selection among the five columns follows in the next
+cycle. Timing figures on this path rest on the macros' typical-only model
+and are estimates.
+
+The macros are never cleared. A tap value is used only where section 5.3
+allows it, so no unknown value reaches a sum.
+
+5.3 Running sums
+----------------
+
+Let r(m) be the quantized value of corrected sample m as a complex
+integer. For each corrected sample the correlator forms::
+
+    c(m) = r(m) * conj(r(m - N))            (cI, cQ each in -18 to 18)
+    e(m) = |r(m)|^2 + |r(m - N)|^2           (2 to 36)
+
+and updates two running sums over the guard window::
+
+    gamma(m) = gamma(m-1) + c(m) - c(m - G)
+    phi(m)   = phi(m-1)   + e(m) - e(m - G)
+
+gamma is two signed 20-bit values and phi an unsigned 20-bit value. Both
+are cleared by reset and restart. The term at m is added only when
+``m >= N`` (both samples written after restart), and the term at m - G is
+subtracted only when ``m - G >= N`` (its addition happened). The sums are
+then exact.
+
+5.4 Metric and peak
+-------------------
+
+The metric is::
+
+    mag(gamma) = max(|gI|, |gQ|) + (min(|gI|, |gQ|) >> 1)
+    M(m)       = mag(gamma(m)) - (phi(m) >> 2)          (signed 22-bit)
+
+The correlator counts corrected samples in spans of N + G, the span
+position ``u = m mod (N + G)`` counted from restart. In each span it keeps
+the largest M (a later equal value does not replace it), its position
+``u_peak`` and gamma at that position. At the end of a span (u = N + G -
+1) it reports ``u_peak`` and the angle of gamma (section 5.5), and the
+next span starts with the first sample as its peak.
+
+5.5 Vectoring CORDIC
+--------------------
+
+``vec_cordic`` returns the angle of (x, y) as a 16-bit signed value in
+units of 2 * pi / 65,536. Inputs are 20-bit signed, sign-extended to 23
+bits. If x is negative, (x, y) = (-x, -y) and the angle starts at
+-32,768 (which is +pi), otherwise at 0. Then for i = 0 to 11::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+
+with ``ATAN[i] = round(atan(2^-i) * 65536 / (2 * pi))`` and z wrapped to
+16 bits. The result is z. Two iterations are made each cycle.
+
+6. Pilot units
+==============
+
+6.1 Carrier order
+-----------------
+
+Carriers arrive on ``car_data`` with ``car_index`` and ``car_valid``, one
+symbol at a time, ascending from index 0 to KMAX with no gap, at most one
+per cycle. Each pilot unit keeps the index that it expects next. An index
+0 always starts a new symbol. Any other index that differs from the
+expected one, or an index above KMAX, sets the unit's order error status
+bit, and the unit drops the symbol: it ignores carriers until the next
+index 0 and makes no result for that symbol.
+
+6.2 Continual-pilot correlator
+------------------------------
+
+Let C = ``CP_CANDIDATES`` and H = (C - 1) / 2. For each carrier the power
+is ``pw = usat((cI*cI + cQ*cQ) >> 13, 10)``. A window holds the powers of
+the last C carriers. The continual-pilot table holds ``CP_COUNT``
+ascending positions k_0, k_1 and so on. When the carrier of index
+``k_j + H`` has entered the window, every accumulator d (d = -H to H)
+adds the power of carrier ``k_j + d``, and j advances. The accumulators
+are 16-bit unsigned and are cleared at index 0.
+
+When the carrier of index KMAX arrives, the symbol is complete: if it had
+no order error, the argmax over d is taken (the lowest d wins a tie) and
+gives this symbol's offset d_s. A symbol's offset counts as agreeing when
+it equals the previous complete symbol's offset. When ``CP_SYMBOLS``
+consecutive complete symbols agree (one symbol when ``CP_SYMBOLS`` is 1),
+the integer offset d_s is reported to ``sym_timing``, and the count
+starts again. The correlator runs only in the integer search state.
+
+6.3 Scattered pilots
+--------------------
+
+A symbol with pilot phase l (0 to DY - 1) carries scattered pilots at the
+indices k with ``k mod (DX * DY) = DX * l``. The reference sign comes from
+an 11-bit PRBS register w, loaded with ``PRBS_SEED`` at index 0 and
+stepped once per carrier. For index k the bit is ``b = w[0]``, and the
+next state is ``{w[0] ^ w[2], w[10:1]}``. A pilot value v is the carrier
+negated when b is 1, else the carrier.
+
+For each scattered pilot except the first of the symbol::
+
+    pI = aI*bI + aQ*bQ,  pQ = aQ*bI - aI*bQ     (a = this pilot, b = the previous)
+    z  = z + (rnd(pI, 10), rnd(pQ, 10))          (z: two signed 28-bit sums)
+
+z is cleared at index 0. The last pilot of the symbol is the pilot k with
+``k + DX * DY > KMAX``. When it has been added, the timing error of the
+symbol is the CORDIC angle of ``(zI >>> 8, zQ >>> 8)`` (taken as 20-bit)
+and goes to the sampling-rate loop. The scattered-pilot unit runs in the
+pilot phase and track states, using the expected phase of the symbol.
+
+6.4 Pilot phase detector
+------------------------
+
+For every carrier with ``k mod DX = 0``, the detector adds
+``|cI| + |cQ|`` to the bin ``(k / DX) mod DY`` (16 bins of 24 bits,
+cleared at index 0). At KMAX of a symbol without order error, the bin
+with the largest sum (the lowest bin wins a tie) is the detected phase.
+In the pilot phase state the detected phase sets the expected phase of
+the next symbol (detected + 1, modulo DY) and acquisition moves to track.
+In track the expected phase steps by one per symbol. When the detected
+phase differs from the expected phase in two consecutive symbols, the
+expected phase for the next symbol is reloaded from the second detection
+and the status bit for a phase reload is set.
+
+7. Loops
+========
+
+7.1 PI filter
+-------------
+
+Each loop is a PI filter with gains as shifts. For error e (signed
+16-bit), proportional shift KP and integral shift KI::
+
+    integ = sat(integ + (e <<< 8 >>> KI), 32)
+    out   = sat((e <<< 8 >>> KP) + integ, 32)
+
+The integrator is cleared by reset and restart. When ``FREEZE`` is set,
+updates are skipped and outputs hold.
+
+7.2 Frequency loop
+------------------
+
+At fractional lock the NCO step takes the fractional offset at once:
+``S = wrap(S + (theta << (6 - NMODE)), 32)``, where theta is the span's
+gamma angle. At the integer result, ``S = wrap(S + (d_s << (22 -
+NMODE)), 32)``. In track, each span end gives ``e = theta`` to the
+frequency PI filter, and ``S = wrap(S_lock + (out_f >>> 8 << (6 -
+NMODE)), 32)`` where ``S_lock`` is the value after the integer result.
+
+7.3 Sampling-rate loop
+----------------------
+
+In track, the timing error of each symbol goes to the rate PI filter, and
+``R = clamp(2^24 - (out_r >>> 8), 2^24 - 2^20, 2^24 + 2^20)``.
+
+7.4 Timing loop
+---------------
+
+In track, each span end gives ``e = u_peak - U_LOCK`` (u_peak at fractional
+lock is ``U_LOCK``), clamped to 16 bits, to the timing PI filter, and the
+FFT window start is ``W = (W_LOCK + (out_t >>> 16)) mod (N + G)``.
+
+8. Symbol timing and acquisition
+================================
+
+``sym_timing`` counts corrected samples with the span position u of
+section 5.4. At fractional lock it sets the window start
+``W_LOCK = (u_peak + G + 1 - BACKOFF) mod (N + G)``. From then on,
+``fft_symbol_start`` is asserted with the corrected sample whose u equals
+W. ``fft_mode`` is NMODE.
+
+The acquisition states, reported in the status register, are:
+
+=======  =================  ==============================================
+Code     State              Leaves when
+=======  =================  ==============================================
+0        Idle               ENABLE is set or a restart is written
+1        Search             ``GI_SPANS`` spans have ended (fractional lock)
+2        Integer search     The continual-pilot correlator reports d_s
+3        Pilot phase        One symbol's detection after the discard count
+4        Track              Restart, or ENABLE cleared
+=======  =================  ==============================================
+
+After each correction of the NCO step the pilot units ignore the next
+``DISCARD`` symbols (counted at index 0), because those symbols were
+already inside the FFT.
+
+9. Commands
+===========
+
+Restart, and a write of NMODE or G, are commands. The register file holds
+each as a level until every unit that acts on it has acknowledged it, and
+a pending command opens those units' clock gates, so a command written
+while ``fe_valid`` is low is not lost. A restart clears the NCO phase and
+step, the Farrow taps, position and step, the sums and counters of every
+unit and the loop integrators, and enters search. The macros are not
+cleared.
+
+10. Latency and pipeline
+========================
+
+10.1 Sample latency
+-------------------
+
+Sample latency is counted from the cycle in which ``fe_valid`` brings the
+newest of the four input samples that an output uses to the cycle in
+which ``fft_valid`` presents that output.
+
+==========================================================  ======
+Stage                                                       Cycles
+==========================================================  ======
+Input register                                              1
+Phase lookup, four products, sum and round                  4
+Farrow tap shift, basis filters, mu products, sum, round    6
+Transfer registers from the west half to the east edge      2
+Output register                                             1
+Single output                                               14
+Second output of a burst                                    15
+==========================================================  ======
+
+10.2 Pilot latency
+------------------
+
+Pilot latency is counted from the cycle in which ``car_valid`` brings the
+last scattered pilot of a symbol to the first cycle in which the Farrow
+step register holds the updated value.
+
+===================================================  ======
+Stage                                                Cycles
+===================================================  ======
+Input register and reference sign                    1
+Product with the previous pilot, accumulate          3
+Vectoring CORDIC, two iterations a cycle             6
+Timing error to loop input                           1
+Transfer registers to the loop filters and Farrow    2
+PI filter and step register                          3
+Total                                                16
+===================================================  ======
+
+10.3 Update timing
+------------------
+
+TBD by the RTL: the exact cycle, relative to its trigger, at which each
+loop update becomes visible to the NCO and Farrow.
