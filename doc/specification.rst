@@ -446,5 +446,53 @@ Total                                                16
 10.3 Update timing
 ------------------
 
-TBD by the RTL: the exact cycle, relative to its trigger, at which each
-loop update becomes visible to the NCO and Farrow.
+The loops feed back into the sample path, so the cycle in which each
+update becomes visible is part of the function. The following table gives
+each one, counted from the cycle of the event that causes it. The model
+uses the same figures.
+
+(Table to be filled from the RTL.)
+
+11. Clocks, resets and crossings
+================================
+
+11.1 Clocks
+-----------
+
+The following table lists the clocks in each mode.
+
+=======  ======  ==========  ===========  =============================
+Clock    Mode    Period      Uncertainty  Notes
+=======  ======  ==========  ===========  =============================
+clk      func    12.152 ns   0.36 ns      Core, nine cycles a sample
+hclk     func    20.0 ns     0.6 ns       AHB fabric, asynchronous
+clk      shift   40.0 ns     0.36 ns      Scan shift, 25 MHz
+hclk     shift   40.0 ns     0.6 ns       Scan shift, 25 MHz
+=======  ======  ==========  ===========  =============================
+
+Hold uncertainty is 0.05 ns for both clocks. Setup is closed at ss,
+1.60 V, 100 C with maximum RC and 5% on-chip variation on cells and nets
+(10% on the SRAM macros, which have only a typical view), and hold at ff,
+1.95 V, -40 C with minimum RC.
+
+11.2 Port budgets
+-----------------
+
+Port delays count from the mean clock arrival at the port registers. The
+following table gives the budgets in the functional mode and what they
+leave inside the block at ss.
+
+===========  ======  ==========  ===========  ==============================
+Ports        Clock   Direction   Outside      Inside (period less outside
+                                               and setup uncertainty)
+===========  ======  ==========  ===========  ==============================
+``fe_*``     clk     in          5.5 ns       6.29 ns
+``car_*``    clk     in          4.9 ns       6.89 ns
+``fft_*``    clk     out         4.3 ns       7.49 ns
+AHB, irq     hclk    in and out  9.0 ns       10.4 ns
+===========  ======  ==========  ===========  ==============================
+
+In the shift mode every port has 16 ns outside, 40% of the tester cycle.
+Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
+drives 20 fF. Each input lands on a register with at most a gate enable
+in front of it, and each output leaves a register directly.

@@ -1,0 +1,85 @@
+{
+  "top": "hunter_sync",
+  "files": [
+    "rtl/ahb_slave.sv",
+    "rtl/cp_argmax.sv",
+    "rtl/cp_correlator.sv",
+    "rtl/fe_derotator.sv",
+    "rtl/fe_farrow.sv",
+    "rtl/fe_nco.sv",
+    "rtl/gi_correlator.sv",
+    "rtl/gi_delay_line.sv",
+    "rtl/hs_clock_gate.sv",
+    "rtl/hs_pipe.sv",
+    "rtl/hs_reset_sync.sv",
+    "rtl/hs_sram.sv",
+    "rtl/hs_sync.sv",
+    "rtl/loop_filters.sv",
+    "rtl/pi_filter.sv",
+    "rtl/reg_bridge.sv",
+    "rtl/reg_file.sv",
+    "rtl/sp_estimator.sv",
+    "rtl/sym_timing.sv",
+    "rtl/vec_cordic.sv",
+    "rtl/hunter_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.152,
+      "target_ns": 12.152
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hunter_sync_tb",
+    "files": [
+      "tb/hunter_sync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=case +case=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hunter_sync_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hunter_sync_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample",
+    "claimed": 9.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

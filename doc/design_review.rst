@@ -1,0 +1,139 @@
+.. ======================================================================
+.. design_review.rst
+.. Review findings on the plan and their coverage
+.. ======================================================================
+
+==================
+Plan review record
+==================
+
+The plan was reviewed once, before design work, by working concrete cases
+through it. The following table keeps each finding with its severity, the
+fix taken into the plan (or the reason for none) and the test or run that
+covers it. Bench runs are named as in design.json, cases as in
+tests/cases/, and flow runs as in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - T2 32K PP7 with 61 symbols a frame: the next frame's first symbol
+       has pilot phase 1 where a free-running counter expects 2. A P1
+       symbol passed on ``fe_valid`` moves timing by 2,048 samples.
+     - Serious
+     - Pilot phase detector runs in track and reloads after two
+       disagreeing symbols. The front end holds ``fe_valid`` low during
+       P1 and future-extension frames.
+     - Case ``t2_frame`` (frame length not a multiple of DY, gap where P1
+       stood), PHASE_RELOAD status checked.
+   * - R2
+     - DVB-T 2K (KMAX 1,704) and ISDB-T mode 1 (KMAX 1,404) share
+       N = 2,048. Without the carrier count the last pilot is known only
+       at the next index 0, about 19,000 cycles late.
+     - Serious
+     - KMAX register. The last pilot is the pilot k with
+       k + DX * DY > KMAX, recognised as it arrives.
+     - Cases ``dvbt_2k`` and ``isdbt_mode1``, pilot latency bracket.
+   * - R3
+     - One missing carrier index shifts the window, pilot counter and PRBS
+       for the rest of the symbol, and a wrong integer offset reaches the
+       NCO.
+     - Serious
+     - Carriers ascend from index 0 with no gap. Each pilot unit compares
+       ``car_index``, restarts at 0, sets a status bit and drops the
+       symbol on a mismatch or an index above KMAX.
+     - Case ``carrier_order`` (gap, repeat and wrap), status bits and
+       INT_OFFSET checked.
+   * - R4
+     - With ``fe_valid`` low the unit gates are closed, so a one-cycle
+       restart or N/G strobe clocks nothing.
+     - Serious
+     - Commands are levels held until acknowledged, and a pending command
+       opens the acting unit's gate.
+     - Case ``restart_idle``.
+   * - R5
+     - The core acknowledges a read, ``rst_n`` falls one fabric cycle
+       later, and the fabric samples a read-data register that the reset
+       is clearing.
+     - Serious
+     - The read-data holding register has no reset. Such a read may end
+       OKAY with the data from before the reset.
+     - Bench run ``test=resets`` (``rst_n`` asserted in every cycle of a
+       read and of a write handshake).
+   * - R6
+     - The first Farrow output uses unreset taps and the first scattered
+       pilot multiplies an empty register, so sums and state go unknown in
+       four-state simulation.
+     - Serious
+     - No Farrow output until four inputs after reset or restart. The
+       pilot product skips the first pilot of each symbol. Valid bits mask
+       every unknown value.
+     - Every case compares the first outputs after restart. The four-state
+       Icarus run is not written yet.
+   * - R7
+     - In R0 only the upper row's read port faced north, and the half-cycle
+       path from a corner macro left about 0.7 ns.
+     - Serious
+     - Lower row R0, upper row MX, read ports facing across a 150 um
+       middle channel with a capture register per column.
+     - Floorplan check in CI (macro orientation). Half-cycle slack at ss
+       after placement, an estimate on the typical-only model.
+   * - R8
+     - At G = 16 a resampler burst at a word boundary makes the G tap fetch
+       the word that port 0 writes in the same cycle.
+     - Minor
+     - Taps under 24 samples come from a 24-sample history register.
+     - Case ``short_guard`` (G = 16 and G = 23, bursts at word
+       boundaries), and an RTL assertion on same-row access.
+   * - R9
+     - Reads of one macro's port 1 in consecutive cycles meet read data
+       driven unknown after each rising edge.
+     - Minor
+     - No port 1 read of one macro in two consecutive cycles.
+     - RTL assertion on access spacing, case ``dl_8k`` (8K, G = 1,024).
+   * - R10
+     - Ungated port flops at the die edges keep the root net long when
+       idle.
+     - Minor
+     - Gate enables come from ``fe_valid`` and ``car_valid``, unit gates
+       sit beside the clock root, and only synchronizers and the registered
+       interrupt stay ungated.
+     - Idle-power report and gated-flop count on the routed design (not
+       run yet).
+   * - R11
+     - The OR of status and enables went straight into a synchronizer, so
+       ``irq`` could dip, and it falls late after a clearing write.
+     - Minor
+     - The OR is registered in a core flop before the synchronizer. The
+       interface states the fall bound and the read-back rule.
+     - Bench run ``test=irq``.
+   * - R12
+     - A 9 ns logic stage leaves about 1 mm of wire at ss.
+     - Minor
+     - About 8 ns of logic a stage and a plain register stage on every
+       transfer over 1 mm.
+     - Placed timing at ss, worst paths by class in runs/.
+   * - R13
+     - The latency margins did not match the stage tables.
+     - Minor
+     - The tables include the transfer stages.
+     - Workload figures ``sample_latency_cycles`` and
+       ``pilot_latency_cycles`` against the exact figures of the
+       specification.
+   * - R14
+     - The unit estimates add to 39,500 cells at 97 candidates.
+     - Minor
+     - The first synthesis count sets ``CP_CANDIDATES``.
+     - First synthesis, cells by unit (specification section 12).
+   * - R15
+     - Chain 7 is about a tenth as long as the others.
+     - Minor
+     - None. Chains do not cross clock domains because no lockup latch is
+       available. The longer shift is stated in the specification.
+     - Scan shift simulation with each chain's length (not run yet).

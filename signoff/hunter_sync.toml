@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# hunter_sync.toml
+# Sign-off configuration of the flat block
+# ----------------------------------------------------------------------
+
+include = "signoff/hunter_sync.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/sky130hd/hunter_sync/base/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/hunter_sync/base/6_final.odb"
+gds   = "build/flow/results/sky130hd/hunter_sync/base/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hunter_sync_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hunter_sync_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Delay-line macro
+# ----------------------------------------------------------------------
+# Run-time copy of the kit's LEF with antenna gate area on every input.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
