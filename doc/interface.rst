@@ -71,7 +71,7 @@ Offset  Name         Access  Reset        Fields
 0x010   GUARD        RW      0x00000100   [13:0] G
 0x014   KMAX         RW      0x000006A8   [14:0] KMAX
 0x018   PILOT        RW      0x07FF0403   [4:0] DX, [12:8] DY, [26:16] PRBS_SEED
-0x01C   GAINS        RW      0x08060806   [3:0] KP_F, [7:4] KI_F, [11:8] KP_R,
+0x01C   GAINS        RW      0x00060806   [3:0] KP_F, [7:4] KI_F, [11:8] KP_R,
                                           [15:12] KI_R, [19:16] KP_T,
                                           [23:20] KI_T
 0x020   ACQ          RW      0x00001112   [3:0] GI_SPANS, [7:4] CP_SYMBOLS,

@@ -170,7 +170,7 @@ module hunter_sync #(
                      | restart | restart_ack_loop;
   assign enable_sym  = z_valid | busy_pipe | busy_sym | span_valid | cp_found
                      | sp_phase_valid | restart | restart_ack_sym;
-  assign enable_reg  = busy_bridge | busy_reg | busy_cp | ev_lock | ev_cp_order
+  assign enable_reg  = busy_bridge | busy_reg | enable_cp | ev_lock | ev_cp_order
                      | ev_sp_order | ev_phase_reload | ev_int_found;
 
   hs_clock_gate u_ugate_fe (

@@ -1,0 +1,206 @@
+// ----------------------------------------------------------------------
+// ahb_slave.sv
+// AHB-Lite register slave with core handshake
+// ----------------------------------------------------------------------
+
+module ahb_slave (
+  // fabric clock and synchronized fabric reset
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        scan_en,
+
+  // AHB-Lite slave
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+
+  // access to the core
+  output logic        acc_req,
+  output logic        acc_write,
+  output logic [11:0] acc_addr,
+  output logic [31:0] acc_wdata,
+  input  logic        acc_ack,
+  input  logic [31:0] acc_rdata,
+  input  logic        core_in_reset
+);
+
+  // ----------------------------------------------------------------------
+  // Address phase capture
+  // ----------------------------------------------------------------------
+  logic       hreadyout_q;
+  logic       address_valid;
+  logic       gclk_capture;
+  logic [2:0] size_q;
+
+  // Every address-phase input goes straight into a register. The checks
+  // follow in the first data-phase cycle, which is always a wait state.
+  assign address_valid = hsel & hready & htrans[1] & hreadyout_q;
+
+  hs_clock_gate u_lgate_capture (
+    .clk_in  (hclk),
+    .enable  (address_valid),
+    .scan_en (scan_en),
+    .clk_out (gclk_capture)
+  );
+
+  always_ff @(posedge gclk_capture) begin
+    acc_addr  <= haddr;
+    acc_write <= hwrite;
+    size_q    <= hsize;
+  end
+
+  // ----------------------------------------------------------------------
+  // Data phase state
+  // ----------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    IDLE        = 3'd0,
+    CHECK       = 3'd1,
+    WAIT_IDLE   = 3'd2,
+    WAIT_ACK    = 3'd3,
+    DONE        = 3'd4,
+    ERROR_FIRST = 3'd5,
+    ERROR_LAST  = 3'd6
+  } state_t;
+
+  state_t state_q;
+  state_t state_next;
+  logic   req_q;
+  logic   req_next;
+  logic   hresp_q;
+  logic   recover_q;
+  logic   access_ok;
+  logic   handshake_idle;
+  logic   read_done;
+
+  assign handshake_idle = ~req_q & ~acc_ack;
+  assign access_ok      = (size_q == 3'd2) & (acc_addr[1:0] == 2'b00) & ~core_in_reset & ~recover_q;
+
+  always_comb begin
+    state_next = state_q;
+    req_next   = req_q;
+
+    case (state_q)
+      IDLE, DONE, ERROR_LAST: begin
+        state_next = IDLE;
+      end
+
+      CHECK: begin
+        if (!access_ok) begin
+          state_next = ERROR_FIRST;
+        end else if (handshake_idle) begin
+          state_next = WAIT_ACK;
+          req_next   = 1'b1;
+        end else begin
+          state_next = WAIT_IDLE;
+        end
+      end
+
+      WAIT_IDLE: begin
+        if (core_in_reset) begin
+          state_next = ERROR_FIRST;
+        end else if (!acc_ack) begin
+          state_next = WAIT_ACK;
+          req_next   = 1'b1;
+        end
+      end
+
+      WAIT_ACK: begin
+        if (core_in_reset) begin
+          state_next = ERROR_FIRST;
+          req_next   = 1'b0;
+        end else if (acc_ack) begin
+          state_next = DONE;
+          req_next   = 1'b0;
+        end
+      end
+
+      ERROR_FIRST: begin
+        state_next = ERROR_LAST;
+      end
+
+      default: begin
+        state_next = IDLE;
+        req_next   = 1'b0;
+      end
+    endcase
+  end
+
+  // A new address phase only overrides the next state, which acts as a
+  // load enable on these flops.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      state_q     <= IDLE;
+      req_q       <= 1'b0;
+      hreadyout_q <= 1'b1;
+      hresp_q     <= 1'b0;
+    end else if (address_valid) begin
+      state_q     <= CHECK;
+      hreadyout_q <= 1'b0;
+      hresp_q     <= 1'b0;
+    end else begin
+      state_q     <= state_next;
+      req_q       <= req_next;
+      hreadyout_q <= (state_next == IDLE) | (state_next == DONE) | (state_next == ERROR_LAST);
+      hresp_q     <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
+    end
+  end
+
+  // Core reset recovery
+  // Every access is refused from the moment the core is seen in reset
+  // until both handshake levels are low again, so that a request from
+  // before the reset can never pair with an acknowledge from after it.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      recover_q <= 1'b1;
+    end else begin
+      recover_q <= core_in_reset | (recover_q & ~handshake_idle);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Write and read data
+  // ----------------------------------------------------------------------
+  logic gclk_wdata;
+  logic gclk_rdata;
+
+  hs_clock_gate u_lgate_wdata (
+    .clk_in  (hclk),
+    .enable  ((state_q == CHECK) & acc_write),
+    .scan_en (scan_en),
+    .clk_out (gclk_wdata)
+  );
+
+  always_ff @(posedge gclk_wdata) begin
+    acc_wdata <= hwdata;
+  end
+
+  // Read data
+  assign read_done = (state_q == WAIT_ACK) & acc_ack & ~core_in_reset & ~acc_write;
+
+  hs_clock_gate u_lgate_rdata (
+    .clk_in  (hclk),
+    .enable  (read_done),
+    .scan_en (scan_en),
+    .clk_out (gclk_rdata)
+  );
+
+  always_ff @(posedge gclk_rdata or negedge hresetn) begin
+    if (!hresetn) begin
+      hrdata <= '0;
+    end else begin
+      hrdata <= acc_rdata;
+    end
+  end
+
+  assign acc_req   = req_q;
+  assign hreadyout = hreadyout_q;
+  assign hresp     = hresp_q;
+
+endmodule
