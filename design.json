@@ -51,6 +51,7 @@
   "bench": {
     "top": "hunter_sync_tb",
     "files": [
+      "tb/hunter_sync_ahb_monitor.sv",
       "tb/hunter_sync_tb.sv"
     ],
     "inc": [],
@@ -59,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=case +case=workload"
+      "+test=case +case=workload +seed=1",
+      "+test=case +case=dvbt_2k +seed=2",
+      "+test=case +case=isdbt_mode1 +seed=3",
+      "+test=case +case=t2_32k +seed=4",
+      "+test=case +case=t2_frame +seed=5",
+      "+test=case +case=short_guard +seed=6",
+      "+test=case +case=dl_8k +seed=7",
+      "+test=case +case=carrier_order +seed=8",
+      "+test=case +case=restart_idle +seed=9",
+      "+test=ahb,command +seed=10",
+      "+test=resets +seed=11",
+      "+test=irq +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
