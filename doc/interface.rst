@@ -91,4 +91,120 @@ Offset  Name         Access  Reset        Fields
 0x100   CP_TABLE[j]  RW      -            [14:0] position k_j, j = 0 to 63
 ======  ===========  ======  ===========  ======================================
 
-To be completed: ERROR responses, crossings, reset behaviour, irq.
+
+Unmapped offsets and writes to read-only registers end OKAY, reads of
+them return 0 and writes are ignored. Signed read-only fields are
+zero-extended above the field. NMODE 6 and 7, CP_COUNT above 64 and a G
+outside 8 to 8,192 are stored as written and give undefined (but never
+unknown) results. The continual-pilot table has no reset value, and only
+the entries below CP_COUNT are read.
+
+2.1 Access timing
+-----------------
+
+The slave inserts wait states while an access crosses into the core
+domain. The following table gives the data-phase length in ``hclk``
+cycles, including the cycle with ``hreadyout`` high.
+
+=================================================  ===============
+Access                                             Data phase
+=================================================  ===============
+Read or write, bus idle before                     6 to 7 (up to 9)
+Access right after another                         up to 13
+ERROR (bad size or address, core in reset)         3
+=================================================  ===============
+
+The longer figures include one cycle of synchronizer resolution on each
+crossing. The ERROR response is the AHB-Lite two-cycle response, after
+one wait state.
+
+2.2 Where requests meet
+-----------------------
+
+The following table gives the outcome wherever two requests can meet on
+one register or resource.
+
+=================================================  =====================================
+Case                                               Outcome
+=================================================  =====================================
+AHB clear of a STATUS bit in the cycle a           The bit stays set. The event is never
+hardware event sets it                             lost.
+Pilot table written while the correlator runs      The correlator reads either value;
+                                                   that symbol's result is undefined but
+                                                   never unknown. Write the table while
+                                                   the state is Idle or Search.
+Port 0 and port 1 of one macro                     Never on one row in one cycle, by the
+                                                   delay-line schedule.
+Port 1 of one macro in consecutive cycles          Never, by the schedule.
+NMODE or G written mid-symbol                      The write raises the restart command.
+                                                   Every unit restarts with the new value
+                                                   and acquisition enters search.
+Restart written while ``fe_valid`` is low          Held as a level until every unit
+                                                   acknowledges it. The unit gates open
+                                                   for it, so it is never lost.
+Restart written while one is pending               A second round follows once every
+                                                   acknowledge has fallen.
+Restart written while ENABLE is clear              The units restart, the state stays
+                                                   Idle.
+=================================================  =====================================
+
+3. Resets
+=========
+
+Each reset asserts asynchronously and is released through a two-flop
+synchronizer in its own domain. The following table gives what each reset
+alone does.
+
+==========  ============================  =================================  =============
+Reset       Clears                        Seen by the other domain           Minimum length
+==========  ============================  =================================  =============
+``rst_n``   Every core register except    The AHB slave sees the core in     61 ns (five
+            the access and read-data      reset two ``hclk`` cycles later    ``clk``
+            holding registers. Every      and answers ERROR until the        periods)
+            core output goes to its       handshake is idle again. A
+            reset value, ``fft_valid``    waiting access ends with ERROR.
+            is low.
+``hresetn`` The AHB slave, the fabric     The request level falls. The core  20 ns (one
+            synchronizers and ``irq``.    drops its acknowledge within three ``hclk``
+                                          ``clk`` cycles. Core state is not  period)
+                                          changed.
+==========  ============================  =================================  =============
+
+While ``rst_n`` is low, samples and carriers are ignored and no
+``fft_valid`` is given. While ``hresetn`` is low, ``hreadyout`` is high and
+``hresp`` low. The first transfer after ``hresetn`` rises may start in the
+cycle after the third rising edge of ``hclk``, when the block's own
+reset synchronizer has released the slave. Until the core state has
+crossed into the fabric domain (two more cycles), the slave answers
+ERROR. A transfer started earlier is ignored and ends OKAY without effect,
+so the fabric must not start one.
+
+The minimum length of ``rst_n`` covers the fabric's synchronizer (up to
+three ``hclk`` cycles plus the 12 ns crossing bound) less the two ``clk``
+cycles that the core's own release adds. A fabric reset during an access
+may or may not complete a write. A read that the core acknowledged just
+before ``rst_n`` fell may end OKAY with the data from before the reset,
+because the read-data holding register has no reset. Either outcome can
+occur, and the order is free.
+
+4. Interrupt
+============
+
+``irq`` is the OR of STATUS[12:8] and IRQ_EN[12:8], registered in a core
+flop, synchronized into the fabric domain and registered again, so it
+never dips while one enabled bit is cleared and another is set. After the
+write that clears the last enabled bit completes (``hreadyout`` high in
+its data phase), ``irq`` is low by that same ``hclk`` edge in simulation
+and at most four ``hclk`` cycles later in the worst case of synchronizer
+resolution. The handler therefore reads a register back before it
+returns.
+
+5. Output stream
+================
+
+Every corrected sample leaves on ``fft_data`` with ``fft_valid`` for one
+cycle. ``fft_symbol_start`` is asserted with the first sample of each FFT
+window from fractional lock on. ``fft_mode`` holds the NMODE of the last
+sample output (0 after reset). Sample latency is 14 cycles from the
+``fe_valid`` of the newest input sample, and 15 for the second output of
+a burst.

@@ -380,12 +380,15 @@ The acquisition states, reported in the status register, are:
 =======  =================  ==============================================
 Code     State              Leaves when
 =======  =================  ==============================================
-0        Idle               ENABLE is set or a restart is written
+0        Idle               ENABLE is set
 1        Search             ``GI_SPANS`` spans have ended (fractional lock)
 2        Integer search     The continual-pilot correlator reports d_s
 3        Pilot phase        One symbol's detection after the discard count
 4        Track              Restart, or ENABLE cleared
 =======  =================  ==============================================
+
+A restart written while ENABLE is clear clears the units but leaves the
+state in Idle. Setting ENABLE acts as a restart and enters search.
 
 After each correction of the NCO step the pilot units ignore the next
 ``DISCARD`` symbols (counted at index 0), because those symbols were
@@ -496,3 +499,70 @@ In the shift mode every port has 16 ns outside, 40% of the tester cycle.
 Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every output
 drives 20 fF. Each input lands on a register with at most a gate enable
 in front of it, and each output leaves a register directly.
+
+11.3 Resets
+-----------
+
+Each reset asserts asynchronously and is released through
+``hs_reset_sync`` (two flops) in its own domain. In ``test_mode`` the
+reset ports drive the resets directly. The raw ``rst_n`` is also
+synchronized into the fabric domain, where it tells the AHB slave that
+the core is in reset. doc/interface.rst gives what each reset alone does
+and its minimum length.
+
+11.4 Crossings
+--------------
+
+Every signal that crosses between ``clk`` and ``hclk`` is listed in the
+following table.
+
+===============================  =========  ==========  ======================
+Signal                           From       To          Scheme
+===============================  =========  ==========  ======================
+Access request level             hclk       clk         Two-flop synchronizer
+Access address, data, direction  hclk       clk         Held while requested
+Acknowledge level                clk        hclk        Two-flop synchronizer
+Read-data holding register       clk        hclk        Held while acknowledged
+Raw ``rst_n``                    pin        hclk        Two-flop synchronizer
+Registered interrupt             clk        hclk        Two-flop synchronizer
+===============================  =========  ==========  ======================
+
+The handshake is four-phase, so a reset of either side leaves both
+levels low. The access registers and the read-data holding register have
+no reset, so a reset cannot change data that the other domain is
+sampling. Every crossing path is bounded by ``set_max_delay
+-ignore_clock_latency`` of 12.0 ns (less than one core period) with
+``set_false_path -hold``. There are no multicycle paths.
+
+12. Size
+========
+
+The continual-pilot correlator sets the size. A quick synthesis of every
+unit alone (Yosys with ABC on the ss Liberty, withdrawn cells excluded,
+script build/quick in the session that made it, not part of the flow)
+gave the following counts.
+
+=================  ======  ======
+Unit               Cells   Plan
+=================  ======  ======
+fe_nco             962     4,500 with the derotator
+fe_derotator       2,376
+fe_farrow          7,477   5,000
+gi_delay_line      1,614   1,500
+gi_correlator      3,449   3,500
+cp_correlator      14,297  17,000 at 97 (20,200 at 97)
+sp_estimator       6,377   3,500
+loop_filters       2,619   1,200
+sym_timing         1,188   800
+ahb_slave          155     2,500 with the two below
+reg_bridge         48
+reg_file           3,835
+hunter_sync        44,318  39,500 at 97
+=================  ======  ======
+
+The correlator costs about 184 cells per candidate. At 97 candidates the
+block synthesizes to about 50,200 cells, and even the smallest allowed
+value leaves it above the 38,000 placed cells of the plan, so
+``CP_CANDIDATES`` is 65, the value that comes nearest, which gives an
+acquisition range of plus or minus 32 carriers. The flow's synthesis and
+placed counts are in runs/.

@@ -753,7 +753,7 @@ def check(case, result, cp_candidates):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Hunter-SYNC test cases")
-    parser.add_argument("--cp-candidates", type=int, default=97,
+    parser.add_argument("--cp-candidates", type=int, default=65,
                         help="CP_CANDIDATES of the design (odd, 65 to 97)")
     parser.add_argument("--output", type=Path, default=CASE_DIR)
     parser.add_argument("--case", action="append", help="generate only this case")

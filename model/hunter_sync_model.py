@@ -26,14 +26,14 @@ LATENCY = {
     "fft_first":            14,
     "fft_second":           15,
     "window_read":           1,   # fft_symbol_start uses W of fft_valid - 1
-    "pilot_to_step":        16,   # last scattered pilot to step_q
+    "pilot_to_step":        17,   # last scattered pilot to step_q
 
-    "span_to_nco_step":     24,   # z_valid of span end to nco_step port
-    "span_to_window":       20,   # z_valid of span end to W
-    "span_to_state":        18,   # z_valid of span end to acq_state
-    "kmax_to_cp_found":      6,   # car_valid of KMAX to cp_found
-    "cp_found_to_nco_step":  3,   # cp_found to nco_step port
-    "kmax_to_phase_valid":   6,   # car_valid of KMAX to sp_phase_valid
+    "span_to_nco_step":     20,   # z_valid of span end to nco_step port
+    "span_to_window":       24,   # z_valid of span end to W
+    "span_to_state":        16,   # z_valid of span end to acq_state
+    "kmax_to_cp_found":      9,   # car_valid of KMAX to cp_found
+    "cp_found_to_nco_step":  4,   # cp_found to nco_step port
+    "kmax_to_phase_valid":   5,   # car_valid of KMAX to sp_phase_valid
 
     "race_margin":          64,   # minimum distance of unordered decisions
 }

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module hunter_sync #(
-  parameter int CP_CANDIDATES = 97
+  parameter int CP_CANDIDATES = 65
 ) (
   // core clock and reset
   input  logic        clk,

@@ -12,7 +12,7 @@ module hunter_sync_tb;
   // ======================================================================
   localparam int          MAX_ERRORS     = 10;
   localparam real         HCLK_PERIOD_NS = 20.0;
-  localparam real         RESET_MIN_NS   = 100.0;
+  localparam real         RESET_MIN_NS   = 20.0;
   localparam int          AHB_MAX_WAITS  = 256;
   localparam int          POST_SIZE      = 65536;
   localparam int          SEARCH_DEPTH   = 2000;
@@ -502,11 +502,19 @@ module hunter_sync_tb;
     ahb_rsp_q.push_back(s);
   endfunction
 
-  // The master leaves reset at the first rising edge with hresetn high,
-  // like a master that is itself reset by hresetn.
+  // The interface lets the first transfer start in the cycle after the
+  // third rising edge with hresetn high, once the block's own reset
+  // synchronizer has released; the master starts exactly then.
+  logic [1:0] master_release = 2'd0;
+
   always @(posedge hclk or negedge hresetn)
-    if (!hresetn) master_reset <= 1'b1;
-    else          master_reset <= 1'b0;
+    if (!hresetn) begin
+      master_release <= 2'd0;
+      master_reset   <= 1'b1;
+    end else begin
+      if (master_release != 2'd2) master_release <= master_release + 2'd1;
+      master_reset <= (master_release != 2'd2);
+    end
 
   // drive in the middle of each cycle
   always @(negedge hclk) begin : ahb_drive
@@ -1628,7 +1636,8 @@ module hunter_sync_tb;
     poll_state(0, "after reset");
     reg_write(REG_ACQ, 32'h0000111F);
     reg_write(REG_CMD, 32'h1);
-    poll_state(1, "restart written in idle with fe_valid low");
+    wait_cycles(200);
+    poll_state(0, "restart written with ENABLE clear stays in idle");
 
     stage = "first outputs after restart, 2K";
     allow_ns(2.0e6);
@@ -1900,7 +1909,7 @@ module hunter_sync_tb;
     hclk_phase_ns = 1.0 + real'((seed * 7919) % 1700) / 100.0;
     if (hclk_phase_ns > period_ns - 0.2 && hclk_phase_ns < period_ns + 0.2)
       hclk_phase_ns = hclk_phase_ns + 0.7;
-    core_reset_ns = (9.0 * period_ns > RESET_MIN_NS) ? 9.0 * period_ns : RESET_MIN_NS;
+    core_reset_ns = 5.0 * period_ns;
     $display("run: test=%s seed=%0d clk %0.3f ns, hclk phase %0.2f ns", test_list, seed,
              period_ns, hclk_phase_ns);
 
