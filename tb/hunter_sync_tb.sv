@@ -265,14 +265,12 @@ module hunter_sync_tb;
   logic [31:0] rng_state = 32'h2545F491;
 
   function automatic logic [31:0] xorshift(input logic [31:0] x);
-    /* verilator no_inline_task */
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
     return x ^ (x << 5);
   endfunction
 
   function automatic int scale(input logic [31:0] r, input int low, input int high);
-    /* verilator no_inline_task */
     return low + int'(longint'(r) % (longint'(high) - longint'(low) + 1));
   endfunction
 
@@ -300,14 +298,12 @@ module hunter_sync_tb;
   int          outputs_seen = 0;
 
   function automatic int reg_index(input logic [11:0] addr);
-    /* verilator no_inline_task */
     for (int i = 0; i < REG_COUNT; i++)
       if (REG_ADDR[i] == addr) return i;
     return -1;
   endfunction
 
   function automatic string reg_name(input logic [11:0] addr);
-    /* verilator no_inline_task */
     case (addr)
       REG_ID:         return "ID";
       REG_CTRL:       return "CTRL";
@@ -333,19 +329,16 @@ module hunter_sync_tb;
   endfunction
 
   function automatic bit is_table(input logic [11:0] addr);
-    /* verilator no_inline_task */
     return addr >= REG_CP_TABLE && addr < REG_CP_END && addr[1:0] == 2'd0;
   endfunction
 
   function automatic bit is_rw(input logic [11:0] addr);
-    /* verilator no_inline_task */
     foreach (RW_ADDR[i])
       if (RW_ADDR[i] == addr) return 1'b1;
     return is_table(addr);
   endfunction
 
   function automatic logic [31:0] field_mask(input logic [11:0] addr);
-    /* verilator no_inline_task */
     int i;
     if (is_table(addr)) return 32'h00007FFF;
     i = reg_index(addr);
@@ -353,7 +346,6 @@ module hunter_sync_tb;
   endfunction
 
   function automatic logic [31:0] reset_value(input logic [11:0] addr);
-    /* verilator no_inline_task */
     int i;
     i = reg_index(addr);
     return (i < 0) ? 32'h0 : REG_RESET[i];
@@ -380,7 +372,6 @@ module hunter_sync_tb;
   // legal values only, so that no configuration check in the design fires
   function automatic logic [31:0] legal_value(input logic [11:0] addr, input bit allow_enable,
                                               input logic [31:0] r, input logic [31:0] q);
-    /* verilator no_inline_task */
     logic [4:0] dx, dy;
     case (addr)
       REG_CTRL:     return {30'd0, r[1], allow_enable & r[0]};
@@ -470,7 +461,6 @@ module hunter_sync_tb;
   function automatic ahb_req_t build_req(input bit write, input logic [11:0] addr,
                                          input logic [31:0] wdata, input logic [2:0] size,
                                          input int gap, input bit sel, input int tag);
-    /* verilator no_inline_task */
     ahb_req_t r;
     r.write = write;
     r.sel   = sel;
@@ -734,7 +724,6 @@ module hunter_sync_tb;
   endfunction
 
   function automatic logic [11:0] derotate_zero(input logic [11:0] x);
-    /* verilator no_inline_task */
     int v;
     v = (int'(signed'(x)) * 2047 + 1024) >>> 11;
     if (v > 2047)  v = 2047;
@@ -1353,7 +1342,6 @@ module hunter_sync_tb;
   typedef enum int {KIND_CORE = 1, KIND_FABRIC = 2, KIND_BOTH = 3} reset_kind_t;
 
   function automatic string kind_name(input reset_kind_t kind);
-    /* verilator no_inline_task */
     case (kind)
       KIND_CORE:   return "rst_n";
       KIND_FABRIC: return "hresetn";
@@ -1362,7 +1350,6 @@ module hunter_sync_tb;
   endfunction
 
   function automatic string access_name(input bit write);
-    /* verilator no_inline_task */
     if (write) return "write";
     return "read";
   endfunction
