@@ -13,7 +13,7 @@ export FLOW_BUILD NUM_CORES
 
 include flow/flow.mk
 
-.PHONY: all ci bench mutants early model cases
+.PHONY: all ci bench mutants early model cases cases_check image
 
 all: detail_place
 
@@ -25,6 +25,12 @@ model:
 
 cases:
 	python3 model/gen_cases.py
+
+# The committed cases equal what the generator writes now
+cases_check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --output build/cases
+	diff -r -q tests/cases build/cases
 
 # ----------------------------------------------------------------------
 # Function
@@ -46,7 +52,16 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 # ----------------------------------------------------------------------
 ci:
 	$(MAKE) model
+	$(MAKE) cases_check
 	$(MAKE) mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan_check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------
+# Layout picture of the placed design
+# ----------------------------------------------------------------------
+image: $(FLOW_RESULTS)/3_place.odb
+	IMAGE_ODB=$< IMAGE_BOXES=$(FLOW_REPORTS)/placed_boxes.txt \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_REPORTS)/placed_boxes.txt runs/placed.png

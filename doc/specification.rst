@@ -452,9 +452,27 @@ Total                                                16
 The loops feed back into the sample path, so the cycle in which each
 update becomes visible is part of the function. The following table gives
 each one, counted from the cycle of the event that causes it. The model
-uses the same figures.
+holds the same figures in its latency table.
 
-(Table to be filled from the RTL.)
+=====================================================  ======  ========================
+Event                                                  Cycles  Visible in
+=====================================================  ======  ========================
+``fe_valid`` of an input                               1       NCO step that it adds
+``fe_valid`` of an input                               5       Farrow step it uses
+Last scattered pilot (``car_valid``)                   17      Farrow step register
+Last sample of a span (``z_valid``)                    14      Span result
+Last sample of a span                                  16      Acquisition state
+Last sample of a span                                  20      NCO step
+Last sample of a span                                  24      Window start W
+Carrier of index KMAX                                  9       Integer result
+Integer result                                         4       NCO step
+Carrier of index KMAX                                  5       Pilot phase detection
+=====================================================  ======  ========================
+
+A ``fft_symbol_start`` decision uses W of the cycle before ``fft_valid``.
+The pilot latency of 17 cycles is one more than the plan's 16, because
+the scattered-pilot estimator registers its timing error once more before
+the transfer registers. It stays 9 cycles inside the limit of 26.
 
 11. Clocks, resets and crossings
 ================================
@@ -566,3 +584,98 @@ value leaves it above the 38,000 placed cells of the plan, so
 ``CP_CANDIDATES`` is 65, the value that comes nearest, which gives an
 acquisition range of plus or minus 32 carriers. The flow's synthesis and
 placed counts are in runs/.
+
+13. Clock gating
+================
+
+Gating has two levels. A unit gate for each of seven units (front end,
+delay line and correlator, continual pilots, scattered pilots, loops,
+symbol timing and output, registers) stops the unit's whole tree when it
+has no sample, carrier, access or pending command. The enable of each
+unit gate is the OR of the unit's input valid, its busy flag and the
+restart handshake. The unit gates are placed by script beside the clock
+root in the middle of the north edge, so the root net stays short. Leaf
+gates for each register group follow the pipeline valid bits, so at full
+load most registers see one edge in nine. Every gate is an ``sdlclkp``
+behind ``hs_clock_gate``, with SCE on ``scan_en``. Only the
+synchronizers and the registered interrupt flop are ungated.
+
+14. Scan
+========
+
+Full scan runs on eight chains. Chains 0 to 6 hold the core-domain flops,
+balanced and stitched by placement. Chain 7 holds the fabric-domain
+flops. No chain crosses a clock domain, because latches outside clock
+gates are withdrawn and no lockup latch is available, and no chain ends
+on a synchronizer's first stage. In the shift mode ``test_mode`` and
+``scan_en`` are 1 and both clocks run at 25 MHz.
+
+The first placed netlist (runs/) has 7,155 core flops in chains of 1,022
+or 1,023 and 98 fabric flops in chain 7. A shift therefore takes 1,023
+cycles, against 907 for eight equal chains of the same 7,253 flops, so
+test time is about 13% longer than with balanced chains.
+
+15. Floorplan
+=============
+
+The outline is a 2:1 rectangle whose core gives 45% starting
+utilization, counted as synthesized standard-cell area plus macro area
+over core area. The flow computes it from the synthesized netlist
+(flow/scripts/die_size.tcl). With 0.432 mm2 of cells and 2.845 mm2 of
+macros (ten of 683.1 by 416.54 um), the core must hold 7.28 mm2, which
+gives a die of 3,846.06 by 1,923.04 um (7.40 mm2) and a core of 3,825.82
+by 1,901.28 um. The outline is fixed at RTL freeze.
+
+The macros have met1 to met4 blocked over them. In R0 the write port's
+pins lie on the south edge and the read port's on the north edge. The
+macros stand in two rows of five along the south of the core, the lower
+row R0 and the upper row MX, so each column's two read ports face each
+other across a 150 um middle channel, which holds the capture registers.
+The upper row's write port faces the logic band and the lower row's a
+50 um south channel. Five columns of 683.1 um leave 410 um across the
+core for the gaps, so the columns stand at least 60 um apart. The
+following table gives the vertical budget of the core.
+
+=============================  ===========
+Band                           Height (um)
+=============================  ===========
+South channel                  50
+Lower macro row (R0)           416.5
+Middle channel                 150
+Upper macro row (MX)           416.5
+Logic band                     about 868
+=============================  ===========
+
+The logic band holds 0.43 mm2 of cells in 3.32 mm2. The front end lies in
+a region on the west third of the band, and the pilot units and the
+output stage in a region on the east part, next to their pins. The
+delay-line control, guard correlator, loops and registers fill the
+middle, under the north pins. The scripts find macros, gates and units by
+query (flow/scripts/macro_place.tcl, clock_gate_place.tcl,
+unit_regions.tcl).
+
+Pins follow the data flow: the front end on the west, the FFT in both
+directions on the east, the AHB, interrupt and scan ports on the north,
+and the clocks and resets on the north near the middle. Signals use met1
+to met4, and met5 carries nothing but the grid.
+
+16. Power grid
+==============
+
+The grid uses met1 rails, met4 straps in the standard-cell area and met5
+straps over the whole core, which are also the block's supply pins. The
+macros' met4 supply pins (vccd1 and vssd1) join the met5 straps. With
+3 mW for each macro and a few milliwatts of logic at full load, about
+35 mW flows in the block. Static drop is expected under 1% against the
+limit of 3%, and is measured after routing.
+
+17. Verification
+================
+
+The bit-exact model (model/hunter_sync_model.py) implements sections 3
+to 9 with the update timing of section 10.3, and model/gen_cases.py
+writes the test cases in tests/cases/ from it. The self-checking
+testbench (tb/) replays each case cycle by cycle and compares every
+output, and its other runs cover the AHB protocol, both resets and the
+interrupt. Its workload run prints the throughput and the two latencies.
+doc/design_review.rst maps each review finding to its test or run.

@@ -36,8 +36,9 @@ module sp_estimator (
   output logic        busy
 );
 
-  // Fixed latencies in cycles from car_valid of the carrier named: input
-  // register 1, two product cycles and two accumulate cycles 4, CORDIC 7.
+  // Fixed latencies in cycles, from car_valid of the carrier that causes
+  // the result. The timing error takes the input register, four product
+  // and sum cycles and seven CORDIC cycles.
   localparam int LAST_PILOT_TO_ERROR = 12;
   localparam int KMAX_TO_PHASE       = 5;
   localparam int CARRIER_TO_ORDER    = 2;

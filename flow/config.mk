@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# config.mk
+# ORFS settings for hunter_sync
+# ----------------------------------------------------------------------
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR  := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD   ?= $(PROJECT_DIR)/build/flow_dev
+DESIGN_JSON  ?= $(PROJECT_DIR)/design.json
+VIEWS_DIR     = $(FLOW_BUILD)/views
+
+SRAM          = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+export DESIGN_NAME        = hunter_sync
+export PLATFORM           = sky130hd
+export VERILOG_FILES      = $(foreach file,$(shell jq -r '.files[] | select(test("\\.s?v$$"))' $(DESIGN_JSON)),$(abspath $(if $(filter /%,$(file)),$(file),$(PROJECT_DIR)/$(file))))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 12152
+
+# ----------------------------------------------------------------------
+# Macro views
+# ----------------------------------------------------------------------
+export ADDITIONAL_LEFS    = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS    = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS     = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# The platform appends its own list to this one.
+export DONT_USE_CELLS     = $(shell cat $(VIEWS_DIR)/dont_use.txt)
+export ADDER_MAP_FILE    :=
+export ABC_AREA           = 1
+export SYNTH_ARGS         = -noabc -booth
+export SYNTH_HIERARCHICAL = 0
+# The RTL's largest inferred array (512 x 11 bits) maps to logic.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# DIE_AREA and CORE_AREA come from die_size.tcl through flow.mk.
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/io_constraints.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/macro_check.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/scripts/post_tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/supply_check.tcl
+export MACRO_PLACE_HALO    = 10 10
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY       = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
+export TNS_END_PERCENT     = 100
+export HOLD_SLACK_MARGIN   = 0.05
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met4
+export IO_PLACER_H         = met3
+export IO_PLACER_V         = met2

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# ORFS stages through detailed placement
+# ----------------------------------------------------------------------
+
+FLOW_DIR       := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR    := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD     ?= $(PROJECT_DIR)/build/flow_dev
+DESIGN_JSON    ?= $(PROJECT_DIR)/design.json
+NUM_CORES      ?= 4
+FLOOR_UTILIZATION ?= 45
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_OPENROAD  ?= openroad
+FLOW_PYTHON    ?= python3
+
+FLOW_RESULTS   := $(FLOW_BUILD)/results/sky130hd/hunter_sync/base
+FLOW_LOGS      := $(FLOW_BUILD)/logs/sky130hd/hunter_sync/base
+FLOW_REPORTS   := $(FLOW_BUILD)/reports/sky130hd/hunter_sync/base
+FLOW_VIEWS     := $(FLOW_BUILD)/views
+
+SRAM_NAME      := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_KIT   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+FLOW_RTL       = $(shell jq -r '.files[] | select(test("\\.s?v$$"))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_SIZE_MK   := $(FLOW_BUILD)/floorplan_size.mk
+FLOW_SIZE_RPT  := $(FLOW_REPORTS)/floorplan_size.rpt
+
+# Run-time views: SRAM Liberty without the 0.04 ns limit, SRAM LEF with
+# antenna gate area, and the withdrawn cells.
+FLOW_SRAM_LIB  := $(FLOW_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_SRAM_LEF  := $(FLOW_VIEWS)/$(SRAM_NAME).lef
+FLOW_DONT_USE  := $(FLOW_VIEWS)/dont_use.txt
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
+  FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES) \
+  LIB_FILES="$(CELL_LIB_KIT)/sky130_fd_sc_hd__tt_025C_1v80.lib $(FLOW_SRAM_LIB)" \
+  DIE_AREA="$$(sed -n 's/^DIE_AREA *= *//p' $(FLOW_SIZE_MK) 2>/dev/null)" \
+  CORE_AREA="$$(sed -n 's/^CORE_AREA *= *//p' $(FLOW_SIZE_MK) 2>/dev/null)"
+
+FLOW_SCRIPTS   := $(FLOW_DIR)/scripts
+FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.tcl macro_place.tcl \
+                  macro_check.tcl clock_gate_place.tcl unit_regions.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
+PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
+
+.PHONY: views synth floorplan place resize detail_place floorplan_check flow_clean
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+views: $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) $(FLOW_DONT_USE)
+
+$(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) &: $(FLOW_SCRIPTS)/macro_views.py
+	$(FLOW_PYTHON) $< --out $(FLOW_VIEWS) \
+	  --lib $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib \
+	  --lef $(SRAM_KIT)/lef/$(SRAM_NAME).lef
+
+$(FLOW_DONT_USE): $(FLOW_SCRIPTS)/dont_use.py
+	mkdir -p $(FLOW_VIEWS)
+	$(FLOW_PYTHON) $< $(CELL_LIB_KIT)/sky130_fd_sc_hd__ss_100C_1v60.lib $@
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_DIR)/config.mk \
+    $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) $(FLOW_DONT_USE)
+	@test -n "$(FLOW_RTL)" || { echo "error: no RTL listed in $(DESIGN_JSON)"; exit 1; }
+	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
+	$(FLOW_ORFS) synth
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/constraint_check.tcl STAGE_ODB=1_synth.odb RUN_LOG_NAME_STEM=1_constraint_check
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+$(FLOW_SIZE_MK): $(FLOW_RESULTS)/1_synth.odb $(FLOW_SCRIPTS)/die_size.tcl
+	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	rm -f $@
+	SYNTH_ODB=$< FLOOR_UTILIZATION=$(FLOOR_UTILIZATION) SIZE_MAKEFILE=$@ SIZE_REPORT=$(FLOW_SIZE_RPT) \
+	  $(FLOW_OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/die_size.tcl > $(FLOW_LOGS)/2_0_die_size.log 2>&1; \
+	  status=$$?; cat $(FLOW_LOGS)/2_0_die_size.log; exit $$status
+	test -s $@
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SIZE_MK) $(FLOOR_SCRIPTS)
+	$(FLOW_ORFS) do-floorplan
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+place: $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/constraint_check.tcl STAGE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_3_constraint_check
+
+resize: $(FLOW_RESULTS)/3_4_place_resized.odb
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(FLOW_ORFS) do-3_4_place_resized
+
+detail_place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPTS)/tie_padding.tcl
+	$(FLOW_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+# Latest placed database, else the floorplan
+FLOW_CHECK_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_place.odb))
+
+floorplan_check:
+	@test -n "$(FLOW_CHECK_ODB)" || { echo "FAIL: no floorplan or placed database in $(FLOW_RESULTS)"; exit 1; }
+	mkdir -p $(FLOW_REPORTS)
+	CHECK_ODB=$(FLOW_CHECK_ODB) SIZE_REPORT=$(FLOW_SIZE_RPT) FLOW_CONFIG=$(FLOW_DIR)/config.mk \
+	  $(FLOW_OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/check_floorplan.tcl > $(FLOW_REPORTS)/floorplan_check.rpt 2>&1; \
+	  status=$$?; cat $(FLOW_REPORTS)/floorplan_check.rpt; exit $$status
+
+flow_clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_SIZE_MK)
