@@ -13,7 +13,7 @@ export FLOW_BUILD NUM_CORES
 
 include flow/flow.mk
 
-.PHONY: all ci bench mutants early model cases cases_check image
+.PHONY: all ci bench mutants early model cases cases_check image unit_cells
 
 all: detail_place
 
@@ -65,3 +65,9 @@ image: $(FLOW_RESULTS)/3_place.odb
 	IMAGE_ODB=$< IMAGE_BOXES=$(FLOW_REPORTS)/placed_boxes.txt \
 	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_REPORTS)/placed_boxes.txt runs/placed.png
+
+# ----------------------------------------------------------------------
+# Cells by unit, which set CP_CANDIDATES
+# ----------------------------------------------------------------------
+unit_cells:
+	flow/scripts/unit_cells.sh build/unit_cells

@@ -555,35 +555,36 @@ sampling. Every crossing path is bounded by ``set_max_delay
 12. Size
 ========
 
-The continual-pilot correlator sets the size. A quick synthesis of every
-unit alone (Yosys with ABC on the ss Liberty, withdrawn cells excluded,
-script build/quick in the session that made it, not part of the flow)
-gave the following counts.
+The continual-pilot correlator sets the size. ``make unit_cells``
+(flow/scripts/unit_cells.sh) synthesizes every unit alone with Yosys and
+ABC on the ss Liberty, the withdrawn cells excluded. The following table
+gives its counts (run r01 in runs/) against the plan.
 
-=================  ======  ======
-Unit               Cells   Plan
-=================  ======  ======
-fe_nco             962     4,500 with the derotator
+=================  ===========  ===========
+Unit               Cells        Plan
+=================  ===========  ===========
+fe_nco             962          4,500 (both)
 fe_derotator       2,376
-fe_farrow          7,477   5,000
-gi_delay_line      1,614   1,500
-gi_correlator      3,449   3,500
-cp_correlator      14,297  17,000 at 97 (20,200 at 97)
-sp_estimator       6,377   3,500
-loop_filters       2,619   1,200
-sym_timing         1,188   800
-ahb_slave          155     2,500 with the two below
+fe_farrow          7,477        5,000
+gi_delay_line      1,614        1,500
+gi_correlator      3,391        3,500
+cp_correlator      14,297       17,000 at 97
+sp_estimator       6,434        3,500
+loop_filters       2,619        1,200
+sym_timing         1,123        800
+ahb_slave          155          2,500 (all three)
 reg_bridge         48
 reg_file           3,835
-hunter_sync        44,318  39,500 at 97
-=================  ======  ======
+hunter_sync        44,120       39,500 at 97
+=================  ===========  ===========
 
-The correlator costs about 184 cells per candidate. At 97 candidates the
-block synthesizes to about 50,200 cells, and even the smallest allowed
-value leaves it above the 38,000 placed cells of the plan, so
-``CP_CANDIDATES`` is 65, the value that comes nearest, which gives an
-acquisition range of plus or minus 32 carriers. The flow's synthesis and
-placed counts are in runs/.
+At 97 candidates the correlator has 20,200 cells (about 184 a candidate)
+and the block 50,242. Every value in the allowed range leaves the block
+above the planned 38,000 placed cells, so ``CP_CANDIDATES`` is 65, the
+value that comes nearest. The acquisition range is then plus or minus 32
+carriers. The flow's own synthesis maps adders without ABC and gives more
+cells for about the same area; runs/ gives its synthesized and placed
+counts.
 
 13. Clock gating
 ================

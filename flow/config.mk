@@ -67,7 +67,7 @@ export MACRO_PLACE_HALO    = 10 10
 # ----------------------------------------------------------------------
 export PLACE_DENSITY       = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.05

@@ -42,8 +42,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS   := $(FLOW_DIR)/scripts
 FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.tcl macro_place.tcl \
-                  macro_check.tcl clock_gate_place.tcl unit_regions.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
-PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
+                  macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
+PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl unit_regions.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
 .PHONY: views synth floorplan place resize detail_place floorplan_check flow_clean
 
@@ -123,3 +123,9 @@ floorplan_check:
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_SIZE_MK)
+
+# ----------------------------------------------------------------------
+# Worst paths by class on the placed design
+# ----------------------------------------------------------------------
+path_classes: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/path_classes.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_classes.tcl STAGE_ODB=3_place.odb RUN_LOG_NAME_STEM=3_path_classes

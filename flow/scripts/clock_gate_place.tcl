@@ -50,36 +50,39 @@ proc is_free {taken x1 x2} {
   return 1
 }
 
-# Gates go left and right of the root in turn, two sites apart.
+# Each gate takes the free slot nearest the root, one site clear of its
+# neighbours, searching the top rows.
+set search [expr {round(100.0 * $dbu)}]
+set core_top [[$block getCoreArea] yMax]
 set placed 0
-foreach row $rows {
-  if {$placed == [llength $gates]} {
+foreach inst $gates {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [lrange $rows 0 3] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set taken [taken_sites $block $row]
+    set first [expr {max([$row_box xMin], $root_x - $search)}]
+    set first [expr {[$row_box xMin] + (($first - [$row_box xMin]) / $site_width) * $site_width}]
+    for {set x $first} {$x + $width <= min([$row_box xMax], $root_x + $search)} {incr x $site_width} {
+      if {![is_free $taken [expr {$x - $site_width}] [expr {$x + $width + $site_width}]]} {
+        continue
+      }
+      set cost [expr {abs($x + $width / 2 - $root_x) + ($core_top - [$row_box yMax])}]
+      if {$best == {} || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
+      }
+    }
+  }
+  if {$best == {}} {
     break
   }
-  set row_box [$row getBBox]
-  set site_width [[$row getSite] getWidth]
-  set taken [taken_sites $block $row]
-  set orient [$row getOrient]
-  for {set step 0} {$placed < [llength $gates]} {incr step} {
-    set inst  [lindex $gates $placed]
-    set width [[$inst getMaster] getWidth]
-    set offset [expr {($step / 2) * ($width + 2 * $site_width)}]
-    set x [expr {$step % 2 == 0 ? $root_x + $offset : $root_x - $offset - $width}]
-    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
-    if {abs($x - $root_x) > 40 * $width} {
-      break
-    }
-    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] ||
-        ![is_free $taken [expr {$x - $site_width}] [expr {$x + $width + $site_width}]]} {
-      continue
-    }
-    $inst setOrient $orient
-    $inst setLocation $x [$row_box yMin]
-    $inst setPlacementStatus FIRM
-    lappend taken [list $x [expr {$x + $width}]]
-    puts "Placed [$inst getName] at [expr {$x / double($dbu)}] [expr {[$row_box yMin] / double($dbu)}]"
-    incr placed
-  }
+  lassign $best cost row x
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  puts "Placed [$inst getName] at [expr {$x / double($dbu)}] [expr {[[$row getBBox] yMin] / double($dbu)}]"
+  incr placed
 }
 if {$placed != [llength $gates]} {
   utl::error FLW 931 "placed $placed of [llength $gates] unit clock gates"

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------
 # post_tapcell.tcl
-# Unit clock gates and unit regions after the tap cells
+# Unit clock gates after the tap cells
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] floorplan_plan.tcl]
 source [file join [file dirname [info script]] clock_gate_place.tcl]
-source [file join [file dirname [info script]] unit_regions.tcl]
+

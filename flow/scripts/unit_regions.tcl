@@ -23,8 +23,11 @@ if {$sram_height == 0} {
   utl::error FLW 940 "no $::plan(sram_master) instance found"
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_bottom [expr {int([::plan_logic_band_bottom [$core yMin] $row_height $sram_height])}]
+# The plan's band arithmetic is in um
+set dbu [$block getDefUnits]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set band_bottom_um [::plan_logic_band_bottom [expr {[$core yMin] / double($dbu)}] $row_height [expr {$sram_height / double($dbu)}]]
+set band_bottom [expr {int(round($band_bottom_um * $dbu))}]
 
 # Region shares of the core width
 set regions {
@@ -54,5 +57,5 @@ foreach {name spec} $regions {
   if {$count == 0} {
     utl::error FLW 941 "region unit_$name matched no instance"
   }
-  puts "Region unit_$name: $count instances in x [expr {$x1 / 1000.0}] to [expr {$x2 / 1000.0}] um"
+  puts "Region unit_$name: $count instances in x [expr {$x1 / double($dbu)}] to [expr {$x2 / double($dbu)}] um, y from $band_bottom_um um"
 }

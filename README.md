@@ -1,0 +1,81 @@
+# Hunter-SYNC
+
+Hunter-SYNC is the guard-interval synchronizer of a DVB-T, DVB-T2 and
+ISDB-T demodulator, between the digital front end and the FFT. It
+derotates and resamples the 12-bit I/Q stream, finds symbol start and
+fractional frequency offset from the guard-interval correlation over a
+40,960-sample delay line, finds the integer offset from continual-pilot
+power, and tracks timing and sampling rate from the scattered pilots. It
+is one flat block, `hunter_sync`, in sky130hd at 82.29 MHz with ten
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros, closed on a reduced cell list
+without adder, majority, mux4, latch or drive-16 logic cells.
+
+![Placed design, units coloured](runs/placed.png)
+
+The picture shows the placed design of run r03 (grey: macros and unnamed
+logic; blue and cyan: front end; brown: delay line; orange: guard
+correlator; green: continual-pilot correlator; purple: scattered pilots;
+red: loops; pink: symbol timing; olive: registers).
+
+## Status
+
+The RTL is complete at full size and passes every bench run. The design
+is placed, not routed, and is not signed off. The table gives the targets
+against the measured results, each with its run (runs/) and commit.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | 9.0 cycles a sample | 9.000 | bench workload, b816e64 |
+| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | bench, all runs, b816e64 |
+| Pilot latency | at most 26 cycles | 17 | bench workload and dvbt_2k, b816e64 |
+| Bench runs | all pass | 12 of 12 | signoff bench, 47cf96e |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 20 of 20 | signoff mutants, 47cf96e |
+| Placed cells | about 38,000 | see runs/ | r03 |
+| Setup slack at ss, placed | no worse than -0.6 ns | see runs/ | r03 |
+| Utilization at floorplan | 45% | 45.06% | r02 |
+| Outline | 2:1 | 3,846.06 x 1,923.04 um | r02 |
+
+Open: routing, clock tree, sign-off in both modes, idle power, IR drop,
+DRC and LVS have not been run. signoff/pending and tb/pending list every
+open sign-off item with its figure.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | Self-checking top-level testbench |
+| model/ | Bit-exact Python model and case generator |
+| tests/cases/ | Generated test cases (from model/gen_cases.py) |
+| constraints/ | Functional, shift and flow SDC |
+| flow/ | ORFS configuration, hook scripts and checks |
+| signoff/ | Sign-off configuration, locked limits, open items |
+| doc/ | Specification, interface and plan review |
+| runs/ | Run table, run records and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5,
+Python 3.11 with numpy, KLayout's Python module (for the picture), jq
+and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros.
+
+## Commands
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+self-test, checks that the committed cases equal the generator's output,
+runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`,
+runs the flow through global placement (failing on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), runs `signoff run --early` on the placed database,
+and holds it to the floorplan and scan targets (flow/scripts/check_floorplan.tcl).
+
+| Target | Does |
+|---|---|
+| `make bench` | Bench runs under sign-off |
+| `make mutants` | Bench and mutants under sign-off |
+| `make cases` | Regenerates tests/cases |
+| `make synth`, `floorplan`, `place`, `resize`, `detail_place` | Flow stages, each from the stage before |
+| `make early` | Sign-off's early check on the global placement |
+| `make floorplan_check` | Floorplan and scan targets on the latest database |
+| `make image` | The layout picture from the placed database |
