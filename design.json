@@ -68,7 +68,7 @@
       "+test=case +case=short_guard +seed=6",
       "+test=case +case=dl_8k +seed=7",
       "+test=case +case=carrier_order +seed=8",
-      "+test=case +case=restart_idle +seed=9",
+      "+test=case +case=restart_idle,full_scale +seed=9",
       "+test=ahb,command +seed=10",
       "+test=resets +seed=11",
       "+test=irq +seed=12"

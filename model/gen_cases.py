@@ -67,6 +67,7 @@ class Stream:
     p1_length: int = 0
     fixed_delta: float = None
     stop: tuple = ("timing_error", 1, 2000)
+    level: float = LEVEL
 
     @property
     def n(self):
@@ -86,6 +87,7 @@ class Case:
     idle_tail: int = 0
     seed: int = 1
     mid_writes: list = field(default_factory=list)
+    thresholds: bool = False
 
 
 def gains_word(kp_f, ki_f, kp_r, ki_r, kp_t, ki_t):
@@ -202,11 +204,11 @@ class Waveform:
         offset = (stream.offset_carriers + stream.offset_fraction) / n
         signal *= np.exp(2j * np.pi * offset * slots)
         rms = math.sqrt(np.mean(np.abs(signal) ** 2) / 2.0)
-        signal *= LEVEL / rms
-        sigma = LEVEL / 10.0 ** (stream.snr_db / 20.0)
+        signal *= stream.level / rms
+        sigma = stream.level / 10.0 ** (stream.snr_db / 20.0)
         signal += sigma * (rng.standard_normal(len(signal)) + 1j * rng.standard_normal(len(signal)))
-        i_values = np.clip(np.rint(signal.real), -2047, 2047).astype(int)
-        q_values = np.clip(np.rint(signal.imag), -2047, 2047).astype(int)
+        i_values = np.clip(np.rint(signal.real), -2048, 2047).astype(int)
+        q_values = np.clip(np.rint(signal.imag), -2048, 2047).astype(int)
 
         self.offset_carriers = offset * n
         self.times = times
@@ -503,6 +505,172 @@ def two_streams(case, cp_candidates, latency):
 
 
 # ----------------------------------------------------------------------
+# Saturation thresholds
+# ----------------------------------------------------------------------
+
+# Values before saturation on both sides of each 12-bit limit
+THRESHOLD_VALUES = tuple(range(2045, 2050)) + tuple(range(-2050, -2045))
+TAIL_MARGIN = 4
+
+
+def input_phases(model, count):
+    phases = []
+    phase = 0
+    for index in range(count):
+        phases.append(phase)
+        phase = (phase + model.nco_step_used[index]) & hs.MASK32
+    return phases
+
+
+def derotate_raw(x_i, x_q, phase):
+    sine, cosine = hs.sine_cosine(phase)
+    return hs.rnd(x_i * cosine + x_q * sine, 11), hs.rnd(x_q * cosine - x_i * sine, 11)
+
+
+def farrow_raw(p0, p1, p2, p3, mu):
+    b1 = p2 - p0
+    b2 = 2 * p0 - 5 * p1 + 4 * p2 - p3
+    b3 = -p0 + 3 * p1 - 3 * p2 + p3
+    mu2 = (mu * mu) >> 12
+    mu3 = (mu2 * mu) >> 12
+    return p1 + hs.rnd(b1 * mu + b2 * mu2 + b3 * mu3, 13)
+
+
+def craft_input(phase, target_i, target_q):
+    """Input whose derotation before saturation is exactly the target, or None."""
+    sine, cosine = hs.sine_cosine(phase)
+    gain = 2048.0 / (cosine * cosine + sine * sine)
+    x_i = int(round((target_i * cosine - target_q * sine) * gain))
+    x_q = int(round((target_i * sine + target_q * cosine) * gain))
+    for d_i in (0, -1, 1, -2, 2):
+        for d_q in (0, -1, 1, -2, 2):
+            a, b = x_i + d_i, x_q + d_q
+            if (-2048 <= a <= 2047 and -2048 <= b <= 2047
+                    and derotate_raw(a, b, phase) == (target_i, target_q)):
+                return a, b
+    return None
+
+
+def farrow_taps(target, mu, rng):
+    """Taps p0 to p3 whose interpolation at mu is exactly the target."""
+    mu2 = (mu * mu) >> 12
+    mu3 = (mu2 * mu) >> 12
+    p1 = np.arange(-2048, 2048, dtype=np.int64)
+    for _ in range(2000):
+        if rng.integers(0, 2):
+            p0, p2, p3 = (int(v) for v in rng.integers(-2048, 2048, 3))
+        else:
+            # overshoot: p0 and p3 far from p1 and p2
+            sign = 1 if rng.integers(0, 2) else -1
+            p2 = sign * int(rng.integers(1500, 2048))
+            p0, p3 = (-sign * int(rng.integers(1500, 2048)) for _ in range(2))
+        b1 = p2 - p0
+        b2 = 2 * p0 - 5 * p1 + 4 * p2 - p3
+        b3 = -p0 + 3 * p1 - 3 * p2 + p3
+        raw = p1 + ((b1 * mu + b2 * mu2 + b3 * mu3 + 4096) >> 13)
+        hits = p1[raw == target]
+        if len(hits):
+            return p0, int(rng.choice(hits)), p2, p3
+    return None
+
+
+def threshold_reach(model, samples, first):
+    """Derotator and Farrow values before saturation from input first on."""
+    phases = input_phases(model, len(samples))
+    rotated = []
+    derotator = ([], [])
+    for index, (_, word) in enumerate(samples):
+        raw = derotate_raw(*hs.unpack(word), phases[index])
+        rotated.append(tuple(hs.sat(v, 12) for v in raw))
+        if index >= first:
+            derotator[0].append(raw[0])
+            derotator[1].append(raw[1])
+    farrow = ([], [])
+    for output in model.outputs:
+        if output.input >= first + 3:
+            taps = rotated[output.input - 3:output.input + 1]
+            for part in (0, 1):
+                farrow[part].append(farrow_raw(*(t[part] for t in taps), output.mu))
+    return phases, derotator, farrow
+
+
+def threshold_tail(case, result, cp_candidates, latency):
+    """Replaces the inputs after the last span end so that the derotator and
+    the Farrow filter reach both sides of each saturation limit."""
+    stream = case.streams[0]
+    model = result["model"]
+    waveform = result["waveforms"][0]
+    samples = list(waveform.samples)
+    rng = np.random.default_rng([case.seed, 3])
+    last_span = max(entry[1] for entry in model.log if entry[0] == "span")
+    first = next(i for i, (cycle, _) in enumerate(samples) if cycle > last_span) + TAIL_MARGIN
+    phases = input_phases(model, len(samples))
+    mus = {}
+    for output in model.outputs:
+        mus.setdefault(output.input, []).append(output.mu)
+
+    def place(index, target_i, target_q):
+        crafted = craft_input(phases[index], target_i, target_q)
+        if crafted is None:
+            return False
+        samples[index] = (samples[index][0], hs.pack(*crafted))
+        return True
+
+    # Derotator: one component on a target, the other free
+    index = first
+    for target in THRESHOLD_VALUES:
+        for part in (0, 1):
+            for _ in range(500):
+                other = int(rng.integers(-1500, 1501))
+                if place(index, *((target, other) if part == 0 else (other, target))):
+                    break
+            else:
+                raise RuntimeError(f"{case.name}: no input for derotator value {target}")
+            index += 1
+
+    # Farrow: four inputs whose single output lands on a target in one
+    # component, the other component free
+    for target in THRESHOLD_VALUES:
+        for part in (0, 1):
+            while len(mus.get(index + 3, [])) != 1:
+                index += 1
+                if index + 3 >= len(samples) - TAIL_MARGIN:
+                    raise RuntimeError(f"{case.name}: stream too short for the threshold inputs")
+            mu = mus[index + 3][0]
+            for _ in range(200):
+                taps = farrow_taps(target, mu, rng)
+                if taps is None:
+                    raise RuntimeError(f"{case.name}: no Farrow taps for {target} at mu {mu}")
+                others = [int(v) for v in rng.integers(-1000, 1001, 4)]
+                pairs = [(a, b) if part == 0 else (b, a) for a, b in zip(taps, others)]
+                if all(craft_input(phases[index + j], *pairs[j]) for j in range(4)):
+                    for j in range(4):
+                        place(index + j, *pairs[j])
+                    break
+            else:
+                raise RuntimeError(f"{case.name}: Farrow taps for {target} not reachable")
+            index += 4
+
+    # Second run: nothing before the tail moves, every value is reached
+    waveform.samples = samples
+    before = [(o.cycle, o.word()) for o in model.outputs if o.input < first]
+    model, planner, pre_ops, _ = run_with_retries(
+        case, lambda: build_model(case, stream, cp_candidates, latency), [waveform], latency)
+    if [(o.cycle, o.word()) for o in model.outputs if o.input < first] != before:
+        raise RuntimeError(f"{case.name}: threshold inputs change earlier outputs")
+    new_phases, derotator, farrow = threshold_reach(model, samples, first)
+    if new_phases != phases:
+        raise RuntimeError(f"{case.name}: threshold inputs change the NCO phase")
+    for unit, values in (("derotator", derotator), ("Farrow", farrow)):
+        for part, name in ((0, "I"), (1, "Q")):
+            missing = sorted(set(THRESHOLD_VALUES) - set(values[part]))
+            if missing:
+                raise RuntimeError(f"{case.name}: {unit} {name} never reaches {missing}")
+    result.update(model=model, planner=planner, pre_ops=pre_ops)
+    return result
+
+
+# ----------------------------------------------------------------------
 # Checks on the generated stimulus
 # ----------------------------------------------------------------------
 
@@ -525,6 +693,33 @@ def bracket_effective(case, result, latency):
 
 def count_events(log, kind):
     return sum(1 for entry in log if entry[0] == kind)
+
+
+def integer_sums(case, result, cp_candidates):
+    """Accumulator of each candidate in the symbol that gave the first integer result."""
+    stream = case.streams[0]
+    half = (cp_candidates - 1) // 2
+    found = next(entry[1] for entry in result["model"].log if entry[0] == "cp_found")
+    kmax_cycle = found - 1 - hs.LATENCY["kmax_to_cp_found"]
+    carriers = sorted(result["planner"].carriers)
+    end = next(i for i, c in enumerate(carriers) if c[0] == kmax_cycle and c[1] == stream.kmax)
+    start = max(i for i in range(end + 1) if carriers[i][1] == 0)
+    power = {}
+    for _, index, word in carriers[start:end + 1]:
+        c_i, c_q = hs.unpack(word)
+        power[index] = hs.usat((c_i * c_i + c_q * c_q) >> 13, 10)
+    sums = {}
+    for d in range(-half, half + 1):
+        sums[d] = sum(power.get(k + d, 0) for k in stream.continual if k + half <= stream.kmax)
+    return sums
+
+
+def deepest_peak(case, result):
+    """Highest corrected-sample number of a span peak in a case without restart."""
+    stream = case.streams[0]
+    span = stream.n + stream.guard
+    peaks = [entry[3] for entry in result["model"].log if entry[0] == "span"]
+    return max(k * span + peak for k, peak in enumerate(peaks))
 
 
 def summary(case, result):
@@ -572,7 +767,7 @@ def make_cases(cp_candidates):
         name="dvbt_2k",
         streams=[Stream(nmode=1, guard=64, kmax=1704, continual=DVBT_2K_CONTINUAL,
                         offset_carriers=half, offset_fraction=-0.31, rate_ppm=-30.0,
-                        start_offset=1000, symbols=14, stop=("timing_error", 5, 3000))],
+                        start_offset=1000, symbols=14, stop=("span", 9, 2000))],
         gains=dict(kp_f=3, ki_f=7, kp_r=0, ki_r=5, kp_t=6, ki_t=4),
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
         bracket=(1, 3), bracket_bias=8.0, seed=102))
@@ -587,12 +782,14 @@ def make_cases(cp_candidates):
         acq=dict(gi_spans=2, cp_symbols=2, discard=0, backoff=3),
         seed=103))
 
+    # The stream starts 7,900 samples into the first symbol, so the first
+    # span peaks 292 samples after N and the window opens soon after lock.
     cases.append(Case(
         name="t2_32k",
         streams=[Stream(nmode=5, guard=8192, kmax=27264, dx=24, dy=4,
                         continual=random_continual(17, 27264, 64, 24),
                         offset_carriers=5, offset_fraction=0.37, snr_db=22.0,
-                        start_offset=0, symbols=2, stop=("cp_found", 1, 2700))],
+                        start_offset=7900, symbols=2, stop=("cp_found", 1, 2700))],
         gains=dict(kp_f=6, ki_f=0, kp_r=8, ki_r=0, kp_t=6, ki_t=0),
         acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=4),
         seed=104))
@@ -659,6 +856,16 @@ def make_cases(cp_candidates):
     case.mid_writes = [(hs.ADDRESS["MODE"], second.nmode), (hs.ADDRESS["GUARD"], second.guard),
                        (hs.ADDRESS["KMAX"], second.kmax)]
     cases.append(case)
+
+    # Two continual pilots, so the integer search is won by less than 256
+    cases.append(Case(
+        name="full_scale",
+        streams=[Stream(nmode=0, guard=32, kmax=852, continual=(200, 517),
+                        offset_carriers=21, offset_fraction=0.21, rate_ppm=-60.0, level=1300.0,
+                        start_offset=300, symbols=12, stop=("timing_error", 1, 2500))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=0, ki_r=4, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
+        tq=1300, seed=111, thresholds=True))
     return cases
 
 
@@ -683,10 +890,10 @@ def write_case(directory, case, result, cp_candidates, latency):
                      + [op["cycle"] for op in mid_ops])
     end_cycle = last_event + (case.idle_tail or POST_WAIT)
 
-    post = model.post_registers()
     post_masks = {"STATUS": 0x1F07, "NCO_STEP": 0xFFFFFFFF, "RATE_STEP": 0x03FFFFFF,
-                  "INT_OFFSET": 0xFF, "WINDOW": 0xFFFF}
-    post_ops = [(2, hs.ADDRESS[name], post[name], mask) for name, mask in post_masks.items()]
+                  "INT_OFFSET": 0xFF, "GI_ANGLE": 0xFFFF, "SP_ERROR": 0xFFFF, "WINDOW": 0xFFFF}
+    post_ops = [(2, hs.ADDRESS[name], model.read(hs.ADDRESS[name]), mask)
+                for name, mask in post_masks.items()]
 
     meta = [end_cycle, case.streams[0].nmode,
             latency["pilot_to_step"] if case.bracket else 0, 900, 0, 0, 0, 0]
@@ -720,6 +927,8 @@ def generate(case, cp_candidates, latency):
         result = two_streams(case, cp_candidates, latency)
     else:
         result = single_stream(case, cp_candidates, latency)
+    if case.thresholds:
+        result = threshold_tail(case, result, cp_candidates, latency)
     if case.bracket:
         if len(result["planner"].bracket_reads) != 2:
             raise RuntimeError(f"{case.name}: bracket windows not reached")
@@ -742,6 +951,18 @@ def check(case, result, cp_candidates):
         raise RuntimeError(f"{name}: no phase reload")
     if name == "short_guard" and min(info["boundary_bursts"]) < 1:
         raise RuntimeError(f"{name}: no burst across a word boundary")
+    if name == "full_scale":
+        if info["int_found"][:1] != [stream.offset_carriers]:
+            raise RuntimeError(f"{name}: integer offset {info['int_found']}")
+        # bit 8 of the winning sum decides the search
+        sums = sorted(integer_sums(case, result, cp_candidates).values())
+        if not 256 <= sums[-1] < 512 or sums[-1] - sums[-2] >= 256:
+            raise RuntimeError(f"{name}: integer search won by {sums[-1]} over {sums[-2]}")
+    if name == "dvbt_2k":
+        # a span peak after the subtracted terms read the fifth delay-line macro
+        peak = deepest_peak(case, result)
+        if peak < 4 * 512 * 8 + stream.guard:
+            raise RuntimeError(f"{name}: last span peak at sample {peak}")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:

@@ -99,9 +99,16 @@ module hunter_sync_tb;
   longint cycle       = 0;
   longint hcycle      = 0;
 
+  // clk_held keeps clk low from its next falling edge on
+  bit clk_held = 1'b0;
+
   initial begin : core_clock
     wait (clocks_on);
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk)            clk = 1'b0;
+      else if (!clk_held) clk = 1'b1;
+    end
   end
 
   // hclk_strobe samples the slave's outputs 1 ns before each rising edge
@@ -296,6 +303,7 @@ module hunter_sync_tb;
   bit          mirror_known [0:1023];
   int          expect_mode  = -1;
   int          outputs_seen = 0;
+  bit          outputs_barred = 1'b0;
 
   function automatic int reg_index(input logic [11:0] addr);
     for (int i = 0; i < REG_COUNT; i++)
@@ -955,6 +963,8 @@ module hunter_sync_tb;
       else if (fft_valid && !rst_n)
         fail("fft_valid while rst_n is low");
       else if (fft_valid) begin
+        if (outputs_barred)
+          fail("fft_valid after the core reset with no input since");
         if ($isunknown({fft_data, fft_symbol_start, fft_mode}))
           fail("unknown fft_data, fft_symbol_start or fft_mode with fft_valid");
         outputs_seen++;
@@ -1503,6 +1513,59 @@ module hunter_sync_tb;
     check_after_reset(x, x_a, x_b, y, y_expect, what);
   endtask
 
+  // The input is stopped and clk is held low hold_at cycles after the last
+  // fe_valid, while that sample sits in the transfer stages to the east
+  // edge. rst_n is pulsed with test_mode set, so the core leaves reset in
+  // the first clk edge and any valid bit that the reset missed shows up
+  // as an output.
+  task automatic held_clock_reset(input int hold_at);
+    longint fed;
+
+    stage = $sformatf("rst_n with clk held %0d cycles after an input", hold_at);
+    allow_ns(2.0e6);
+    wait_cycles(rand_range(20, 60));
+    @(negedge clk);
+    #1.0;
+    fed             = post_cyc[(post_n - 1) % POST_SIZE];
+    traffic_samples = 1'b0;
+    while (cycle < fed + hold_at) @(negedge clk);
+    clk_held = 1'b1;
+    #(period_ns);
+    fe_valid  = 1'b0;
+    car_valid = 1'b0;
+
+    test_mode = 1'b1;
+    rst_n     = 1'b0;
+    mirror_core_reset();
+    #(core_reset_ns);
+    rst_n = 1'b1;
+    model_start(1'b0);
+    expect_mode = 1;
+
+    // no falling clk edge saw the reset, so the carrier symbol restarts here
+    car_pos  = 0;
+    car_next = cycle + 8;
+    #(period_ns);
+    outputs_barred = 1'b1;
+    clk_held       = 1'b0;
+    wait_cycles(4);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(40);
+    outputs_barred = 1'b0;
+    wait_core_ready();
+    check_reset_values();
+
+    // outputs come back with the next inputs
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(50);
+    model_resync();
+    samples_on(1'b1);
+    wait_cycles(150 * 11);
+    if (model_outputs < 100)
+      fail($sformatf("%0d outputs in the 150 inputs after the reset with clk held", model_outputs));
+  endtask
+
   task automatic test_reset();
     int          length_read;
     int          length_write;
@@ -1543,6 +1606,10 @@ module hunter_sync_tb;
       if (model_outputs < 100)
         fail($sformatf("%0d outputs in the 150 inputs after ENABLE", model_outputs));
     end
+
+    // rst_n with clk held, the east transfer stages full
+    for (int hold_at = 12; hold_at <= 13; hold_at++)
+      held_clock_reset(hold_at);
 
     // each reset alone and both, at their minimum, at a random moment
     for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++)
