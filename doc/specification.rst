@@ -647,13 +647,14 @@ Upper macro row (MX)           416.5
 Logic band                     about 868
 =============================  ===========
 
-The logic band holds 0.43 mm2 of cells in 3.32 mm2. The front end lies in
-a region on the west third of the band, and the pilot units and the
-output stage in a region on the east part, next to their pins. The
-delay-line control, guard correlator, loops and registers fill the
-middle, under the north pins. The scripts find macros, gates and units by
-query (flow/scripts/macro_place.tcl, clock_gate_place.tcl,
-unit_regions.tcl).
+The logic band holds 0.43 mm2 of cells in 3.32 mm2. The plan places
+the front end on the west, the delay-line control, guard correlator,
+loops and registers in the middle under the north pins, and the pilot
+units and the output stage on the east. The placer does not yet follow
+that order: in the first placement (runs/r02) the continual-pilot
+correlator lies on the west half, and guide regions for the units made
+the placer diverge or stall (runs/r03, r05). The scripts find macros and
+gates by query (flow/scripts/macro_place.tcl, clock_gate_place.tcl).
 
 Pins follow the data flow: the front end on the west, the FFT in both
 directions on the east, the AHB, interrupt and scan ports on the north,

@@ -43,7 +43,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_SCRIPTS   := $(FLOW_DIR)/scripts
 FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.tcl macro_place.tcl \
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
-PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl unit_regions.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
+PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
 .PHONY: views synth floorplan place resize detail_place floorplan_check flow_clean
 

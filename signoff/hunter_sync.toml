@@ -38,3 +38,4 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
