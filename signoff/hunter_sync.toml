@@ -39,3 +39,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
 
+# ----------------------------------------------------------------------
+# Scan ports in the functional mode
+# ----------------------------------------------------------------------
+# scan_en is held at 0 here; the ports keep 40% of the core period, as
+# the SDC gives them (chain 7 gets 40% of the fabric period, which is
+# longer and so tighter).
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.861]
+output_ns = [0.0, 4.861]
