@@ -64,7 +64,7 @@ tests/cases/, and flow runs as in runs/.
      - Serious
      - The read-data holding register has no reset. Such a read may end
        OKAY with the data from before the reset.
-     - Bench run ``test=resets`` (``rst_n`` asserted in every cycle of a
+     - Bench run ``test=resets,seed=11`` (``rst_n`` asserted in every cycle of a
        read and of a write handshake).
    * - R6
      - The first Farrow output uses unreset taps and the first scattered
@@ -112,13 +112,13 @@ tests/cases/, and flow runs as in runs/.
      - Minor
      - The OR is registered in a core flop before the synchronizer. The
        interface states the fall bound and the read-back rule.
-     - Bench run ``test=irq``.
+     - Bench run ``test=irq,seed=12``.
    * - R12
      - A 9 ns logic stage leaves about 1 mm of wire at ss.
      - Minor
      - About 8 ns of logic a stage and a plain register stage on every
        transfer over 1 mm.
-     - Placed timing at ss, worst paths by class in runs/.
+     - Placed timing at ss, worst paths by class in runs/r06_placed.rst.
    * - R13
      - The latency margins did not match the stage tables.
      - Minor

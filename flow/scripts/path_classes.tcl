@@ -36,9 +36,15 @@ class_report "from inputs" -from [all_inputs]
 class_report "to outputs" -to [all_outputs]
 
 # Registers of each unit
+set all_flops [all_registers -cells]
 foreach unit {u_fe_nco u_fe_derotator u_fe_farrow u_delay_line u_gi_correlator
               u_cp_correlator u_sp_estimator u_loop_filters u_sym_timing u_reg_file} {
-  set registers [get_cells -quiet "$unit.*" -filter "is_sequential == true"]
+  set registers {}
+  foreach cell $all_flops {
+    if {[string first "$unit." [get_full_name $cell]] == 0} {
+      lappend registers $cell
+    }
+  }
   if {[llength $registers] == 0} {
     utl::error FLW 950 "no registers found for $unit"
   }

@@ -12,7 +12,7 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Placed design, units coloured](runs/placed.png)
 
-The picture shows the placed design of run r03 (grey: macros and unnamed
+The picture shows the placed design of run r06 (grey: macros and unnamed
 logic; blue and cyan: front end; brown: delay line; orange: guard
 correlator; green: continual-pilot correlator; purple: scattered pilots;
 red: loops; pink: symbol timing; olive: registers).
@@ -25,19 +25,28 @@ against the measured results, each with its run (runs/) and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | bench workload, b816e64 |
-| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | bench, all runs, b816e64 |
-| Pilot latency | at most 26 cycles | 17 | bench workload and dvbt_2k, b816e64 |
-| Bench runs | all pass | 12 of 12 | signoff bench, 47cf96e |
-| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 20 of 20 | signoff mutants, 47cf96e |
-| Placed cells | about 38,000 | see runs/ | r03 |
-| Setup slack at ss, placed | no worse than -0.6 ns | see runs/ | r03 |
-| Utilization at floorplan | 45% | 45.06% | r02 |
-| Outline | 2:1 | 3,846.06 x 1,923.04 um | r02 |
+| Throughput | 9.0 cycles a sample | 9.000 | bench workload, f1eef01 |
+| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | bench, all runs, f1eef01 |
+| Pilot latency | at most 26 cycles | 17 | bench workload and dvbt_2k, f1eef01 |
+| Bench runs | all pass | 12 of 12 | signoff bench, f1eef01 |
+| Mutants | 26 of 30, 14 of 20 in control | passes (3 survivors) | signoff mutants, f1eef01 |
+| CP_CANDIDATES | 65 to 97, nearest 38,000 placed cells | 65 | r01, 5df5ad5 |
+| Placed cells | about 38,000 | 80,254 (15,441 placement buffers) | r06, 075ea12 |
+| Setup slack at ss, placed | no worse than -0.6 ns | +0.11 ns, TNS 0 | r06, 075ea12 |
+| Hold slack at ff, placed | not negative | +0.16 ns | r06, 075ea12 |
+| Utilization at floorplan | 45% | 45.06% | r06, 075ea12 |
+| Outline | 2:1 | 3,846.06 x 1,923.04 um | r06, 075ea12 |
+| Floorplan and scan targets | check passes | passes | r06, 075ea12 |
+| Early sign-off (constraints, taps) | passes | passes | r06, d45888d |
 
-Open: routing, clock tree, sign-off in both modes, idle power, IR drop,
-DRC and LVS have not been run. signoff/pending and tb/pending list every
-open sign-off item with its figure.
+Placed timing rests on ideal clocks and placement parasitics, and SRAM
+paths on the macro's typical-only view, so they are estimates. Closed:
+the RTL at full size with its bench and mutants, the constraints, and
+placed timing within the period. Open: the placed cell count is twice the
+plan although cell area is on plan (runs/r04 says why), the units do not
+yet follow the planned data-flow order in the logic band (runs/r05), and
+routing, clock tree, sign-off in both modes, idle power, IR drop, DRC and
+LVS have not been run. signoff/pending lists every open sign-off item.
 
 ## Layout of the repository
 
