@@ -681,3 +681,12 @@ testbench (tb/) replays each case cycle by cycle and compares every
 output, and its other runs cover the AHB protocol, both resets and the
 interrupt. Its workload run prints the throughput and the two latencies.
 doc/design_review.rst maps each review finding to its test or run.
+
+The mutant draw of sign-off (seed 0) leaves three survivors that no run
+kills yet. The frequency loop's PI output never reaches its upper
+saturation, so a wrong saturation constant is invisible
+(rtl/pi_filter.sv). A bit of the derotator's saturation compare matters
+only within 16 LSB of full scale, which the full-scale stream does not
+hit on that component (rtl/fe_derotator.sv). The argmax tree's busy flag
+stuck at 1 only keeps the unit clock running (rtl/cp_argmax.sv), which
+no output shows.
