@@ -556,7 +556,7 @@ def farrow_taps(target, mu, rng):
     mu2 = (mu * mu) >> 12
     mu3 = (mu2 * mu) >> 12
     p1 = np.arange(-2048, 2048, dtype=np.int64)
-    for _ in range(2000):
+    for _ in range(300):
         if rng.integers(0, 2):
             p0, p2, p3 = (int(v) for v in rng.integers(-2048, 2048, 3))
         else:
@@ -629,27 +629,31 @@ def threshold_tail(case, result, cp_candidates, latency):
             index += 1
 
     # Farrow: four inputs whose single output lands on a target in one
-    # component, the other component free
+    # component, the other component free. A small mu cannot overshoot,
+    # so the search moves on to later inputs.
     for target in THRESHOLD_VALUES:
         for part in (0, 1):
-            while len(mus.get(index + 3, [])) != 1:
-                index += 1
-                if index + 3 >= len(samples) - TAIL_MARGIN:
-                    raise RuntimeError(f"{case.name}: stream too short for the threshold inputs")
-            mu = mus[index + 3][0]
-            for _ in range(200):
-                taps = farrow_taps(target, mu, rng)
-                if taps is None:
-                    raise RuntimeError(f"{case.name}: no Farrow taps for {target} at mu {mu}")
-                others = [int(v) for v in rng.integers(-1000, 1001, 4)]
-                pairs = [(a, b) if part == 0 else (b, a) for a, b in zip(taps, others)]
-                if all(craft_input(phases[index + j], *pairs[j]) for j in range(4)):
+            while True:
+                while len(mus.get(index + 3, [])) != 1:
+                    index += 1
+                    if index + 3 >= len(samples) - TAIL_MARGIN:
+                        raise RuntimeError(f"{case.name}: stream too short for the threshold inputs")
+                pairs = None
+                for _ in range(200):
+                    taps = farrow_taps(target, mus[index + 3][0], rng)
+                    if taps is None:
+                        break
+                    others = [int(v) for v in rng.integers(-1000, 1001, 4)]
+                    candidate = [(a, b) if part == 0 else (b, a) for a, b in zip(taps, others)]
+                    if all(craft_input(phases[index + j], *candidate[j]) for j in range(4)):
+                        pairs = candidate
+                        break
+                if pairs:
                     for j in range(4):
                         place(index + j, *pairs[j])
+                    index += 4
                     break
-            else:
-                raise RuntimeError(f"{case.name}: Farrow taps for {target} not reachable")
-            index += 4
+                index += 1
 
     # Second run: nothing before the tail moves, every value is reached
     waveform.samples = samples
@@ -862,9 +866,9 @@ def make_cases(cp_candidates):
         name="full_scale",
         streams=[Stream(nmode=0, guard=32, kmax=852, continual=(200, 517),
                         offset_carriers=21, offset_fraction=0.21, rate_ppm=-60.0, level=1300.0,
-                        start_offset=300, symbols=12, stop=("timing_error", 1, 2500))],
+                        start_offset=0, symbols=12, stop=("timing_error", 1, 2500))],
         gains=dict(kp_f=3, ki_f=7, kp_r=0, ki_r=4, kp_t=6, ki_t=4),
-        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
+        acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=2),
         tq=1300, seed=111, thresholds=True))
     return cases
 

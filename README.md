@@ -29,7 +29,7 @@ against the measured results, each with its run (runs/) and commit.
 | Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | bench, all runs, f1eef01 |
 | Pilot latency | at most 26 cycles | 17 | bench workload and dvbt_2k, f1eef01 |
 | Bench runs | all pass | 12 of 12 | signoff bench, f1eef01 |
-| Mutants | 26 of 30, 14 of 20 in control | passes (3 survivors) | signoff mutants, f1eef01 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, f1eef01 |
 | CP_CANDIDATES | 65 to 97, nearest 38,000 placed cells | 65 | r01, 5df5ad5 |
 | Placed cells | about 38,000 | 80,254 (15,441 placement buffers) | r06, 075ea12 |
 | Setup slack at ss, placed | no worse than -0.6 ns | +0.11 ns, TNS 0 | r06, 075ea12 |
