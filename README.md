@@ -42,8 +42,9 @@ against the measured results, each with its run (runs/) and commit.
 Placed timing rests on ideal clocks and placement parasitics, and SRAM
 paths on the macro's typical-only view, so they are estimates. Closed:
 the RTL at full size with its bench and mutants, the constraints, and
-placed timing within the period. Open: the placed cell count is twice the
-plan although cell area is on plan (runs/r04 says why), the units do not
+placed timing within the period. Open: the placed cell count (80,254)
+is over the limits' ceiling of 76,000 and twice the plan although cell
+area is on plan (runs/r04 says why), the units do not
 yet follow the planned data-flow order in the logic band (runs/r05), and
 routing, clock tree, sign-off in both modes, idle power, IR drop, DRC and
 LVS have not been run. signoff/pending lists every open sign-off item.
