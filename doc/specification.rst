@@ -100,8 +100,9 @@ Unit                   Function
 ``fe_nco`` keeps a 32-bit phase ``P``, cleared by reset and by restart.
 Each accepted input sample is derotated by the current ``P``, and then
 ``P`` advances by the 32-bit NCO step ``S`` (``P = wrap(P + S, 32)``). The
-step is a register of ``loop_filters`` (section 7.4). The value of ``S``
-that an input sample adds is the one held in the cycle after its
+step is a register of ``loop_filters`` (section 7.4), which the phase
+accumulator reads directly, so the NCO holds no copy of it. The value of
+``S`` that an input sample adds is the one held in the cycle after its
 ``fe_valid`` (section 10.3 gives when updates become visible).
 
 3.2 Sine table
@@ -154,6 +155,12 @@ unsigned, 24 fractional bits, about 2^24) comes from ``loop_filters``
 Because ``R`` is held within 2^23 + 1 and 3 * 2^23, each input gives zero,
 one or two outputs. The second output of a sample (a burst) leaves one
 cycle after the first.
+
+``fe_farrow`` copies ``R`` into its step register (``step_q``, reset to
+2^24). The copy holds a new ``R`` from the second cycle in which
+``loop_filters`` presents it, whether or not ``fe_valid`` is high, so an
+update that arrives during a T2 P1 symbol or after the end of a burst is
+not lost.
 
 4.2 Interpolator
 ----------------
@@ -244,7 +251,8 @@ position ``u = m mod (N + G)`` counted from restart. In each span it keeps
 the largest M (a later equal value does not replace it), its position
 ``u_peak`` and gamma at that position. At the end of a span (u = N + G -
 1) it reports ``u_peak`` and the angle of gamma (section 5.5), and the
-next span starts with the first sample as its peak.
+next span starts with the first sample as its peak, unless the span is
+blanked (section 5.6).
 
 5.5 Vectoring CORDIC
 --------------------
@@ -259,6 +267,31 @@ bits. If x is negative, (x, y) = (-x, -y) and the angle starts at
 
 with ``ATAN[i] = round(atan(2^-i) * 65536 / (2 * pi))`` and z wrapped to
 16 bits. The result is z. Two iterations are made each cycle.
+
+5.6 Blanking after a correction
+-------------------------------
+
+An acquisition correction changes the NCO step at once, at fractional
+lock and at the integer result (section 7.2). The tracking updates of the
+frequency loop do not count as corrections. After a correction the delay
+line still holds samples derotated at the old frequency, and their
+products with the new samples rotate over the window, so the span result
+would be noise. The correlator therefore gives no span result until N + G
+samples derotated with the new step have been written to the delay line.
+
+Let T be the first cycle in which ``nco_step`` holds the corrected step.
+A corrected sample counts as derotated with the new step when the newest
+of its four input samples added the new step to P, which is exactly the
+case for every sample whose ``z_valid`` falls in cycle T + 10 or later.
+The samples with ``z_valid`` in cycles T - 2 to T + 9 were in the
+pipeline when the step changed. They are written and summed as usual but
+are not counted. A span whose last sample has ``z_valid`` in cycle T - 2
+or later gives no result (no ``span_valid``, so neither ``u_peak`` nor
+the angle reaches the loops, ``sym_timing`` or ``GI_ANGLE``) unless it is
+the N + G-th counted sample or comes after it. A second correction
+before the count ends starts it again. The sums, the span position and
+the peak search run on, and ``sym_timing`` keeps counting from the last
+window start, so ``fft_symbol_start`` continues.
 
 6. Pilot units
 ==============
@@ -314,6 +347,14 @@ symbol is the CORDIC angle of ``(zI >>> 8, zQ >>> 8)`` (taken as 20-bit)
 and goes to the sampling-rate loop. The scattered-pilot unit runs in the
 pilot phase and track states, using the expected phase of the symbol.
 
+Before the timing error is formed, the phase that the detector of
+section 6.4 finds in the carriers up to and including the last pilot is
+compared with the expected phase that selected the pilots. When they
+differ, the symbol gives no timing error (no ``sp_err_valid``), so the
+sampling-rate filter, its integrator and ``SP_ERROR`` are left unchanged.
+This happens at a T2 frame boundary, where the frame length need not be a
+multiple of DY and the phase restarts at 0.
+
 6.4 Pilot phase detector
 ------------------------
 
@@ -326,7 +367,9 @@ the next symbol (detected + 1, modulo DY) and acquisition moves to track.
 In track the expected phase steps by one per symbol. When the detected
 phase differs from the expected phase in two consecutive symbols, the
 expected phase for the next symbol is reloaded from the second detection
-and the status bit for a phase reload is set.
+and the status bit for a phase reload is set. The check of section 6.3
+uses the bins up to the last pilot and does not change this rule, which
+uses the bins at KMAX.
 
 7. Loops
 ========
@@ -446,6 +489,10 @@ PI filter and step register                          3
 Total                                                16
 ===================================================  ======
 
+The phase check of section 6.3 is registered three cycles after the last
+pilot's ``car_valid``, beside the product pipeline, and gates the start of
+the CORDIC, so it adds no cycle.
+
 10.3 Update timing
 ------------------
 
@@ -460,6 +507,9 @@ Event                                                  Cycles  Visible in
 ``fe_valid`` of an input                               1       NCO step that it adds
 ``fe_valid`` of an input                               5       Farrow step it uses
 Last scattered pilot (``car_valid``)                   17      Farrow step register
+New ``R`` presented by ``loop_filters``                1       Farrow step register
+Acquisition step visible on ``nco_step`` (T)           -2      First uncounted ``z_valid``
+Acquisition step visible on ``nco_step`` (T)           10      First counted ``z_valid``
 Last sample of a span (``z_valid``)                    14      Span result
 Last sample of a span                                  16      Acquisition state
 Last sample of a span                                  20      NCO step
@@ -472,7 +522,9 @@ Carrier of index KMAX                                  5       Pilot phase detec
 A ``fft_symbol_start`` decision uses W of the cycle before ``fft_valid``.
 The pilot latency of 17 cycles is one more than the plan's 16, because
 the scattered-pilot estimator registers its timing error once more before
-the transfer registers. It stays 9 cycles inside the limit of 26.
+the transfer registers. It stays 9 cycles inside the limit of 26, and the
+phase check of section 6.3 leaves it at 17. The sample latency stays 14
+cycles for a single output and 15 for the second output of a burst.
 
 11. Clocks, resets and crossings
 ================================
@@ -592,9 +644,28 @@ counts.
 Gating has two levels. A unit gate for each of seven units (front end,
 delay line and correlator, continual pilots, scattered pilots, loops,
 symbol timing and output, registers) stops the unit's whole tree when it
-has no sample, carrier, access or pending command. The enable of each
-unit gate is the OR of the unit's input valid, its busy flag and the
-restart handshake. The unit gates are placed by script beside the clock
+has no sample, carrier, access or pending command. Every transfer into a
+unit opens that unit's gate, so the enable of each unit gate is the OR
+of its busy flag, the restart handshake and the transfers in the
+following table.
+
+====================  ==========================================================
+Unit                  Transfers that open the gate
+====================  ==========================================================
+Front end             ``fe_valid``, new ``R`` (first cycle, from the loops)
+Delay line and corr.  ``z_valid``, acquisition step on ``nco_step``
+Continual pilots      ``car_valid``, correction event
+Scattered pilots      ``car_valid``, correction event
+Loops                 Span result, integer result, timing error, lock event
+Symbol timing         Corrected sample, span result, integer result, phase
+                      detection, new W offset (first cycle, from the loops)
+Registers             Access, status events, continual-pilot unit
+====================  ==========================================================
+
+The NCO reads ``nco_step`` from the loops' register and needs no gate
+for it. ``sym_timing`` runs without an input only to leave Idle, to
+return to Idle when ENABLE is cleared and to reduce a new window offset,
+and its gate is closed otherwise, in every state. The unit gates are placed by script beside the clock
 root in the middle of the north edge, so the root net stays short. Leaf
 gates for each register group follow the pipeline valid bits, so at full
 load most registers see one edge in nine. Every gate is an ``sdlclkp``
@@ -680,6 +751,17 @@ writes the test cases in tests/cases/ from it. The self-checking
 testbench (tb/) replays each case cycle by cycle and compares every
 output, and its other runs cover the AHB protocol, both resets and the
 interrupt. Its workload run prints the throughput and the two latencies.
+
+Two cases cover the rules of sections 4.1, 5.6 and 6.3. In t2_frame the
+frame length of 7 symbols is not a multiple of DY = 4, so at each frame
+boundary in track two symbols give no timing error before the phase is
+reloaded. In integer_blank the integer correction of 20 carriers falls
+in the middle of a symbol, track starts while the guard correlator still
+blanks, and the input stops before the last pilot of the first track
+symbol, so the Farrow step register takes that update while ``fe_valid``
+is low. An assertion in rtl/hunter_sync.sv compares the step register
+with ``R`` in every cycle, which only a simulation with assertions
+enabled checks.
 doc/design_review.rst maps each review finding to its test or run.
 
 The mutant draw of sign-off (seed 0) catches 28 of 30 mutants and 19 of

@@ -84,6 +84,7 @@ class Case:
     bracket: tuple = None
     bracket_bias: float = 0.0
     anomalies: dict = field(default_factory=dict)
+    window_delay: dict = field(default_factory=dict)
     idle_tail: int = 0
     seed: int = 1
     mid_writes: list = field(default_factory=list)
@@ -352,7 +353,7 @@ class CarrierPlanner:
 
         # Start cycle
         start = max(output.cycle + CARRIER_DELAY, self.previous_end + 1 + CARRIER_GAP)
-        start += self.extra_delay.get(ordinal, 0)
+        start += self.extra_delay.get(ordinal, 0) + case.window_delay.get((state, state_ordinal), 0)
         step_read = latency["farrow_step_read"]
         pilot_latency = latency["pilot_to_step"]
         for candidate in range(start, start + SLOT * 400):
@@ -745,8 +746,24 @@ def summary(case, result):
         int_found=[entry[2] for entry in log if entry[0] == "cp_found"],
         reloads=count_events(log, "phase_reload"),
         timing_errors=count_events(log, "timing_error"),
+        dropped=count_events(log, "error_dropped"),
+        blanked=[entry[2] for entry in log if entry[0] == "span_blanked"],
+        idle_updates=idle_updates(result),
         registers=registers,
     )
+
+
+def idle_updates(result):
+    """Rate-loop updates that reach the Farrow step 30 cycles or more after the last input."""
+    cycles = np.array(sorted(c for w in result["waveforms"] for c, _ in w.samples))
+    count = 0
+    for entry in result["model"].log:
+        if entry[0] == "timing_error":
+            visible = entry[1] + hs.LATENCY["pilot_to_step"]
+            before = cycles[cycles <= visible]
+            if not len(before) or visible - before[-1] >= 30:
+                count += 1
+    return count
 
 
 # ----------------------------------------------------------------------
@@ -870,6 +887,18 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=3, ki_f=7, kp_r=0, ki_r=4, kp_t=6, ki_t=4),
         acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=2),
         tq=1300, seed=111, thresholds=True))
+    # The integer window comes late, so track starts while the guard
+    # correlator still blanks after the correction of 20 carriers, and the
+    # input stops before the last pilot of the first track window.
+    cases.append(Case(
+        name="integer_blank",
+        streams=[Stream(nmode=0, guard=128, kmax=852, continual=continual_1k,
+                        offset_carriers=20, offset_fraction=0.14, snr_db=28.0,
+                        start_offset=300, symbols=10, stop=("timing_error", 1, -400))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=1, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
+        window_delay={(hs.INTEGER, 0): SLOT * 900},
+        seed=112))
     return cases
 
 
@@ -953,6 +982,15 @@ def check(case, result, cp_candidates):
         raise RuntimeError(f"{name}: integer offset {info['int_found']}")
     if name == "t2_frame" and info["reloads"] < 1:
         raise RuntimeError(f"{name}: no phase reload")
+    if name == "t2_frame" and info["dropped"] < 1:
+        raise RuntimeError(f"{name}: no timing error dropped at the frame boundary")
+    if name == "integer_blank":
+        if info["int_found"][:1] != [stream.offset_carriers]:
+            raise RuntimeError(f"{name}: integer offset {info['int_found']}")
+        if hs.TRACK not in info["blanked"]:
+            raise RuntimeError(f"{name}: no span blanked in track {info['blanked']}")
+        if info["idle_updates"] < 1:
+            raise RuntimeError(f"{name}: no rate update while the input is idle")
     if name == "short_guard" and min(info["boundary_bursts"]) < 1:
         raise RuntimeError(f"{name}: no burst across a word boundary")
     if name == "full_scale":
@@ -1004,7 +1042,9 @@ def main():
               f"samples {info['samples']}  carriers {info['carriers']}  outputs {info['outputs']}  "
               f"starts {info['starts']}  bursts {info['bursts']} {info['boundary_bursts']}  "
               f"int {info['int_found']}  reloads {info['reloads']}  "
-              f"errors {info['timing_errors']}  {registers}", flush=True)
+              f"errors {info['timing_errors']} dropped {info['dropped']}  "
+              f"blanked {info['blanked']}  idle updates {info['idle_updates']}  {registers}",
+              flush=True)
     print(f"total {time.time() - total_start:.1f} s  {total_bytes / 1e6:.2f} MB")
     return 0
 

@@ -34,6 +34,8 @@ LATENCY = {
     "kmax_to_cp_found":      9,   # car_valid of KMAX to cp_found
     "cp_found_to_nco_step":  4,   # cp_found to nco_step port
     "kmax_to_phase_valid":   5,   # car_valid of KMAX to sp_phase_valid
+    "correction_in_flight":  2,   # z_valid from T - 2 on is blanked after a step in T
+    "correction_first":     10,   # first counted z_valid after a step in T
 
     "race_margin":          64,   # minimum distance of unordered decisions
 }
@@ -210,6 +212,30 @@ class GuardCorrelator:
         self.phi = 0
         self.peak = None
         self.spans = 0
+        self.pending = None
+        self.settle_end = None
+        self.remaining = 0
+        self.blanked = 0
+
+    # Reading: samples from z_valid in cycle start on are blanked, and those
+    # from cycle first on are counted until N + G have been
+    def correct(self, start, first):
+        assert self.pending is None, "two corrections in flight"
+        self.pending = (start, first)
+
+    def blank(self, z_cycle):
+        if self.pending is not None and z_cycle >= self.pending[0]:
+            self.settle_end = self.pending[1]
+            self.remaining = self.span
+            self.pending = None
+        if self.settle_end is None:
+            return False
+        if z_cycle < self.settle_end:
+            return True
+        if self.remaining > 0:
+            self.remaining -= 1
+            return self.remaining > 0
+        return False
 
     def term(self, m):
         a_i, a_q = self.codes[m]
@@ -218,8 +244,9 @@ class GuardCorrelator:
                 a_q * b_i - a_i * b_q,
                 a_i * a_i + a_q * a_q + b_i * b_i + b_q * b_q)
 
-    def process(self, y_i, y_q, threshold):
+    def process(self, y_i, y_q, threshold, z_cycle):
         m = len(self.codes)
+        blanked = self.blank(z_cycle)
         self.codes.append((quantize(y_i, threshold), quantize(y_q, threshold)))
 
         # Running sums
@@ -249,6 +276,9 @@ class GuardCorrelator:
             return None
         metric, peak_position, g_i, g_q = self.peak
         self.spans += 1
+        if blanked:
+            self.blanked += 1
+            return None
         return SpanReport(self.spans, peak_position, vec_cordic(g_i, g_q), metric, (g_i, g_q))
 
 
@@ -293,7 +323,7 @@ class PilotUnit:
 
 class PilotResult:
     __slots__ = ("order_error", "offset", "found", "timing_error", "phase",
-                 "phase_valid", "reload", "complete")
+                 "phase_valid", "reload", "complete", "dropped")
 
     def __init__(self):
         self.order_error = False
@@ -304,6 +334,7 @@ class PilotResult:
         self.phase_valid = False
         self.reload = False
         self.complete = False
+        self.dropped = None
 
 
 class ContinualPilotCorrelator(PilotUnit):
@@ -428,7 +459,12 @@ class ScatteredPilotEstimator(PilotUnit):
             self.previous = (a_i, a_q)
             # Reading: an order error after the last pilot does not withdraw the error
             if index + dx * dy > cfg.kmax:
-                result.timing_error = vec_cordic(self.z_i >> 8, self.z_q >> 8)
+                # Reading: a symbol whose carriers up to its last pilot show another phase gives no error
+                detected = self.bins[:dy].index(max(self.bins[:dy]))
+                if detected == self.phase:
+                    result.timing_error = vec_cordic(self.z_i >> 8, self.z_q >> 8)
+                else:
+                    result.dropped = detected
 
         if index == cfg.kmax:
             best = max(self.bins[:dy])
@@ -741,7 +777,10 @@ class HunterSync:
         for second, (y_i, y_q, mu) in enumerate(outputs):
             z_cycle = cycle + (latency["z_second"] if second else latency["z_first"])
             fft_cycle = cycle + (latency["fft_second"] if second else latency["fft_first"])
-            report = self.correlator.process(y_i, y_q, self.cfg.tq)
+            blanked = self.correlator.blanked
+            report = self.correlator.process(y_i, y_q, self.cfg.tq, z_cycle)
+            if self.correlator.blanked != blanked:
+                self.log.append(("span_blanked", z_cycle, self.state))
             if report is not None:
                 self.push(z_cycle + 1, DECIDE, self.span_end, report, z_cycle)
             output = Output(fft_cycle, pack(y_i, y_q), 0, second, index, mu)
@@ -759,6 +798,11 @@ class HunterSync:
                 self.add_carriers(self.on_symbol_start(self, output))
 
     # Acquisition and loops
+    # Reading: T is the first cycle in which nco_step holds the acquisition step
+    def correct(self, cycle):
+        self.correlator.correct(cycle - self.latency["correction_in_flight"],
+                                cycle + self.latency["correction_first"])
+
     # Reading: only the fractional lock and the integer result raise corr_event
     def corr_event(self):
         self.cp.corr_event(self.cfg.discard)
@@ -781,6 +825,7 @@ class HunterSync:
                 return
             step = self.loops.fractional_lock(report.angle, cfg.nmode)
             self.schedule_set(z_cycle + latency["span_to_nco_step"], "nco_step_port", step)
+            self.correct(z_cycle + latency["span_to_nco_step"])
             self.peak_lock = report.peak_position
             self.window_lock = (report.peak_position + cfg.guard + 1 - cfg.backoff) % cfg.span
             self.schedule_set(z_cycle + latency["span_to_window"], "window", self.window_lock)
@@ -815,6 +860,7 @@ class HunterSync:
             found = cycle + latency["kmax_to_cp_found"]
             step = self.loops.integer_result(result.offset, cfg.nmode)
             self.schedule_set(found + latency["cp_found_to_nco_step"], "nco_step_port", step)
+            self.correct(found + latency["cp_found_to_nco_step"])
             self.int_offset = result.offset
             self.status |= STATUS_INT_FOUND
             self.state = PILOT_PHASE
@@ -832,6 +878,8 @@ class HunterSync:
                 step = self.loops.track_timing_error(result.timing_error, cfg)
                 self.schedule_set(cycle + latency["pilot_to_step"], "step_q", step)
             self.log.append(("timing_error", cycle, result.timing_error, self.loops.rate_step))
+        if result.dropped is not None:
+            self.log.append(("error_dropped", cycle, result.dropped, self.sp.phase))
         if result.complete:
             self.log.append(("sp_symbol", cycle, result.phase, self.sp.phase))
         if result.phase_valid and self.state == PILOT_PHASE:
@@ -958,13 +1006,24 @@ def selftest():
     correlator = GuardCorrelator(16, 4)
     pattern = [(300 if (k * 7) % 5 < 2 else -300, -50 if k % 3 else 400) for k in range(16)]
     reports = []
+    cycle = 0
     for symbol in range(3):
         for value in pattern[-4:] + pattern:
-            report = correlator.process(value[0], value[1], 256)
+            report = correlator.process(value[0], value[1], 256, cycle)
+            cycle += 9
             if report:
                 reports.append(report)
     assert [r.peak_position for r in reports] == [19, 19, 19]
     assert all(r.gamma == (56, 0) and r.metric == 28 for r in reports)
+
+    # Blanking: the sample at first is counted, and the 20th counted ends a span
+    correlator.correct(cycle + 9 * 2, cycle + 9 * 20)
+    ends = []
+    for symbol in range(3):
+        for value in pattern[-4:] + pattern:
+            ends.append(correlator.process(value[0], value[1], 256, cycle) is not None)
+            cycle += 9
+    assert [k for k, end in enumerate(ends) if end] == [39, 59] and correlator.blanked == 1
     print("selftest passed")
 
 

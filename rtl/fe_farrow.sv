@@ -70,7 +70,7 @@ module fe_farrow (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_q     <= '0;
+      step_q     <= ONE[25:0];
       advanced_q <= '0;
     end else begin
       step_q     <= rate_step;

@@ -30,6 +30,9 @@ module gi_correlator (
   input  logic [3:0]  tap_g,
   input  logic [3:0]  tap_gn,
 
+  // acquisition step reaches the NCO
+  input  logic        correction,
+
   // span result
   output logic        span_valid,
   output logic [15:0] span_peak,
@@ -160,6 +163,48 @@ module gi_correlator (
       spans_done_q <= 1'b1;
     end else begin
       position_q <= position_q + 16'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Blanking after an acquisition correction
+  // ----------------------------------------------------------------------
+  // A sample accepted within 12 cycles of the correction was made from an
+  // input that added the old step, so it is not counted. A span that ends
+  // before N + G samples have been counted reports nothing, because its
+  // products mix samples derotated at two frequencies.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd11;
+
+  logic        gclk_blank;
+  logic [3:0]  settle_q;
+  logic [15:0] remaining_q;
+  logic        settling;
+  logic        blanked;
+
+  assign settling = settle_q != 4'd0;
+  assign blanked  = correction | settling | (remaining_q > 16'd1);
+
+  hs_clock_gate u_lgate_blank (
+    .clk_in  (clk),
+    .enable  (correction | settling | accept | restart),
+    .scan_en (scan_en),
+    .clk_out (gclk_blank)
+  );
+
+  always_ff @(posedge gclk_blank or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q    <= 4'd0;
+      remaining_q <= 16'd0;
+    end else if (restart) begin
+      settle_q    <= 4'd0;
+      remaining_q <= 16'd0;
+    end else if (correction) begin
+      settle_q    <= SETTLE_CYCLES;
+      remaining_q <= span_last + 16'd1;
+    end else if (settling) begin
+      settle_q <= settle_q - 4'd1;
+    end else if (accept && remaining_q != 16'd0) begin
+      remaining_q <= remaining_q - 16'd1;
     end
   end
 
@@ -372,7 +417,7 @@ module gi_correlator (
       metric_valid_q    <= magnitude_valid_q & ~restart;
       angle_start_q     <= metric_valid_q & metric_end_q & ~restart;
       if (accept) begin
-        delta_flags_q <= {span_first, span_end};
+        delta_flags_q <= {span_first, span_end & ~blanked};
       end else begin
         delta_flags_q <= 2'd0;
       end
@@ -405,6 +450,6 @@ module gi_correlator (
   );
 
   assign span_peak = span_peak_q;
-  assign busy      = busy_q | cordic_busy;
+  assign busy      = busy_q | cordic_busy | settling;
 
 endmodule

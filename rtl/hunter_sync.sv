@@ -113,9 +113,10 @@ module hunter_sync #(
   // ----------------------------------------------------------------------
   // Unit clock gates
   // ----------------------------------------------------------------------
-  // Placed beside the clock root. Each enable holds the unit's input
-  // valid, its busy flag and the restart handshake, so a pending command
-  // opens the gate while the inputs are idle.
+  // Placed beside the clock root. Each enable holds every transfer into
+  // the unit (input valids, new loop values, corrections, status events),
+  // its busy flag and the restart handshake, so neither a pending command
+  // nor a loop result is lost while the inputs are idle.
   logic clk_fe;
   logic clk_gi;
   logic clk_cp;
@@ -159,17 +160,20 @@ module hunter_sync #(
   logic ev_sp_order;
   logic ev_phase_reload;
   logic ev_int_found;
+  logic rate_loaded;
+  logic offset_loaded;
+  logic correction_loaded;
 
-  assign enable_fe   = fe_valid | busy_nco | busy_derotator | busy_farrow
+  assign enable_fe   = fe_valid | rate_loaded | busy_nco | busy_derotator | busy_farrow
                      | restart | restart_ack_nco | restart_ack_farrow;
-  assign enable_gi   = z_valid | busy_delay | busy_corr
+  assign enable_gi   = z_valid | correction_loaded | busy_delay | busy_corr
                      | restart | restart_ack_delay | restart_ack_corr;
   assign enable_cp   = car_valid | busy_cp | corr_event | restart | restart_ack_cp;
   assign enable_sp   = car_valid | busy_sp | corr_event | restart | restart_ack_sp;
   assign enable_loop = span_valid | cp_found | sp_err_valid | lock_event | busy_loop
                      | restart | restart_ack_loop;
   assign enable_sym  = z_valid | busy_pipe | busy_sym | span_valid | cp_found
-                     | sp_phase_valid | restart | restart_ack_sym;
+                     | sp_phase_valid | offset_loaded | restart | restart_ack_sym;
   assign enable_reg  = busy_bridge | busy_reg | enable_cp | ev_lock | ev_cp_order
                      | ev_sp_order | ev_phase_reload | ev_int_found;
 
@@ -337,6 +341,7 @@ module hunter_sync #(
     .tap_n       (tap_n),
     .tap_g       (tap_g),
     .tap_gn      (tap_gn),
+    .correction  (correction_loaded),
     .span_valid  (span_valid),
     .span_peak   (span_peak),
     .span_angle  (span_angle)
@@ -434,35 +439,38 @@ module hunter_sync #(
   logic [15:0] sp_error;
 
   loop_filters u_loop_filters (
-    .clk          (clk_loop),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .span_valid   (span_valid),
-    .span_peak    (span_peak),
-    .span_angle   (span_angle),
-    .cp_found     (cp_found),
-    .cp_offset    (cp_offset),
-    .sp_err_valid (sp_err_valid),
-    .sp_err       (sp_err),
-    .acq_state    (acq_state),
-    .lock_event   (lock_event),
-    .cfg_freeze   (cfg_freeze),
-    .cfg_nmode    (cfg_nmode),
-    .cfg_kp_f     (cfg_kp_f),
-    .cfg_ki_f     (cfg_ki_f),
-    .cfg_kp_r     (cfg_kp_r),
-    .cfg_ki_r     (cfg_ki_r),
-    .cfg_kp_t     (cfg_kp_t),
-    .cfg_ki_t     (cfg_ki_t),
-    .restart      (restart),
-    .restart_ack  (restart_ack_loop),
-    .nco_step     (nco_step),
-    .rate_step    (rate_step),
-    .win_offset   (win_offset),
-    .int_offset   (int_offset),
-    .gi_angle     (gi_angle),
-    .sp_error     (sp_error),
-    .busy         (busy_loop)
+    .clk               (clk_loop),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .span_valid        (span_valid),
+    .span_peak         (span_peak),
+    .span_angle        (span_angle),
+    .cp_found          (cp_found),
+    .cp_offset         (cp_offset),
+    .sp_err_valid      (sp_err_valid),
+    .sp_err            (sp_err),
+    .acq_state         (acq_state),
+    .lock_event        (lock_event),
+    .cfg_freeze        (cfg_freeze),
+    .cfg_nmode         (cfg_nmode),
+    .cfg_kp_f          (cfg_kp_f),
+    .cfg_ki_f          (cfg_ki_f),
+    .cfg_kp_r          (cfg_kp_r),
+    .cfg_ki_r          (cfg_ki_r),
+    .cfg_kp_t          (cfg_kp_t),
+    .cfg_ki_t          (cfg_ki_t),
+    .restart           (restart),
+    .restart_ack       (restart_ack_loop),
+    .nco_step          (nco_step),
+    .rate_step         (rate_step),
+    .win_offset        (win_offset),
+    .rate_loaded       (rate_loaded),
+    .offset_loaded     (offset_loaded),
+    .correction_loaded (correction_loaded),
+    .int_offset        (int_offset),
+    .gi_angle          (gi_angle),
+    .sp_error          (sp_error),
+    .busy              (busy_loop)
   );
 
   sym_timing u_sym_timing (
@@ -619,6 +627,17 @@ module hunter_sync #(
     .irq_core         (irq_core),
     .busy             (busy_reg)
   );
+
+  // ----------------------------------------------------------------------
+  // Farrow step
+  // ----------------------------------------------------------------------
+  // The Farrow's step register holds rate_step from the cycle after each
+  // change on, whether or not fe_valid is high.
+  always_ff @(posedge clk) begin
+    if (!rate_loaded && !restart) begin
+      assert (u_fe_farrow.step_q == rate_step);
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Scan

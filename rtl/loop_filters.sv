@@ -44,6 +44,11 @@ module loop_filters (
   output logic [25:0]        rate_step,
   output logic [15:0]        win_offset,
 
+  // first cycle of each new loop value, for the receiving unit gates
+  output logic               rate_loaded,
+  output logic               offset_loaded,
+  output logic               correction_loaded,
+
   // status values
   output logic [7:0]         int_offset,
   output logic [15:0]        gi_angle,
@@ -367,6 +372,7 @@ module loop_filters (
   logic [31:0]        step_q;
   logic [31:0]        step_lock_q;
   logic               step_loaded_q;
+  logic               correction_q;
   logic               gclk_transfer;
 
   assign frequency_update = span_out_valid & span_out_channel[0];
@@ -400,9 +406,11 @@ module loop_filters (
     if (!rst_n) begin
       addend_valid_q <= 1'b0;
       step_loaded_q  <= 1'b0;
+      correction_q   <= 1'b0;
     end else begin
       addend_valid_q <= step_select & ~restart;
       step_loaded_q  <= addend_valid_q | restart;
+      correction_q   <= addend_valid_q & ~addend_track_q & ~restart;
     end
   end
 
@@ -444,6 +452,24 @@ module loop_filters (
       nco_step <= '0;
     end else begin
       nco_step <= step_q;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // New values for the receiving units
+  // ----------------------------------------------------------------------
+  // The Farrow and symbol timing copy rate_step and win_offset on their
+  // own unit clocks, so each new value opens their gates for one cycle.
+  // The guard correlator is told when an acquisition step reaches the NCO.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_loaded       <= 1'b0;
+      offset_loaded     <= 1'b0;
+      correction_loaded <= 1'b0;
+    end else begin
+      rate_loaded       <= rate_out_valid & ~restart;
+      offset_loaded     <= window_update & ~restart;
+      correction_loaded <= correction_q & ~restart;
     end
   end
 

@@ -466,6 +466,7 @@ module sp_estimator (
   logic signed [27:0] sum_base;
   logic signed [27:0] sum_next;
   logic               cordic_start_q;
+  logic               phase_agree_q;
 
   assign product_high  = product_sign_q ? ~product_q[24:10] : product_q[24:10];
   assign product_carry = product_sign_q ? (~product_q[9] | (product_q[8:0] == '0)) : product_q[9];
@@ -502,11 +503,13 @@ module sp_estimator (
     end
   end
 
+  // A symbol whose pilots were picked with a phase that its own carriers
+  // do not show gives no timing error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_start_q <= 1'b0;
     end else begin
-      cordic_start_q <= product_quadrature_q & product_last_q & ~restart;
+      cordic_start_q <= product_quadrature_q & product_last_q & phase_agree_q & ~restart;
     end
   end
 
@@ -702,6 +705,20 @@ module sp_estimator (
         decide_track_q <= track_2_q;
         decide_phase_q <= phase_2_q;
       end
+    end
+  end
+
+  // Detected phase of the carriers up to the last pilot, three cycles
+  // after its car_valid, against the phase that selected its pilots
+  logic [3:0] best_bin_now;
+
+  assign best_bin_now = (peak_valid_q & best_replace) ? peak_bin_q : best_bin_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_agree_q <= 1'b0;
+    end else begin
+      phase_agree_q <= {1'b0, best_bin_now} == phase_2_q;
     end
   end
 

@@ -362,19 +362,26 @@ module sym_timing (
   // ----------------------------------------------------------------------
   // Restart acknowledge and busy
   // ----------------------------------------------------------------------
-  // The unit clock runs in every state but Idle, so that a cleared
-  // ENABLE reaches the state register without any input valid.
+  // Without an input the unit only needs its clock to leave Idle, to go
+  // back to Idle when ENABLE is cleared and to reduce a new window offset.
+  // The last two come straight from their registers, because the
+  // registered flag would take each edge one cycle late.
+  logic busy_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_ack <= 1'b0;
-      busy        <= 1'b0;
+      busy_q      <= 1'b0;
     end else begin
       restart_ack <= restart;
-      busy        <= (state_next != STATE_IDLE) | z_valid | fft_valid | fft_symbol_start
+      busy_q      <= (state_next != state_q) | z_valid | fft_valid | fft_symbol_start
                    | span_valid | span_valid_q | cp_found | sp_phase_valid
                    | reduce_active_q | (|restart_delay_q) | restart | restart_ack
                    | lock_event | corr_event | ev_int_found;
     end
   end
+
+  assign busy = busy_q | reduce_active_q | reduce_track
+              | (~cfg_enable & (state_q != STATE_IDLE));
 
 endmodule
