@@ -79,3 +79,28 @@ export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met4
 export IO_PLACER_H         = met3
 export IO_PLACER_V         = met2
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The stock repair after the tree would time the ideal clocks. The hook
+# sources the SDC again with the tree built and then repairs.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+# Antenna repair runs in the hook with a ratio margin, so the stock pass
+# is left out.
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MIN_CLK_ROUTING_LAYER  = met3
+
+# ----------------------------------------------------------------------
+# Detailed routing and finishing
+# ----------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -45,7 +45,7 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: views synth floorplan place resize detail_place floorplan_check flow_clean
+.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean
 
 # ----------------------------------------------------------------------
 # Views
@@ -109,6 +109,40 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPT
 	$(FLOW_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+CTS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl cts_repair.tcl clock_report.tcl)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
+	$(FLOW_ORFS) do-cts
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+GRT_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl grt_setup.tcl grt_antenna.tcl)
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(GRT_SCRIPTS)
+	$(FLOW_ORFS) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ----------------------------------------------------------------------
+# Extraction, final database and GDS
+# ----------------------------------------------------------------------
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_ORFS) do-finish
+	$(FLOW_ORFS) do-gds
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 # Latest placed database, else the floorplan
@@ -127,5 +161,7 @@ flow_clean:
 # ----------------------------------------------------------------------
 # Worst paths by class on the placed design
 # ----------------------------------------------------------------------
-path_classes: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/path_classes.tcl
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_classes.tcl STAGE_ODB=3_place.odb RUN_LOG_NAME_STEM=3_path_classes
+PATH_STAGE ?= 3_place.odb
+
+path_classes: $(FLOW_SCRIPTS)/path_classes.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_classes.tcl STAGE_ODB=$(PATH_STAGE) RUN_LOG_NAME_STEM=$(basename $(PATH_STAGE))_path_classes

@@ -14,6 +14,8 @@ set ::plan(middle_channel)      150.0
 set ::plan(column_gap_min)      60.0
 set ::plan(short_row_limit)     14.0
 set ::plan(capture_band)        50.0
+set ::plan(gcell_pitch)         6.9
+set ::plan(read_edge_offset)    0.8
 set ::plan(top_layer)           met4
 set ::plan(pin_layers)          {met2 met3}
 set ::plan(clock_root_span)     80.0
@@ -32,9 +34,27 @@ proc ::plan_snap_up {length pitch} {
   return [expr {ceil($length / $pitch - 1e-9) * $pitch}]
 }
 
+# Lower edges of the two SRAM rows, in um from the die origin. Each read
+# edge lies 0.8 um inside a global routing cell, so the cell that holds the
+# read pins keeps nearly all of its capacity. With the edge 3.0 um inside,
+# every overflow of global routing sat at the lower row's read pins.
+proc ::plan_sram_rows {core_ly sram_height} {
+  set pitch  $::plan(gcell_pitch)
+  set offset $::plan(read_edge_offset)
+
+  # lower row: read pins on its top edge
+  set top_min [expr {$core_ly + $::plan(south_channel) + $sram_height}]
+  set top     [expr {ceil(($top_min - $offset) / $pitch - 1e-9) * $pitch + $offset}]
+  set lower   [expr {$top - $sram_height}]
+
+  # upper row: read pins on its bottom edge
+  set bottom_min [expr {$top + $::plan(middle_channel)}]
+  set upper      [expr {ceil(($bottom_min + $offset) / $pitch - 1e-9) * $pitch - $offset}]
+  return [list [expr {round($lower * 1000.0) / 1000.0}] [expr {round($upper * 1000.0) / 1000.0}]]
+}
+
 # Bottom of the logic band above the upper SRAM row
 proc ::plan_logic_band_bottom {core_ly row_height sram_height} {
-  set lower [expr {$core_ly + [::plan_snap_up $::plan(south_channel) $row_height]}]
-  set upper [expr {$core_ly + [::plan_snap_up [expr {$lower - $core_ly + $sram_height + $::plan(middle_channel)}] $row_height]}]
+  lassign [::plan_sram_rows $core_ly $sram_height] lower upper
   return [expr {$upper + $sram_height}]
 }

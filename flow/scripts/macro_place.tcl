@@ -87,8 +87,7 @@ if {$gap < $::plan(column_gap_min)} {
     [expr {$core_ux - $core_lx}] $gap $::plan(column_gap_min)]
 }
 
-set lower_y [expr {$core_ly + [plan_snap_up $::plan(south_channel) $row_height]}]
-set upper_y [expr {$core_ly + [plan_snap_up [expr {$lower_y - $core_ly + $sram_height + $::plan(middle_channel)}] $row_height]}]
+lassign [plan_sram_rows $core_ly $sram_height] lower_y upper_y
 if {$upper_y + $sram_height > $core_uy} {
   utl::error FLW 915 "SRAM rows do not fit below the core top"
 }

@@ -6,11 +6,24 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-puts "== $::env(STAGE_ODB), slow corner, placement parasitics"
+# Propagated clocks once the tree is built
+set stage [string index $::env(STAGE_ODB) 0]
+set ::clock_tree_built [expr {$stage >= 4}]
+read_sdc $::env(HS_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extracted parasitics on the final database, else placement estimates
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage == 6 && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
+
+puts "== $::env(STAGE_ODB), slow corner, $parasitics"
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
@@ -39,14 +52,18 @@ class_report "to outputs" -to [all_outputs]
 set all_flops [all_registers -cells]
 foreach unit {u_fe_nco u_fe_derotator u_fe_farrow u_delay_line u_gi_correlator
               u_cp_correlator u_sp_estimator u_loop_filters u_sym_timing u_reg_file} {
-  set registers {}
+  set data_pins {}
   foreach cell $all_flops {
     if {[string first "$unit." [get_full_name $cell]] == 0} {
-      lappend registers $cell
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          lappend data_pins $pin
+        }
+      }
     }
   }
-  if {[llength $registers] == 0} {
-    utl::error FLW 950 "no registers found for $unit"
+  if {[llength $data_pins] == 0} {
+    utl::error FLW 950 "no register data pins found for $unit"
   }
-  class_report "to registers of $unit" -to $registers
+  class_report "to register data pins of $unit" -to $data_pins
 }

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------
+# cts_repair.tcl
+# Timing repair on the built clock tree
+# ----------------------------------------------------------------------
+
+# Constraints again with propagated clocks
+set ::clock_tree_built 1
+source $::env(HS_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup and hold repair
+repair_timing_helper
+
+# Legalise the repair buffers
+source [file join [file dirname [info script]] tie_padding.tcl]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tree figures
+set ::clock_report_file $::env(REPORTS_DIR)/4_clock_tree.rpt
+source [file join [file dirname [info script]] clock_report.tcl]
+report_worst_slack -max
+report_worst_slack -min

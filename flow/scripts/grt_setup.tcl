@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------
+# grt_setup.tcl
+# Global routing layers and capacity
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] tie_padding.tcl]
+
+# Signals on met1 to met4, the clock on met3 and met4
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Capacity kept back for detailed routing. met1 carries the rails and the
+# cells' own pins, met2 most pin access, and met4 the grid's straps, which
+# global routing already sees as blockages.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
