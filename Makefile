@@ -12,8 +12,9 @@ SIGNOFF_OUT  := build/signoff
 export FLOW_BUILD NUM_CORES
 
 include flow/flow.mk
+include tests/checks.mk
 
-.PHONY: all ci bench mutants early model cases cases_check image unit_cells
+.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks
 
 all: detail_place
 
@@ -41,6 +42,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/mutants
 
+coverage:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
+
 # ----------------------------------------------------------------------
 # Constraints and taps on the placed database
 # ----------------------------------------------------------------------
@@ -54,10 +58,11 @@ ci:
 	$(MAKE) model
 	$(MAKE) cases_check
 	$(MAKE) mutants
+	$(MAKE) coverage
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan_check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	@echo "6 passed, 0 failed"
+	@echo "7 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Layout picture of the placed design
@@ -72,3 +77,26 @@ image: $(FLOW_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------
 unit_cells:
 	flow/scripts/unit_cells.sh build/unit_cells
+
+# ----------------------------------------------------------------------
+# Whole rebuild to GDS, the sign-off command and the project's checks
+# ----------------------------------------------------------------------
+# Every step runs, and the target fails when any of them failed.
+OWN_CHECKS := scan_shift xcheck cell_list utilization gated_flops idle_power
+
+signoff: final
+	@status=0; \
+	$(MAKE) signoff_run || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
+signoff_run:
+	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/hunter_sync
+
+own_checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
+	echo "own checks PASS: $(OWN_CHECKS)"

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Scan shift and reset X checks on netlists
+# ----------------------------------------------------------------------
+
+FLOW_RESULTS   ?= build/flow/results/sky130hd/hunter_sync/base
+FLOW_REPORTS   ?= build/flow/reports/sky130hd/hunter_sync/base
+
+SCAN_NETLIST   ?= $(FLOW_RESULTS)/6_final.v
+SCAN_REPORT    ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_THREADS   ?= 2
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+
+.PHONY: scan_shift xcheck
+
+# Give SCAN_REPORT= to shift a netlist without its stitch report
+scan_shift:
+	SCAN_THREADS=$(SCAN_THREADS) tests/scan/scan_shift.sh $(SCAN_NETLIST) build/checks/scan $(SCAN_REPORT)
+
+xcheck:
+	tests/xcheck/xcheck.sh $(XCHECK_NETLIST) build/checks/xcheck
