@@ -34,27 +34,43 @@ proc ::plan_snap_up {length pitch} {
   return [expr {ceil($length / $pitch - 1e-9) * $pitch}]
 }
 
-# Lower edges of the two SRAM rows, in um from the die origin. Each read
-# edge lies 0.8 um inside a global routing cell, so the cell that holds the
-# read pins keeps nearly all of its capacity. With the edge 3.0 um inside,
-# every overflow of global routing sat at the lower row's read pins.
-proc ::plan_sram_rows {core_ly sram_height} {
-  set pitch  $::plan(gcell_pitch)
-  set offset $::plan(read_edge_offset)
+# Lower edges of the two SRAM rows, in um from the die origin, on the row
+# grid. Each read edge is set as near as the next eight rows allow to
+# 0.8 um inside a global routing cell, so the cell that holds the read pins
+# keeps nearly all of its capacity. With the lower row's read edge 3.0 um
+# inside a cell, every overflow of global routing sat at its pins.
+proc ::plan_edge_distance {edge} {
+  set inside [expr {fmod($edge, $::plan(gcell_pitch))}]
+  return [expr {abs($inside - $::plan(read_edge_offset))}]
+}
+
+proc ::plan_sram_rows {core_ly row_height sram_height} {
+  set pitch $::plan(gcell_pitch)
 
   # lower row: read pins on its top edge
-  set top_min [expr {$core_ly + $::plan(south_channel) + $sram_height}]
-  set top     [expr {ceil(($top_min - $offset) / $pitch - 1e-9) * $pitch + $offset}]
-  set lower   [expr {$top - $sram_height}]
+  set first [expr {$core_ly + [::plan_snap_up $::plan(south_channel) $row_height]}]
+  set lower $first
+  for {set k 0} {$k <= 8} {incr k} {
+    set y [expr {$first + $k * $row_height}]
+    if {[::plan_edge_distance [expr {$y + $sram_height}]] < [::plan_edge_distance [expr {$lower + $sram_height}]] - 1e-6} {
+      set lower $y
+    }
+  }
 
-  # upper row: read pins on its bottom edge
-  set bottom_min [expr {$top + $::plan(middle_channel)}]
-  set upper      [expr {ceil(($bottom_min + $offset) / $pitch - 1e-9) * $pitch - $offset}]
+  # upper row: read pins on its bottom edge, measured from the cell above
+  set first [expr {$core_ly + [::plan_snap_up [expr {$lower - $core_ly + $sram_height + $::plan(middle_channel)}] $row_height]}]
+  set upper $first
+  for {set k 0} {$k <= 8} {incr k} {
+    set y [expr {$first + $k * $row_height}]
+    if {[::plan_edge_distance [expr {$pitch - fmod($y, $pitch)}]] < [::plan_edge_distance [expr {$pitch - fmod($upper, $pitch)}]] - 1e-6} {
+      set upper $y
+    }
+  }
   return [list [expr {round($lower * 1000.0) / 1000.0}] [expr {round($upper * 1000.0) / 1000.0}]]
 }
 
 # Bottom of the logic band above the upper SRAM row
 proc ::plan_logic_band_bottom {core_ly row_height sram_height} {
-  lassign [::plan_sram_rows $core_ly $sram_height] lower upper
+  lassign [::plan_sram_rows $core_ly $row_height $sram_height] lower upper
   return [expr {$upper + $sram_height}]
 }

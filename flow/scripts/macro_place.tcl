@@ -87,7 +87,7 @@ if {$gap < $::plan(column_gap_min)} {
     [expr {$core_ux - $core_lx}] $gap $::plan(column_gap_min)]
 }
 
-lassign [plan_sram_rows $core_ly $sram_height] lower_y upper_y
+lassign [plan_sram_rows $core_ly $row_height $sram_height] lower_y upper_y
 if {$upper_y + $sram_height > $core_uy} {
   utl::error FLW 915 "SRAM rows do not fit below the core top"
 }
