@@ -7,8 +7,9 @@
 Plan review record
 ==================
 
-The plan was reviewed once, before design work, by working concrete cases
-through it. The following table keeps each finding with its severity, the
+The plan was reviewed twice by working concrete cases through it, once
+before design work (R1 to R15) and once more on the plan and the
+requirements alone (R16 to R18). The following table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
 tests/cases/, and flow runs as in runs/.
@@ -137,3 +138,41 @@ tests/cases/, and flow runs as in runs/.
      - None. Chains do not cross clock domains because no lockup latch is
        available. The longer shift is stated in the specification.
      - Scan shift simulation with each chain's length (not run yet).
+   * - R16
+     - At a T2 P1 symbol or the end of a burst ``fe_valid`` is low while
+       the FFT still returns the last symbol. Its rate update came 17
+       cycles after the last pilot, but the front end's gate opened only
+       for samples, so the Farrow step register kept the old step until
+       the next sample (outputs were right, the register was late).
+     - Serious
+     - Every transfer into a unit opens its gate: the loop's
+       ``rate_loaded``, ``offset_loaded`` and ``correction_loaded`` join
+       the enables of the front end, symbol timing and the guard
+       correlator. An assertion in the top holds the Farrow step register
+       equal to the loop's step outside the update cycle.
+     - Case ``integer_blank`` (rate update while the input has stopped),
+       run 9. The assertion failed on the earlier enable in a Verilator
+       build with assertions, which sign-off's bench does not enable.
+   * - R17
+     - DX = 3, DY = 4 and 61 symbols a T2 frame. The new frame restarts at
+       phase 0 where phase 1 is expected, and the phase reloads only after
+       two disagreeing symbols. In between, the estimator took data
+       carriers for pilots and each such symbol still updated the timing
+       and rate loops.
+     - Serious
+     - At the last pilot the detected phase is compared with the phase
+       that selected the pilots, and a symbol whose phases differ gives no
+       timing error. The two-symbol reload stays.
+     - Case ``t2_frame`` (frame of 7 symbols, DY = 4), which now drops two
+       timing errors. The earlier RTL failed it at output 7,692.
+   * - R18
+     - N = 8,192, G = 2,048, integer offset 20 carriers. The correction
+       lands inside a symbol, so guard and tail samples were derotated at
+       two frequencies and the correlation sums to about zero, yet the
+       peak and angle were used.
+     - Serious
+     - After each acquisition correction the guard correlator gives no
+       span result until N + G corrected samples have been written. The
+       sums and symbol timing keep running.
+     - Case ``integer_blank`` (N = 1K, G = 128, 20 carriers), run 9. The
+       earlier RTL failed it at output 4,625.

@@ -465,6 +465,7 @@ module hunter_sync_tb;
   int       tag_next         = 0;
   int       ahb_transfers    = 0;
   int       ahb_max_waits    = 0;
+  bit       bus_quiet        = 1'b0;
 
   function automatic ahb_req_t build_req(input bit write, input logic [11:0] addr,
                                          input logic [31:0] wdata, input logic [2:0] size,
@@ -546,6 +547,12 @@ module hunter_sync_tb;
         haddr  = addr_req.addr;
         hwrite = addr_req.write;
         hsize  = addr_req.size;
+      end else if (bus_quiet) begin
+        hsel   = 1'b0;
+        htrans = HTRANS_IDLE;
+        haddr  = '0;
+        hwrite = 1'b0;
+        hsize  = 3'd2;
       end else begin
         // idle cycles carry junk that the slave must ignore
         hsel   = junk[3];
@@ -556,6 +563,8 @@ module hunter_sync_tb;
       end
       if (data_valid && data_req.write)
         hwdata = data_req.wdata;
+      else if (bus_quiet)
+        hwdata = '0;
       else
         hwdata = rand32();
     end
@@ -598,9 +607,18 @@ module hunter_sync_tb;
     rsp = ahb_rsp_q.pop_front();
   endtask
 
+  // Accesses from concurrent processes take turns, so that each gets its own response
+  int ahb_ticket_next    = 0;
+  int ahb_ticket_serving = 0;
+
   task automatic ahb_access(input ahb_req_t r, output ahb_rsp_t rsp);
+    int ticket;
+    ticket = ahb_ticket_next;
+    ahb_ticket_next++;
+    wait (ahb_ticket_serving == ticket);
     ahb_req_q.push_back(r);
     ahb_wait(rsp);
+    ahb_ticket_serving++;
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
@@ -806,6 +824,8 @@ module hunter_sync_tb;
   logic [31:0] case_mid  [$];
   logic [31:0] case_meta [8];
   longint      fe_cycle  [];
+  real         fe_time   [];
+  longint      out_cycle [$];
   string       case_name     = "";
   int          smp_count     = 0;
   int          car_count     = 0;
@@ -848,6 +868,7 @@ module hunter_sync_tb;
                        case_name, out_count));
       record_latency(int'(cycle - fe_cycle[input_index]), flags[25]);
     end
+    out_cycle.push_back(cycle);
     last_out_cyc = cycle;
     out_count++;
   endfunction
@@ -933,6 +954,7 @@ module hunter_sync_tb;
         fe_valid          = 1'b1;
         fe_data           = case_smp[2 + 2 * smp_ptr][23:0];
         fe_cycle[smp_ptr] = cycle;
+        fe_time[smp_ptr]  = $realtime;
         smp_ptr++;
       end else if (due < cycle) begin
         fail($sformatf("%s: sample %0d due in a past cycle", case_name, smp_ptr));
@@ -942,9 +964,10 @@ module hunter_sync_tb;
     if (car_ptr < car_count) begin
       due = t0 + longint'(case_car[1 + 3 * car_ptr]);
       if (due == cycle) begin
-        car_valid = 1'b1;
-        car_index = case_car[2 + 3 * car_ptr][14:0];
-        car_data  = case_car[3 + 3 * car_ptr][23:0];
+        car_valid     = 1'b1;
+        car_index     = case_car[2 + 3 * car_ptr][14:0];
+        car_data      = case_car[3 + 3 * car_ptr][23:0];
+        car_last_time = $realtime;
         car_ptr++;
       end else if (due < cycle) begin
         fail($sformatf("%s: carrier %0d due in a past cycle", case_name, car_ptr));
@@ -1001,6 +1024,448 @@ module hunter_sync_tb;
   task automatic samples_off();
     traffic_samples = 1'b0;
     wait_cycles(64);
+  endtask
+
+  // ======================================================================
+  // Rule monitor: loop updates, pilot phase and span results
+  // ======================================================================
+  // Four registers are read in turn while a case streams. A value was
+  // read in some cycle between the start and the end of its access, so
+  // every window below is widened by one access.
+  localparam int          WATCH_COUNT  = 4;
+  localparam int          WATCH_STATUS = 0;
+  localparam int          WATCH_ANGLE  = 1;
+  localparam int          WATCH_RATE   = 2;
+  localparam int          WATCH_ERROR  = 3;
+  localparam logic [11:0] WATCH_ADDR [WATCH_COUNT] = '{
+    REG_STATUS, REG_GI_ANGLE, REG_RATE_STEP, REG_SP_ERROR
+  };
+
+  // Every counted sample leaves after the state change is seen, so the
+  // outputs from there to the span result bound the count from above.
+  localparam int SPAN_SLACK     = 0;
+  localparam int LOCK_OWN_SPAN  = 64;
+  localparam int PILOT_SETTLE   = 40;
+  localparam int PILOT_BUDGET   = 26;
+  localparam int SPARSE_GAP     = 200;
+  localparam int SAMPLE_SLOT    = 9;
+  localparam real FULL_LOAD_MIN_NS = 20000.0;
+  localparam real IDLE_MIN_NS      = 10000.0;
+  localparam real IDLE_AFTER_NS    = 2000.0;
+
+  bit          watch_on          = 1'b0;
+  string       expect_mismatch   = "";
+  string       expect_gap        = "";
+  string       expect_correction = "";
+  bit          watching          = 1'b0;
+  bit          watch_dump        = 1'b0;
+  longint      track_cycle       = -1;
+  real         car_last_time     = 0.0;
+  real         output_last_time  = 0.0;
+  real         transfer_last_time = 0.0;
+
+  longint      write_cycle [$];
+  logic [11:0] write_addr  [$];
+  logic [31:0] write_data  [$];
+
+  int          poll_reg    [$];
+  longint      poll_start  [$];
+  longint      poll_done   [$];
+  logic [31:0] poll_value  [$];
+
+  always @(negedge clk)
+    if (fft_valid === 1'b1) output_last_time = $realtime;
+
+  always @(posedge hclk_strobe)
+    if (data_valid && hreadyout) transfer_last_time = $realtime;
+
+  function automatic void watch_clear();
+    write_cycle.delete();
+    write_addr.delete();
+    write_data.delete();
+    poll_reg.delete();
+    poll_start.delete();
+    poll_done.delete();
+    poll_value.delete();
+    out_cycle.delete();
+    track_cycle = -1;
+  endfunction
+
+  // sparse: STATUS alone, until track is seen
+  task automatic watch_loop(input longint stop_cycle, input bit sparse);
+    logic [31:0] data;
+    longint      started;
+    int          which;
+    which = WATCH_STATUS;
+    while (watching && cycle < stop_cycle && !(sparse && track_cycle >= 0)) begin
+      started = cycle;
+      reg_read(WATCH_ADDR[which], data);
+      poll_reg.push_back(which);
+      poll_start.push_back(started);
+      poll_done.push_back(cycle);
+      poll_value.push_back(data);
+      if (which == WATCH_STATUS && data[2:0] == 3'd4 && track_cycle < 0) track_cycle = cycle;
+      if (sparse)
+        wait_cycles(SPARSE_GAP);
+      else
+        which = (which + 1) % WATCH_COUNT;
+    end
+  endtask
+
+  function automatic int poll_after(input int which, input longint at);
+    foreach (poll_reg[i])
+      if (poll_reg[i] == which && poll_start[i] >= at) return i;
+    return -1;
+  endfunction
+
+  function automatic int poll_before(input int which, input longint at);
+    int found;
+    found = -1;
+    foreach (poll_reg[i])
+      if (poll_reg[i] == which && poll_done[i] <= at) found = i;
+    return found;
+  endfunction
+
+  // -1 when a state change may lie close to the cycle
+  function automatic int state_at(input longint at);
+    int a, b;
+    a = poll_before(WATCH_STATUS, at);
+    b = poll_after(WATCH_STATUS, at);
+    if (a < 0 || b < 0 || poll_value[a][2:0] != poll_value[b][2:0]) return -1;
+    return int'(poll_value[a][2:0]);
+  endfunction
+
+  function automatic logic [31:0] config_at(input logic [11:0] addr, input longint at);
+    logic [31:0] value;
+    value = reset_value(addr);
+    foreach (write_addr[i])
+      if (write_addr[i] == addr && write_cycle[i] <= at) value = write_data[i];
+    return value;
+  endfunction
+
+  function automatic int outputs_between(input longint low, input longint high);
+    int count;
+    count = 0;
+    foreach (out_cycle[i])
+      if (out_cycle[i] > low && out_cycle[i] <= high) count++;
+    return count;
+  endfunction
+
+  function automatic int samples_between(input longint low, input longint high);
+    int count;
+    count = 0;
+    for (int i = 0; i < smp_ptr; i++)
+      if (fe_cycle[i] >= low && fe_cycle[i] <= high) count++;
+    return count;
+  endfunction
+
+  // a register that changes between two cycles, as read by the monitor
+  function automatic bit changed_between(input int which, input longint low, input longint high,
+                                         output logic [31:0] first, output logic [31:0] last);
+    int a, b;
+    bit moved;
+    a = poll_after(which, low);
+    b = poll_after(which, high);
+    if (a < 0 || b < 0) return 1'b0;
+    first = poll_value[a];
+    last  = poll_value[b];
+    moved = 1'b0;
+    for (int i = a; i <= b; i++)
+      if (poll_reg[i] == which && poll_value[i] != first) moved = 1'b1;
+    return moved;
+  endfunction
+
+  // R18: after the step change at fractional lock (state 1 to 2) and at
+  // the integer result (2 to 3) the next span result, seen as a change
+  // of GI_ANGLE, comes at least N + G corrected samples later.
+  task automatic check_corrections(output int corrections, output int measured, output int closest);
+    int     previous;
+    int     from_state;
+    int     to_state;
+    int     base;
+    int     span;
+    int     count;
+    longint low;
+    longint high;
+    longint after;
+    longint bound;
+    logic [31:0] mode;
+    corrections = 0;
+    measured    = 0;
+    closest     = 1 << 30;
+    previous    = -1;
+    foreach (poll_reg[i]) begin
+      if (poll_reg[i] != WATCH_STATUS) continue;
+      if (previous >= 0) begin
+        from_state = int'(poll_value[previous][2:0]);
+        to_state   = int'(poll_value[i][2:0]);
+        if ((from_state == 1 && to_state == 2) || (from_state == 2 && to_state == 3)) begin
+          corrections++;
+          low   = poll_start[previous];
+          high  = poll_done[i];
+          after = (to_state == 2) ? high + LOCK_OWN_SPAN : high;
+          mode  = config_at(REG_MODE, high);
+          span  = (1024 << mode[2:0]) + int'(config_at(REG_GUARD, high) & 32'h3FFF);
+          // a restart or a command ends the search, because restart clears GI_ANGLE
+          bound = longint'(1) << 40;
+          foreach (write_addr[w])
+            if (write_cycle[w] > high && write_cycle[w] < bound &&
+                (write_addr[w] == REG_CMD || write_addr[w] == REG_MODE ||
+                 write_addr[w] == REG_GUARD || write_addr[w] == REG_CTRL))
+              bound = write_cycle[w];
+          base  = poll_after(WATCH_ANGLE, after);
+          if (base >= 0)
+            for (int j = base + 1; j < poll_reg.size() && poll_done[j] < bound; j++)
+              if (poll_reg[j] == WATCH_ANGLE && poll_value[j] != poll_value[base]) begin
+                count = outputs_between(low, poll_done[j]);
+                measured++;
+                $display("rules %s: %s correction near cycle %0d, next span result %0d corrected samples later, N + G %0d",
+                         case_name, (to_state == 2) ? "lock" : "integer", low - t0, count, span);
+                if (count < closest) closest = count;
+                if (count < span - SPAN_SLACK)
+                  fail($sformatf("%s: span result %0d corrected samples after the %s correction near cycle %0d, N + G is %0d",
+                                 case_name, count, (to_state == 2) ? "lock" : "integer",
+                                 low - t0, span));
+                break;
+              end
+        end
+      end
+      previous = i;
+    end
+  endtask
+
+  // R16 and R17 on each symbol of carriers that the case drives
+  task automatic check_symbols(output int track_symbols, output int mismatches,
+                               output int checked, output int gap_pilots, output int gap_followed,
+                               output int gap_results);
+    int          kmax;
+    int          dx;
+    int          dy;
+    int          index;
+    int          expected_index;
+    bit          open;
+    bit          intact;
+    bit          tracker;
+    bit          frozen;
+    int          expected_next;
+    int          expected;
+    int          misses;
+    int          state;
+    int          after;
+    int          detected;
+    int          pilot_phase;
+    int          last_pilot;
+    int          ci;
+    int          cq;
+    longint      start_cycle;
+    longint      at;
+    longint      pilot_cycle;
+    longint      phase_sums [16];
+    longint      seen [];
+    logic [31:0] pilot_word;
+    logic [31:0] word;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] value;
+
+    track_symbols = 0;
+    mismatches    = 0;
+    checked       = 0;
+    gap_pilots    = 0;
+    gap_followed  = 0;
+    gap_results   = 0;
+    open          = 1'b0;
+    intact        = 1'b0;
+    tracker       = 1'b0;
+    expected_next = 0;
+    misses        = 0;
+    state         = -1;
+    start_cycle   = 0;
+    expected_index = 0;
+    kmax          = 0;
+    dx            = 1;
+    dy            = 1;
+    last_pilot    = -1;
+    pilot_phase   = -1;
+    for (int i = 0; i < car_count; i++) begin
+      index = int'(case_car[2 + 3 * i][14:0]);
+      at    = t0 + longint'(case_car[1 + 3 * i]);
+      word  = case_car[3 + 3 * i];
+
+      // index 0 starts a symbol, in the state of that cycle
+      if (index == 0) begin
+        value         = config_at(REG_KMAX, at);
+        kmax          = int'(value[14:0]);
+        pilot_word    = config_at(REG_PILOT, at);
+        dx            = (pilot_word[4:0] == 0) ? 1 : int'(pilot_word[4:0]);
+        dy            = (pilot_word[12:8] == 0) ? 1 : int'(pilot_word[12:8]);
+        frozen        = config_at(REG_CTRL, at) & 32'h2 ? 1'b1 : 1'b0;
+        open          = 1'b1;
+        intact        = 1'b1;
+        expected_index = 0;
+        start_cycle   = at;
+        seen          = new[kmax + 1];
+        foreach (phase_sums[b]) phase_sums[b] = 0;
+        state = state_at(at);
+        last_pilot = -1;
+        if (state == 4 && tracker) begin
+          expected      = expected_next;
+          expected_next = (expected + 1) % dy;
+          track_symbols++;
+          for (int k = 0; k <= kmax; k++)
+            if (k % (dx * dy) == dx * expected) last_pilot = k;
+        end else if (state != 4)
+          tracker = 1'b0;
+        pilot_phase = -1;
+      end
+      if (!open || !intact) continue;
+      if (index != expected_index || index > kmax) begin
+        intact = 1'b0;
+        continue;
+      end
+      expected_index++;
+      seen[index] = at;
+      ci = int'(signed'(word[23:12]));
+      cq = int'(signed'(word[11:0]));
+      if (index % dx == 0)
+        phase_sums[(index / dx) % dy] += longint'((ci < 0 ? -ci : ci) + (cq < 0 ? -cq : cq));
+
+      // the phase check of a timing error uses the sums up to the last pilot
+      if (index == last_pilot) begin
+        pilot_phase = 0;
+        for (int b = 1; b < dy; b++)
+          if (phase_sums[b] > phase_sums[pilot_phase]) pilot_phase = b;
+      end
+      if (index != kmax) continue;
+
+      // KMAX of an intact symbol: detected phase, lowest bin on a tie
+      open     = 1'b0;
+      detected = 0;
+      for (int b = 1; b < dy; b++)
+        if (phase_sums[b] > phase_sums[detected]) detected = b;
+      after = poll_after(WATCH_STATUS, at + PILOT_SETTLE);
+      if (state == 3 && after >= 0 && poll_value[after][2:0] == 3'd4) begin
+        tracker       = 1'b1;
+        expected_next = (detected + 1) % dy;
+        misses        = 0;
+      end else if (state == 4 && tracker) begin
+        pilot_cycle = (last_pilot >= 0) ? seen[last_pilot] : at;
+        if (detected != expected) begin
+          misses++;
+          if (misses == 2) begin
+            expected_next = (detected + 1) % dy;
+            misses        = 0;
+          end
+        end else
+          misses = 0;
+        if (pilot_phase >= 0 && pilot_phase != expected) begin
+          mismatches++;
+          if (!frozen && poll_after(WATCH_RATE, at + PILOT_SETTLE) >= 0) begin
+            checked++;
+            if (changed_between(WATCH_RATE, start_cycle, at + PILOT_SETTLE, first, last))
+              fail($sformatf("%s: RATE_STEP %08h to %08h in the symbol at cycle %0d, detected phase %0d, expected %0d",
+                             case_name, first, last, start_cycle - t0, pilot_phase, expected));
+            if (changed_between(WATCH_ERROR, start_cycle, at + PILOT_SETTLE, first, last))
+              fail($sformatf("%s: SP_ERROR %04h to %04h in the symbol at cycle %0d, detected phase %0d, expected %0d",
+                             case_name, first[15:0], last[15:0], start_cycle - t0, pilot_phase, expected));
+          end
+        end else if (pilot_phase >= 0) begin
+          // R16: the update of this pilot lands while fe_valid is low
+          if (samples_between(pilot_cycle - 5, pilot_cycle + PILOT_BUDGET) == 0) begin
+            gap_pilots++;
+            if (samples_between(pilot_cycle + PILOT_BUDGET, t0 + (longint'(1) << 40)) > 0)
+              gap_followed++;
+          end
+        end
+      end
+    end
+
+    // R16: an integer result while fe_valid is low
+    foreach (poll_reg[i])
+      if (i > 0 && poll_reg[i] == WATCH_STATUS) begin
+        for (int j = i - 1; j >= 0; j--)
+          if (poll_reg[j] == WATCH_STATUS) begin
+            if (poll_value[j][2:0] == 3'd2 && poll_value[i][2:0] == 3'd3 &&
+                samples_between(poll_start[j] - 20, poll_done[i] + PILOT_BUDGET) == 0)
+              gap_results++;
+            break;
+          end
+      end
+  endtask
+
+  function automatic bit listed(input string names, input string name);
+    string items [$];
+    split_list(names, items);
+    foreach (items[i])
+      if (items[i] == name) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_rules();
+    int track_symbols;
+    int mismatches;
+    int checked;
+    int gap_pilots;
+    int gap_followed;
+    int gap_results;
+    int corrections;
+    int measured;
+    int closest;
+    if (watch_dump)
+      foreach (poll_reg[i])
+        $display("poll %0d to %0d %s %08h", poll_start[i] - t0, poll_done[i] - t0,
+                 reg_name(WATCH_ADDR[poll_reg[i]]), poll_value[i]);
+    check_symbols(track_symbols, mismatches, checked, gap_pilots, gap_followed, gap_results);
+    check_corrections(corrections, measured, closest);
+    $display("rules %s: %0d polls, %0d track symbols, %0d phase mismatches (%0d checked), %0d last pilots (%0d with inputs after) and %0d integer results with fe_valid low, %0d corrections (%0d followed by a span result, closest %0d samples)",
+             case_name, poll_reg.size(), track_symbols, mismatches, checked, gap_pilots,
+             gap_followed, gap_results, corrections, measured, (measured > 0) ? closest : 0);
+    if (listed(expect_mismatch, case_name) && checked == 0)
+      fail($sformatf("%s: no phase mismatch in track was checked", case_name));
+    if (listed(expect_gap, case_name) && gap_pilots + gap_results == 0)
+      fail($sformatf("%s: no loop update while fe_valid is low", case_name));
+    if (listed(expect_correction, case_name) && measured == 0)
+      fail($sformatf("%s: no span result after a correction was measured", case_name));
+  endtask
+
+  // Power windows of the workload: full load in track, then idle
+  task automatic report_windows(input real idle_end_ns);
+    int  first;
+    int  last;
+    real full_start_ns;
+    real full_end_ns;
+    real idle_start_ns;
+    real last_input_ns;
+    if (track_cycle < 0) begin
+      fail("workload: track not seen, so no full-load window");
+      return;
+    end
+    first = 0;
+    while (first < smp_count && fe_cycle[first] <= track_cycle) first++;
+    last = first;
+    while (last + 1 < smp_count && fe_cycle[last + 1] - fe_cycle[last] == SAMPLE_SLOT) last++;
+    if (first >= smp_count) begin
+      fail("workload: no input after track was seen");
+      return;
+    end
+    full_start_ns = fe_time[first];
+    full_end_ns   = fe_time[last];
+    last_input_ns = (car_last_time > fe_time[smp_count - 1]) ? car_last_time : fe_time[smp_count - 1];
+    idle_start_ns = last_input_ns + IDLE_AFTER_NS;
+    if (full_end_ns - full_start_ns < FULL_LOAD_MIN_NS)
+      fail($sformatf("workload: full-load window of %0.1f ns, at least %0.1f needed",
+                     full_end_ns - full_start_ns, FULL_LOAD_MIN_NS));
+    if (idle_end_ns - idle_start_ns < IDLE_MIN_NS)
+      fail($sformatf("workload: idle window of %0.1f ns, at least %0.1f needed",
+                     idle_end_ns - idle_start_ns, IDLE_MIN_NS));
+    if (output_last_time >= idle_start_ns)
+      fail("workload: fft_valid inside the idle window");
+    if (transfer_last_time >= idle_start_ns)
+      fail("workload: AHB transfer inside the idle window");
+    $display("FIGURE full_load_start_ns %0.1f", full_start_ns);
+    $display("FIGURE full_load_end_ns %0.1f", full_end_ns);
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
   endtask
 
   // ======================================================================
@@ -1096,6 +1561,12 @@ module hunter_sync_tb;
         ahb_access(make_req(1'b1, addr[11:0], data), rsp);
         if (rsp.error || rsp.aborted)
           fail($sformatf("%s: write to %s ended with ERROR", what, reg_name(addr[11:0])));
+        else begin
+          mirror_write(addr[11:0], data);
+          write_cycle.push_back(cycle);
+          write_addr.push_back(addr[11:0]);
+          write_data.push_back(data);
+        end
       end
       2: begin
         ahb_access(make_req(1'b0, addr[11:0], 32'h0), rsp);
@@ -1140,10 +1611,12 @@ module hunter_sync_tb;
     source     = SOURCE_IDLE;
     check_mode = CHECK_CASE;
     fe_cycle   = new[smp_count];
+    fe_time    = new[smp_count];
     smp_ptr    = 0;
     car_ptr    = 0;
     out_count  = 0;
     reset_all();
+    watch_clear();
     allow_ns(2.0e6 + 400.0 * real'(case_pre[0] + case_post[0]) * HCLK_PERIOD_NS);
     run_ops(case_pre, "ahb_pre");
 
@@ -1175,10 +1648,19 @@ module hunter_sync_tb;
     t0     = cycle + 17;
     source = SOURCE_CASE;
     allow_ns(real'(end_cycle + 2000) * period_ns * 1.5 + 1.0e6);
+    watching = watch_on || name == "workload";
     fork
       run_mid_ops();
       wait (cycle >= t0 + end_cycle);
+      if (watching) watch_loop(t0 + end_cycle - 100, name == "workload");
+      if (name == "workload") begin
+        wait ((smp_ptr == smp_count && car_ptr == car_count) || cycle >= t0 + end_cycle);
+        bus_quiet = 1'b1;
+      end
     join
+    watching = 1'b0;
+    if (name == "workload") report_windows($realtime);
+    bus_quiet = 1'b0;
     source = SOURCE_IDLE;
 
     if (smp_ptr != smp_count || car_ptr != car_count)
@@ -1190,6 +1672,7 @@ module hunter_sync_tb;
       fail($sformatf("%s: fft_mode %0d at the end, expected %0d", name, fft_mode,
                      case_mode(exp_count)));
     check_mode = CHECK_FREE;
+    if (watch_on) check_rules();
     run_ops(case_post, "ahb_post");
 
     // the bracket holds only when every output matched
@@ -1951,6 +2434,11 @@ module hunter_sync_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($test$plusargs("watch"))      watch_on        = 1'b1;
+    if ($test$plusargs("dump"))       watch_dump      = 1'b1;
+    void'($value$plusargs("mismatch=%s", expect_mismatch));
+    void'($value$plusargs("gap_pilot=%s", expect_gap));
+    void'($value$plusargs("correction=%s", expect_correction));
     if (period_ns < 1.0 || period_ns > 1000.0) begin
       $display("ERROR bad +period_ns");
       $display("BENCH FAIL");
