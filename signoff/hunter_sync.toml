@@ -30,6 +30,15 @@ sdc  = ["constraints/hunter_sync_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# The kit's Liberty limits the address and mask buses to 0.04 ns, which
+# no cell of the kit drives. The SDCs hold them to 0.5 ns, the view's
+# default, as they do the rest of the design.
+[[timing.macro_pin]]
+name   = ["u_delay_line.g_col*.u_ram_*.u_macro/addr0*",
+          "u_delay_line.g_col*.u_ram_*.u_macro/addr1*",
+          "u_delay_line.g_col*.u_ram_*.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns limit on its address and mask pins is below any driver's slew; held to the SDC's 0.5 ns"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -50,3 +59,13 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.861]
 output_ns = [0.0, 4.861]
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# The full-load window of the workload, in tracking at one sample every
+# nine cycles, so that the drop is judged at full power.
+[power]
+workload = "+test=case +case=workload +seed=1"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
