@@ -445,7 +445,8 @@ each as a level until every unit that acts on it has acknowledged it, and
 a pending command opens those units' clock gates, so a command written
 while ``fe_valid`` is low is not lost. A restart clears the NCO phase and
 step, the Farrow taps, position and step, the sums and counters of every
-unit and the loop integrators, and enters search. The macros are not
+unit, the loop integrators and the reported values INT_OFFSET, GI_ANGLE
+and SP_ERROR, and enters search. STATUS keeps its bits. The macros are not
 cleared.
 
 10. Latency and pipeline

@@ -648,7 +648,7 @@ class HunterSync:
         self.restart()
 
     # Commands and registers
-    # Reading: restart sets R to 2^24, clears W and keeps STATUS and the reported values
+    # Reading: restart sets R to 2^24, clears W and the reported INT_OFFSET, GI_ANGLE and SP_ERROR, and keeps STATUS
     def restart(self):
         self.cfg = Config(self.words)
         cfg = self.cfg
@@ -667,6 +667,9 @@ class HunterSync:
         self.step_q = ONE_STEP
         self.window = 0
         self.window_on = False
+        self.int_offset = 0
+        self.gi_angle = 0
+        self.sp_error = 0
         self.log.append(("restart", self.now))
 
     def write(self, address, data):
