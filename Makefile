@@ -13,8 +13,9 @@ export FLOW_BUILD NUM_CORES
 
 include flow/flow.mk
 include tests/checks.mk
+include flow/reports.mk
 
-.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks
+.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks xcheck_final
 
 all: detail_place
 
@@ -82,13 +83,16 @@ unit_cells:
 # Whole rebuild to GDS, the sign-off command and the project's checks
 # ----------------------------------------------------------------------
 # Every step runs, and the target fails when any of them failed.
-OWN_CHECKS := scan_shift xcheck cell_list utilization gated_flops idle_power
+OWN_CHECKS := scan_shift xcheck xcheck_final cell_list utilization gated_flops idle_power
 
 signoff: final
 	@status=0; \
 	$(MAKE) signoff_run || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
+
+xcheck_final:
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 signoff_run:
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/hunter_sync

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# reports.mk
+# Cell-list, utilization, clock-gating and idle-power reports
+# ----------------------------------------------------------------------
+
+REPORTS_MK_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPORTS_ROOT   := $(abspath $(REPORTS_MK_DIR)/..)
+FLOW_BUILD     ?= $(REPORTS_ROOT)/build/flow
+REPORTS_DIR    ?= $(REPORTS_ROOT)/build/reports
+REPORT_RESULTS ?= $(FLOW_BUILD)/results/sky130hd/hunter_sync/base
+REPORT_PYTHON  ?= python3
+REPORT_OPENROAD ?= openroad -no_init -no_splash -threads 1 -exit
+REPORT_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+REPORT_SRAM    := sky130_sram_2kbyte_1rw1r_32x512_8
+
+REPORT_LEFS    ?= $(REPORT_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(REPORT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+                  $(FLOW_BUILD)/views/$(REPORT_SRAM).lef
+
+# Latest database of the flow, from the final one back to global placement
+REPORT_LATEST   = $(firstword $(wildcard $(addprefix $(REPORT_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+
+.PHONY: cell_list utilization gated_flops idle_power
+
+# ----------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------
+CELL_LIST_DESIGN  ?= $(firstword $(REPORT_LATEST) $(wildcard $(REPORT_RESULTS)/1_2_yosys.v))
+CELL_LIST_LIBERTY ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+cell_list:
+	@test -n "$(CELL_LIST_DESIGN)" || { echo "FAIL  cell_list: no database or netlist in $(REPORT_RESULTS)"; exit 1; }
+	mkdir -p $(REPORTS_DIR)
+	CELL_LIST_DESIGN=$(CELL_LIST_DESIGN) CELL_LIST_LIBERTY=$(CELL_LIST_LIBERTY) \
+	  CELL_LIST_REPORT=$(REPORTS_DIR)/cell_list.rpt CELL_LIST_PYTHON=$(REPORT_PYTHON) CELL_LIST_LEFS="$(REPORT_LEFS)" \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/cell_list.tcl > $(REPORTS_DIR)/cell_list.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(REPORTS_DIR)/cell_list.log || { tail -5 $(REPORTS_DIR)/cell_list.log; \
+	  echo "FAIL  cell_list: no verdict, see $(REPORTS_DIR)/cell_list.log"; exit 1; }; exit $$status
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+UTIL_SYNTH     ?= $(firstword $(wildcard $(REPORT_RESULTS)/1_synth.odb $(REPORT_RESULTS)/1_2_yosys.v))
+UTIL_FLOORPLAN ?= $(wildcard $(REPORT_RESULTS)/2_floorplan.odb)
+UTIL_PLACED    ?= $(REPORT_LATEST)
+
+utilization:
+	@test -n "$(UTIL_SYNTH)" -a -n "$(UTIL_FLOORPLAN)" -a -n "$(UTIL_PLACED)" || { \
+	  echo "FAIL  utilization: synthesized netlist, floorplan or placed database missing in $(REPORT_RESULTS)"; exit 1; }
+	mkdir -p $(REPORTS_DIR)
+	UTIL_SYNTH=$(UTIL_SYNTH) UTIL_FLOORPLAN=$(UTIL_FLOORPLAN) UTIL_PLACED=$(UTIL_PLACED) UTIL_LEFS="$(REPORT_LEFS)" \
+	  UTIL_REPORT=$(REPORTS_DIR)/utilization.rpt \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/utilization.tcl > $(REPORTS_DIR)/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(REPORTS_DIR)/utilization.log || { tail -5 $(REPORTS_DIR)/utilization.log; \
+	  echo "FAIL  utilization: no verdict, see $(REPORTS_DIR)/utilization.log"; exit 1; }; exit $$status
+
+# ----------------------------------------------------------------------
+# Clock-gated flops
+# ----------------------------------------------------------------------
+GATED_ODB ?= $(REPORT_LATEST)
+
+gated_flops:
+	@test -n "$(GATED_ODB)" || { echo "FAIL  gated_flops: no placed database in $(REPORT_RESULTS)"; exit 1; }
+	mkdir -p $(REPORTS_DIR)
+	GATED_ODB=$(GATED_ODB) GATED_REPORT=$(REPORTS_DIR)/gated_flops.rpt \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/gated_flops.tcl > $(REPORTS_DIR)/gated_flops.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(REPORTS_DIR)/gated_flops.log || { tail -5 $(REPORTS_DIR)/gated_flops.log; \
+	  echo "FAIL  gated_flops: no verdict, see $(REPORTS_DIR)/gated_flops.log"; exit 1; }; exit $$status
+
+# ----------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------
+# The routed SPEF is read with the final database only.
+POWER_ODB  ?= $(REPORT_LATEST)
+POWER_SPEF ?= $(if $(filter %/6_final.odb,$(POWER_ODB)),$(wildcard $(REPORT_RESULTS)/6_final.spef))
+POWER_BENCH ?=
+
+idle_power:
+	@test -n "$(POWER_ODB)" || { echo "FAIL  idle_power: no placed database in $(REPORT_RESULTS)"; exit 1; }
+	@test -z "$(filter %/6_final.odb,$(POWER_ODB))" -o -n "$(POWER_SPEF)" || { \
+	  echo "FAIL  idle_power: $(POWER_ODB) has no routed SPEF beside it"; exit 1; }
+	mkdir -p $(REPORTS_DIR)
+	cd $(REPORTS_ROOT) && POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_OUT=$(REPORTS_DIR)/idle_power \
+	  POWER_BENCH="$(POWER_BENCH)" SRAM_LIB=$(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib PYTHON=$(REPORT_PYTHON) \
+	  tests/power/idle_power.sh > $(REPORTS_DIR)/idle_power.log 2>&1; \
+	  status=$$?; cp $(REPORTS_DIR)/idle_power/idle_power.rpt $(REPORTS_DIR)/idle_power.rpt 2>/dev/null; \
+	  tail -12 $(REPORTS_DIR)/idle_power.log; \
+	  grep -qE '^(PASS|FAIL)  idle_power' $(REPORTS_DIR)/idle_power.log || { \
+	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; exit $$status
