@@ -694,32 +694,39 @@ test time is about 13% longer than with balanced chains.
 The outline is a 2:1 rectangle whose core gives 45% starting
 utilization, counted as synthesized standard-cell area plus macro area
 over core area. The flow computes it from the synthesized netlist
-(flow/scripts/die_size.tcl). With 0.432 mm2 of cells and 2.845 mm2 of
-macros (ten of 683.1 by 416.54 um), the core must hold 7.28 mm2, which
-gives a die of 3,846.06 by 1,923.04 um (7.40 mm2) and a core of 3,825.82
-by 1,901.28 um. The outline is fixed at RTL freeze.
+(flow/scripts/die_size.tcl).
+
+The RTL is frozen at commit d695bf1. Its netlist (run r08) has 66,343
+cells of 433,963.7 um2 and ten macros of 2,845,384.7 um2, so 45% gives a
+die of 3,846.06 by 1,923.04 um (7.396 mm2) and a core of 3,825.82 by
+1,901.28 um, at 45.08%. This outline is now fixed. A later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 The macros have met1 to met4 blocked over them. In R0 the write port's
 pins lie on the south edge and the read port's on the north edge. The
 macros stand in two rows of five along the south of the core, the lower
 row R0 and the upper row MX, so each column's two read ports face each
-other across a 150 um middle channel, which holds the capture registers.
-The upper row's write port faces the logic band and the lower row's a
-50 um south channel. Five columns of 683.1 um leave 410 um across the
+other across the middle channel, which holds the capture registers.
+The upper row's write port faces the logic band and the lower row's the
+south channel. Both channels are at least as wide as planned (50 and
+150 um) and grow by whole rows until each read edge lies near 0.8 um
+inside a global routing cell of 6.9 um, because the first global route
+(runs/r07) overflowed only at the lower row's read pins, whose edge lay
+3.0 um inside a cell. Five columns of 683.1 um leave 410 um across the
 core for the gaps, so the columns stand at least 60 um apart. The
 following table gives the vertical budget of the core.
 
 =============================  ===========
 Band                           Height (um)
 =============================  ===========
-South channel                  50
+South channel                  70.7
 Lower macro row (R0)           416.5
-Middle channel                 150
+Middle channel                 171.0
 Upper macro row (MX)           416.5
-Logic band                     about 868
+Logic band                     826.5
 =============================  ===========
 
-The logic band holds 0.43 mm2 of cells in 3.32 mm2. The plan places
+The logic band holds 0.43 mm2 of cells in 3.16 mm2. The plan places
 the front end on the west, the delay-line control, guard correlator,
 loops and registers in the middle under the north pins, and the pilot
 units and the output stage on the east. The placer does not yet follow

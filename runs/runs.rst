@@ -8,11 +8,12 @@ Runs
 ====
 
 The following table lists every run that decided something. Slack is
-setup at ss 1.60 V 100 C and hold at ff 1.95 V -40 C, with ideal clocks
-and placement parasitics, 5% OCV, 0.36 ns setup uncertainty and scan
-flops in. No run has reached global routing, so overflow and DRC counts
-do not exist yet. Area is the standard-cell and macro area that the
-placer reports.
+setup at ss 1.60 V 100 C and hold at ff 1.95 V -40 C, with 5% OCV, 0.36
+ns setup uncertainty and scan flops in. Up to detailed placement the
+clocks are ideal, and up to the clock tree the parasitics are the
+placer's estimates. Overflow is the global router's, DRC the detailed
+router's count. Area is the standard-cell and macro area that the placer
+reports.
 
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 Run    Commit    Stage reached   WNS (ns)    TNS     Hold      Overflow   DRC       Area (mm2)  Decided
@@ -23,6 +24,7 @@ r03    79dab4c   global place    failed      -       -         -          -     
 r04    5df5ad5   resize          -8.83       -720    -         not run    not run   3.665       keep -noabc
 r05    79dab4c   global place    stopped     -       -         -          -         -           no unit regions
 r06    075ea12   detailed place  +0.11       0.00    +0.16     not run    not run   3.556       placed reference
+r07    662c6cd   global route    -1.135      -1.62   +0.035    19         not run   3.596       SRAM rows on the grid
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
