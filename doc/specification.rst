@@ -709,10 +709,10 @@ row R0 and the upper row MX, so each column's two read ports face each
 other across the middle channel, which holds the capture registers.
 The upper row's write port faces the logic band and the lower row's the
 south channel. Both channels are at least as wide as planned (50 and
-150 um) and grow by whole rows until each read edge lies near 0.8 um
-inside a global routing cell of 6.9 um, because the first global route
-(runs/r07) overflowed only at the lower row's read pins, whose edge lay
-3.0 um inside a cell. Five columns of 683.1 um leave 410 um across the
+150 um) and grow by whole rows until neither edge of a macro row covers
+more than about 1.4 um of the 6.9 um global routing cell that it cuts,
+because global routing overflowed along a read edge 3.0 um into a cell
+(runs/r07) and a write edge 2.4 um into one (runs/r08). Five columns of 683.1 um leave 410 um across the
 core for the gaps, so the columns stand at least 60 um apart. The
 following table gives the vertical budget of the core.
 
@@ -721,12 +721,12 @@ Band                           Height (um)
 =============================  ===========
 South channel                  70.7
 Lower macro row (R0)           416.5
-Middle channel                 171.0
+Middle channel                 162.8
 Upper macro row (MX)           416.5
-Logic band                     826.5
+Logic band                     834.7
 =============================  ===========
 
-The logic band holds 0.43 mm2 of cells in 3.16 mm2. The plan places
+The logic band holds 0.43 mm2 of cells in 3.19 mm2. The plan places
 the front end on the west, the delay-line control, guard correlator,
 loops and registers in the middle under the north pins, and the pilot
 units and the output stage on the east. The placer does not yet follow

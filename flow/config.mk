@@ -65,7 +65,10 @@ export MACRO_PLACE_HALO    = 10 10
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-export PLACE_DENSITY       = 0.50
+# The logic band is 13% full, so cells are spread to 40% at most: at 50%
+# the register file's table and its read muxes overflowed global routing
+# (runs/r08).
+export PLACE_DENSITY       = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl

@@ -15,7 +15,6 @@ set ::plan(column_gap_min)      60.0
 set ::plan(short_row_limit)     14.0
 set ::plan(capture_band)        50.0
 set ::plan(gcell_pitch)         6.9
-set ::plan(read_edge_offset)    0.8
 set ::plan(top_layer)           met4
 set ::plan(pin_layers)          {met2 met3}
 set ::plan(clock_root_span)     80.0
@@ -35,37 +34,34 @@ proc ::plan_snap_up {length pitch} {
 }
 
 # Lower edges of the two SRAM rows, in um from the die origin, on the row
-# grid. Each read edge is set as near as the next eight rows allow to
-# 0.8 um inside a global routing cell, so the cell that holds the read pins
-# keeps nearly all of its capacity. With the lower row's read edge 3.0 um
-# inside a cell, every overflow of global routing sat at its pins.
-proc ::plan_edge_distance {edge} {
-  set inside [expr {fmod($edge, $::plan(gcell_pitch))}]
-  return [expr {abs($inside - $::plan(read_edge_offset))}]
+# grid. Every macro edge carries pins, and the global routing cell that an
+# edge cuts loses the capacity that the macro covers. Each row is set,
+# within the next eight rows, where the larger of its two covered parts
+# is least. With a read edge 3.0 um into a cell (runs/r07) and a write
+# edge 2.4 um into one (runs/r08), global routing overflowed along them.
+proc ::plan_row_cover {y sram_height} {
+  set pitch $::plan(gcell_pitch)
+  set top    [expr {fmod($y + $sram_height, $pitch)}]
+  set bottom [expr {$pitch - fmod($y, $pitch)}]
+  return [expr {max($top, $bottom)}]
+}
+
+proc ::plan_best_row {first row_height sram_height} {
+  set best $first
+  for {set k 1} {$k <= 8} {incr k} {
+    set y [expr {$first + $k * $row_height}]
+    if {[::plan_row_cover $y $sram_height] < [::plan_row_cover $best $sram_height] - 1e-6} {
+      set best $y
+    }
+  }
+  return $best
 }
 
 proc ::plan_sram_rows {core_ly row_height sram_height} {
-  set pitch $::plan(gcell_pitch)
-
-  # lower row: read pins on its top edge
   set first [expr {$core_ly + [::plan_snap_up $::plan(south_channel) $row_height]}]
-  set lower $first
-  for {set k 0} {$k <= 8} {incr k} {
-    set y [expr {$first + $k * $row_height}]
-    if {[::plan_edge_distance [expr {$y + $sram_height}]] < [::plan_edge_distance [expr {$lower + $sram_height}]] - 1e-6} {
-      set lower $y
-    }
-  }
-
-  # upper row: read pins on its bottom edge, measured from the cell above
+  set lower [::plan_best_row $first $row_height $sram_height]
   set first [expr {$core_ly + [::plan_snap_up [expr {$lower - $core_ly + $sram_height + $::plan(middle_channel)}] $row_height]}]
-  set upper $first
-  for {set k 0} {$k <= 8} {incr k} {
-    set y [expr {$first + $k * $row_height}]
-    if {[::plan_edge_distance [expr {$pitch - fmod($y, $pitch)}]] < [::plan_edge_distance [expr {$pitch - fmod($upper, $pitch)}]] - 1e-6} {
-      set upper $y
-    }
-  }
+  set upper [::plan_best_row $first $row_height $sram_height]
   return [list [expr {round($lower * 1000.0) / 1000.0}] [expr {round($upper * 1000.0) / 1000.0}]]
 }
 
