@@ -14,8 +14,9 @@ export FLOW_BUILD NUM_CORES
 include flow/flow.mk
 include tests/checks.mk
 include flow/reports.mk
+include tests/assertions.mk
 
-.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks xcheck_final
+.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks xcheck_final image_final
 
 all: detail_place
 
@@ -73,6 +74,12 @@ image: $(FLOW_RESULTS)/3_place.odb
 	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_REPORTS)/placed_boxes.txt runs/placed.png
 
+# The same picture of the final database
+image_final: $(FLOW_RESULTS)/6_final.odb
+	IMAGE_ODB=$< IMAGE_BOXES=$(FLOW_REPORTS)/final_boxes.txt \
+	  openroad -no_init -exit flow/scripts/layout_image.tcl > $(FLOW_LOGS)/layout_image_final.log 2>&1
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_REPORTS)/final_boxes.txt runs/routed.png
+
 # ----------------------------------------------------------------------
 # Cells by unit, which set CP_CANDIDATES
 # ----------------------------------------------------------------------
@@ -83,7 +90,7 @@ unit_cells:
 # Whole rebuild to GDS, the sign-off command and the project's checks
 # ----------------------------------------------------------------------
 # Every step runs, and the target fails when any of them failed.
-OWN_CHECKS := scan_shift xcheck xcheck_final cell_list utilization gated_flops idle_power
+OWN_CHECKS := assertions scan_shift xcheck xcheck_final cell_list utilization gated_flops idle_power
 
 signoff: final
 	@status=0; \

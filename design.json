@@ -68,7 +68,7 @@
       "+test=case +case=short_guard +seed=6 +watch +correction=short_guard",
       "+test=case +case=dl_8k +seed=7",
       "+test=case +case=carrier_order +seed=8 +watch +correction=carrier_order",
-      "+test=case +case=restart_idle,full_scale,integer_blank +seed=9 +watch +correction=full_scale +gap_pilot=integer_blank",
+      "+test=case +case=restart_idle,full_scale,integer_blank,gap_update +seed=9 +watch +correction=full_scale +gap_pilot=integer_blank,gap_update",
       "+test=ahb,command +seed=10",
       "+test=resets +seed=11",
       "+test=irq +seed=12"

@@ -753,6 +753,43 @@ def summary(case, result):
     )
 
 
+def gap_updates(result):
+    """Cycles at which rate-loop updates reach the Farrow step while the input
+    is idle, with inputs after them."""
+    cycles = np.array(sorted(c for w in result["waveforms"] for c, _ in w.samples))
+    found = []
+    for entry in result["model"].log:
+        if entry[0] == "timing_error":
+            visible = entry[1] + hs.LATENCY["pilot_to_step"]
+            before = cycles[cycles <= visible]
+            if len(before) and visible - before[-1] >= 30 and cycles[-1] > visible:
+                found.append(visible)
+    return found
+
+
+def lost_updates_change_outputs(case, result, cp_candidates, updates):
+    """Reruns the model with the Farrow step updates at the given cycles left
+    out, and tells whether any output differs."""
+    model = result["model"]
+    carriers = sorted(result["planner"].carriers)
+
+    def make_model():
+        other, ops = build_model(case, case.streams[0], cp_candidates, model.latency)
+        apply_set = other.apply_set
+
+        def apply_unless_lost(name, value):
+            if not (name == "step_q" and other.now in updates):
+                apply_set(name, value)
+
+        other.apply_set = apply_unless_lost
+        return other, ops
+
+    other, _, _, _ = run_with_retries(case, make_model, result["waveforms"], model.latency,
+                                      carriers=carriers)
+    return ([(o.cycle, o.word()) for o in other.outputs]
+            != [(o.cycle, o.word()) for o in model.outputs])
+
+
 def idle_updates(result):
     """Rate-loop updates that reach the Farrow step 30 cycles or more after the last input."""
     cycles = np.array(sorted(c for w in result["waveforms"] for c, _ in w.samples))
@@ -899,6 +936,20 @@ def make_cases(cp_candidates):
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
         window_delay={(hs.INTEGER, 0): SLOT * 900},
         seed=112))
+
+    # The first track window comes late, so its last pilot and the rate
+    # update fall in the P1 gap and the outputs after the gap use the new R.
+    cases.append(Case(
+        name="gap_update",
+        streams=[Stream(nmode=0, guard=128, kmax=852, dx=24, dy=4,
+                        continual=random_continual(19, 852, 20, 24),
+                        offset_carriers=-2, offset_fraction=0.18, rate_ppm=20.0, snr_db=28.0,
+                        start_offset=600, symbols=8, frame_length=6, p1_length=2048,
+                        stop=("timing_error", 1, SLOT * 2548))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=1, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
+        window_delay={(hs.TRACK, 0): SLOT * 1500},
+        seed=113))
     return cases
 
 
@@ -991,6 +1042,12 @@ def check(case, result, cp_candidates):
             raise RuntimeError(f"{name}: no span blanked in track {info['blanked']}")
         if info["idle_updates"] < 1:
             raise RuntimeError(f"{name}: no rate update while the input is idle")
+    if name == "gap_update":
+        updates = gap_updates(result)
+        if not updates:
+            raise RuntimeError(f"{name}: no rate update while the input is idle and resumes after")
+        if not lost_updates_change_outputs(case, result, cp_candidates, updates):
+            raise RuntimeError(f"{name}: outputs do not depend on the update at {updates}")
     if name == "short_guard" and min(info["boundary_bursts"]) < 1:
         raise RuntimeError(f"{name}: no burst across a word boundary")
     if name == "full_scale":

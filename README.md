@@ -65,27 +65,45 @@ LVS have not been run. signoff/pending lists every open sign-off item.
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's
-sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5,
-Python 3.11 with numpy, KLayout's Python module (for the picture), jq
-and the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros.
+The project needs the installed `signoff` command, which is the
+project's sign-off and is used as it stands, OpenROAD-flow-scripts with
+OpenROAD and Yosys, Verilator 5, Icarus Verilog 13, Python 3.11 with
+numpy, KLayout's Python module (for the picture), jq and the sky130A kit
+with sky130_fd_sc_hd and sky130_sram_macros.
 
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, checks that the committed cases equal the generator's output,
-runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`,
-runs the flow through global placement (failing on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), runs `signoff run --early` on the placed database,
-and holds it to the floorplan and scan targets (flow/scripts/check_floorplan.tcl).
+runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`
+and `--only lock,design,bench,coverage`, runs the flow through global
+placement (failing on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), runs
+`signoff run --early` on the placed database, and holds it to the
+floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 
 | Target | Does |
 |---|---|
 | `make bench` | Bench runs under sign-off |
-| `make mutants` | Bench and mutants under sign-off |
+| `make mutants`, `make coverage` | Bench with mutants, bench with coverage, under sign-off |
 | `make cases` | Regenerates tests/cases |
-| `make synth`, `floorplan`, `place`, `resize`, `detail_place` | Flow stages, each from the stage before |
+| `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
+| `make signoff` | Rebuilds to GDS, runs the sign-off command and every check of the project's own |
 | `make early` | Sign-off's early check on the global placement |
 | `make floorplan_check` | Floorplan and scan targets on the latest database |
-| `make image` | The layout picture from the placed database |
+| `make path_classes PATH_STAGE=4_cts.odb` | Worst paths by class on a database |
+| `make image`, `make image_final` | The layout picture of the placed or the final database |
+
+The project's own checks cover what the sign-off command does not
+measure. Each prints PASS or FAIL with its figure and fails when it
+cannot run.
+
+| Target | Checks |
+|---|---|
+| `make scan_shift` | Traces and shifts all eight chains of the final netlist (tests/scan) |
+| `make xcheck`, `make xcheck_final` | Four-state Icarus run from unknown registers through reset: no control output unknown (tests/xcheck) |
+| `make cell_list` | No instance outside the reduced cell list, fill, tap and decap aside |
+| `make utilization` | Starting utilization as the plan counts it, 44.5 to 45.5% |
+| `make gated_flops` | Share of flops behind a clock gate, at least 85% |
+| `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
+| `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
