@@ -137,7 +137,9 @@ tests/cases/, and flow runs as in runs/.
      - Minor
      - None. Chains do not cross clock domains because no lockup latch is
        available. The longer shift is stated in the specification.
-     - Scan shift simulation with each chain's length (not run yet).
+     - ``make scan_shift``: chains of 1,022 or 1,023 flops on clk and 98
+       on hclk measured on the placed netlist of r07 (final netlist: see
+       runs/).
    * - R16
      - At a T2 P1 symbol or the end of a burst ``fe_valid`` is low while
        the FFT still returns the last symbol. Its rate update came 17
@@ -150,9 +152,11 @@ tests/cases/, and flow runs as in runs/.
        the enables of the front end, symbol timing and the guard
        correlator. An assertion in the top holds the Farrow step register
        equal to the loop's step outside the update cycle.
-     - Case ``integer_blank`` (rate update while the input has stopped),
-       run 9. The assertion failed on the earlier enable in a Verilator
-       build with assertions, which sign-off's bench does not enable.
+     - Cases ``integer_blank`` and ``gap_update`` (rate update in an
+       input gap, input resumed), run 9, and ``make assertions``, whose
+       step-register assertion fired in run 9 with the earlier enable.
+       The earlier enable still passes at the ports, because the step
+       register caught up before the resampler read it.
    * - R17
      - DX = 3, DY = 4 and 61 symbols a T2 frame. The new frame restarts at
        phase 0 where phase 1 is expected, and the phase reloads only after

@@ -688,6 +688,10 @@ or 1,023 and 98 fabric flops in chain 7. A shift therefore takes 1,023
 cycles, against 907 for eight equal chains of the same 7,253 flops, so
 test time is about 13% longer than with balanced chains.
 
+In the functional mode ``scan_out`` shows the last flop of each chain.
+Chains may end on data flops without reset, so ``scan_out`` can be
+unknown after reset in that mode and carries no function.
+
 15. Floorplan
 =============
 
@@ -767,9 +771,11 @@ reloaded. In integer_blank the integer correction of 20 carriers falls
 in the middle of a symbol, track starts while the guard correlator still
 blanks, and the input stops before the last pilot of the first track
 symbol, so the Farrow step register takes that update while ``fe_valid``
-is low. An assertion in rtl/hunter_sync.sv compares the step register
-with ``R`` in every cycle, which only a simulation with assertions
-enabled checks.
+is low. In gap_update the last pilot of a track symbol falls in a P1 gap
+and the input resumes, so the outputs after the gap depend on the
+updated step. An assertion in rtl/hunter_sync.sv compares the step
+register with ``R`` in every cycle, and ``make assertions`` runs the
+whole bench with the RTL's assertions on.
 doc/design_review.rst maps each review finding to its test or run.
 
 The mutant draw of sign-off (seed 0) catches 28 of 30 mutants and 19 of
