@@ -10,8 +10,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Capacity kept back for detailed routing. met1 carries the rails and the
 # cells' own pins, met2 most pin access, and met4 the grid's straps, which
-# global routing already sees as blockages.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+# global routing already sees as blockages. With 45% of met1 and 35% of
+# met2 held back, the buses along the upper SRAM row's write edge lacked
+# one horizontal track in 228 routing cells (runs/r09).
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
