@@ -713,24 +713,25 @@ row R0 and the upper row MX, so each column's two read ports face each
 other across the middle channel, which holds the capture registers.
 The upper row's write port faces the logic band and the lower row's the
 south channel. Both channels are at least as wide as planned (50 and
-150 um) and grow by whole rows until neither edge of a macro row covers
-more than about 1.4 um of the 6.9 um global routing cell that it cuts,
-because global routing overflowed along a read edge 3.0 um into a cell
-(runs/r07) and a write edge 2.4 um into one (runs/r08). Five columns of 683.1 um leave 410 um across the
+150 um) and grow by whole rows until each macro edge holds its met4 pins
+(1.06 um deep) wholly, with 0.3 um to spare, inside the 6.9 um global
+routing cell that the edge cuts. A pin that reaches into the routing
+cell below has no capacity there, so global routing overflowed along a
+write edge 1.10 um into its cell (runs/r09). Five columns of 683.1 um leave 410 um across the
 core for the gaps, so the columns stand at least 60 um apart. The
 following table gives the vertical budget of the core.
 
 =============================  ===========
 Band                           Height (um)
 =============================  ===========
-South channel                  70.7
+South channel                  59.8
 Lower macro row (R0)           416.5
-Middle channel                 162.8
+Middle channel                 171.0
 Upper macro row (MX)           416.5
-Logic band                     834.7
+Logic band                     837.4
 =============================  ===========
 
-The logic band holds 0.43 mm2 of cells in 3.19 mm2. The plan places
+The logic band holds 0.43 mm2 of cells in 3.20 mm2. The plan places
 the front end on the west, the delay-line control, guard correlator,
 loops and registers in the middle under the north pins, and the pilot
 units and the output stage on the east. The placer does not yet follow

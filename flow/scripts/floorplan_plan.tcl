@@ -34,15 +34,24 @@ proc ::plan_snap_up {length pitch} {
 }
 
 # Lower edges of the two SRAM rows, in um from the die origin, on the row
-# grid. Every macro edge carries pins, and the global routing cell that an
-# edge cuts loses the capacity that the macro covers. Each row is set,
-# within the next eight rows, where the larger of its two covered parts
-# is least. With a read edge 3.0 um into a cell (runs/r07) and a write
-# edge 2.4 um into one (runs/r08), global routing overflowed along them.
+# grid. Every macro edge carries met4 pins 1.06 um deep, and global routing
+# gives each pin the routing cell of 6.9 um that holds it. The part of
+# that cell under the macro must hold the whole pin with some margin, or a
+# pin reaches into the cell below, which has no capacity (runs/r09: a
+# write edge 1.10 um into its cell left 147 cells without a track). Within
+# the next eight rows each row takes the position where its larger covered
+# part is least, with both covered parts at least pin depth plus margin.
+set ::plan(sram_pin_depth)      1.06
+set ::plan(sram_pin_margin)     0.30
+
 proc ::plan_row_cover {y sram_height} {
   set pitch $::plan(gcell_pitch)
   set top    [expr {fmod($y + $sram_height, $pitch)}]
   set bottom [expr {$pitch - fmod($y, $pitch)}]
+  set least  [expr {$::plan(sram_pin_depth) + $::plan(sram_pin_margin)}]
+  if {$top < $least || $bottom < $least} {
+    return 1e9
+  }
   return [expr {max($top, $bottom)}]
 }
 
@@ -53,6 +62,9 @@ proc ::plan_best_row {first row_height sram_height} {
     if {[::plan_row_cover $y $sram_height] < [::plan_row_cover $best $sram_height] - 1e-6} {
       set best $y
     }
+  }
+  if {[::plan_row_cover $best $sram_height] >= 1e9} {
+    utl::error FLW 916 "no SRAM row position within eight rows holds the pins inside their routing cells"
   }
   return $best
 }
