@@ -26,6 +26,7 @@ r05    79dab4c   global place    stopped     -       -         -          -     
 r06    075ea12   detailed place  +0.11       0.00    +0.16     not run    not run   3.556       placed reference
 r07    662c6cd   global route    -1.135      -1.62   +0.035    19         not run   3.596       SRAM rows on the grid
 r08    fc431ea   global route    -0.275      -0.50   +0.050    306 cells  not run   -           write edges, density
+r09    392a2cc   global route    -0.606      -2.25   +0.051    147 cells  not run   -           pins inside the cells
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
