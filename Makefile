@@ -89,20 +89,18 @@ unit_cells:
 # ----------------------------------------------------------------------
 # Whole rebuild to GDS, the sign-off command and the project's checks
 # ----------------------------------------------------------------------
-# Every step runs, and the target fails when any of them failed.
+# The sign-off command and the project's checks run side by side, every
+# step runs, and the target fails when any of them failed.
 OWN_CHECKS := assertions scan_shift xcheck xcheck_final cell_list utilization gated_flops idle_power
 
 signoff: final
-	@status=0; \
-	$(MAKE) signoff_run || status=1; \
-	$(MAKE) own_checks || status=1; \
-	exit $$status
+	$(MAKE) -k -j 2 signoff_run own_checks
 
 xcheck_final:
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 signoff_run:
-	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/hunter_sync
+	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hunter_sync
 
 own_checks:
 	@failed=""; \
