@@ -69,3 +69,42 @@ output_ns = [0.0, 4.861]
 workload = "+test=case +case=workload +seed=1"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
+
+# ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave treats SEQ as NONSEQ, so htrans[0] has no use, and no register field lies above bit 26"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.acc_req", "u_reg_bridge.ack_q", "u_reg_file.irq_core"]
+reason = "request and acknowledge levels of the four-phase handshake, and the registered interrupt, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_reg_bridge.u_sync_reset.stage1_q"]
+reason = "core reset released through its own synchronizer, and seen in the fabric domain through a second one"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_fabric_reset.stage1_q", "u_fabric_reset.stage2_q"]
+reason = "fabric reset released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.acc_rdata"]
+to     = ["u_ahb_slave.hrdata"]
+reason = "read data held in the core while the acknowledge level stands; the slave takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.acc_addr", "u_ahb_slave.acc_wdata", "u_ahb_slave.acc_write"]
+reason = "access held in the slave while the request level stands; the core takes it after the synchronized request"
