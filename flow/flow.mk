@@ -45,7 +45,7 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean
+.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report
 
 # ----------------------------------------------------------------------
 # Views
@@ -165,3 +165,9 @@ PATH_STAGE ?= 3_place.odb
 
 path_classes: $(FLOW_SCRIPTS)/path_classes.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/path_classes.tcl STAGE_ODB=$(PATH_STAGE) RUN_LOG_NAME_STEM=$(basename $(PATH_STAGE))_path_classes
+
+# ----------------------------------------------------------------------
+# Clock tree figures on a database after the tree
+# ----------------------------------------------------------------------
+clock_report: $(FLOW_SCRIPTS)/stage_clock_report.tcl $(FLOW_SCRIPTS)/clock_report.tcl
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_clock_report.tcl STAGE_ODB=$(PATH_STAGE) RUN_LOG_NAME_STEM=$(basename $(PATH_STAGE))_clock_report

@@ -27,8 +27,10 @@ r06    075ea12   detailed place  +0.11       0.00    +0.16     not run    not ru
 r07    662c6cd   global route    -1.135      -1.62   +0.035    19         not run   3.596       SRAM rows on the grid
 r08    fc431ea   global route    -0.275      -0.50   +0.050    306 cells  not run   -           write edges, density
 r09    392a2cc   global route    -0.606      -2.25   +0.051    147 cells  not run   -           pins inside the cells
+r10    c99291d   sign-off        +0.030      0.00    +0.009    0          0         3.618       release run
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
+r10's slack is sign-off's, with extracted parasitics at every corner.
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.

@@ -92,9 +92,15 @@ foreach port {clk hclk} {
   set hpwl [expr {double($width + $height) / $dbu}]
   set routed "not routed"
   if {$wire ne "NULL"} {
-    set routed [format "%.1f um routed" [expr {double([$wire getLength]) / $dbu}]]
+    sta::redirect_string_begin
+    catch {report_wire_length -net [$net getName] -detailed_route}
+    set text [sta::redirect_string_end]
+    if {[regexp {(\d+(?:\.\d+)?)\s*um} $text -> length]} {
+      set routed "$length um routed"
+    } else {
+      utl::error FLW 942 "no routed length of $port in: $text"
+    }
   }
-
   clock_report_line [format "root %-4s net %-12s loads %3d  hpwl %8.1f um  %s" \
     $port [$net getName] [expr {[llength [$net getITerms]]}] $hpwl $routed]
 }
