@@ -137,9 +137,9 @@ tests/cases/, and flow runs as in runs/.
      - Minor
      - None. Chains do not cross clock domains because no lockup latch is
        available. The longer shift is stated in the specification.
-     - ``make scan_shift``: chains of 1,022 or 1,023 flops on clk and 98
-       on hclk measured on the placed netlist of r07 (final netlist: see
-       runs/).
+     - ``make scan_shift`` on the final netlist of runs/r10: chains of
+       1,025 or 1,026 flops on clk and 98 on hclk, each measured as
+       traced.
    * - R16
      - At a T2 P1 symbol or the end of a burst ``fe_valid`` is low while
        the FFT still returns the last symbol. Its rate update came 17

@@ -683,10 +683,11 @@ gates are withdrawn and no lockup latch is available, and no chain ends
 on a synchronizer's first stage. In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz.
 
-The first placed netlist (runs/) has 7,155 core flops in chains of 1,022
-or 1,023 and 98 fabric flops in chain 7. A shift therefore takes 1,023
-cycles, against 907 for eight equal chains of the same 7,253 flops, so
-test time is about 13% longer than with balanced chains.
+The frozen netlist of the release run (runs/r10) has 7,180 core flops in
+chains of 1,025 or 1,026 and 98 fabric flops in chain 7. A shift
+therefore takes 1,026 cycles, against 910 for eight equal chains of the
+same 7,278 flops, so test time is about 13% longer than with balanced
+chains.
 
 In the functional mode ``scan_out`` shows the last flop of each chain.
 Chains may end on data flops without reset, so ``scan_out`` can be

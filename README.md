@@ -10,44 +10,52 @@ is one flat block, `hunter_sync`, in sky130hd at 82.29 MHz with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, closed on a reduced cell list
 without adder, majority, mux4, latch or drive-16 logic cells.
 
-![Placed design, units coloured](runs/placed.png)
+![Routed design, units coloured](runs/routed.png)
 
-The picture shows the placed design of run r06 (grey: macros and unnamed
-logic; blue and cyan: front end; brown: delay line; orange: guard
-correlator; green: continual-pilot correlator; purple: scattered pilots;
-red: loops; pink: symbol timing; olive: registers).
+The picture shows the routed design of the release run r10 (grey:
+macros and unnamed logic; blue and cyan: front end; brown: delay line;
+orange: guard correlator; green: continual-pilot correlator; purple:
+scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The RTL is complete at full size and passes every bench run. The design
-is placed, not routed, and is not signed off. The table gives the targets
-against the measured results, each with its run (runs/) and commit.
+The RTL is frozen at commit d695bf1, and the outline is fixed at
+3,846.06 by 1,923.04 um (7.396 mm2). The release run r10 rebuilt the
+design from a clean checkout to GDS and ran the sign-off command and the
+project's own checks. The design is **not signed off**: sign-off leaves
+the clock tree's slew and one port register's skew open, the run's
+figures are not yet recorded in runs/signoff.csv, and the placed cell
+count is over the limits' ceiling. signoff/pending lists each open item
+with its figure. The table gives the targets against the measured
+results, each with its run (runs/) and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | bench workload, f1eef01 |
-| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | bench, all runs, f1eef01 |
-| Pilot latency | at most 26 cycles | 17 | bench workload and dvbt_2k, f1eef01 |
-| Bench runs | all pass | 12 of 12 | signoff bench, f1eef01 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, f1eef01 |
-| CP_CANDIDATES | 65 to 97, nearest 38,000 placed cells | 65 | r01, 5df5ad5 |
-| Placed cells | about 38,000 | 80,254 (15,441 placement buffers) | r06, 075ea12 |
-| Setup slack at ss, placed | no worse than -0.6 ns | +0.11 ns, TNS 0 | r06, 075ea12 |
-| Hold slack at ff, placed | not negative | +0.16 ns | r06, 075ea12 |
-| Utilization at floorplan | 45% | 45.06% | r06, 075ea12 |
-| Outline | 2:1 | 3,846.06 x 1,923.04 um | r06, 075ea12 |
-| Floorplan and scan targets | check passes | passes | r06, 075ea12 |
-| Early sign-off (constraints, taps) | passes | passes | r06, d45888d |
+| Throughput | 9.0 cycles a sample | 9.000 | r10 bench, c99291d |
+| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | r10 bench, c99291d |
+| Pilot latency | at most 26 cycles | 17 | r10 bench, c99291d |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r10, c99291d |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r10, c99291d |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.030 ns (func), +1.74 ns (shift) | r10 sign-off, c99291d |
+| Hold at ff 1.95 V -40 C | not negative | +0.009 ns | r10 sign-off, c99291d |
+| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r10 sign-off, c99291d |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r10 sign-off, c99291d |
+| Idle standard-cell power | at most 15% of full load | 8.18% (0.949 of 11.602 mW, tt) | r10 `make idle_power`, c99291d |
+| Flops behind a clock gate | at least 85% | 99.62% | r10 `make gated_flops`, c99291d |
+| Cells outside the reduced list | 0 | 0 | r10 `make cell_list`, c99291d |
+| Utilization at start | 45% | 45.08% | r10 `make utilization`, c99291d |
+| Scan chains | 8, shift through each | 7 x 1,025 or 1,026 on clk, 98 on hclk, all shift | r10 `make scan_shift`, c99291d |
+| Control outputs after reset | never unknown | none unknown, both netlists | r10 `make xcheck`, c99291d |
+| Clock slew at tt | at most 150 ps | 460 ps (104 pins) | r10 sign-off, open |
+| Port register skew | within 0.5 ns of the mean | 0.79 ns (scan_out[4]) | r10 sign-off, open |
+| Slew at ss | at most 0.5 ns | 1.454 ns (SRAM clock pins), 889 pins | r10 sign-off, open |
+| Placed cells | at most 76,000 (limits) | 86,145 | r10, open |
+| CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
 
-Placed timing rests on ideal clocks and placement parasitics, and SRAM
-paths on the macro's typical-only view, so they are estimates. Closed:
-the RTL at full size with its bench and mutants, the constraints, and
-placed timing within the period. Open: the placed cell count (80,254)
-is over the limits' ceiling of 76,000 and twice the plan although cell
-area is on plan (runs/r04 says why), the units do not
-yet follow the planned data-flow order in the logic band (runs/r05), and
-routing, clock tree, sign-off in both modes, idle power, IR drop, DRC and
-LVS have not been run. signoff/pending lists every open sign-off item.
+Figures on paths through the SRAM and its power rest on the macro's
+typical-only view and the 3 mW estimate, so they are estimates. The
+units do not follow the planned data-flow order in the logic band (the
+continual-pilot correlator lies on the west half, runs/r05).
 
 ## Layout of the repository
 
