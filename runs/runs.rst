@@ -31,6 +31,8 @@ r10    c99291d   sign-off        +0.030      0.00    +0.009    0          0     
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r10's slack is sign-off's, with extracted parasitics at every corner.
+runs/signoff.csv holds r10's main figures as ``signoff run --record``
+wrote them, and the check 'record' compares later runs with it.
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.

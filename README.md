@@ -23,9 +23,9 @@ The RTL is frozen at commit d695bf1, and the outline is fixed at
 3,846.06 by 1,923.04 um (7.396 mm2). The release run r10 rebuilt the
 design from a clean checkout to GDS and ran the sign-off command and the
 project's own checks. The design is **not signed off**: sign-off leaves
-the clock tree's slew and one port register's skew open, the run's
-figures are not yet recorded in runs/signoff.csv, and the placed cell
-count is over the limits' ceiling. signoff/pending lists each open item
+the clock tree's slew and one port register's skew open, and the placed
+cell count is over the limits' ceiling. runs/signoff.csv holds the run's
+main figures, written by `signoff run --record`. signoff/pending lists each open item
 with its figure. The table gives the targets against the measured
 results, each with its run (runs/) and commit.
 
