@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "sky130hd"
-cells = 76000                      # ceiling: twice the planned 38,000 placed cells
+cells = 76000                      # synthesized-cell ceiling: twice the first estimate of 38,000
 
 [limits]
 ir_drop_pct = 3                    # static drop on each supply net, flat block
@@ -105,3 +105,12 @@ max    = 17
 [[goal]]
 figure = "bench_max_pilot_latency_cycles"   # last pilot of a symbol to Farrow step
 max    = 26
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: a 2:1 die of 3,846.06 x 1,923.04 um,
+# 45% starting utilization of the frozen netlist with its ten macros
+# ----------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+min    = 7395000
+max    = 7397300
