@@ -8,7 +8,6 @@ PROJECT_DIR    := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD     ?= $(PROJECT_DIR)/build/flow_dev
 DESIGN_JSON    ?= $(PROJECT_DIR)/design.json
 NUM_CORES      ?= 4
-FLOOR_UTILIZATION ?= 45
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_OPENROAD  ?= openroad
@@ -76,10 +75,10 @@ $(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_DIR)/config.mk \
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-$(FLOW_SIZE_MK): $(FLOW_RESULTS)/1_synth.odb $(FLOW_SCRIPTS)/die_size.tcl
+$(FLOW_SIZE_MK): $(FLOW_RESULTS)/1_synth.odb $(FLOW_SCRIPTS)/die_size.tcl $(FLOW_SCRIPTS)/floorplan_plan.tcl
 	mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
 	rm -f $@
-	SYNTH_ODB=$< FLOOR_UTILIZATION=$(FLOOR_UTILIZATION) SIZE_MAKEFILE=$@ SIZE_REPORT=$(FLOW_SIZE_RPT) \
+	SYNTH_ODB=$< SIZE_MAKEFILE=$@ SIZE_REPORT=$(FLOW_SIZE_RPT) \
 	  $(FLOW_OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/die_size.tcl > $(FLOW_LOGS)/2_0_die_size.log 2>&1; \
 	  status=$$?; cat $(FLOW_LOGS)/2_0_die_size.log; exit $$status
 	test -s $@

@@ -42,6 +42,15 @@ guarded die_aspect {
     [format "%.4f (%.1f x %.1f um), target %.1f" $aspect [um [$die dx]] [um [$die dy]] $::plan(die_aspect)]
 }
 
+guarded outline {
+  set die_um  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [um $value]}]
+  set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+  set die_plan  [lmap value $::plan(die_area) {format %.3f $value}]
+  set core_plan [lmap value $::plan(core_area) {format %.3f $value}]
+  verdict [expr {$die_um == $die_plan && $core_um == $core_plan}] outline \
+    "die {$die_um}, core {$core_um}, fixed die {$die_plan}, core {$core_plan}"
+}
+
 guarded utilization {
   set file [open $::env(SIZE_REPORT)]
   set size [read $file]
@@ -52,9 +61,8 @@ guarded utilization {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  verdict [expr {abs($utilization - $::plan(utilization_pct)) <= $::plan(utilization_tol_pct)}] utilization \
-    [format "%.2f%% of %.0f um2 (synthesized cells %.0f + macros %.0f), target %.1f%%" \
-      $utilization $core_area $cell_area $macro_area $::plan(utilization_pct)]
+  puts [format "INFO  %-22s %.2f%% of %.0f um2 (synthesized cells %.0f + macros %.0f), %.2f%% at freeze" \
+    utilization $utilization $core_area $cell_area $macro_area $::plan(freeze_utilization)]
 }
 
 # ----------------------------------------------------------------------

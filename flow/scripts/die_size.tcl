@@ -1,16 +1,13 @@
 # ----------------------------------------------------------------------
 # die_size.tcl
-# Die and core outline from the netlist area
+# Fixed die and core outline, netlist utilization
 # ----------------------------------------------------------------------
 
 read_db $::env(SYNTH_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-set utilization [expr {$::env(FLOOR_UTILIZATION) / 100.0}]
-set margin      10.0
-set site_width  0.46
-set row_height  2.72
+source [file join [file dirname [info script]] floorplan_plan.tcl]
 
 # ----------------------------------------------------------------------
 # Netlist area, counted as the floorplanner does
@@ -31,31 +28,20 @@ if {$cell_area <= 0.0 || $macro_area <= 0.0} {
 }
 
 # ----------------------------------------------------------------------
-# 2:1 die around a core of the target utilization
+# Fixed outline
 # ----------------------------------------------------------------------
-# (2H - 2m)(H - 2m) = core area, solved for the die height H.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height  [expr {(6.0 * $margin + sqrt(36.0 * $margin ** 2 - 8.0 * (4.0 * $margin ** 2 - $core_target))) / 4.0}]
-
-# The core corner sits on the site grid, as initialize_floorplan snaps it.
-set core_x [expr {ceil($margin / $site_width) * $site_width}]
-set core_y [expr {ceil($margin / $row_height) * $row_height}]
-
-set core_height [expr {round(($die_height - 2.0 * $core_y) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $core_y}]
-set core_width  [expr {round((2.0 * $die_height - 2.0 * $core_x) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $core_x}]
-
-set die_area  [format "0 0 %.3f %.3f" $die_width $die_height]
-set core_area [format "%.3f %.3f %.3f %.3f" $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-set core_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+# The outline was set at RTL freeze for 45% starting utilization and no
+# longer follows the netlist, so a later netlist only changes the figure.
+lassign $::plan(core_area) core_lx core_ly core_ux core_uy
+set die_area  [join $::plan(die_area) " "]
+set core_area [join $::plan(core_area) " "]
+set core_utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
 
 set report [join [list \
   [format "netlist_cell_area_um2   %.1f" $cell_area] \
   [format "netlist_macro_area_um2  %.1f" $macro_area] \
-  [format "target_utilization_pct  %.1f" [expr {100.0 * $utilization}]] \
   [format "core_utilization_pct    %.2f" $core_utilization] \
-  [format "die_aspect              %.4f" [expr {$die_width / $die_height}]] \
+  [format "freeze_utilization_pct  %.2f" $::plan(freeze_utilization)] \
   "die_area_um               $die_area" \
   "core_area_um              $core_area"] "\n"]
 puts $report

@@ -5,8 +5,10 @@
 
 set ::plan(sram_master)         sky130_sram_2kbyte_1rw1r_32x512_8
 set ::plan(sram_columns)        5
-set ::plan(utilization_pct)     45.0
-set ::plan(utilization_tol_pct) 1.0
+# Outline fixed at RTL freeze (runs/r10: 45.08% of the core)
+set ::plan(die_area)            {0 0 3846.060 1923.040}
+set ::plan(core_area)           {10.120 10.880 3835.940 1912.160}
+set ::plan(freeze_utilization)  45.08
 set ::plan(die_aspect)          2.0
 set ::plan(die_aspect_tol)      0.01
 set ::plan(south_channel)       50.0
