@@ -45,6 +45,14 @@ set_timing_derate -late  1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
+# SRAM checks carry a guard band of 0.5 ns on setup and 0.2 ns on hold on
+# top of the clock's uncertainty. The macro has a typical view only, whose
+# tables stop at 0.04 ns of input slew, and the cell derate above does not
+# reach its setup and hold checks.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8"] -filter "name =~ clk*"]
+set_clock_uncertainty -setup 0.86 $sram_clock_pins
+set_clock_uncertainty -hold  0.25 $sram_clock_pins
+
 # ----------------------------------------------------------------------
 # Port budgets from the mean clock arrival
 # ----------------------------------------------------------------------

@@ -635,9 +635,9 @@ At 97 candidates the correlator has 20,200 cells (about 184 a candidate)
 and the block 50,242. Every value in the allowed range leaves the block
 above the planned 38,000 placed cells, so ``CP_CANDIDATES`` is 65, the
 value that comes nearest. The acquisition range is then plus or minus 32
-carriers. The flow's own synthesis maps adders without ABC and gives more
-cells for about the same area; runs/ gives its synthesized and placed
-counts.
+carriers. The flow's own synthesis also maps with ABC, but with other
+scripts and the typical Liberty, and gives more cells for about the same
+area; runs/ gives its synthesized and placed counts.
 
 13. Clock gating
 ================

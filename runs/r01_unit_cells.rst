@@ -34,4 +34,6 @@ The correlator costs about 184 cells a candidate. Even 65 candidates
 leave the block above the planned 38,000 placed cells, so
 ``CP_CANDIDATES`` was set to 65, the allowed value nearest the plan. The
 flow's own synthesis (r02) maps the same RTL to 66,160 cells of about the
-same area, because it keeps Yosys's own gates and does not run ABC.
+same area. The flow also maps every cell with ABC (its area script), but
+with ``-noabc`` it leaves out the generic ``abc -fast`` pass of Yosys's
+``synth`` ahead of that, and it maps on the typical Liberty.

@@ -45,7 +45,8 @@ say nothing about each unit's data paths; that is a fault of the script
 to mend.
 
 The placed cell count is twice the plan's 38,000 although the cell area
-is on plan, because the flow maps without ABC (r04). The placed units
+is on plan; the flow's area-script mapping with ``-noabc`` keeps many small
+gates (r04 compared it with one that adds ``abc -fast``). The placed units
 do not follow the planned data-flow order (continual-pilot correlator on
 the west half of the band, see r05). Timing rests on ideal clocks and
 placement parasitics only: no clock tree, routing or extraction yet, and

@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 source $::env(HS_SDC_FILE)
 estimate_parasitics -placement
 
+# Long clock wires
+# The tree builder leaves the nets from the unit and leaf gates to their
+# subtrees unbuffered when the 0.5 ns data limit allows it. Each clock
+# wire is cut at HS_CLOCK_WIRE_UM so that clock pins see sharp edges.
+repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
+estimate_parasitics -placement
+
 # Setup and hold repair
 repair_timing_helper
 

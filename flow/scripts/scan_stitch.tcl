@@ -34,13 +34,14 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine from the north edge down, in bands of ten rows
+# Serpentine from the south edge up, in bands of ten rows, so that each
+# chain ends by the scan_out pins on the north edge
 proc serpentine {insts} {
   set band [expr {10 * [[[lindex [$::block getRows] 0] getSite] getHeight]}]
   set keyed {}
   foreach inst $insts {
     lassign [centre $inst] x y
-    set row [expr {-($y / $band)}]
+    set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
   }
   set ordered {}
@@ -51,7 +52,17 @@ proc serpentine {insts} {
 }
 
 # Falling-edge flops lead their chain so that no lockup is needed, and the
-# chain must not end on a synchronizer's first stage.
+# chain must not end on a synchronizer's first stage. The last flop is a
+# port register of scan_out, so it is taken behind a leaf gate where the
+# domain has one: flops straight on a unit gate or on the root sit early
+# in the tree (runs/r10, 0.79 ns before the mean of the port registers).
+proc may_end {inst domain leaf} {
+  if {[lsearch -exact $::falling $inst] >= 0 || [is_first_stage $inst $domain]} {
+    return 0
+  }
+  return [expr {!$leaf || [gate_depth [clock_pin $inst]] >= 2}]
+}
+
 proc finish_chain {insts domain} {
   set leading {}
   set trailing {}
@@ -63,9 +74,13 @@ proc finish_chain {insts domain} {
     }
   }
   set chain [concat $leading $trailing]
-  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-    set inst [lindex $chain $last]
-    if {[lsearch -exact $::falling $inst] < 0 && ![is_first_stage $inst $domain]} {
+  foreach leaf {1 0} {
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+      if {[may_end [lindex $chain $last] $domain $leaf]} {
+        break
+      }
+    }
+    if {$last >= 0} {
       break
     }
   }
