@@ -88,10 +88,13 @@ export IO_PLACER_V         = met2
 # ----------------------------------------------------------------------
 # The stock repair after the tree would time the ideal clocks. The hook
 # sources the SDC again with the tree built and then repairs.
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/tie_padding.tcl
+# Ahead of the tree the SRAM port gates move beside their clock pins and
+# every SRAM input gets its own driver (sram_pins.tcl).
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
+export HS_CLOCK_WIRE_UM       = 250
 
 # ----------------------------------------------------------------------
 # Global routing
