@@ -28,20 +28,23 @@ module ahb_slave (
   output logic [31:0] acc_wdata,
   input  logic        acc_ack,
   input  logic [31:0] acc_rdata,
-  input  logic        core_in_reset
+  input  logic        core_ready
 );
 
   // ----------------------------------------------------------------------
   // Address phase capture
   // ----------------------------------------------------------------------
   logic       hreadyout_q;
+  logic       early_q;
+  logic       ready_out;
   logic       address_valid;
   logic       gclk_capture;
   logic [2:0] size_q;
 
   // Every address-phase input goes straight into a register. The checks
   // follow in the first data-phase cycle, which is always a wait state.
-  assign address_valid = hsel & hready & htrans[1] & hreadyout_q;
+  assign ready_out     = hreadyout_q & ~early_q;
+  assign address_valid = hsel & hready & htrans[1] & ready_out;
 
   hs_clock_gate u_lgate_capture (
     .clk_in  (hclk),
@@ -54,6 +57,21 @@ module ahb_slave (
     acc_addr  <= haddr;
     acc_write <= hwrite;
     size_q    <= hsize;
+  end
+
+  // First address phase after reset
+  // The synchronized reset still holds the state below at the first
+  // rising edge after hresetn rises, where the master may already start a
+  // transfer. early_q marks that transfer and the state machine takes it
+  // at the next edge. reset_seen_q keeps a transfer that was on the bus
+  // as hresetn fell from being marked. Neither flop has a reset, because
+  // both must act while the reset is still applied. The master drives IDLE
+  // during reset, so early_q is low from the first edge of any reset on.
+  logic reset_seen_q;
+
+  always_ff @(posedge hclk) begin
+    reset_seen_q <= ~hresetn;
+    early_q      <= address_valid & ~hresetn & reset_seen_q;
   end
 
   // ----------------------------------------------------------------------
@@ -74,13 +92,12 @@ module ahb_slave (
   logic   req_q;
   logic   req_next;
   logic   hresp_q;
-  logic   recover_q;
   logic   access_ok;
   logic   handshake_idle;
   logic   read_done;
 
   assign handshake_idle = ~req_q & ~acc_ack;
-  assign access_ok      = (size_q == 3'd2) & (acc_addr[1:0] == 2'b00) & ~core_in_reset & ~recover_q;
+  assign access_ok      = (size_q == 3'd2) & (acc_addr[1:0] == 2'b00) & core_ready;
 
   always_comb begin
     state_next = state_q;
@@ -103,7 +120,7 @@ module ahb_slave (
       end
 
       WAIT_IDLE: begin
-        if (core_in_reset) begin
+        if (!core_ready) begin
           state_next = ERROR_FIRST;
         end else if (!acc_ack) begin
           state_next = WAIT_ACK;
@@ -112,7 +129,7 @@ module ahb_slave (
       end
 
       WAIT_ACK: begin
-        if (core_in_reset) begin
+        if (!core_ready) begin
           state_next = ERROR_FIRST;
           req_next   = 1'b0;
         end else if (acc_ack) begin
@@ -140,7 +157,7 @@ module ahb_slave (
       req_q       <= 1'b0;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
-    end else if (address_valid) begin
+    end else if (address_valid | early_q) begin
       state_q     <= CHECK;
       hreadyout_q <= 1'b0;
       hresp_q     <= 1'b0;
@@ -149,18 +166,6 @@ module ahb_slave (
       req_q       <= req_next;
       hreadyout_q <= (state_next == IDLE) | (state_next == DONE) | (state_next == ERROR_LAST);
       hresp_q     <= (state_next == ERROR_FIRST) | (state_next == ERROR_LAST);
-    end
-  end
-
-  // Core reset recovery
-  // Every access is refused from the moment the core is seen in reset
-  // until both handshake levels are low again, so that a request from
-  // before the reset can never pair with an acknowledge from after it.
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      recover_q <= 1'b1;
-    end else begin
-      recover_q <= core_in_reset | (recover_q & ~handshake_idle);
     end
   end
 
@@ -182,7 +187,7 @@ module ahb_slave (
   end
 
   // Read data
-  assign read_done = (state_q == WAIT_ACK) & acc_ack & ~core_in_reset & ~acc_write;
+  assign read_done = (state_q == WAIT_ACK) & acc_ack & core_ready & ~acc_write;
 
   hs_clock_gate u_lgate_rdata (
     .clk_in  (hclk),
@@ -200,7 +205,7 @@ module ahb_slave (
   end
 
   assign acc_req   = req_q;
-  assign hreadyout = hreadyout_q;
+  assign hreadyout = ready_out;
   assign hresp     = hresp_q;
 
 endmodule

@@ -3,7 +3,9 @@
 // Reset synchronizer with test bypass
 // ----------------------------------------------------------------------
 
-module hs_reset_sync (
+module hs_reset_sync #(
+  parameter bit FALLING_RELEASE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
@@ -17,10 +19,29 @@ module hs_reset_sync (
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
     end else begin
       stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
+    end
+  end
+
+  // With FALLING_RELEASE the second flop takes the falling edge, so the
+  // reset ends half a cycle after the first rising edge that sees the
+  // input high, and the domain runs from the second rising edge on.
+  if (FALLING_RELEASE) begin : g_falling
+    always_ff @(negedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage2_q <= 1'b0;
+      end else begin
+        stage2_q <= stage1_q;
+      end
+    end
+  end else begin : g_rising
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage2_q <= 1'b0;
+      end else begin
+        stage2_q <= stage1_q;
+      end
     end
   end
 

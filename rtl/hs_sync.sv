@@ -4,7 +4,8 @@
 // ----------------------------------------------------------------------
 
 module hs_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,8 +18,8 @@ module hs_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_q <= '0;
-      stage2_q <= '0;
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
     end else begin
       stage1_q <= d;
       stage2_q <= stage1_q;

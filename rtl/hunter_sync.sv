@@ -64,7 +64,9 @@ module hunter_sync #(
     .rst_n_out (core_rst_n)
   );
 
-  hs_reset_sync u_fabric_reset (
+  hs_reset_sync #(
+    .FALLING_RELEASE (1'b1)
+  ) u_fabric_reset (
     .clk       (hclk),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
@@ -517,7 +519,7 @@ module hunter_sync #(
   logic [31:0] acc_wdata;
   logic        acc_ack;
   logic [31:0] acc_rdata;
-  logic        core_in_reset;
+  logic        core_ready;
   logic        reg_access;
   logic        reg_write;
   logic [11:0] reg_addr;
@@ -545,7 +547,7 @@ module hunter_sync #(
     .acc_wdata     (acc_wdata),
     .acc_ack       (acc_ack),
     .acc_rdata     (acc_rdata),
-    .core_in_reset (core_in_reset)
+    .core_ready    (core_ready)
   );
 
   reg_bridge u_reg_bridge (
@@ -555,14 +557,13 @@ module hunter_sync #(
     .scan_en       (scan_en),
     .hclk          (hclk),
     .hresetn       (fabric_rst_n),
-    .raw_rst_n     (rst_n),
     .acc_req       (acc_req),
     .acc_write     (acc_write),
     .acc_addr      (acc_addr),
     .acc_wdata     (acc_wdata),
     .acc_ack       (acc_ack),
     .acc_rdata     (acc_rdata),
-    .core_in_reset (core_in_reset),
+    .core_ready    (core_ready),
     .irq           (irq),
     .reg_access    (reg_access),
     .reg_write     (reg_write),

@@ -14,9 +14,6 @@ module reg_bridge (
   input  logic        hclk,
   input  logic        hresetn,
 
-  // raw core reset pin
-  input  logic        raw_rst_n,
-
   // fabric side
   input  logic        acc_req,
   input  logic        acc_write,
@@ -24,7 +21,7 @@ module reg_bridge (
   input  logic [31:0] acc_wdata,
   output logic        acc_ack,
   output logic [31:0] acc_rdata,
-  output logic        core_in_reset,
+  output logic        core_ready,
   output logic        irq,
 
   // core side
@@ -41,15 +38,33 @@ module reg_bridge (
   // Core side
   // ----------------------------------------------------------------------
   logic req_sync;
+  logic ready_q;
   logic taken_q;
   logic ack_q;
 
-  hs_sync u_sync_req (
+  // The request synchronizer resets high, so that only a low that has
+  // really crossed after the core reset can set ready_q.
+  hs_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_req (
     .clk   (clk_ungated),
     .rst_n (rst_n),
     .d     (acc_req),
     .q     (req_sync)
   );
+
+  // Ready after reset
+  // The core takes no request until it has seen the request level low
+  // after its own reset, so a request that was waiting when the reset
+  // fell is never performed. The slave answers ERROR while ready_q is
+  // low, and a waiting request keeps it low until the slave drops it.
+  always_ff @(posedge clk_ungated or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (!req_sync) begin
+      ready_q <= 1'b1;
+    end
+  end
 
   // Request taken, then acknowledged one cycle after the read data is held
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,13 +75,13 @@ module reg_bridge (
       taken_q <= 1'b0;
       ack_q   <= 1'b0;
     end else if (!taken_q) begin
-      taken_q <= 1'b1;
+      taken_q <= ready_q;
     end else begin
       ack_q   <= 1'b1;
     end
   end
 
-  assign reg_access = req_sync & ~taken_q;
+  assign reg_access = req_sync & ~taken_q & ready_q;
   assign busy       = req_sync | taken_q;
 
   // The access registers hold still from before the request rises until
@@ -95,7 +110,6 @@ module reg_bridge (
   // ----------------------------------------------------------------------
   // Fabric side
   // ----------------------------------------------------------------------
-  logic core_running;
   logic irq_sync;
   logic irq_q;
 
@@ -106,14 +120,17 @@ module reg_bridge (
     .q     (acc_ack)
   );
 
-  hs_sync u_sync_reset (
+  // Core readiness resets high after a fabric reset, so that the first
+  // transfer waits for nothing. If the core is in fact not ready it takes
+  // no request, and the slave answers ERROR two cycles later.
+  hs_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_ready (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (raw_rst_n),
-    .q     (core_running)
+    .d     (ready_q),
+    .q     (core_ready)
   );
-
-  assign core_in_reset = ~core_running;
 
   // Interrupt
   hs_sync u_sync_irq (
