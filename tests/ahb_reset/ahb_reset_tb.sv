@@ -20,7 +20,9 @@ module ahb_reset_tb;
   localparam logic [11:0] ADDR_CTRL  = 12'h004;
   localparam logic [11:0] ADDR_QUANT = 12'h024;
 
-  int rounds     = 200;
+  real rst_n_ns       = RST_N_MIN_NS;
+  int  hresetn_cycles = HRESETN_CYCLES;
+  int  rounds     = 200;
   int seed       = 1;
   int seed_state = 1;
 
@@ -359,14 +361,14 @@ module ahb_reset_tb;
     #1.0;
     if (n % 2 == 0) begin
       what = $sformatf("round %0d, write in the first cycle after hresetn", n);
-      pulse_hresetn(HRESETN_CYCLES);
+      pulse_hresetn(hresetn_cycles);
       transfer(1'b1, ADDR_QUANT, value, 1'b1, error, rdata);
       checked++;
       if (error) fail({what, ": ERROR"});
       read_expect(ADDR_QUANT, value & 32'h7FF, what);
     end else begin
       what = $sformatf("round %0d, read in the first cycle after hresetn", n);
-      pulse_hresetn(HRESETN_CYCLES);
+      pulse_hresetn(hresetn_cycles);
       transfer(1'b0, ADDR_QUANT, 32'h0, 1'b1, error, rdata);
       checked++;
       if (error)
@@ -387,7 +389,7 @@ module ahb_reset_tb;
     @(posedge hclk);
     #1.0;
     rst_n = 1'b0;
-    pulse_hresetn(HRESETN_CYCLES);
+    pulse_hresetn(hresetn_cycles);
     transfer(n % 2 == 0, ADDR_QUANT, quant_value(n), 1'b1, error, rdata);
     checked++;
     if (!error) fail({what, ": OKAY while the core is in reset"});
@@ -423,7 +425,7 @@ module ahb_reset_tb;
         repeat (k) @(posedge hclk);
         #(1.0 + real'($urandom_range(0, 180)) / 10.0);
         rst_n = 1'b0;
-        #(RST_N_MIN_NS);
+        #(rst_n_ns);
         rst_n = 1'b1;
       end
     join
@@ -463,11 +465,11 @@ module ahb_reset_tb;
         @(posedge hclk);
         if (k == 5) begin
           #(HCLK_PERIOD_NS / 2.0);
-          pulse_hresetn(HRESETN_CYCLES + 1);
+          pulse_hresetn(hresetn_cycles + 1);
         end else begin
           repeat (k) @(posedge hclk);
           #1.0;
-          pulse_hresetn(HRESETN_CYCLES);
+          pulse_hresetn(hresetn_cycles);
         end
       end
     join
@@ -483,10 +485,13 @@ module ahb_reset_tb;
   initial begin
     void'($value$plusargs("rounds=%d", rounds));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rst_n_ns=%f", rst_n_ns));
+    void'($value$plusargs("hresetn_cycles=%d", hresetn_cycles));
     foreach (case_errors[i]) case_errors[i] = 0;
     seed_state = seed;
     void'($urandom(seed_state));
-    $display("ahb_reset_tb: %0d rounds, seed %0d", rounds, seed);
+    $display("ahb_reset_tb: %0d rounds, seed %0d, rst_n low %0.1f ns, hresetn low %0d hclk cycles",
+             rounds, seed, rst_n_ns, hresetn_cycles);
 
     #100.0;
     @(posedge hclk);
