@@ -9,7 +9,9 @@ Plan review record
 
 The plan was reviewed twice by working concrete cases through it, once
 before design work (R1 to R15) and once more on the plan and the
-requirements alone (R16 to R18). The following table keeps each finding with its severity, the
+requirements alone (R16 to R18). R19 comes from a failing test of the
+revised reset rules and R20 from working the reset timing through them
+with the crossing bound. The following table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
 tests/cases/, and flow runs as in runs/.
@@ -180,3 +182,40 @@ tests/cases/, and flow runs as in runs/.
        sums and symbol timing keep running.
      - Case ``integer_blank`` (N = 1K, G = 128, 20 carriers), run 9. The
        earlier RTL failed it at output 4,625.
+   * - R19
+     - AHB-Lite releases HRESETn at an ``hclk`` edge, and the master
+       starts a write in the first cycle after. The block's fabric reset
+       synchronizer still held the slave for two edges, so the address
+       phase was lost and the write ended OKAY without effect. The slave
+       then answered ERROR for two more cycles while the raw ``rst_n``
+       crossed again.
+     - Serious
+     - The synchronizer's second flop takes the falling edge, and a flop
+       without reset (``early_q``) marks the address phase at the first
+       edge, so the slave takes it one cycle later. The core's ready
+       level replaces the raw ``rst_n`` synchronizer and resets high in
+       the fabric, so a fabric reset alone costs no ERROR.
+     - Bench run with a transfer in the first cycle after ``hresetn``.
+       ``make -f tests/ahb_reset.mk ahb_reset``, cases "first cycle after
+       hresetn" with and without ``rst_n`` low and "hresetn at its
+       minimum in a write": all 200 rounds of each failed on d695bf1's
+       RTL, none fails now.
+   * - R20
+     - A write to CMD or CTRL waits for its acknowledge when ``rst_n`` is
+       held low for 61 ns. The slave needed up to 92 ns to drop the
+       request (12 ns crossing, three ``hclk`` cycles to see the reset,
+       one edge to react), while the core left reset at about 85 ns, saw
+       the request high and performed the write. The slave answered
+       ERROR, so firmware would repeat a write that had landed, such as
+       a restart.
+     - Serious
+     - The core takes no request until it has seen the request level low
+       after its own reset (``ready_q``), and its request synchronizer
+       resets high. The minimum lengths of both resets are derived from
+       the crossings in doc/interface.rst, section 3.2.
+     - Bench run with random extra synchronizer cycles.
+       ``make -f tests/ahb_reset.mk ahb_reset``, case "rst_n at its
+       minimum in a write" with crossing delays of up to the bound and
+       one receiving cycle: 26 of 200 rounds failed on d695bf1's RTL,
+       none fails now. With 12 ns of ``rst_n``, below the minimum, 26 of
+       400 rounds still fail.

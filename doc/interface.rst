@@ -111,12 +111,14 @@ Access                                             Data phase
 =================================================  ===============
 Read or write, bus idle before                     6 to 7 (up to 9)
 Access right after another                         up to 13
-ERROR (bad size or address, core in reset)         3
+First access after ``hresetn`` rises               one more
+ERROR (bad size or address, core not ready)        3
 =================================================  ===============
 
 The longer figures include one cycle of synchronizer resolution on each
 crossing. The ERROR response is the AHB-Lite two-cycle response, after
-one wait state.
+one wait state. An access that meets a core reset (section 3.1) can wait
+longer before its ERROR.
 
 2.2 Where requests meet
 -----------------------
@@ -152,40 +154,109 @@ Restart written while ENABLE is clear              The units restart, the state 
 =========
 
 Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. The following table gives what each reset
-alone does.
+synchronizer in its own domain. The second flop of the fabric's
+synchronizer takes the falling edge of ``hclk``, so the AHB slave runs
+from the second rising edge after ``hresetn`` rises. The following table
+gives what each reset alone does.
 
 ==========  ============================  =================================  =============
 Reset       Clears                        Seen by the other domain           Minimum length
 ==========  ============================  =================================  =============
-``rst_n``   Every core register except    The AHB slave sees the core in     61 ns (five
-            the access and read-data      reset two ``hclk`` cycles later    ``clk``
-            holding registers. Every      and answers ERROR until the        periods)
-            core output goes to its       handshake is idle again. A
-            reset value, ``fft_valid``    waiting access ends with ERROR.
+``rst_n``   Every core register except    The core's ready level falls. It   61 ns (five
+            the access and read-data      rises once the core has left       ``clk``
+            holding registers. Every      reset and seen the request level   periods)
+            core output goes to its       low. The slave answers ERROR
+            reset value, ``fft_valid``    while it sees the level low.
             is low.
-``hresetn`` The AHB slave, the fabric     The request level falls. The core  20 ns (one
-            synchronizers and ``irq``.    drops its acknowledge within three ``hclk``
-                                          ``clk`` cycles. Core state is not  period)
-                                          changed.
+``hresetn`` The AHB slave, the fabric     The request level falls. Core      60 ns (three
+            synchronizers and ``irq``.    state is not changed.              ``hclk``
+                                                                             periods)
 ==========  ============================  =================================  =============
 
 While ``rst_n`` is low, samples and carriers are ignored and no
-``fft_valid`` is given. While ``hresetn`` is low, ``hreadyout`` is high and
-``hresp`` low. The first transfer after ``hresetn`` rises may start in the
-cycle after the third rising edge of ``hclk``, when the block's own
-reset synchronizer has released the slave. Until the core state has
-crossed into the fabric domain (two more cycles), the slave answers
-ERROR. A transfer started earlier is ignored and ends OKAY without effect,
-so the fabric must not start one.
+``fft_valid`` is given.
 
-The minimum length of ``rst_n`` covers the fabric's synchronizer (up to
-three ``hclk`` cycles plus the 12 ns crossing bound) less the two ``clk``
-cycles that the core's own release adds. A fabric reset during an access
-may or may not complete a write. A read that the core acknowledged just
-before ``rst_n`` fell may end OKAY with the data from before the reset,
-because the read-data holding register has no reset. Either outcome can
-occur, and the order is free.
+3.1 AHB behaviour at and after each reset
+-----------------------------------------
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low, and the
+master must drive ``htrans`` IDLE, as AHB-Lite requires. ``hresetn`` is
+released synchronously to ``hclk``, and a transfer may start in the first
+cycle after it rises. The slave samples that address phase at the first
+rising edge, while its own reset is still applied, and takes it one cycle
+later, so that transfer has one more wait state. The slave takes the core
+as ready after a fabric reset. If ``rst_n`` is low as well, the first
+transfer ends with ERROR after a data phase of five cycles.
+
+The core takes no request until it has seen the request level low after
+its own reset. A request that was waiting when ``rst_n`` fell is therefore
+never performed after the core leaves reset. It keeps the core's ready
+level low until the slave sees that level, drops the request and answers
+ERROR. Every other transfer that meets a core reset ends either OKAY,
+performed, or ERROR, not performed after the reset. A write that the core
+performed just before ``rst_n`` fell can still end with ERROR. The reset
+clears its effect, except in CP_TABLE, which has no reset, so writing it
+again is harmless. A read that the core acknowledged just before
+``rst_n`` fell may end OKAY with the data from before the reset.
+
+With no request waiting, the slave answers ERROR until at most 145 ns
+after ``rst_n`` rises: 36.3 ns for the core's reset synchronizer (with
+the 12 ns crossing bound), three ``clk`` cycles to sample the request
+level and raise the ready level, the 12 ns crossing bound and three
+``hclk`` cycles through the slave's synchronizer to its decision.
+
+A fabric reset during an access may or may not complete a write.
+
+3.2 Minimum lengths
+-------------------
+
+Both minimum lengths follow from the crossings. In the tables below each
+synchronizer samples a settled level at most one period after it
+arrives, which covers one cycle of resolution, and every crossing takes
+at most the 12 ns bound of the constraints.
+
+A fabric reset drops the request level, and the first request after it
+may be raised three ``hclk`` cycles after ``hresetn`` rises. By then the
+core must have seen the old request low, and the slave must see the
+acknowledge low, or an acknowledge of the old request could complete the
+new one. The following table counts from ``hresetn`` falling.
+
+=====================================================  ===========  =========
+Step                                                   Cycles       Time (ns)
+=====================================================  ===========  =========
+Request low at the core's synchronizer                 bound        12.0
+First clean sample                                     1 ``clk``    24.2
+Through the second flop                                1 ``clk``    36.3
+Acknowledge low, no later request taken                1 ``clk``    48.5
+Acknowledge low at the slave's synchronizer            bound        60.5
+Sampled and through the second flop                    2 ``hclk``   100.5
+Less the first request after ``hresetn`` rises         3 ``hclk``   -60.0
+Required length                                                     40.5
+=====================================================  ===========  =========
+
+``hresetn`` is released at an ``hclk`` edge, so the length is specified as
+three ``hclk`` periods (60 ns).
+
+During a core reset, the slave may still raise a request until it sees the
+ready level low. That request must reach the core before the core's
+request synchronizer takes its first sample after the reset. If it came
+later, the core could see the level low first, take the request as a new
+one, and perform it while the slave answers ERROR. The following table
+counts from ``rst_n`` falling.
+
+=====================================================  ===========  =========
+Step                                                   Cycles       Time (ns)
+=====================================================  ===========  =========
+Ready level low at the slave's synchronizer            bound        12.0
+First clean sample                                     1 ``hclk``   32.0
+Last edge at which the slave raises a request          1 ``hclk``   52.0
+That request at the core's synchronizer                bound        64.0
+Less ``rst_n`` rising to the core's first sample       2 ``clk``    -24.3
+Required length                                                     39.7
+=====================================================  ===========  =========
+
+The specified 61 ns (five ``clk`` periods) leaves 21 ns, one more
+``hclk`` cycle of resolution in the slave's synchronizer.
 
 4. Interrupt
 ============

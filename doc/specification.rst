@@ -575,11 +575,21 @@ in front of it, and each output leaves a register directly.
 -----------
 
 Each reset asserts asynchronously and is released through
-``hs_reset_sync`` (two flops) in its own domain. In ``test_mode`` the
-reset ports drive the resets directly. The raw ``rst_n`` is also
-synchronized into the fabric domain, where it tells the AHB slave that
-the core is in reset. doc/interface.rst gives what each reset alone does
-and its minimum length.
+``hs_reset_sync`` (two flops) in its own domain. In the fabric's
+synchronizer the second flop takes the falling edge of ``hclk``, so the
+AHB slave runs from the second rising edge after ``hresetn`` rises. An
+address phase at the first rising edge is marked in a flop without reset
+(``early_q``) and taken one cycle later. In ``test_mode`` the reset ports
+drive the resets directly.
+
+The core's ready level (``ready_q`` in ``reg_bridge``) is cleared by the
+core reset and set once the core has seen the request level low after
+it. No request is taken while it is low. The request synchronizer in the
+core resets high, so only a low that has crossed after the reset can set
+it. The fabric synchronizer of the ready level resets high, so that a
+fabric reset alone costs no ERROR. The AHB slave answers ERROR while it
+sees the level low. doc/interface.rst gives what each reset alone does,
+the AHB behaviour after it and the minimum lengths.
 
 11.4 Crossings
 --------------
@@ -594,12 +604,13 @@ Access request level             hclk       clk         Two-flop synchronizer
 Access address, data, direction  hclk       clk         Held while requested
 Acknowledge level                clk        hclk        Two-flop synchronizer
 Read-data holding register       clk        hclk        Held while acknowledged
-Raw ``rst_n``                    pin        hclk        Two-flop synchronizer
+Core ready level                 clk        hclk        Two-flop synchronizer
 Registered interrupt             clk        hclk        Two-flop synchronizer
 ===============================  =========  ==========  ======================
 
 The handshake is four-phase, so a reset of either side leaves both
-levels low. The access registers and the read-data holding register have
+levels low, and the ready level keeps a request from before a core reset
+from being taken after it. The access registers and the read-data holding register have
 no reset, so a reset cannot change data that the other domain is
 sampling. Every crossing path is bounded by ``set_max_delay
 -ignore_clock_latency`` of 12.0 ns (less than one core period) with

@@ -83,20 +83,20 @@ reason = "the slave treats SEQ as NONSEQ, so htrans[0] has no use, and no regist
 # ----------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.acc_req", "u_reg_bridge.ack_q", "u_reg_file.irq_core"]
-reason = "request and acknowledge levels of the four-phase handshake, and the registered interrupt, each through two flops"
+from   = ["u_ahb_slave.acc_req", "u_reg_bridge.ack_q", "u_reg_bridge.ready_q", "u_reg_file.irq_core"]
+reason = "request and acknowledge levels of the four-phase handshake, the core's ready level, and the registered interrupt, each through two flops"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q", "u_reg_bridge.u_sync_reset.stage1_q"]
-reason = "core reset released through its own synchronizer, and seen in the fabric domain through a second one"
+to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+reason = "core reset released through its own synchronizer; the fabric learns of it through the core's ready level"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_fabric_reset.stage1_q", "u_fabric_reset.stage2_q"]
-reason = "fabric reset released through its synchronizer"
+reason = "fabric reset released through its synchronizer, whose second flop takes the falling edge of hclk"
 
 [[crossing]]
 scheme = "qualified"
