@@ -159,19 +159,19 @@ synchronizer takes the falling edge of ``hclk``, so the AHB slave runs
 from the second rising edge after ``hresetn`` rises. The following table
 gives what each reset alone does.
 
-==========  ============================  =================================  =============
-Reset       Clears                        Seen by the other domain           Minimum length
-==========  ============================  =================================  =============
-``rst_n``   Every core register except    The core's ready level falls. It   61 ns (five
-            the access and read-data      rises once the core has left       ``clk``
-            holding registers. Every      reset and seen the request level   periods)
-            core output goes to its       low. The slave answers ERROR
-            reset value, ``fft_valid``    while it sees the level low.
-            is low.
-``hresetn`` The AHB slave, the fabric     The request level falls. Core      60 ns (three
-            synchronizers and ``irq``.    state is not changed.              ``hclk``
-                                                                             periods)
-==========  ============================  =================================  =============
+===========  ============================  =================================  =============
+Reset        Clears                        Seen by the other domain           Minimum length
+===========  ============================  =================================  =============
+``rst_n``    Every core register except    The core's ready level falls. It   61 ns (five
+             the access and read-data      rises once the core has left       ``clk``
+             holding registers. Every      reset and seen the request level   periods)
+             core output goes to its       low. The slave answers ERROR
+             reset value, ``fft_valid``    while it sees the level low.
+             is low.
+``hresetn``  The AHB slave, the fabric     The request level falls. Core      60 ns (three
+             synchronizers and ``irq``.    state is not changed.              ``hclk``
+                                                                              periods)
+===========  ============================  =================================  =============
 
 While ``rst_n`` is low, samples and carriers are ignored and no
 ``fft_valid`` is given.
