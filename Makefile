@@ -91,7 +91,7 @@ unit_cells:
 # ----------------------------------------------------------------------
 # The sign-off command and the project's checks run side by side, every
 # step runs, and the target fails when any of them failed.
-OWN_CHECKS := assertions scan_shift xcheck xcheck_final cell_list utilization gated_flops idle_power
+OWN_CHECKS := assertions scan_shift scan_capture xcheck xcheck_final cell_list utilization gated_flops idle_power
 
 signoff: final
 	$(MAKE) -k -j 2 signoff_run own_checks

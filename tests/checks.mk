@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # checks.mk
-# Scan shift and reset X checks on netlists
+# Scan shift, scan capture and reset X checks on netlists
 # ----------------------------------------------------------------------
 
 FLOW_RESULTS   ?= build/flow/results/sky130hd/hunter_sync/base
@@ -11,11 +11,15 @@ SCAN_REPORT    ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_THREADS   ?= 2
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
-.PHONY: scan_shift xcheck
+.PHONY: scan_shift scan_capture xcheck
 
 # Give SCAN_REPORT= to shift a netlist without its stitch report
 scan_shift:
 	SCAN_THREADS=$(SCAN_THREADS) tests/scan/scan_shift.sh $(SCAN_NETLIST) build/checks/scan $(SCAN_REPORT)
+
+# The stitch report is required here
+scan_capture:
+	tests/scan/scan_capture.sh $(SCAN_NETLIST) "$(SCAN_REPORT)" build/checks/scan_capture
 
 xcheck:
 	tests/xcheck/xcheck.sh $(XCHECK_NETLIST) build/checks/xcheck

@@ -538,6 +538,25 @@ def compare(arguments):
     return 3 if errors else 0
 
 
+def stitch(arguments):
+    chains, errors = read_trace(arguments.trace)
+    report = read_stitch_report(arguments.report)
+    for index in range(CHAINS):
+        traced = chains.get(index)
+        stitched = report.get(index)
+        if traced is None or stitched is None:
+            errors.append(f"chain {index}: not in the {'trace' if traced is None else 'stitch report'}")
+            continue
+        if (stitched["flops"], stitched["domain"], stitched["first"], stitched["last"]) != \
+                (traced["flops"], traced["domain"], traced["first"], traced["last"]):
+            errors.append(f"chain {index}: traced {traced['flops']} flops {traced['first']} / {traced['last']}, "
+                          f"stitch report has {stitched['flops']} flops {stitched['first']} / {stitched['last']}")
+        print(f"chain {index} domain {traced['domain']} flops {traced['flops']}")
+    for error in errors:
+        print(f"error: {error}")
+    return 3 if errors else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -552,8 +571,11 @@ def main():
     compare_command.add_argument("--trace", required=True)
     compare_command.add_argument("--result", required=True)
     compare_command.add_argument("--report")
+    stitch_command = commands.add_parser("stitch")
+    stitch_command.add_argument("--trace", required=True)
+    stitch_command.add_argument("--report", required=True)
     arguments = parser.parse_args()
-    sys.exit(trace(arguments) if arguments.command == "trace" else compare(arguments))
+    sys.exit({"trace": trace, "compare": compare, "stitch": stitch}[arguments.command](arguments))
 
 
 if __name__ == "__main__":
