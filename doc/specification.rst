@@ -689,6 +689,20 @@ therefore takes 1,026 cycles, against 910 for eight equal chains of the
 same 7,278 flops, so test time is about 13% longer than with balanced
 chains.
 
+In the capture cycle ``scan_en`` is 0 and ``test_mode`` stays 1. No
+SRAM port may be selected while ``test_mode`` is 1, and no scan flop may
+capture an unknown. Note that the macro's output turns unknown after
+every edge of its port clock, selected or not, so a read-capture register
+that loads ``rd_data`` in test mode captures an unknown even from a
+deselected port. The capture check (``make scan_capture``, tests/scan)
+simulates the final netlist in Icarus with four-state kit cell models and
+a macro model in which a word never written reads as unknown. It loads
+two pseudo-random patterns, each over as many cycles as the longest chain
+and followed by one capture cycle, and fails on any scan flop unknown
+after load or capture, any unknown bit unloaded on ``scan_out``, and any
+``csb0`` or ``csb1`` other than 1 at a clock edge while ``test_mode`` is
+1.
+
 In the functional mode ``scan_out`` shows the last flop of each chain.
 Chains may end on data flops without reset, so ``scan_out`` can be
 unknown after reset in that mode and carries no function.

@@ -109,6 +109,7 @@ cannot run.
 | Target | Checks |
 |---|---|
 | `make scan_shift` | Traces and shifts all eight chains of the final netlist (tests/scan) |
+| `make scan_capture` | Four-state Icarus load, capture and unload of the final netlist: no scan flop or unloaded bit unknown, no SRAM port selected in test mode (tests/scan) |
 | `make xcheck`, `make xcheck_final` | Four-state Icarus run from unknown registers through reset: no control output unknown (tests/xcheck) |
 | `make cell_list` | No instance outside the reduced cell list, fill, tap and decap aside |
 | `make utilization` | Starting utilization as the plan counts it, 44.5 to 45.5% |
