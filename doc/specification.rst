@@ -691,10 +691,10 @@ chains.
 
 In the capture cycle ``scan_en`` is 0 and ``test_mode`` stays 1. No
 SRAM port may be selected while ``test_mode`` is 1, and no scan flop may
-capture an unknown. Note that the macro's output turns unknown after
-every edge of its port clock, selected or not, so a read-capture register
-that loads ``rd_data`` in test mode captures an unknown even from a
-deselected port. The capture check (``make scan_capture``, tests/scan)
+capture an unknown. Note that in the kit's macro model the output turns
+unknown after every edge of its port clock, selected or not, so a
+read-capture register that loads ``rd_data`` in test mode captures an
+unknown even from a deselected port. The capture check (``make scan_capture``, tests/scan)
 simulates the final netlist in Icarus with four-state kit cell models and
 a macro model in which a word never written reads as unknown. It loads
 two pseudo-random patterns, each over as many cycles as the longest chain
