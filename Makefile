@@ -15,6 +15,7 @@ include flow/flow.mk
 include tests/checks.mk
 include flow/reports.mk
 include tests/assertions.mk
+include tests/ahb_reset.mk
 
 .PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks xcheck_final image_final
 
@@ -59,12 +60,13 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 ci:
 	$(MAKE) model
 	$(MAKE) cases_check
+	$(MAKE) ahb_reset
 	$(MAKE) mutants
 	$(MAKE) coverage
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) floorplan_check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	@echo "7 passed, 0 failed"
+	@echo "8 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Layout picture of the placed design
