@@ -112,7 +112,8 @@ cannot run.
 | `make scan_capture` | Four-state Icarus load, capture and unload of the final netlist: no scan flop or unloaded bit unknown, no SRAM port selected in test mode (tests/scan) |
 | `make xcheck`, `make xcheck_final` | Four-state Icarus run from unknown registers through reset: no control output unknown (tests/xcheck) |
 | `make cell_list` | No instance outside the reduced cell list, fill, tap and decap aside |
-| `make utilization` | Starting utilization as the plan counts it, 44.5 to 45.5% |
+| `make utilization` | Core held to the fixed outline; starting utilization beside the 45.08% at freeze |
 | `make gated_flops` | Share of flops behind a clock gate, at least 85% |
 | `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
+| `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
