@@ -684,6 +684,71 @@ load most registers see one edge in nine. Every gate is an ``sdlclkp``
 behind ``hs_clock_gate``, with SCE on ``scan_en``. Only the
 synchronizers and the registered interrupt flop are ungated.
 
+13.1 Clock tree
+---------------
+
+``clk`` enters on the north edge near the middle, and the seven unit
+gates are placed beside its root, within 80 um. The ungated part of the
+tree is then only the root buffers, the unit gates' clock pins and the
+few ungated flops, so with every unit idle almost nothing toggles. Each
+unit gate drives its unit's subtree, which can lie up to 1.9 mm away.
+
+The tree builder (TritonCTS) builds an H-tree below every gate and sends
+the clock from the gate to the subtree's root on a single wire, and it
+leaves wires between levels and to dispersed leaf clusters as long as the
+0.5 ns data slew limit allows. After the tree is built, every clock wire
+is therefore cut into pieces of at most 250 um, each driven by a buffer
+of drive 8 or more (flow/scripts/cts_repair.tcl), and smaller buffers
+are barred for that step. In the release run r10, where this was not
+done, a unit gate's net reached 1.057 ns of slew at ss
+(``clkbuf_0_clk_sp/A``) and a leaf net of the continual-pilot window
+registers, 17 loads across 1.4 mm, gave 460 ps at tt.
+
+Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
+``hs_sram``) is placed by script 12 um outside its macro, level with the
+macro's ``clk0`` or ``clk1`` pin, before the tree is built
+(flow/scripts/sram_pins.tcl). The gate's output then drives about 20 um
+of wire into a 6.9 fF pin, and the gate's clock pin is a sink of the
+delay line's subtree. In r10 the placer put the gates among the logic,
+and ``clk0`` of one macro saw 1.454 ns at ss.
+
+The following table gives the cells and targets of the clock network.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+Gates                           ``sdlclkp_4`` for every unit, leaf and port gate
+Tree buffers                    ``clkbuf_16`` (root, tree and sink buffers)
+Wire cuts                       ``buf_8``, ``buf_12``, ``clkbuf_8``, ``clkbuf_16``
+Inverters                       none in the tree
+Leaf clusters                   up to 10 sinks within 50 um
+Clock wire between buffers      at most 250 um
+Slew at clock pins              at most 150 ps at tt, 0.5 ns at ss
+Port registers                  within 0.5 ns (``clk``) or 0.6 ns (``hclk``) of
+                                their mean arrival, at every corner
+Other skew                      no target, covered by setup and hold repair
+                                at ss and ff
+==============================  ==============================================
+
+A port register is a flop that captures an input port or drives an
+output port. The last flop of every scan chain drives ``scan_out``, so
+it is a port register too. The chains are stitched from the south edge
+up, so that they end near the north pins, and each ends on a flop behind
+a leaf gate, where the tree puts most flops. In r10 chain 4 ended on a
+delay-line flop fed straight from the unit gate, 0.79 ns ahead of the
+mean arrival of the port registers.
+
+The macros' read data leaves on the falling edge and the column capture
+registers take it on the next rising edge. The port gates sit at the
+end of the delay line's subtree, one gate delay after a leaf gate's
+flops, so a macro's clock arrives close to its capture register's, and
+the half-cycle read path keeps its margin at every corner. The SRAM
+input pins are each driven by a ``buf_12`` placed beside the pin
+(sram_pins.tcl), the sharpest edge of the reduced list (44 to 51 ps at
+ss into 12 fF). The kit's SRAM tables stop at 0.04 ns of input slew, so
+the SDCs add a guard band of 0.5 ns to the macro's setup checks and
+0.2 ns to its hold checks, on top of the clock uncertainty.
+
 14. Scan
 ========
 
@@ -721,16 +786,17 @@ unknown after reset in that mode and carries no function.
 15. Floorplan
 =============
 
-The outline is a 2:1 rectangle whose core gives 45% starting
-utilization, counted as synthesized standard-cell area plus macro area
-over core area. The flow computes it from the synthesized netlist
-(flow/scripts/die_size.tcl).
-
-The RTL is frozen at commit d695bf1. Its netlist (run r08) has 66,343
-cells of 433,963.7 um2 and ten macros of 2,845,384.7 um2, so 45% gives a
-die of 3,846.06 by 1,923.04 um (7.396 mm2) and a core of 3,825.82 by
-1,901.28 um, at 45.08%. This outline is now fixed. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+The outline is a 2:1 rectangle whose core gave 45% starting
+utilization at RTL freeze, counted as synthesized standard-cell area
+plus macro area over core area. The frozen RTL of commit d695bf1
+synthesized (run r08) to 66,343 cells of 433,963.7 um2 and ten macros of
+2,845,384.7 um2, so 45% gave a die of 3,846.06 by 1,923.04 um (7.396
+mm2) and a core of 3,825.82 by 1,901.28 um, at 45.08%. The outline is
+now a constant of the flow (flow/scripts/floorplan_plan.tcl). For a
+later netlist, die_size.tcl and ``make utilization`` give its starting
+utilization beside the 45.08% at freeze, and the outline does not move.
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The macros have met1 to met4 blocked over them. In R0 the write port's
 pins lie on the south edge and the read port's on the north edge. The
