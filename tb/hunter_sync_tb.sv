@@ -501,10 +501,12 @@ module hunter_sync_tb;
     ahb_rsp_q.push_back(s);
   endfunction
 
-  // The interface lets the first transfer start in the cycle after the
-  // third rising edge with hresetn high, once the block's own reset
-  // synchronizer has released; the master starts exactly then.
+  // AHB-Lite lets a master start in the first cycle after hresetn rises.
+  // Every test but fabric_release still waits for the third rising edge,
+  // as the slave before the change to its reset release requires, and
+  // fabric_release sets master_early to start in the first cycle.
   logic [1:0] master_release = 2'd0;
+  bit         master_early   = 1'b0;
 
   always @(posedge hclk or negedge hresetn)
     if (!hresetn) begin
@@ -519,7 +521,7 @@ module hunter_sync_tb;
   always @(negedge hclk) begin : ahb_drive
     logic [31:0] junk;
     junk = rand32();
-    if (!hresetn || master_reset) begin
+    if (!hresetn || (master_reset && !master_early)) begin
       if (addr_valid) push_rsp(addr_req, 1'b0, 1'b1, 1'b0, 32'h0, 0);
       if (data_valid) push_rsp(data_req, 1'b0, 1'b1, 1'b1, 32'h0, data_waits);
       addr_valid = 1'b0;
@@ -572,7 +574,7 @@ module hunter_sync_tb;
 
   // sample just before the rising edge
   always @(posedge hclk_strobe) begin : ahb_sample
-    if (hresetn && !master_reset) begin
+    if (hresetn && (!master_reset || master_early)) begin
       if (data_valid) begin
         if (hreadyout) begin
           if (!hresp && !data_req.write && $isunknown(hrdata))
@@ -2218,6 +2220,217 @@ module hunter_sync_tb;
   endtask
 
   // ======================================================================
+  // Minimum rst_n against a waiting access, with crossing delay
+  // ======================================================================
+  // The bench cannot reach into the synchronizers, so their delay is
+  // modelled on the rst_n port. The fall reaches the fabric synchronizer
+  // up to the 12 ns crossing bound late, and that synchronizer may take
+  // one more hclk cycle to resolve, so the fabric sees a fall that came
+  // that much earlier. The port falls at the moment the fabric sees, and
+  // rises 61 ns after the earlier nominal fall, plus one clk cycle when the
+  // core's own synchronizer is drawn slow. The core runs on until the
+  // port falls, so only what the reset clears (CTRL, a restart) is judged
+  // on an ERROR. Half the pulses fall in the first 4 ns after an hclk
+  // edge, where the fabric sees the reset latest.
+  localparam int RACE_TRIALS = 400;
+
+  bit race_delay = 1'b1;
+
+  task automatic race_pulse(input bit late_phase, output real fabric_ns, output real core_ns);
+    fabric_ns = real'(rand_range(0, 120)) / 10.0 + (rand_bit() ? HCLK_PERIOD_NS : 0.0);
+    core_ns   = rand_bit() ? period_ns : 0.0;
+    if (!race_delay) begin
+      fabric_ns = 0.0;
+      core_ns   = 0.0;
+    end
+    if (late_phase) #(real'(rand_range(5, 40)) / 10.0);
+    else            #(real'(rand_range(5, 195)) / 10.0);
+    rst_n = 1'b0;
+    mirror_core_reset();
+    #(core_reset_ns + core_ns - fabric_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_race();
+    ahb_rsp_t    rsp;
+    ahb_req_t    r;
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    real         fabric_ns;
+    real         core_ns;
+    bit          write;
+    int          target;
+    int          errors;
+    int          landed;
+    int          table_errors;
+
+    stage = "reset race setup";
+    allow_ns(1.0e6);
+    reset_all();
+    expect_mode  = -1;
+    errors       = 0;
+    landed       = 0;
+    table_errors = 0;
+
+    for (int n = 0; n < RACE_TRIALS; n++) begin
+      // half of them CTRL writes, the case that can show the race
+      target = (n % 8 < 4) ? 0 : (n % 8 < 6) ? 1 : 2;
+      write  = n % 8 != 5 && n % 8 != 6;
+      case (target)
+        0:       addr = REG_CTRL;
+        1:       addr = REG_CMD;
+        default: addr = REG_CP_TABLE + 12'(4 * rand_range(0, 63));
+      endcase
+      old_value = 32'h0;
+      new_value = (target == 1) ? 32'h1 : 32'h2;
+      if (target == 2) begin
+        old_value = rand32() & 32'h7FFF;
+        new_value = old_value ^ (32'h1 << rand_range(0, 14));
+        reg_write(addr, old_value);
+      end
+
+      // rst_n falls in hclk cycle 1 to 6 of the access
+      r = make_req(write, addr, new_value);
+      ahb_req_q.push_back(r);
+      while (presented_tag != int'(r.tag)) @(posedge hclk_strobe);
+      repeat (rand_range(1, 6)) @(posedge hclk);
+      race_pulse(n % 2 == 0, fabric_ns, core_ns);
+      stage = $sformatf("reset race %0d, %s of %s, fall %0.1f ns late, rise %0.1f ns late", n,
+                        access_name(write), reg_name(addr), fabric_ns, core_ns);
+      allow_ns(1.0e6);
+      ahb_wait(rsp);
+      if (rsp.aborted) fail("access aborted without a fabric reset");
+      if (rsp.error) errors++;
+      wait_core_ready();
+
+      // ERROR: nothing of it after the reset; OKAY: performed
+      if (write && target == 1)
+        ;
+      else if (write) begin
+        reg_read(addr, data);
+        data = data & field_mask(addr);
+        if (data == new_value) landed++;
+        if (target == 0 && rsp.error && data != 32'h0)
+          fail($sformatf("CTRL write ended with ERROR, CTRL reads %08h after the reset", data));
+        if (target == 2 && rsp.error && data != old_value) table_errors++;
+        if (target == 2 && !rsp.error && data != new_value)
+          fail($sformatf("write ended OKAY, the entry reads %08h, written %08h", data, new_value));
+        if (target == 0) reg_write(REG_CTRL, 32'h0);
+      end else if (!rsp.error && target == 2 && (rsp.rdata & 32'h7FFF) != old_value)
+        fail($sformatf("read ended OKAY with %08h, expected %08h", rsp.rdata & 32'h7FFF,
+                       old_value));
+      else if (!rsp.error && target == 1 && rsp.rdata != 32'h0)
+        fail($sformatf("CMD read ended OKAY with %08h", rsp.rdata));
+    end
+
+    $display("reset race: %0d pulses, %0d accesses ended with ERROR, %0d writes read back written, %0d table writes ended with ERROR and were performed",
+             RACE_TRIALS, errors, landed, table_errors);
+  endtask
+
+  // ======================================================================
+  // Transfers in the first cycle after hresetn rises
+  // ======================================================================
+  // hresetn falls and rises 1 ns after a rising edge of hclk, as AHB-Lite
+  // has it, and the requests wait in the queue so that the master presents
+  // the first address phase in the cycle after the rise.
+  task automatic fabric_pulse_with(input ahb_req_t first, input ahb_req_t second,
+                                   input bit two, input int cycles);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b0;
+    ahb_req_q.push_back(first);
+    if (two) ahb_req_q.push_back(second);
+    repeat (cycles) @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic check_first_cycle(input ahb_rsp_t rsp, input bit write, input logic [11:0] addr,
+                                   input bit core_low, input logic [31:0] expected);
+    logic [31:0] mask;
+    mask = field_mask(addr);
+    if (rsp.aborted)
+      fail($sformatf("%s of %s aborted", access_name(write), reg_name(addr)));
+    else if (core_low && !rsp.error)
+      fail($sformatf("%s of %s ended OKAY with rst_n low, expected ERROR",
+                     access_name(write), reg_name(addr)));
+    else if (!core_low && rsp.error)
+      fail($sformatf("%s of %s ended with ERROR with rst_n high", access_name(write),
+                     reg_name(addr)));
+    else if (!core_low && !write && (rsp.rdata & mask) != (expected & mask))
+      fail($sformatf("read of %s gave %08h, expected %08h", reg_name(addr),
+                     rsp.rdata & mask, expected & mask));
+  endtask
+
+  task automatic test_fabric_release();
+    ahb_rsp_t    rsp_write;
+    ahb_rsp_t    rsp_read;
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [31:0] value;
+    logic [31:0] data;
+    int          cycles;
+
+    stage = "fabric release setup";
+    allow_ns(1.0e6);
+    reset_all();
+    foreach (RW_ADDR[i])
+      if (RW_ADDR[i] != REG_CTRL) reg_write(RW_ADDR[i], random_value(RW_ADDR[i], 1'b0));
+    master_early = 1'b1;
+
+    for (int n = 0; n < 3; n++) begin
+      cycles = rand_range(1, 3);
+
+      // rst_n high: a write and its read back, pipelined
+      stage = $sformatf("first cycle after hresetn (%0d cycles low), rst_n high, %0d", cycles, n);
+      allow_ns(1.0e6);
+      x     = TARGET_ADDR[rand_range(0, 8)];
+      value = fresh_value(x, mirror[x[11:2]], reset_value(x));
+      fabric_pulse_with(make_req(1'b1, x, value), make_req(1'b0, x, 32'h0), 1'b1, cycles);
+      ahb_wait(rsp_write);
+      ahb_wait(rsp_read);
+      check_first_cycle(rsp_write, 1'b1, x, 1'b0, value);
+      check_first_cycle(rsp_read, 1'b0, x, 1'b0, value);
+      reg_read(x, data);
+      if ((data & field_mask(x)) == (value & field_mask(x)))
+        mirror_write(x, value);
+      else
+        fail($sformatf("%s reads %08h after the write of %08h in the first cycle",
+                       reg_name(x), data & field_mask(x), value & field_mask(x)));
+
+      // rst_n high: a read alone
+      do y = TARGET_ADDR[rand_range(0, 8)]; while (y == x);
+      fabric_pulse_with(make_req(1'b0, y, 32'h0), make_req(1'b0, y, 32'h0), 1'b0, cycles);
+      ahb_wait(rsp_read);
+      check_first_cycle(rsp_read, 1'b0, y, 1'b0, mirror[y[11:2]]);
+      check_mirror(1'b0);
+
+      // rst_n low across the release: ERROR, then the core comes back
+      stage = $sformatf("first cycle after hresetn (%0d cycles low), rst_n low, %0d", cycles, n);
+      rst_n = 1'b0;
+      mirror_core_reset();
+      expect_mode = -1;
+      value = fresh_value(x, mirror[x[11:2]], reset_value(x));
+      fabric_pulse_with(make_req(1'b1, x, value), make_req(1'b0, y, 32'h0), 1'b1, cycles);
+      ahb_wait(rsp_write);
+      ahb_wait(rsp_read);
+      check_first_cycle(rsp_write, 1'b1, x, 1'b1, value);
+      check_first_cycle(rsp_read, 1'b0, y, 1'b1, 32'h0);
+      repeat (rand_range(1, 4)) @(posedge hclk);
+      #(real'(rand_range(0, 190)) / 10.0);
+      rst_n = 1'b1;
+      wait_core_ready();
+      check_reset_values();
+      reg_write(x, value);
+      reg_check(x);
+    end
+
+    master_early = 1'b0;
+  endtask
+
+  // ======================================================================
   // Interrupt (R11)
   // ======================================================================
   bit     irq_prev      = 1'b0;
@@ -2436,6 +2649,7 @@ module hunter_sync_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($test$plusargs("watch"))      watch_on        = 1'b1;
     if ($test$plusargs("dump"))       watch_dump      = 1'b1;
+    if ($test$plusargs("race_exact")) race_delay      = 1'b0;
     void'($value$plusargs("mismatch=%s", expect_mismatch));
     void'($value$plusargs("gap_pilot=%s", expect_gap));
     void'($value$plusargs("correction=%s", expect_correction));
@@ -2469,12 +2683,14 @@ module hunter_sync_tb;
     split_list(case_list, cases);
     foreach (tests[i]) begin
       case (tests[i])
-        "case":    foreach (cases[j]) run_case(cases[j]);
-        "ahb":     test_ahb();
-        "resets":  test_reset();
-        "command": test_command();
-        "irq":     test_irq();
-        default:   fail({"unknown test ", tests[i]});
+        "case":           foreach (cases[j]) run_case(cases[j]);
+        "ahb":            test_ahb();
+        "resets":         test_reset();
+        "command":        test_command();
+        "irq":            test_irq();
+        "fabric_release": test_fabric_release();
+        "reset_race":     test_reset_race();
+        default:          fail({"unknown test ", tests[i]});
       endcase
     end
     stage = "end";
