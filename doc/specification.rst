@@ -527,6 +527,46 @@ the transfer registers. It stays 9 cycles inside the limit of 26, and the
 phase check of section 6.3 leaves it at 17. The sample latency stays 14
 cycles for a single output and 15 for the second output of a burst.
 
+10.4 Loop update latencies
+--------------------------
+
+Every loop result that a register or the sample path shows is updated a
+fixed number of cycles after the event that causes it. The following
+table gives each figure, counted from the cycle of the event as in
+section 10.3, with the stages that make it up. The pilot path follows
+the stages of section 10.2, with the extra timing-error register that
+section 10.3 gives. The guard path is counted from the span result of
+section 10.3, whose own stages this specification does not break down.
+
+===========================  ======================  ======  ===================================
+Update                       Event                   Cycles  Derivation
+===========================  ======================  ======  ===================================
+Span result                  Last sample of a span   14      Section 10.3
+``GI_ANGLE``                 Last sample of a span   15      Span result 14, 1
+Acquisition state (lock)     Last sample of a span   16      Span result 14, 2
+NCO step (lock, track)       Last sample of a span   20      Span result 14, 6
+Window start W               Last sample of a span   24      Span result 14, 10
+Integer result               Carrier of index KMAX   9       Section 10.3
+``INT_OFFSET``               Carrier of index KMAX   11      Integer result 9, 2
+NCO step (integer)           Carrier of index KMAX   13      Integer result 9, 4
+Pilot phase detection        Carrier of index KMAX   5       Section 10.3
+Timing error                 Last scattered pilot    12      Input 1, products 3, CORDIC 6,
+                                                             loop input 1, extra register 1
+``SP_ERROR``                 Last scattered pilot    14      Timing error 12, 2
+``R`` (``RATE_STEP``)        Last scattered pilot    16      Timing error 12, transfer 2,
+                                                             PI filter 2
+Farrow step register         Last scattered pilot    17      ``R`` 16, step register 1
+===========================  ======================  ======  ===================================
+
+The figures from ``car_valid`` grow by one cycle with a port register on
+the carrier inputs. The testbench holds every figure of this table as a
+constant in tb/hunter_sync_update_checks.sv and checks that each update
+comes exactly that many cycles after its event. The figures of
+``GI_ANGLE``, ``INT_OFFSET``, ``SP_ERROR`` and the timing error are not
+in section 10.3 and were taken from the RTL at commit 9369753 with that
+check. In the workload and t2_frame cases the same check finds one W
+update each 29 cycles after the last sample of a span, not 24.
+
 11. Clocks, resets and crossings
 ================================
 

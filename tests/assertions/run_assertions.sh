@@ -51,6 +51,10 @@ while read -r file; do
   bench+=("$root/$file")
 done < <(jq -r '.bench.files[]' "$design")
 [ ${#bench[@]} -gt 0 ] || finish FAIL "no bench files in design.json"
+
+# The update-latency checks reach into the design, which the sign-off
+# bench must not do, so they are bound in here only.
+bench+=("$root/tb/hunter_sync_update_checks.sv")
 rtl=()
 while read -r file; do
   rtl+=("$rtl_root/$file")
