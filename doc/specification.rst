@@ -563,9 +563,10 @@ the carrier inputs. The testbench holds every figure of this table as a
 constant in tb/hunter_sync_update_checks.sv and checks that each update
 comes exactly that many cycles after its event. The figures of
 ``GI_ANGLE``, ``INT_OFFSET``, ``SP_ERROR`` and the timing error are not
-in section 10.3 and were taken from the RTL at commit 9369753 with that
-check. In the workload and t2_frame cases the same check finds one W
-update each 29 cycles after the last sample of a span, not 24.
+in section 10.3 and were read from the RTL with that check. ``make
+assertions`` at commit 641f51b holds every figure except that of W: six
+W updates in the workload, t2_frame, short_guard and carrier_order runs
+come 29 cycles after the last sample of a span, not 24.
 
 11. Clocks, resets and crossings
 ================================
