@@ -19,21 +19,21 @@ from collections import deque
 # Cycle offsets from the trigger cycle (fe_valid, car_valid or z_valid).
 # The event latencies below the blank line are the RTL's to report.
 LATENCY = {
-    "nco_step_read":         1,   # input in c adds nco_step of c + 1
-    "farrow_step_read":      5,   # resampler control reads step_q in c + 5
-    "z_first":              11,
-    "z_second":             12,
-    "fft_first":            14,
-    "fft_second":           15,
+    "nco_step_read":         2,   # input in c adds nco_step of c + 2
+    "farrow_step_read":      6,   # resampler control reads step_q in c + 6
+    "z_first":              12,
+    "z_second":             13,
+    "fft_first":            15,
+    "fft_second":           16,
     "window_read":           1,   # fft_symbol_start uses W of fft_valid - 1
-    "pilot_to_step":        17,   # last scattered pilot to step_q
+    "pilot_to_step":        18,   # last scattered pilot to step_q
 
     "span_to_nco_step":     20,   # z_valid of span end to nco_step port
     "span_to_window":       24,   # z_valid of span end to W
     "span_to_state":        16,   # z_valid of span end to acq_state
-    "kmax_to_cp_found":      9,   # car_valid of KMAX to cp_found
+    "kmax_to_cp_found":     10,   # car_valid of KMAX to cp_found
     "cp_found_to_nco_step":  4,   # cp_found to nco_step port
-    "kmax_to_phase_valid":   5,   # car_valid of KMAX to sp_phase_valid
+    "kmax_to_phase_valid":   6,   # car_valid of KMAX to sp_phase_valid
     "correction_in_flight":  2,   # z_valid from T - 2 on is blanked after a step in T
     "correction_first":     10,   # first counted z_valid after a step in T
 

@@ -111,6 +111,60 @@ module hunter_sync #(
   assign restart_ack_gi = restart_ack_delay & restart_ack_corr;
 
   // ----------------------------------------------------------------------
+  // Port registers
+  // ----------------------------------------------------------------------
+  // Placed beside their pins. The unit gates take their enables from
+  // these valid flops, because a port valid cannot cross the block to the
+  // clock root in the cycle it arrives. The valid flops run on the
+  // ungated clock so that each clears in the cycle after its port.
+  logic        fe_valid_q;
+  logic [23:0] fe_data_q;
+  logic        car_valid_q;
+  logic [23:0] car_data_q;
+  logic [14:0] car_index_q;
+  logic        clk_fe_port;
+  logic        clk_car_port;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fe_valid_q <= 1'b0;
+    end else begin
+      fe_valid_q <= fe_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      car_valid_q <= 1'b0;
+    end else begin
+      car_valid_q <= car_valid;
+    end
+  end
+
+  hs_clock_gate u_igate_fe (
+    .clk_in  (clk),
+    .enable  (fe_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_fe_port)
+  );
+
+  hs_clock_gate u_igate_car (
+    .clk_in  (clk),
+    .enable  (car_valid),
+    .scan_en (scan_en),
+    .clk_out (clk_car_port)
+  );
+
+  always_ff @(posedge clk_fe_port) begin
+    fe_data_q <= fe_data;
+  end
+
+  always_ff @(posedge clk_car_port) begin
+    car_data_q  <= car_data;
+    car_index_q <= car_index;
+  end
+
+  // ----------------------------------------------------------------------
   // Unit clock gates
   // ----------------------------------------------------------------------
   // Placed beside the clock root. Each enable holds every transfer into
@@ -164,12 +218,12 @@ module hunter_sync #(
   logic offset_loaded;
   logic correction_loaded;
 
-  assign enable_fe   = fe_valid | rate_loaded | busy_nco | busy_derotator | busy_farrow
+  assign enable_fe   = fe_valid_q | rate_loaded | busy_nco | busy_derotator | busy_farrow
                      | restart | restart_ack_nco | restart_ack_farrow;
   assign enable_gi   = z_valid | correction_loaded | busy_delay | busy_corr
                      | restart | restart_ack_delay | restart_ack_corr;
-  assign enable_cp   = car_valid | busy_cp | corr_event | restart | restart_ack_cp;
-  assign enable_sp   = car_valid | busy_sp | corr_event | restart | restart_ack_sp;
+  assign enable_cp   = car_valid_q | busy_cp | corr_event | restart | restart_ack_cp;
+  assign enable_sp   = car_valid_q | busy_sp | corr_event | restart | restart_ack_sp;
   assign enable_loop = span_valid | cp_found | sp_err_valid | lock_event | busy_loop
                      | restart | restart_ack_loop;
   assign enable_sym  = z_valid | busy_pipe | busy_sym | span_valid | cp_found
@@ -248,8 +302,8 @@ module hunter_sync #(
     .restart     (restart),
     .restart_ack (restart_ack_nco),
     .busy        (busy_nco),
-    .fe_data     (fe_data),
-    .fe_valid    (fe_valid),
+    .fe_data     (fe_data_q),
+    .fe_valid    (fe_valid_q),
     .nco_step    (nco_step),
     .nco_valid   (nco_valid),
     .nco_i       (nco_i),
@@ -384,9 +438,9 @@ module hunter_sync #(
     .clk            (clk_cp),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .car_data       (car_data),
-    .car_index      (car_index),
-    .car_valid      (car_valid),
+    .car_data       (car_data_q),
+    .car_index      (car_index_q),
+    .car_valid      (car_valid_q),
     .cp_run         (cp_run),
     .corr_event     (corr_event),
     .restart        (restart),
@@ -407,9 +461,9 @@ module hunter_sync #(
     .clk             (clk_sp),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .car_data        (car_data),
-    .car_index       (car_index),
-    .car_valid       (car_valid),
+    .car_data        (car_data_q),
+    .car_index       (car_index_q),
+    .car_valid       (car_valid_q),
     .sp_run          (sp_run),
     .sp_track        (sp_track),
     .corr_event      (corr_event),
