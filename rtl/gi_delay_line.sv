@@ -7,6 +7,7 @@ module gi_delay_line (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // command and configuration
   input  logic        restart,
@@ -312,25 +313,27 @@ module gi_delay_line (
     logic        gclk_capture;
 
     hs_sram u_ram_lo (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .wr_en   (write_en_q[2*c]),
-      .wr_addr (word_write_q[8:0]),
-      .wr_data (write_word),
-      .rd_en   (read_en_q[2*c]),
-      .rd_addr (read_row_q),
-      .rd_data (data_lo)
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .wr_en     (write_en_q[2*c]),
+      .wr_addr   (word_write_q[8:0]),
+      .wr_data   (write_word),
+      .rd_en     (read_en_q[2*c]),
+      .rd_addr   (read_row_q),
+      .rd_data   (data_lo)
     );
 
     hs_sram u_ram_hi (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .wr_en   (write_en_q[2*c+1]),
-      .wr_addr (word_write_q[8:0]),
-      .wr_data (write_word),
-      .rd_en   (read_en_q[2*c+1]),
-      .rd_addr (read_row_q),
-      .rd_data (data_hi)
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .wr_en     (write_en_q[2*c+1]),
+      .wr_addr   (word_write_q[8:0]),
+      .wr_data   (write_word),
+      .rd_en     (read_en_q[2*c+1]),
+      .rd_addr   (read_row_q),
+      .rd_data   (data_hi)
     );
 
     // Half-cycle path from the falling edge of the access cycle

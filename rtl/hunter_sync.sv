@@ -361,6 +361,7 @@ module hunter_sync #(
     .clk         (clk_gi),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
+    .test_mode   (test_mode),
     .restart     (restart),
     .restart_ack (restart_ack_delay),
     .busy        (busy_delay),
