@@ -9,7 +9,9 @@ Plan review record
 
 The plan was reviewed twice by working concrete cases through it, once
 before design work (R1 to R15) and once more on the plan and the
-requirements alone (R16 to R18). The following table keeps each finding with its severity, the
+requirements alone (R16 to R18). R19 comes from the timing of the
+release run r10 and R20 from the scan mode of the frozen RTL. The
+following table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
 tests/cases/, and flow runs as in runs/.
@@ -180,3 +182,35 @@ tests/cases/, and flow runs as in runs/.
        sums and symbol timing keep running.
      - Case ``integer_blank`` (N = 1K, G = 128, 20 carriers), run 9. The
        earlier RTL failed it at output 4,625.
+   * - R19
+     - Release run r10, worst setup at ss: ``car_valid`` from the east
+       pins to the GATE pin of ``u_ugate_cp`` beside the clock root, about
+       1.9 mm, against the gate's early clock. It closed with +30 ps
+       only after extraction and was -0.26 ns after global routing.
+       ``fe_valid`` crosses the block from the west pins to ``u_ugate_fe``
+       in the same way.
+     - Serious
+     - Port registers beside the pins: ``fe_valid_q`` and
+       ``car_valid_q`` on the ungated clock, the data behind the port
+       gates ``u_igate_fe`` and ``u_igate_car``. The unit gates and units
+       take the registered valids and data. Sample latency 15 (16),
+       pilot latency 18. The ungated clock now reaches both edges, which
+       R10 had avoided.
+     - Bench at commit 3b250b3, ``sample_latency_cycles`` 15 (16 in
+       short_guard) and ``pilot_latency_cycles`` 18 against the limits
+       of 17 and 26. Slack of the port paths and the idle-power ratio in
+       the next placement and routing run (not run yet).
+   * - R20
+     - In shift, ``scan_en`` opens every SRAM port gate while ``wr_en``
+       and ``rd_en`` come from scan flops, so the ten macros are written
+       with shift data and port 1 is read in consecutive cycles, which
+       R9 forbids. At capture the 160 column capture flops load unknowns.
+     - Serious
+     - While ``test_mode`` is 1 both chip selects of each macro are high,
+       and ``hs_sram`` returns the port's write data as read data.
+     - A Verilator probe of ``hs_sram`` with the kit's macro model at
+       commit f6653b5, not kept in the repository: the row written
+       before 20 shift cycles reads back unchanged, and the read data
+       equals the write data throughout. The previous ``hs_sram`` gave
+       21 errors in it. The four-state capture check on the final
+       netlist is not written yet.

@@ -102,7 +102,7 @@ Each accepted input sample is derotated by the current ``P``, and then
 ``P`` advances by the 32-bit NCO step ``S`` (``P = wrap(P + S, 32)``). The
 step is a register of ``loop_filters`` (section 7.4), which the phase
 accumulator reads directly, so the NCO holds no copy of it. The value of
-``S`` that an input sample adds is the one held in the cycle after its
+``S`` that an input sample adds is the one held two cycles after its
 ``fe_valid`` (section 10.3 gives when updates become visible).
 
 3.2 Sine table
@@ -462,13 +462,14 @@ which ``fft_valid`` presents that output.
 ==========================================================  ======
 Stage                                                       Cycles
 ==========================================================  ======
+Port register beside the west pins                          1
 Input register                                              1
 Phase lookup, four products, sum and round                  4
 Farrow tap shift, basis filters, mu products, sum, round    6
 Transfer registers from the west half to the east edge      2
 Output register                                             1
-Single output                                               14
-Second output of a burst                                    15
+Single output                                               15
+Second output of a burst                                    16
 ==========================================================  ======
 
 10.2 Pilot latency
@@ -481,16 +482,17 @@ step register holds the updated value.
 ===================================================  ======
 Stage                                                Cycles
 ===================================================  ======
+Port register beside the east pins                   1
 Input register and reference sign                    1
 Product with the previous pilot, accumulate          3
 Vectoring CORDIC, two iterations a cycle             6
-Timing error to loop input                           1
+Timing error register and loop input                 2
 Transfer registers to the loop filters and Farrow    2
 PI filter and step register                          3
-Total                                                16
+Total                                                18
 ===================================================  ======
 
-The phase check of section 6.3 is registered three cycles after the last
+The phase check of section 6.3 is registered four cycles after the last
 pilot's ``car_valid``, beside the product pipeline, and gates the start of
 the CORDIC, so it adds no cycle.
 
@@ -505,9 +507,9 @@ holds the same figures in its latency table.
 =====================================================  ======  ========================
 Event                                                  Cycles  Visible in
 =====================================================  ======  ========================
-``fe_valid`` of an input                               1       NCO step that it adds
-``fe_valid`` of an input                               5       Farrow step it uses
-Last scattered pilot (``car_valid``)                   17      Farrow step register
+``fe_valid`` of an input                               2       NCO step that it adds
+``fe_valid`` of an input                               6       Farrow step it uses
+Last scattered pilot (``car_valid``)                   18      Farrow step register
 New ``R`` presented by ``loop_filters``                1       Farrow step register
 Acquisition step visible on ``nco_step`` (T)           -2      First uncounted ``z_valid``
 Acquisition step visible on ``nco_step`` (T)           10      First counted ``z_valid``
@@ -515,17 +517,26 @@ Last sample of a span (``z_valid``)                    14      Span result
 Last sample of a span                                  16      Acquisition state
 Last sample of a span                                  20      NCO step
 Last sample of a span                                  24      Window start W
-Carrier of index KMAX                                  9       Integer result
+Carrier of index KMAX                                  10      Integer result
 Integer result                                         4       NCO step
-Carrier of index KMAX                                  5       Pilot phase detection
+Carrier of index KMAX                                  6       Pilot phase detection
 =====================================================  ======  ========================
 
 A ``fft_symbol_start`` decision uses W of the cycle before ``fft_valid``.
-The pilot latency of 17 cycles is one more than the plan's 16, because
-the scattered-pilot estimator registers its timing error once more before
-the transfer registers. It stays 9 cycles inside the limit of 26, and the
-phase check of section 6.3 leaves it at 17. The sample latency stays 14
-cycles for a single output and 15 for the second output of a burst.
+
+The sample and carrier ports land on port registers beside their pins,
+and the unit gates and units take the registered valid and data (section
+13). This adds one cycle to each figure counted from ``fe_valid`` or
+``car_valid``. The pilot latency is 18 cycles, two more than the plan's
+16, because of the port register and because the scattered-pilot
+estimator registers its timing error once more before the transfer
+registers. It stays 8 cycles inside the limit of 26, and the phase check
+of section 6.3 adds no cycle. The sample latency is 15 cycles for a
+single output and 16 for the second output of a burst, one cycle inside
+the limit of 17. At commit 3b250b3 the bench runs (``signoff run
+signoff/hunter_sync.toml --only design,bench``) print
+``sample_latency_cycles`` 15, or 16 in the run of short_guard, and
+``pilot_latency_cycles`` 18.
 
 11. Clocks, resets and crossings
 ================================
@@ -648,7 +659,8 @@ symbol timing and output, registers) stops the unit's whole tree when it
 has no sample, carrier, access or pending command. Every transfer into a
 unit opens that unit's gate, so the enable of each unit gate is the OR
 of its busy flag, the restart handshake and the transfers in the
-following table.
+following table. The input valids in it are the port registers'
+(``fe_valid`` and ``car_valid`` one cycle later).
 
 ====================  ==========================================================
 Unit                  Transfers that open the gate
@@ -666,12 +678,38 @@ Registers             Access, status events, continual-pilot unit
 The NCO reads ``nco_step`` from the loops' register and needs no gate
 for it. ``sym_timing`` runs without an input only to leave Idle, to
 return to Idle when ENABLE is cleared and to reduce a new window offset,
-and its gate is closed otherwise, in every state. The unit gates are placed by script beside the clock
-root in the middle of the north edge, so the root net stays short. Leaf
-gates for each register group follow the pipeline valid bits, so at full
-load most registers see one edge in nine. Every gate is an ``sdlclkp``
-behind ``hs_clock_gate``, with SCE on ``scan_en``. Only the
-synchronizers and the registered interrupt flop are ungated.
+and its gate is closed otherwise, in every state. The unit gates are
+placed by script beside the clock root in the middle of the north edge,
+so the root net stays short.
+
+A raw port valid that runs to the clock root in its arrival cycle
+crosses about 1.9 mm of the block and meets the unit gate's early clock.
+In the release run (runs/r10) that path from ``car_valid`` was the worst
+at ss, 30 ps after extraction and 0.26 ns short after global routing.
+The sample and carrier inputs are therefore registered beside their pins
+first, and two port gates, which are leaf gates on the ungated clock,
+load those registers only when the port presents data. The port valid
+flops run on the ungated clock, so each clears in the cycle after its
+port. Each port gate must sit beside its pins and its data registers.
+The flow's gate script (flow/scripts/clock_gate_place.tcl) moves only
+the unit gates, so the port gates are left to the placer. The ungated
+clock now also reaches the west and east edges, which adds the wire of
+those two branches to the idle power. The following table lists the
+port registers.
+
+=================  ===============  ===========  ====================
+Gate               Enable           Pins         Registers
+=================  ===============  ===========  ====================
+``u_igate_fe``     ``fe_valid``     West         ``fe_data`` (24)
+``u_igate_car``    ``car_valid``    East         ``car_data`` (24),
+                                                 ``car_index`` (15)
+=================  ===============  ===========  ====================
+
+Leaf gates for each register group follow the pipeline valid bits, so
+at full load most registers see one edge in nine. Every gate is an
+``sdlclkp`` behind ``hs_clock_gate``, with SCE on ``scan_en``. Only the
+synchronizers, the registered interrupt flop and the two port valid
+flops are ungated.
 
 14. Scan
 ========
@@ -688,6 +726,17 @@ chains of 1,025 or 1,026 and 98 fabric flops in chain 7. A shift
 therefore takes 1,026 cycles, against 910 for eight equal chains of the
 same 7,278 flops, so test time is about 13% longer than with balanced
 chains.
+
+The SRAM macros are not in the chains. While ``test_mode`` is 1, both
+chip selects of every macro are held high (``csb0`` and ``csb1``), so
+shift and capture never write a macro and never read one, although
+``scan_en`` opens the port gates. In the same mode each ``hs_sram``
+returns its own write data in place of the read data, so the column
+capture registers load known values at capture, and the write data and
+the logic after the capture registers stay observable. Both macros of a
+column then return the same word, so the choice between them at the
+capture register is not observed, nor are the macros' address and
+chip-select inputs.
 
 In the functional mode ``scan_out`` shows the last flop of each chain.
 Chains may end on data flops without reset, so ``scan_out`` can be
