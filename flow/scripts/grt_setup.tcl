@@ -17,3 +17,15 @@ set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# Clock nets without non-default rules
+# Global routing stopped with GRT-0183 (heap underflow in maze routing) on
+# a leaf clock net that carried the tree's double-spacing rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 950 "non-default rules taken off $ndr_nets nets"
