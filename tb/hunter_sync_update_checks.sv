@@ -23,6 +23,7 @@ module hunter_sync_update_checks (
   input logic [25:0] rate_step,
   input logic [25:0] farrow_step,
   input logic [15:0] window,
+  input logic [15:0] win_offset,
   input logic [2:0]  acq_state,
   input logic [7:0]  int_offset,
   input logic [15:0] gi_angle,
@@ -38,14 +39,15 @@ module hunter_sync_update_checks (
   localparam int SPAN_TO_STATE     = 16;
   localparam int SPAN_TO_NCO       = 20;
   localparam int SPAN_TO_WINDOW    = 24;
+  localparam int OFFSET_TO_WINDOW  = 11;
   localparam int RESULT_TO_ANGLE   = 1;
-  localparam int KMAX_TO_INTEGER   = 9;
+  localparam int KMAX_TO_INTEGER   = 10;
   localparam int INTEGER_TO_NCO    = 4;
   localparam int INTEGER_TO_OFFSET = 2;
-  localparam int KMAX_TO_PHASE     = 5;
-  localparam int PILOT_TO_ERROR    = 12;
+  localparam int KMAX_TO_PHASE     = 6;
+  localparam int PILOT_TO_ERROR    = 13;
   localparam int ERROR_TO_REGISTER = 2;
-  localparam int PILOT_TO_RATE     = 16;
+  localparam int PILOT_TO_RATE     = 17;
   localparam int RATE_TO_FARROW    = 1;
 
   // a restart clears these registers within this many cycles
@@ -62,6 +64,7 @@ module hunter_sync_update_checks (
   logic [DEPTH-1:0] pilot_h;
   logic [DEPTH-1:0] error_h;
   logic [DEPTH-1:0] rate_h;
+  logic [DEPTH-1:0] offset_h;
   logic [DEPTH-1:0] restart_h;
   int               position;
   int               span;
@@ -72,6 +75,7 @@ module hunter_sync_update_checks (
   logic [25:0] rate_q;
   logic [25:0] farrow_q;
   logic [15:0] window_q;
+  logic [15:0] win_offset_q;
   logic [2:0]  state_q;
   logic [7:0]  offset_q;
   logic [15:0] angle_q;
@@ -117,6 +121,7 @@ module hunter_sync_update_checks (
       pilot_h    = {pilot_h[DEPTH-2:0], car_valid && pilot_candidate()};
       error_h    = {error_h[DEPTH-2:0], sp_err_valid};
       rate_h     = {rate_h[DEPTH-2:0], started && rate_step != rate_q};
+      offset_h   = {offset_h[DEPTH-2:0], started && win_offset != win_offset_q};
       restart_h  = {restart_h[DEPTH-2:0], restart};
       cleared    = |restart_h[RESTART_CLEAR:0];
 
@@ -130,8 +135,10 @@ module hunter_sync_update_checks (
           miss("fractional lock", SPAN_TO_STATE, span_end_h);
         if (nco_step != nco_q && !cleared && !span_end_h[SPAN_TO_NCO] && !integer_h[INTEGER_TO_NCO])
           miss($sformatf("NCO step %08h to %08h", nco_q, nco_step), SPAN_TO_NCO, span_end_h | (integer_h << 16));
-        if (window != window_q && !cleared && acq_state != 3'd0 && !span_end_h[SPAN_TO_WINDOW])
-          miss($sformatf("window start %0d to %0d", window_q, window), SPAN_TO_WINDOW, span_end_h);
+        if (window != window_q && !cleared && acq_state != 3'd0 && !span_end_h[SPAN_TO_WINDOW]
+            && !offset_h[OFFSET_TO_WINDOW])
+          miss($sformatf("window start %0d to %0d", window_q, window), SPAN_TO_WINDOW,
+               span_end_h | (offset_h << 16));
         if (gi_angle != angle_q && !cleared && !result_h[RESULT_TO_ANGLE])
           miss("GI_ANGLE change", RESULT_TO_ANGLE, result_h);
         if (cp_found && !kmax_h[KMAX_TO_INTEGER])
@@ -157,6 +164,7 @@ module hunter_sync_update_checks (
     rate_q   = rate_step;
     farrow_q = farrow_step;
     window_q = window;
+    win_offset_q = win_offset;
     state_q  = acq_state;
     offset_q = int_offset;
     angle_q  = gi_angle;
@@ -185,6 +193,7 @@ bind hunter_sync hunter_sync_update_checks u_update_checks (
   .rate_step      (rate_step),
   .farrow_step    (u_fe_farrow.step_q),
   .window         (window),
+  .win_offset     (win_offset),
   .acq_state      (acq_state),
   .int_offset     (int_offset),
   .gi_angle       (gi_angle),
