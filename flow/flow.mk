@@ -44,7 +44,7 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report
+.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report cells_by_unit
 
 # ----------------------------------------------------------------------
 # Views
@@ -170,3 +170,11 @@ path_classes: $(FLOW_SCRIPTS)/path_classes.tcl
 # ----------------------------------------------------------------------
 clock_report: $(FLOW_SCRIPTS)/stage_clock_report.tcl $(FLOW_SCRIPTS)/clock_report.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/stage_clock_report.tcl STAGE_ODB=$(PATH_STAGE) RUN_LOG_NAME_STEM=$(basename $(PATH_STAGE))_clock_report
+
+# ----------------------------------------------------------------------
+# Placed cells and area by unit
+# ----------------------------------------------------------------------
+cells_by_unit: $(FLOW_SCRIPTS)/cells_by_unit.tcl
+	mkdir -p $(FLOW_REPORTS)
+	CELLS_ODB=$(FLOW_RESULTS)/$(PATH_STAGE) CELLS_REPORT=$(FLOW_REPORTS)/cells_by_unit_$(basename $(PATH_STAGE)).rpt \
+	  $(FLOW_OPENROAD) -no_init -exit $(FLOW_SCRIPTS)/cells_by_unit.tcl
