@@ -776,9 +776,9 @@ The tree builder (TritonCTS) builds an H-tree below every gate and sends
 the clock from the gate to the subtree's root on a single wire, and it
 leaves wires between levels and to dispersed leaf clusters as long as the
 0.5 ns data slew limit allows. After the tree is built, every clock wire
-is therefore cut into pieces of at most 250 um, each driven by a buffer
-of drive 8 or more (flow/scripts/cts_repair.tcl), and smaller buffers
-are barred for that step. In the release run r10, where this was not
+is therefore cut into pieces of at most 250 um, each driven by a
+``buf_12`` or a ``clkbuf_16`` (flow/scripts/cts_repair.tcl), and smaller
+buffers are barred for that step. In the release run r10, where this was not
 done, a unit gate's net reached 1.057 ns of slew at ss
 (``clkbuf_0_clk_sp/A``) and a leaf net of the continual-pilot window
 registers, 17 loads across 1.4 mm, gave 460 ps at tt.
@@ -798,7 +798,7 @@ Item                            Value
 ==============================  ==============================================
 Gates                           ``sdlclkp_4`` for every unit, leaf and port gate
 Tree buffers                    ``clkbuf_16`` (root, tree and sink buffers)
-Wire cuts                       ``buf_8``, ``buf_12``, ``clkbuf_8``, ``clkbuf_16``
+Wire cuts                       ``buf_12``, ``clkbuf_16``
 Inverters                       none in the tree
 Leaf clusters                   up to 10 sinks within 50 um
 Clock wire between buffers      at most 250 um

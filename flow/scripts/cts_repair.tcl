@@ -12,11 +12,13 @@ estimate_parasitics -placement
 # The tree builder leaves the nets from the unit and leaf gates to their
 # subtrees unbuffered when the 0.5 ns data limit allows it. Each clock
 # wire is cut at HS_CLOCK_WIRE_UM so that clock pins see sharp edges.
-# Small buffers are barred meanwhile: a buf_4 cutting a leaf net left
-# 180 ps at its clock pins at tt.
+# Buffers below drive 12 are barred meanwhile: a buf_4 cutting a leaf net
+# left 180 ps at its clock pins at tt, and a clkbuf_8 148 ps on 15 loads,
+# both at global routing.
 set small_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2
-  */sky130_fd_sc_hd__buf_4 */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__clkbuf_1
-  */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4}]
+  */sky130_fd_sc_hd__buf_4 */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__buf_8
+  */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4
+  */sky130_fd_sc_hd__clkbuf_8}]
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
