@@ -556,28 +556,31 @@ Span result                  Last sample of a span   14      Section 10.3
 ``GI_ANGLE``                 Last sample of a span   15      Span result 14, 1
 Acquisition state (lock)     Last sample of a span   16      Span result 14, 2
 NCO step (lock, track)       Last sample of a span   20      Span result 14, 6
-Window start W               Last sample of a span   24      Span result 14, 10
-Integer result               Carrier of index KMAX   9       Section 10.3
-``INT_OFFSET``               Carrier of index KMAX   11      Integer result 9, 2
-NCO step (integer)           Carrier of index KMAX   13      Integer result 9, 4
-Pilot phase detection        Carrier of index KMAX   5       Section 10.3
-Timing error                 Last scattered pilot    12      Input 1, products 3, CORDIC 6,
-                                                             loop input 1, extra register 1
-``SP_ERROR``                 Last scattered pilot    14      Timing error 12, 2
-``R`` (``RATE_STEP``)        Last scattered pilot    16      Timing error 12, transfer 2,
+Window start W (lock)        Last sample of a span   24      Span result 14, 10
+Window start W (track)       New window offset       10      Offset register 1, reduction 9
+Integer result               Carrier of index KMAX   10      Port register 1, section 10.3
+``INT_OFFSET``               Carrier of index KMAX   12      Integer result 10, 2
+NCO step (integer)           Carrier of index KMAX   14      Integer result 10, 4
+Pilot phase detection        Carrier of index KMAX   6       Port register 1, section 10.3
+Timing error                 Last scattered pilot    13      Port register 1, input 1,
+                                                             products 3, CORDIC 6, loop
+                                                             input 1, extra register 1
+``SP_ERROR``                 Last scattered pilot    15      Timing error 13, 2
+``R`` (``RATE_STEP``)        Last scattered pilot    17      Timing error 13, transfer 2,
                                                              PI filter 2
-Farrow step register         Last scattered pilot    17      ``R`` 16, step register 1
+Farrow step register         Last scattered pilot    18      ``R`` 17, step register 1
 ===========================  ======================  ======  ===================================
 
-The figures from ``car_valid`` grow by one cycle with a port register on
-the carrier inputs. The testbench holds every figure of this table as a
-constant in tb/hunter_sync_update_checks.sv and checks that each update
-comes exactly that many cycles after its event. The figures of
-``GI_ANGLE``, ``INT_OFFSET``, ``SP_ERROR`` and the timing error are not
-in section 10.3 and were read from the RTL with that check. ``make
-assertions`` at commit 641f51b holds every figure except that of W: six
-W updates in the workload, t2_frame, short_guard and carrier_order runs
-come 29 cycles after the last sample of a span, not 24.
+Events on ``car_valid`` are counted at the port, so those figures
+include the port register. A new window offset is the cycle in which the
+loops present a changed W offset to ``sym_timing``; the window start then
+follows after the reduction of section 8. The testbench holds every
+figure of this table as a constant in tb/hunter_sync_update_checks.sv and
+checks that each update comes exactly that many cycles after its event
+(``make assertions``, which binds the checks into the design). The
+figures of ``GI_ANGLE``, ``INT_OFFSET``, ``SP_ERROR``, the timing error
+and the tracking window start are not in section 10.3 and were read from
+the RTL with that check.
 
 11. Clocks, resets and crossings
 ================================

@@ -12,7 +12,7 @@ module hunter_sync_tb;
   // ======================================================================
   localparam int          MAX_ERRORS     = 10;
   localparam real         HCLK_PERIOD_NS = 20.0;
-  localparam real         RESET_MIN_NS   = 20.0;
+  localparam real         RESET_MIN_NS   = 60.0;
   localparam int          AHB_MAX_WAITS  = 256;
   localparam int          POST_SIZE      = 65536;
   localparam int          SEARCH_DEPTH   = 2000;

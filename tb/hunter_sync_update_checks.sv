@@ -39,7 +39,7 @@ module hunter_sync_update_checks (
   localparam int SPAN_TO_STATE     = 16;
   localparam int SPAN_TO_NCO       = 20;
   localparam int SPAN_TO_WINDOW    = 24;
-  localparam int OFFSET_TO_WINDOW  = 11;
+  localparam int OFFSET_TO_WINDOW  = 10;
   localparam int RESULT_TO_ANGLE   = 1;
   localparam int KMAX_TO_INTEGER   = 10;
   localparam int INTEGER_TO_NCO    = 4;

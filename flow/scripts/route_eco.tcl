@@ -46,6 +46,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
+# Pins of each routed net, since a removed buffer leaves a merged net
+# whose own instances did not move
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # ----------------------------------------------------------------------
 # Repair on the extracted parasitics
 # ----------------------------------------------------------------------
@@ -74,6 +93,13 @@ foreach inst [$block getInsts] {
     if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && ![dict exists $touched $name]
+      && [dict get $pins_before $name] != [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
