@@ -86,3 +86,26 @@ idle_power:
 	  tail -12 $(REPORTS_DIR)/idle_power.log; \
 	  grep -qE '^(PASS|FAIL)  idle_power' $(REPORTS_DIR)/idle_power.log || { \
 	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; exit $$status
+
+# ----------------------------------------------------------------------
+# SRAM pin slacks at ss and ff, one corner a session
+# ----------------------------------------------------------------------
+# Sign-off's own extraction of each corner where it exists, else the
+# flow's single extraction of the final database
+SRAM_SLACK_PARASITICS ?= $(REPORTS_ROOT)/build/signoff/hunter_sync/parasitics
+
+.PHONY: sram_slack
+sram_slack:
+	mkdir -p $(REPORTS_DIR)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  spef=$(SRAM_SLACK_PARASITICS)/$$corner.spef; \
+	  [ -s $$spef ] || spef=$(REPORT_RESULTS)/6_final.spef; \
+	  SRAM_SLACK_CORNER=$$corner SRAM_SLACK_SPEF=$$spef SRAM_SLACK_ODB=$(REPORT_RESULTS)/6_final.odb \
+	    SRAM_SLACK_CELL_LIBS=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
+	    SRAM_SLACK_SRAM_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(REPORT_SRAM)_TT_1p8V_25C.lib \
+	    SRAM_SLACK_SDC=$(REPORTS_ROOT)/constraints/hunter_sync_func.sdc \
+	    SRAM_SLACK_REPORT=$(REPORTS_DIR)/sram_slack_$$corner.rpt \
+	    $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/sram_slack.tcl > $(REPORTS_DIR)/sram_slack_$$corner.log 2>&1 \
+	    || { tail -5 $(REPORTS_DIR)/sram_slack_$$corner.log; exit 1; }; \
+	  cat $(REPORTS_DIR)/sram_slack_$$corner.rpt; \
+	done

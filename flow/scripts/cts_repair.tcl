@@ -24,7 +24,9 @@ repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
 estimate_parasitics -placement
 
-# Setup and hold repair
+# Slew and capacitance of the data nets that the tree's sinks moved,
+# then setup and hold
+repair_design_helper
 repair_timing_helper
 
 # Legalise the repair buffers
