@@ -29,6 +29,7 @@ r08    fc431ea   global route    -0.275      -0.50   +0.050    306 cells  not ru
 r09    392a2cc   global route    -0.606      -2.25   +0.051    147 cells  not run   -           pins inside the cells
 r10    c99291d   sign-off        +0.030      0.00    +0.009    0          0         3.618       release run
 r11    c4c2ccf   detailed place  -7.07       -452    -         not run    not run   3.658       keep the area script
+r12    ae255bd   global place    -           -       -         not run    not run   -           no unit regions
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r10's slack is sign-off's, with extracted parasitics at every corner.
