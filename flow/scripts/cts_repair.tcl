@@ -12,13 +12,28 @@ estimate_parasitics -placement
 # The tree builder leaves the nets from the unit and leaf gates to their
 # subtrees unbuffered when the 0.5 ns data limit allows it. Each clock
 # wire is cut at HS_CLOCK_WIRE_UM so that clock pins see sharp edges.
-# Buffers below drive 12 are barred meanwhile: a buf_4 cutting a leaf net
-# left 180 ps at its clock pins at tt, and a clkbuf_8 148 ps on 15 loads,
-# both at global routing.
-set small_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2
-  */sky130_fd_sc_hd__buf_4 */sky130_fd_sc_hd__buf_6 */sky130_fd_sc_hd__buf_8
-  */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__clkbuf_4
-  */sky130_fd_sc_hd__clkbuf_8}]
+# Only buf_12 and clkbuf_16 may cut a clock wire. With smaller buffers
+# barred, the repair took bufbuf_8 and clkdlybuf4s18_2 (0.3 to 0.4 ns a
+# stage at ss) and the SRAM clock pins came 14 ns after the root; a
+# buf_4 cut left 180 ps at tt on its leaf and a clkbuf_8 148 ps on 15
+# loads at global routing. Buffers already withdrawn stay withdrawn.
+set cut_buffers {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
+set small_buffers {}
+foreach cell [get_lib_cells */*] {
+  set name [get_name $cell]
+  if {![$cell is_buffer] || $name in $cut_buffers} {
+    continue
+  }
+  set withdrawn 0
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      set withdrawn 1
+    }
+  }
+  if {!$withdrawn} {
+    lappend small_buffers $cell
+  }
+}
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
