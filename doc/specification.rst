@@ -674,36 +674,45 @@ sampling. Every crossing path is bounded by ``set_max_delay
 12. Size
 ========
 
-The continual-pilot correlator sets the size. ``make unit_cells``
-(flow/scripts/unit_cells.sh) synthesizes every unit alone with Yosys and
-ABC on the ss Liberty, the withdrawn cells excluded. The following table
-gives its counts (run r01 in runs/) against the plan.
+The continual-pilot correlator sets the size. The first estimate of the
+plan was 38,000 placed cells. ``make unit_cells`` (flow/scripts/
+unit_cells.sh) synthesized every unit alone with Yosys and ABC on the ss
+Liberty (run r01). At 97 candidates the correlator had 20,200 cells
+(about 184 a candidate) and the block 50,242, so every value in the
+allowed range left the block above the estimate, and ``CP_CANDIDATES`` is
+65, the value that comes nearest. The acquisition range is then plus or
+minus 32 carriers. No function is cut to meet the estimate.
 
-=================  ===========  ===========
-Unit               Cells        Plan
-=================  ===========  ===========
-fe_nco             962          4,500 (both)
-fe_derotator       2,376
-fe_farrow          7,477        5,000
-gi_delay_line      1,614        1,500
-gi_correlator      3,391        3,500
-cp_correlator      14,297       17,000 at 97
-sp_estimator       6,434        3,500
-loop_filters       2,619        1,200
-sym_timing         1,123        800
-ahb_slave          155          2,500 (all three)
-reg_bridge         48
-reg_file           3,835
-hunter_sync        44,120       39,500 at 97
-=================  ===========  ===========
+The planned size is now the measured one. The flow's mapping (ABC's area
+script on the typical Liberty, runs/r11) gives more and smaller cells
+than r01, and placement adds scan flops, port buffers and repair
+buffers. The following table gives each unit's placed cells and area in
+the integration run r13 (RTL of commit ae255bd, ``make cells_by_unit
+PATH_STAGE=3_place.odb``, each unnamed cell counted with the nearest
+named cell in its fanout) beside r01's count for the unit alone.
 
-At 97 candidates the correlator has 20,200 cells (about 184 a candidate)
-and the block 50,242. Every value in the allowed range leaves the block
-above the planned 38,000 placed cells, so ``CP_CANDIDATES`` is 65, the
-value that comes nearest. The acquisition range is then plus or minus 32
-carriers. The flow's own synthesis also maps with ABC, but with other
-scripts and the typical Liberty, and gives more cells for about the same
-area; runs/ gives its synthesized and placed counts.
+=================  ===========  ===========  ============
+Unit               r01 alone    r13 placed   r13 area um2
+=================  ===========  ===========  ============
+cp_correlator      14,297       23,537       182,265
+fe_farrow          7,477        13,477       92,775
+sp_estimator       6,434        13,086       98,018
+gi_correlator      3,391        8,755        61,219
+gi_delay_line      1,614        5,123        56,394
+loop_filters       2,619        4,981        41,541
+reg_file           3,835        3,994        47,634
+fe_derotator       2,376        3,748        26,616
+reg_bridge         48           1,908        15,581
+sym_timing         1,123        1,898        17,378
+fe_nco             962          1,666        12,177
+Others             155          673          8,796
+hunter_sync        44,120       82,846       660,394
+=================  ===========  ===========  ============
+
+The synthesized netlist of r13 has 66,953 cells of 437,961 um2, which the
+locked cell ceiling (76,000) binds. The clock tree, the SRAM input
+drivers, timing repair and antenna diodes come on top of the placed
+count; runs/ gives each run's final count.
 
 13. Clock gating
 ================
