@@ -257,3 +257,61 @@ tests/cases/, and flow runs as in runs/.
        21 errors in it. ``make scan_capture`` on the release run r10's
        final netlist failed (SRAM ports selected at 28,742 clock edges in
        test mode, 32 column capture flops unknown after capture).
+   * - R23
+     - The release run r10 kept the stock clock tree. The unit gates'
+       nets ran unbuffered to their subtrees (``clkbuf_0_clk_sp/A``
+       1.057 ns at ss), the SRAM port gates drove long wires into the
+       clock pins (``clk0`` 1.454 ns), a leaf net of 17 loads spread over
+       1.4 mm (460 ps at tt), and chain 4 ended on a flop 0.79 ns before
+       the mean of the port registers.
+     - Serious
+     - The clock plan of specification 13.1: port gates placed at their
+       macro's clock pins, every clock wire cut at 250 um by ``buf_12``
+       or ``clkbuf_16``, chains stitched from the south edge up and
+       ended behind a leaf gate, and 40% slew margin in every repair.
+     - Sign-off's clocks and electrical checks and ``make clock_report``
+       on the routed design (runs/).
+   * - R24
+     - The kit's SRAM tables stop at 0.04 ns of input slew, the typical
+       view stands in at ss and ff, and the cell derate does not reach
+       the macro's setup and hold checks, so every SRAM check in r10 lay
+       outside the tables.
+     - Serious
+     - A ``buf_12`` beside every SRAM input and a guard band of 0.5 ns
+       on setup and 0.2 ns on hold on the macro clock pins in all three
+       SDCs. The guard band alone turned r10's hold at the macro inputs
+       from +0.009 ns to -0.158 ns at ff (``make sram_slack`` on r10's
+       database), which the flow now repairs.
+     - ``make sram_slack`` on the routed design, at ss and ff apart.
+   * - R25
+     - The units do not follow the data flow in the logic band, and unit
+       regions made global placement diverge (r03, r05).
+     - Minor
+     - Cause found in r12: the placer counts the core's 1.2 mm2 of
+       channel blockages as fixed area inside each region, so the target
+       density came out negative. With the blockages lifted the
+       placement converges, but only registers carry unit names after
+       flat synthesis, so they line the region edges while their logic
+       stays central, and the wire length doubles. Not adopted.
+     - runs/r12 (third attempt). Open.
+   * - R26
+     - The model's loop update latencies were moved to the RTL's figures
+       after the RTL was written, so the cycle-exact comparison could no
+       longer catch a change in them.
+     - Minor
+     - Specification 10.4 gives each update latency with its derivation.
+       tb/hunter_sync_update_checks.sv checks each against a constant,
+       bound into the design by ``make assertions``.
+     - ``make assertions`` passes all 12 runs at commit bf29cf1. Mutants
+       delaying the Farrow step and the integer result by one cycle each
+       fail it; the other eleven checks were not shown failing on a
+       mutant.
+   * - R27
+     - Run records and the README said that the flow maps without ABC,
+       and the README gave a shift-mode setup figure that no record held.
+     - Minor
+     - The flow maps every cell with ABC. r01, r04, r06 and the
+       specification now say which script, and the speed script was
+       tried (r11: 7.07 ns short after placement). README figures come
+       from recorded runs.
+     - runs/r11, README.
