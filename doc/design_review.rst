@@ -12,8 +12,9 @@ before design work (R1 to R15) and once more on the plan and the
 requirements alone (R16 to R18). R19 comes from a failing test of the
 revised reset rules and R20 from working the reset timing through them
 with the crossing bound. R21 comes from the timing of the release run
-r10, and R22 from the scan mode of the frozen RTL. The following table
-keeps each finding with its severity, the
+r10, and R22 from the scan mode of the frozen RTL. R23 to R27 come from
+reading the release run's reports, records and databases. The following
+table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
 tests/cases/, and flow runs as in runs/.
