@@ -74,12 +74,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.05
-# Every repair leaves room below the SDC's 0.5 ns and the Liberty limits,
-# because antenna diodes and the router's detours come after it: the
-# release run r10, repaired to the limit itself, routed with 889 pins
-# over 0.5 ns at ss.
-export SLEW_MARGIN         = 40
-export CAP_MARGIN          = 20
 
 # ----------------------------------------------------------------------
 # Routing layers
