@@ -64,30 +64,6 @@ proc clock_root {iterm} {
   return [list "" $inverted]
 }
 
-# Clock gates between a clock pin and its root
-proc gate_depth {iterm} {
-  set gates 0
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 100 && $net != "NULL"} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver == "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input == "NULL"} {
-      set input [$inst findITerm A]
-    } elseif {[[$driver getMTerm] getName] == "GCLK"} {
-      incr gates
-    }
-    if {$input == "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $gates
-}
-
 proc is_register {inst} {
   set names [pin_names [$inst getMaster]]
   return [expr {("CLK" in $names || "CLK_N" in $names) && "GCLK" ni $names}]

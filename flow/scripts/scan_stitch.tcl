@@ -52,17 +52,7 @@ proc serpentine {insts} {
 }
 
 # Falling-edge flops lead their chain so that no lockup is needed, and the
-# chain must not end on a synchronizer's first stage. The last flop is a
-# port register of scan_out, so it is taken behind a leaf gate where the
-# domain has one: flops straight on a unit gate or on the root sit early
-# in the tree (runs/r10, 0.79 ns before the mean of the port registers).
-proc may_end {inst domain leaf} {
-  if {[lsearch -exact $::falling $inst] >= 0 || [is_first_stage $inst $domain]} {
-    return 0
-  }
-  return [expr {!$leaf || [gate_depth [clock_pin $inst]] >= 2}]
-}
-
+# chain must not end on a synchronizer's first stage.
 proc finish_chain {insts domain} {
   set leading {}
   set trailing {}
@@ -74,13 +64,9 @@ proc finish_chain {insts domain} {
     }
   }
   set chain [concat $leading $trailing]
-  foreach leaf {1 0} {
-    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-      if {[may_end [lindex $chain $last] $domain $leaf]} {
-        break
-      }
-    }
-    if {$last >= 0} {
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    set inst [lindex $chain $last]
+    if {[lsearch -exact $::falling $inst] < 0 && ![is_first_stage $inst $domain]} {
       break
     }
   }
@@ -91,10 +77,57 @@ proc finish_chain {insts domain} {
 }
 
 # ----------------------------------------------------------------------
+# Chain starts and ends
+# ----------------------------------------------------------------------
+# The first flop of a chain takes scan_in and the last drives scan_out,
+# so both are port registers, which must sit within 0.5 ns of the mean
+# arrival of all port registers. Each clk chain therefore starts on a
+# register that captures car_data or fe_data and ends on one that drives
+# fft_data: port registers already, on the branches of the other port
+# registers. Chains that began or ended on any other flop put their ends
+# up to 1.6 ns from that mean (runs/r10, r13).
+proc port_on {inst pin pattern} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    return 0
+  }
+  foreach bterm [[$iterm getNet] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set starts {}
+set ends {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $domains(clk)] {
+  if {[lsearch -exact $::falling $inst] >= 0} {
+    continue
+  }
+  if {[llength $ends] < $::plan(clk_chains) && [port_on $inst Q "fft_data*"]} {
+    lappend ends $inst
+  } elseif {[llength $starts] < $::plan(clk_chains)
+            && ([port_on $inst D "car_data*"] || [port_on $inst D "fe_data*"])} {
+    lappend starts $inst
+  }
+}
+if {[llength $ends] < $::plan(clk_chains) || [llength $starts] < $::plan(clk_chains)} {
+  utl::error FLW 973 "[llength $starts] chain starts and [llength $ends] chain ends found, $::plan(clk_chains) of each needed"
+}
+foreach inst $::falling {
+  if {[lindex [clock_root [clock_pin $inst]] 0] == "clk"} {
+    utl::error FLW 974 "falling-edge flop [$inst getName] on clk cannot follow a chain's first register"
+  }
+}
+
+# ----------------------------------------------------------------------
 # Chains: 0 to 6 on clk in vertical strips, 7 on hclk
 # ----------------------------------------------------------------------
 set by_x {}
 foreach inst $domains(clk) {
+  if {[lsearch -exact $ends $inst] >= 0 || [lsearch -exact $starts $inst] >= 0} {
+    continue
+  }
   lappend by_x [list [lindex [centre $inst] 0] $inst]
 }
 set by_x [lsort -integer -index 0 $by_x]
@@ -107,7 +140,8 @@ for {set chain 0} {$chain < $strips} {incr chain} {
   foreach item [lrange $by_x $first $last] {
     lappend members [lindex $item 1]
   }
-  set chains($chain) [finish_chain [serpentine $members] clk]
+  set chains($chain) [concat [list [lindex $starts $chain]] [finish_chain [serpentine $members] clk] \
+    [list [lindex $ends $chain]]]
 }
 set chains($::plan(hclk_chain)) [finish_chain [serpentine $domains(hclk)] hclk]
 
