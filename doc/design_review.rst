@@ -268,8 +268,8 @@ tests/cases/, and flow runs as in runs/.
      - Serious
      - The clock plan of specification 13.1: port gates placed at their
        macro's clock pins, every clock wire cut at 250 um by ``buf_12``
-       or ``clkbuf_16``, chains stitched from the south edge up and
-       ended behind a leaf gate, and 40% slew margin in every repair.
+       or ``clkbuf_16``, and every core chain started on a carrier or
+       sample port register and ended on an ``fft_data`` port register.
      - Sign-off's clocks and electrical checks and ``make clock_report``
        on the routed design (runs/).
    * - R24

@@ -822,12 +822,14 @@ Other skew                      no target, covered by setup and hold repair
 ==============================  ==============================================
 
 A port register is a flop that captures an input port or drives an
-output port. The last flop of every scan chain drives ``scan_out``, so
-it is a port register too. The chains are stitched from the south edge
-up, so that they end near the north pins, and each ends on a flop behind
-a leaf gate, where the tree puts most flops. In r10 chain 4 ended on a
-delay-line flop fed straight from the unit gate, 0.79 ns ahead of the
-mean arrival of the port registers.
+output port. The first flop of every scan chain takes ``scan_in`` and
+the last drives ``scan_out``, so both are port registers too. Each core
+chain therefore starts on a register that captures ``car_data`` or
+``fe_data`` and ends on one that drives ``fft_data``. These are port
+registers already, so the scan ports add none off the branches that
+clock the other port registers. In r10 chain 4 ended on a delay-line
+flop fed straight from the unit gate, 0.79 ns ahead of the mean arrival
+of the port registers.
 
 The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
@@ -844,17 +846,19 @@ the SDCs add a guard band of 0.5 ns to the macro's setup checks and
 ========
 
 Full scan runs on eight chains. Chains 0 to 6 hold the core-domain flops,
-balanced and stitched by placement. Chain 7 holds the fabric-domain
-flops. No chain crosses a clock domain, because latches outside clock
+balanced and stitched by placement between their port-register ends
+(section 13.1). Chain 7 holds the fabric-domain flops, led by the
+falling-edge stage of the fabric reset synchronizer. No chain crosses a clock domain, because latches outside clock
 gates are withdrawn and no lockup latch is available, and no chain ends
 on a synchronizer's first stage. In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz.
 
-The frozen netlist of the release run (runs/r10) has 7,180 core flops in
-chains of 1,025 or 1,026 and 98 fabric flops in chain 7. A shift
-therefore takes 1,026 cycles, against 910 for eight equal chains of the
-same 7,278 flops, so test time is about 13% longer than with balanced
-chains.
+The netlist of the port-register and reset changes has 7,246 core flops
+in chains of 1,035 or 1,036 and 99 fabric flops in chain 7 (stitched in
+the integration run r13). A shift therefore takes 1,036 cycles, against
+919 for eight equal chains of the same 7,345 flops, so test time is about
+13% longer than with balanced chains. The release run r10 had 7,180 core
+and 98 fabric flops.
 
 The SRAM macros are not in the chains. While ``test_mode`` is 1, both
 chip selects of every macro are held high (``csb0`` and ``csb1``), so
