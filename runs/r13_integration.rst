@@ -51,8 +51,10 @@ The r10 column is from its routed database with the extracted SPEF, the
 r13 columns from placement estimates; the latest ``clk`` pins are the
 SRAM clock pins in both r13 trees.
 
-Clock-pin slew at global routing, from global-route parasitics with one
-corner loaded (the script of these runs was not kept):
+Clock-pin slew at global routing was measured by a scratch script with
+one corner loaded and the global-route parasitics read from the guides;
+the same count is now part of flow/scripts/clock_report.tcl, which
+takes the worst over the loaded corners.
 
 =====================================  ==========  =========  ==========
 Design                                 tt worst    ss worst   over 150 ps

@@ -67,6 +67,24 @@ foreach check {-setup -hold} {
   }
 }
 
+# Clock-pin slew, worst over the loaded corners, at registers and macros
+set pins [all_registers -clock_pins]
+set worst 0.0
+set worst_pin ""
+set over_150 0
+set over_500 0
+foreach pin $pins {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > 0.150} { incr over_150 }
+  if {$slew > 0.500} { incr over_500 }
+}
+clock_report_line [format "slew  clock pins %6d  worst %.3f ns  at %s  over 150 ps %d  over 0.5 ns %d" \
+  [llength $pins] $worst $worst_pin $over_150 $over_500]
+
 # Root nets from the clock ports
 foreach port {clk hclk} {
   set bterm [$block findBTerm $port]
