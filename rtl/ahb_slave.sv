@@ -43,9 +43,7 @@ module ahb_slave (
 
   // Every address-phase input goes straight into a register. The checks
   // follow in the first data-phase cycle, which is always a wait state.
-  // early_q has no reset, so it is masked while the reset holds the slave,
-  // where hreadyout must already be high before the first hclk edge.
-  assign ready_out     = hreadyout_q & ~(early_q & hresetn);
+  assign ready_out     = hreadyout_q & ~early_q;
   assign address_valid = hsel & hready & htrans[1] & ready_out;
 
   hs_clock_gate u_lgate_capture (

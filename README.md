@@ -19,24 +19,28 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The RTL is frozen at commit d695bf1, and the outline is fixed at
-3,846.06 by 1,923.04 um (7.396 mm2). The release run r10 rebuilt the
-design from a clean checkout to GDS and ran the sign-off command and the
-project's own checks. The design is **not signed off**: sign-off leaves
-the clock tree's slew and one port register's skew open, and the placed
-cell count is over the limits' ceiling. runs/signoff.csv holds the run's
-main figures, written by `signoff run --record`. signoff/pending lists each open item
-with its figure. The table gives the targets against the measured
-results, each with its run (runs/) and commit.
+The outline is fixed at 3,846.06 by 1,923.04 um (7.396 mm2). After the
+release run r10 the RTL changed for review findings R19 to R22 (AHB
+slave after either reset, port registers on the carrier and sample
+inputs, SRAMs deselected in test mode), and the flow gained the clock
+plan of specification 13.1 (SRAM port gates and input drivers at the
+macros, clock wires cut at 250 um, scan chains between port registers).
+The design is **not signed off**. The last whole sign-off run is r10's
+(commit c99291d, recorded at f5c3625): SIGNOFF FAIL, with clocks and
+electrical failing, and runs/signoff.csv still holds its figures. The
+current RTL has passed the bench, mutants, coverage, the assertions run
+and the four-state reset check, and has been placed and globally routed
+(runs/r13); it has not been routed or signed off. The table gives each
+target against its latest measured result, with run and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | r10 bench, c99291d |
-| Sample latency | at most 17 cycles | 14 (15 for a burst's second output) | r10 bench, c99291d |
-| Pilot latency | at most 26 cycles | 17 | r10 bench, c99291d |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r10, c99291d |
+| Throughput | 9.0 cycles a sample | 9.000 | bench, 58f6897 |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | bench, 58f6897 |
+| Pilot latency | at most 26 cycles | 18 | bench, 58f6897 |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | `make coverage`, 58f6897 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r10, c99291d |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.030 ns (func), +1.74 ns (shift) | r10 sign-off, c99291d |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.030 ns (func) | r10 sign-off, c99291d |
 | Hold at ff 1.95 V -40 C | not negative | +0.009 ns | r10 sign-off, c99291d |
 | Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r10 sign-off, c99291d |
 | Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r10 sign-off, c99291d |
@@ -49,7 +53,6 @@ results, each with its run (runs/) and commit.
 | Clock slew at tt | at most 150 ps | 460 ps (104 pins) | r10 sign-off, open |
 | Port register skew | within 0.5 ns of the mean | 0.79 ns (scan_out[4]) | r10 sign-off, open |
 | Slew at ss | at most 0.5 ns | 1.454 ns (SRAM clock pins), 889 pins | r10 sign-off, open |
-| Placed cells | at most 76,000 (limits) | 86,145 | r10, open |
 | CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
 
 Figures on paths through the SRAM and its power rest on the macro's
