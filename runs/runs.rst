@@ -30,6 +30,8 @@ r09    392a2cc   global route    -0.606      -2.25   +0.051    147 cells  not ru
 r10    c99291d   sign-off        +0.030      0.00    +0.009    0          0         3.618       release run
 r11    c4c2ccf   detailed place  -7.07       -452    -         not run    not run   3.658       keep the area script
 r12    ae255bd   global place    -           -       -         not run    not run   -           no unit regions
+r13    ae255bd   global route    -0.405      -0.41   +0.050    0          not run   -           clock plan, chain ends
+r14    0caa407   global route    -5.10       -5.50   met       0          not run   -           hreadyout mask out
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r10's slack is sign-off's, with extracted parasitics at every corner.
