@@ -32,10 +32,6 @@ proc beside_pin {macro_box pin_box clearance} {
   }
 }
 
-proc sta_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == $::plan(sram_master)} {
@@ -91,14 +87,32 @@ foreach macro $macros {
     if {$tied} {
       continue
     }
+    # The database name is the exact path, so no pattern is matched.
+    set load [sta::find_pin "$macro_name/$pin"]
+    if {$load eq "" || $load eq "NULL"} {
+      utl::error FLW 944 "no timing pin $macro_name/$pin"
+    }
     lassign [beside_pin [$macro getBBox] [$iterm getBBox] $clearance] x y
-    set buffer_name "sram_drive_[llength $drivers]"
-    insert_buffer -buffer_cell $driver_cell -load_pins [get_pins [sta_name $macro_name/$pin]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $buffer_name
-    lappend drivers $buffer_name
+    insert_buffer -buffer_cell $driver_cell -load_pins [list $load] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "sram_drive_[llength $drivers]"
+
+    # Counted only once the pin's net is driven by the new cell
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $driver_cell} {
+      utl::error FLW 945 "no $driver_cell drives $macro_name/$pin after insertion"
+    }
+    lappend drivers $driver
   }
 }
 utl::info FLW 943 "inserted [llength $drivers] $driver_cell drivers at SRAM inputs"
 
 # Drivers keep their cell and place through timing repair
-set_dont_touch [get_cells sram_drive_*]
+foreach driver $drivers {
+  $driver setDoNotTouch 1
+}
