@@ -283,7 +283,13 @@ tests/cases/, and flow runs as in runs/.
        SDCs. The guard band alone turned r10's hold at the macro inputs
        from +0.009 ns to -0.158 ns at ff (``make sram_slack`` on r10's
        database), which the flow now repairs.
-     - ``make sram_slack`` on the routed design, at ss and ff apart.
+     - ``make sram_slack`` on the routed design of r15 at ss and ff: every
+       SRAM pin and the read capture meet their checks with the guard
+       band (worst setup 0.730 ns on the read capture at ss, worst hold
+       0.099 ns on din0 at ff). r15 lacked the drivers (the insertion
+       script matched no pin), and 42 SRAM pins broke the 0.5 ns slew
+       limit at ss; the fixed script (commit d8b3d3b) has not been in a
+       run yet.
    * - R25
      - The units do not follow the data flow in the logic band, and unit
        regions made global placement diverge (r03, r05).

@@ -6,7 +6,9 @@
 r13: integration run to global routing
 ======================================
 
-The RTL of commit ae255bd (port registers on the carrier and sample
+The SRAM input drivers that the clock-tree stage reported were never
+inserted in this run (runs/r15). The RTL of commit ae255bd (port
+registers on the carrier and sample
 inputs, SRAMs deselected in test mode, the AHB reset rework) went through
 synthesis and placement in build/flow with ``make grt NUM_CORES=8``. The
 clock-tree and global-route stages were then run three times as the

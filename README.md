@@ -12,7 +12,7 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release run r10 (grey:
+The picture shows the routed design of the release run r15 (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
@@ -23,42 +23,58 @@ The outline is fixed at 3,846.06 by 1,923.04 um (7.396 mm2). After the
 release run r10 the RTL changed for review findings R19 to R22 (AHB
 slave after either reset, port registers on the carrier and sample
 inputs, SRAMs deselected in test mode), and the flow gained the clock
-plan of specification 13.1 (SRAM port gates and input drivers at the
-macros, clock wires cut at 250 um, scan chains between port registers).
-The design is **not signed off**. The last whole sign-off run is r10's
-(commit c99291d, recorded at f5c3625): SIGNOFF FAIL, with clocks and
-electrical failing, and runs/signoff.csv still holds its figures. The
-current RTL has passed the bench, mutants, coverage, the assertions run
-and the four-state reset check, and has been placed and globally routed
-(runs/r13); it has not been routed or signed off. The table gives each
-target against its latest measured result, with run and commit.
+plan of specification 13.1 (SRAM port gates at the macros, clock wires
+cut at 250 um, scan chains between port registers).
+
+The design is **not signed off**. The release run r15 rebuilt commit
+6a933ee from a clean checkout to GDS and ran the sign-off command and
+the project's own checks: SIGNOFF FAIL, with 26 checks passing, slack
+failing on one scan input at ss and five scan-path holds at ff, and
+clocks and electrical failing (recorded as open). After signoff/pending
+was brought up to date (commit 7db9c6d), a second whole run on the same
+database with `--record` wrote runs/signoff.csv; its verdict is given
+in runs/r15_release.rst. signoff/pending lists each open item with its
+figure and cause. The own check `make xcheck` fails (`hreadyout` is
+unknown in reset before the first `hclk` edge). The table gives the
+targets against the measured results, each with its run (runs/) and
+commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | bench, 58f6897 |
-| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | bench, 58f6897 |
-| Pilot latency | at most 26 cycles | 18 | bench, 58f6897 |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | `make coverage`, 58f6897 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r10, c99291d |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.030 ns (func) | r10 sign-off, c99291d |
-| Hold at ff 1.95 V -40 C | not negative | +0.009 ns | r10 sign-off, c99291d |
-| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r10 sign-off, c99291d |
-| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r10 sign-off, c99291d |
-| Idle standard-cell power | at most 15% of full load | 8.18% (0.949 of 11.602 mW, tt) | r10 `make idle_power`, c99291d |
-| Flops behind a clock gate | at least 85% | 99.62% | r10 `make gated_flops`, c99291d |
-| Cells outside the reduced list | 0 | 0 | r10 `make cell_list`, c99291d |
-| Utilization at start | 45% | 45.08% | r10 `make utilization`, c99291d |
-| Scan chains | 8, shift through each | 7 x 1,025 or 1,026 on clk, 98 on hclk, all shift | r10 `make scan_shift`, c99291d |
-| Control outputs after reset | never unknown | none unknown, both netlists | r10 `make xcheck`, c99291d |
-| Clock slew at tt | at most 150 ps | 460 ps (104 pins) | r10 sign-off, open |
-| Port register skew | within 0.5 ns of the mean | 0.79 ns (scan_out[4]) | r10 sign-off, open |
-| Slew at ss | at most 0.5 ns | 1.454 ns (SRAM clock pins), 889 pins | r10 sign-off, open |
+| Throughput | 9.0 cycles a sample | 9.000 | r15 bench, 6a933ee |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r15 bench, 6a933ee |
+| Pilot latency | at most 26 cycles | 18 | r15 bench, 6a933ee |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r15, 6a933ee |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r15, 6a933ee |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | -0.202 ns (func, scan_in[7] to a scan input), +0.178 ns (shift) | r15 sign-off, open |
+| Hold at ff 1.95 V -40 C | not negative | -0.045 ns (5 scan inputs) | r15 sign-off, open |
+| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r15 sign-off, 6a933ee |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r15 sign-off, 6a933ee |
+| Idle standard-cell power | at most 15% of full load | 13.76% (2.043 of 14.841 mW, tt) | r15 `make idle_power`, 6a933ee |
+| Flops behind a clock gate | at least 85% | 99.56% | r15 `make gated_flops`, 6a933ee |
+| Cells outside the reduced list | 0 | 0 | r15 `make cell_list`, 6a933ee |
+| Outline | fixed, 45% at freeze | fixed; 45.14% at start, 50.11% placed | r15 `make utilization`, 6a933ee |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r15 `make scan_shift`, 6a933ee |
+| Scan capture | no unknown, no SRAM access in test mode | none | r15 `make scan_capture`, 6a933ee |
+| Control outputs after reset | never unknown | `hreadyout` unknown in reset before the first hclk edge | r15 `make xcheck`, open |
+| Clock slew at tt | at most 150 ps | 185.9 ps (10 of 7,345 pins) | r15 sign-off, open |
+| Port register skew | within 0.5 ns of the mean | 0.742 ns at ss (26 of 94), 0.437 at tt | r15 sign-off, open |
+| Slew at ss | at most 0.5 ns | 971 pins, worst 0.903 ns (SRAM address) | r15 sign-off, open |
+| Synthesized cells | at most 76,000 | 64,991 (buffers and ties aside) | r15 sign-off, 6a933ee |
 | CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
 
 Figures on paths through the SRAM and its power rest on the macro's
-typical-only view and the 3 mW estimate, so they are estimates. The
-units do not follow the planned data-flow order in the logic band (the
-continual-pilot correlator lies on the west half, runs/r05).
+typical-only view and the 3 mW estimate, so they are estimates; the SDCs
+put a guard band of 0.5 ns (setup) and 0.2 ns (hold) on the macro's
+checks. The units do not follow the planned data-flow order in the logic
+band: unit regions converge once the channel blockages are lifted, but
+with flat synthesis only registers join them and the wire length doubles
+(runs/r12, the third failed attempt). The SRAM input drivers of
+specification 13.1 were not inserted in r13 to r15 (runs/r15); the fixed
+script has not been in a run yet. Known weaknesses: mutants 2, 12, 14,
+33, 106, 109 and 110 survive (listed by `make mutants`), and the update
+latency checks were shown failing on a mutant for 2 of their 14
+figures.
 
 ## Layout of the repository
 
@@ -104,6 +120,9 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make floorplan_check` | Floorplan and scan targets on the latest database |
 | `make path_classes PATH_STAGE=4_cts.odb` | Worst paths by class on a database |
 | `make image`, `make image_final` | The layout picture of the placed or the final database |
+| `make clock_report PATH_STAGE=6_final.odb` | Clock latency, skew, clock-pin slew and tree cells of a database |
+| `make cells_by_unit PATH_STAGE=3_place.odb` | Placed cells and area by unit |
+| `make sram_slack` | SRAM pin slacks and clock arrivals at ss and ff, one corner a session |
 
 The project's own checks cover what the sign-off command does not
 measure. Each prints PASS or FAIL with its figure and fails when it
