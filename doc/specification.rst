@@ -710,9 +710,10 @@ hunter_sync        44,120       82,846       660,394
 =================  ===========  ===========  ============
 
 The synthesized netlist of r13 has 66,953 cells of 437,961 um2, which the
-locked cell ceiling (76,000) binds. The clock tree, the SRAM input
-drivers, timing repair and antenna diodes come on top of the placed
-count; runs/ gives each run's final count.
+locked cell ceiling (76,000) binds. The clock tree, timing repair and
+antenna diodes come on top of the placed count: the release run r15
+(commit 6a933ee) ends with 89,574 standard cells of 726,483 um2, tap,
+fill and decap cells aside.
 
 13. Clock gating
 ================
@@ -833,14 +834,17 @@ of the port registers.
 
 The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
-end of the delay line's subtree, one gate delay after a leaf gate's
-flops, so a macro's clock arrives close to its capture register's, and
-the half-cycle read path keeps its margin at every corner. The SRAM
-input pins are each driven by a ``buf_12`` placed beside the pin
-(sram_pins.tcl), the sharpest edge of the reduced list (44 to 51 ps at
-ss into 12 fF). The kit's SRAM tables stop at 0.04 ns of input slew, so
-the SDCs add a guard band of 0.5 ns to the macro's setup checks and
-0.2 ns to its hold checks, on top of the clock uncertainty.
+end of the delay line's subtree, reached from the unit gate through the
+wire cuts, so a macro's clock comes later than its capture register's:
+in the release run r15 the macro clock pins arrived at 6.01 to 8.47 ns
+at ss and the capture registers at 5.89 to 6.82 ns, and the half-cycle
+read path kept 0.73 ns (``make sram_slack``). Every SRAM input pin is to
+be driven by a ``buf_12`` placed beside it (sram_pins.tcl), the
+sharpest edge of the reduced list (44 to 51 ps at ss into 12 fF); r15
+ran before the script found the pins and has no such drivers. The kit's
+SRAM tables stop at 0.04 ns of input slew, so the SDCs add a guard band
+of 0.5 ns to the macro's setup checks and 0.2 ns to its hold checks, on
+top of the clock uncertainty.
 
 14. Scan
 ========

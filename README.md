@@ -102,7 +102,7 @@ with sky130_fd_sc_hd and sky130_sram_macros.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, checks that the committed cases equal the generator's output,
-runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`
+runs the AHB reset unit test, runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`
 and `--only lock,design,bench,coverage`, runs the flow through global
 placement (failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), runs
