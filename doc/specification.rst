@@ -822,6 +822,12 @@ Other skew                      no target, covered by setup and hold repair
                                 at ss and ff
 ==============================  ==============================================
 
+In the release run r15 no clock pin exceeded 0.5 ns at ss, but 10 of
+7,345 clock pins exceeded 150 ps at tt (185.9 ps, at the ``fft_data``
+registers), and the port registers of ``clk`` spread to 0.742 ns from
+their mean at ss, with the carrier port registers late. Both targets
+are open (signoff/pending).
+
 A port register is a flop that captures an input port or drives an
 output port. The first flop of every scan chain takes ``scan_in`` and
 the last drives ``scan_out``, so both are port registers too. Each core
