@@ -32,8 +32,8 @@ the project's own checks: SIGNOFF FAIL, with 26 checks passing, slack
 failing on one scan input at ss and five scan-path holds at ff, and
 clocks and electrical failing (recorded as open). After signoff/pending
 was brought up to date (commit 7db9c6d), a second whole run on the same
-database with `--record` wrote runs/signoff.csv; its verdict is given
-in runs/r15_release.rst. signoff/pending lists each open item with its
+database with `--record` wrote runs/signoff.csv and ended SIGNOFF
+OPEN: 26 checks passed, slack, clocks and electrical open. signoff/pending lists each open item with its
 figure and cause. The own check `make xcheck` fails (`hreadyout` is
 unknown in reset before the first `hclk` edge). The table gives the
 targets against the measured results, each with its run (runs/) and
