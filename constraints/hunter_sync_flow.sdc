@@ -31,6 +31,13 @@ set_load 0.020 [all_outputs]
 # meets. 0.5 ns is the limit the SRAM view gives its other inputs.
 set_max_transition 0.5 [current_design]
 
+# Repair after the tree aims 20% below the limit, because routing and the
+# antenna diodes added after the last repair slow the edges again (r15:
+# 971 pins over 0.5 ns at ss, against none at global routing).
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_max_transition 0.4 [current_design]
+}
+
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]

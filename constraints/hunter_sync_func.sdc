@@ -99,6 +99,13 @@ set_input_delay  {*}$hclk_outside -min 0.0                         $hclk_scan_in
 set_output_delay {*}$hclk_outside -max [expr {0.4 * $hclk_period}] $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0.0                         $hclk_scan_out
 
+# Functional mode: with scan_en held low the scan flops ignore SCD, so
+# scan_in reaches no register (the RTL leaves scan_in unread, and the
+# netlist is proved equal to it with scan_en at 0). Setup from scan_in,
+# a half cycle into the falling-edge head of chain 7, is timed in shift
+# mode only; hold is kept.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # ----------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------

@@ -73,7 +73,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
-export HOLD_SLACK_MARGIN   = 0.05
+export HOLD_SLACK_MARGIN   = 0.1
 
 # ----------------------------------------------------------------------
 # Routing layers
@@ -95,6 +95,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
 export HS_CLOCK_WIRE_UM       = 250
+export HS_LEAF_SPAN_UM        = 300
+export HS_PORT_SKEW_NS        = 0.25
 
 # ----------------------------------------------------------------------
 # Global routing

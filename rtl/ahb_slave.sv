@@ -7,6 +7,7 @@ module ahb_slave (
   // fabric clock and synchronized fabric reset
   input  logic        hclk,
   input  logic        hresetn,
+  input  logic        hresetn_port,
   input  logic        scan_en,
 
   // AHB-Lite slave
@@ -64,14 +65,22 @@ module ahb_slave (
   // rising edge after hresetn rises, where the master may already start a
   // transfer. early_q marks that transfer and the state machine takes it
   // at the next edge. reset_seen_q keeps a transfer that was on the bus
-  // as hresetn fell from being marked. Neither flop has a reset, because
-  // both must act while the reset is still applied. The master drives IDLE
-  // during reset, so early_q is low from the first edge of any reset on.
+  // as hresetn fell from being marked, and has no reset because it must
+  // act while the reset is applied. early_q is cleared by the port's own
+  // reset, which AHB-Lite releases synchronously to hclk, so hreadyout is
+  // high from the start of a reset even before hclk runs.
   logic reset_seen_q;
 
   always_ff @(posedge hclk) begin
     reset_seen_q <= ~hresetn;
-    early_q      <= address_valid & ~hresetn & reset_seen_q;
+  end
+
+  always_ff @(posedge hclk or negedge hresetn_port) begin
+    if (!hresetn_port) begin
+      early_q <= 1'b0;
+    end else begin
+      early_q <= address_valid & ~hresetn & reset_seen_q;
+    end
   end
 
   // ----------------------------------------------------------------------

@@ -585,6 +585,7 @@ module hunter_sync #(
   ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (fabric_rst_n),
+    .hresetn_port  (hresetn),
     .scan_en       (scan_en),
     .hsel          (hsel),
     .haddr         (haddr),

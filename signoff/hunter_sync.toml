@@ -93,6 +93,12 @@ to     = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
 reason = "core reset released through its own synchronizer; the fabric learns of it through the core's ready level"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_slave.early_q"]
+reason = "the early-transfer flag is cleared by hresetn itself, which an AHB-Lite master releases synchronously to hclk; its recovery is timed from the port against hclk in func"
+
+[[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_fabric_reset.stage1_q", "u_fabric_reset.stage2_q"]

@@ -39,6 +39,9 @@ repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
 estimate_parasitics -placement
 
+# Long leaves and late port registers
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Slew and capacitance of the data nets that the tree's sinks moved,
 # then setup and hold
 repair_design_helper

@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------
+# clock_balance.tcl
+# Clock leaf splits and port-register latency
+# ----------------------------------------------------------------------
+
+set balance_block [ord::get_db_block]
+set balance_dbu   [$balance_block getDbUnitsPerMicron]
+
+proc balance_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "" || (![get_property $pin is_clock] && ![string match clkload* [[$iterm getInst] getName]])} {
+      return {}
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc balance_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# ----------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------
+# The tree builder clusters sinks by count, so sparse registers (the
+# fft_data port registers in r15) share one leaf that spans 570 um and
+# reached 186 ps at tt after routing. Each leaf whose sinks span more
+# than HS_LEAF_SPAN_UM is split in two along its longer side, and the
+# second half gets a copy of the leaf's driver on the same input net, so
+# both halves keep the leaf's latency.
+set leaf_span [expr {$::env(HS_LEAF_SPAN_UM) * $balance_dbu}]
+set leaf_splits 0
+foreach inst [$balance_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12}} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set input  [$inst findITerm A]
+  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads [balance_clock_loads $net]
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [balance_centre [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [balance_centre [list $iterm]] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half  [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+
+  set name  "clkleaf_split_${leaf_splits}"
+  set copy  [odb::dbInst_create $balance_block [$inst getMaster] $name]
+  set split_net [odb::dbNet_create $balance_block "${name}_net"]
+  $split_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm X] connect $split_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  lassign [balance_centre $second] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lassign [balance_centre $first] x y
+  $inst setLocation $x $y
+  puts [format "Clock leaf [$net getName]: %d sinks over %.0f um, %d moved to $name" \
+    [llength $loads] [expr {($width + $height) / double($balance_dbu)}] [llength $second]]
+  incr leaf_splits
+}
+puts "Clock leaves split: $leaf_splits"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, and every port register
+# must arrive within 0.5 ns of it (clock gates do not count). The tree builder balances the port
+# registers' gates (u_igate_car, u_igate_fe) as sinks of their own, with
+# a chain of delay buffers in front, so the registers behind them came
+# up to 0.74 ns late in r15. Delay buffers are taken out of the chain
+# nearest each late port register until the register is within
+# HS_PORT_SKEW_NS of the mean at the slow corner.
+proc balance_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk" && [get_property $pin is_clock]
+      && ![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend clock_pins $pin
+  }
+}
+proc balance_spread {pins mean} {
+  set rows {}
+  foreach pin $pins {
+    lappend rows [list [balance_arrival $pin] [get_full_name $pin]]
+  }
+  set rows [lsort -real -index 0 $rows]
+  foreach row [concat [lrange $rows 0 1] [lrange $rows end-3 end]] {
+    puts [format "  %7.3f ns  %+6.3f  %s" [lindex $row 0] [expr {[lindex $row 0] - $mean}] [lindex $row 1]]
+  }
+}
+
+proc balance_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set port_registers {}
+set inputs [get_ports {fe_data* fe_valid car_data* car_index* car_valid}]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+set outputs [get_ports {fft_data* fft_valid fft_symbol_start fft_mode*}]
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100] {
+  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+set port_clock_pins {}
+foreach name [dict keys $port_registers] {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin ne "" && ![string match *clkp* [get_property [get_cells $name] ref_name]]} {
+    lappend port_clock_pins $pin
+  }
+}
+set limit [expr {[balance_mean $clock_pins] + $::env(HS_PORT_SKEW_NS)}]
+balance_spread $port_clock_pins [balance_mean $clock_pins]
+puts [format "Port registers: %d, clock arrival mean %.3f ns at %d registers, limit %.3f ns" \
+  [llength $port_clock_pins] [balance_mean $clock_pins] [llength $clock_pins] $limit]
+
+set removed 0
+for {set round 0} {$round < 12} {incr round} {
+  set late {}
+  foreach pin $port_clock_pins {
+    if {[balance_arrival $pin] > $limit} {
+      lappend late $pin
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+
+  # Nearest delay buffer above each late register, once per round
+  set chosen {}
+  foreach pin $late {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver [balance_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match delaybuf_* [$inst getName]]} {
+        dict set chosen [$inst getName] $inst
+        break
+      }
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        break
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    puts "Port registers: [llength $late] late with no delay buffer above them"
+    break
+  }
+
+  # Bypass: the buffer's loads move to its input net
+  dict for {name inst} $chosen {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  estimate_parasitics -placement
+}
+
+set worst 0.0
+foreach pin $port_clock_pins {
+  set worst [expr {max($worst, [balance_arrival $pin])}]
+}
+puts [format "Port registers: %d delay buffers bypassed, latest %.3f ns, mean %.3f ns" \
+  $removed $worst [balance_mean $clock_pins]]
+balance_spread $port_clock_pins [balance_mean $clock_pins]
