@@ -44,12 +44,12 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report cells_by_unit
+.PHONY: macro_views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report cells_by_unit
 
 # ----------------------------------------------------------------------
-# Views
+# Macro views
 # ----------------------------------------------------------------------
-views: $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) $(FLOW_DONT_USE)
+macro_views: $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) $(FLOW_DONT_USE)
 
 $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) &: $(FLOW_SCRIPTS)/macro_views.py
 	$(FLOW_PYTHON) $< --out $(FLOW_VIEWS) \

@@ -114,6 +114,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make bench` | Bench runs under sign-off |
 | `make mutants`, `make coverage` | Bench with mutants, bench with coverage, under sign-off |
 | `make cases` | Regenerates tests/cases |
+| `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, runs the sign-off command and every check of the project's own |
 | `make early` | Sign-off's early check on the global placement |
