@@ -12,6 +12,7 @@ SIGNOFF_OUT  := build/signoff
 export FLOW_BUILD NUM_CORES
 
 include flow/flow.mk
+include flow/views.mk
 include tests/checks.mk
 include flow/reports.mk
 include tests/assertions.mk
@@ -92,10 +93,12 @@ unit_cells:
 # Whole rebuild to GDS, the sign-off command and the project's checks
 # ----------------------------------------------------------------------
 # The sign-off command and the project's checks run side by side, every
-# step runs, and the target fails when any of them failed.
+# step runs, and the target fails when any of them failed. The views come
+# first, since the sign-off compares the committed ones with them.
 OWN_CHECKS := assertions scan_shift scan_capture xcheck xcheck_final cell_list utilization gated_flops idle_power
 
 signoff: final
+	$(MAKE) views
 	$(MAKE) -k -j 2 signoff_run own_checks
 
 xcheck_final:

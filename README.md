@@ -89,6 +89,7 @@ figures.
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface and plan review |
 | runs/ | Run table, run records and the layout picture |
+| views/ | Abstract LEF and Liberty models of the block, as `make views` writes them |
 
 ## Tools
 
@@ -116,7 +117,9 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make cases` | Regenerates tests/cases |
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
-| `make signoff` | Rebuilds to GDS, runs the sign-off command and every check of the project's own |
+| `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command and every check of the project's own |
+| `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
+| `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |
 | `make floorplan_check` | Floorplan and scan targets on the latest database |
 | `make path_classes PATH_STAGE=4_cts.odb` | Worst paths by class on a database |
