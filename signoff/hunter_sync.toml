@@ -40,6 +40,22 @@ name   = ["u_delay_line.g_col*.u_ram_*.u_macro/addr0*",
 reason = "the SRAM view's 0.04 ns limit on its address and mask pins is below any driver's slew; held to the SDC's 0.5 ns"
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# Committed copies of what make views writes from the final database.
+[[rebuilt]]
+committed = "views/hunter_sync.lef"
+built     = "build/views/hunter_sync.lef"
+
+[[rebuilt]]
+committed = "views/hunter_sync_ss_100C_1v60.lib"
+built     = "build/views/hunter_sync_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/hunter_sync_ff_n40C_1v95.lib"
+built     = "build/views/hunter_sync_ff_n40C_1v95.lib"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
