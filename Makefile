@@ -10,6 +10,7 @@ FLOW_BUILD   ?= $(CURDIR)/build/flow
 SIGNOFF_OUT  := build/signoff
 
 export FLOW_BUILD NUM_CORES
+.DEFAULT_GOAL := all
 
 include flow/flow.mk
 include flow/views.mk
