@@ -87,7 +87,7 @@ figures.
 | constraints/ | Functional, shift and flow SDC |
 | flow/ | ORFS configuration, hook scripts and checks |
 | signoff/ | Sign-off configuration, locked limits, open items |
-| doc/ | Specification, interface and plan review |
+| doc/ | Specification, interface, integration datasheet and plan review |
 | runs/ | Run table, run records and the layout picture |
 
 ## Tools
