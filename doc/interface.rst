@@ -276,6 +276,6 @@ returns.
 Every corrected sample leaves on ``fft_data`` with ``fft_valid`` for one
 cycle. ``fft_symbol_start`` is asserted with the first sample of each FFT
 window from fractional lock on. ``fft_mode`` holds the NMODE of the last
-sample output (0 after reset). Sample latency is 14 cycles from the
-``fe_valid`` of the newest input sample, and 15 for the second output of
-a burst.
+sample output (0 after reset). Sample latency is 15 cycles from the
+``fe_valid`` of the newest input sample, and 16 for the second output of
+a burst (one more than before the port registers were added).

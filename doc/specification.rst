@@ -958,9 +958,10 @@ to met4, and met5 carries nothing but the grid.
 
 The grid uses met1 rails, met4 straps in the standard-cell area and met5
 straps over the whole core, which are also the block's supply pins. The
-macros' met4 supply pins (vccd1 and vssd1) join the met5 straps. With
-3 mW for each macro and a few milliwatts of logic at full load, about
-35 mW flows in the block. Static drop is expected under 1% against the
+macros' met4 supply pins (vccd1 and vssd1) join the met5 straps. The
+release run r15 gives 45.09 mW at tt in total, of which 15.09 mW is the
+standard cells (internal, switching and leakage) and 30 mW the ten
+macros at 3 mW each. Static drop is expected under 1% against the
 limit of 3%, and is measured after routing.
 
 17. Verification

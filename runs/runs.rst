@@ -36,7 +36,7 @@ r15    6a933ee   sign-off        -0.202      -0.20   -0.045    0          0     
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r10's slack is sign-off's, with extracted parasitics at every corner.
-runs/signoff.csv holds r10's main figures as ``signoff run --record``
+runs/signoff.csv holds r15's main figures as ``signoff run --record``
 wrote them, and the check 'record' compares later runs with it.
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
