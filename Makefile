@@ -17,7 +17,7 @@ include flow/reports.mk
 include tests/assertions.mk
 include tests/ahb_reset.mk
 
-.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells signoff signoff_run own_checks xcheck_final image_final
+.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells cell_list_cost signoff signoff_run own_checks xcheck_final image_final
 
 all: detail_place
 
@@ -87,6 +87,12 @@ image_final: $(FLOW_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------
 unit_cells:
 	flow/scripts/unit_cells.sh build/unit_cells
+
+# ----------------------------------------------------------------------
+# Cells and logic depth on the reduced and the full cell list
+# ----------------------------------------------------------------------
+cell_list_cost:
+	flow/scripts/cell_list_cost.sh build/cell_list_cost
 
 # ----------------------------------------------------------------------
 # Whole rebuild to GDS, the sign-off command and the project's checks

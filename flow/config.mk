@@ -40,8 +40,11 @@ export FAST_LIB_FILES     = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
-# The platform appends its own list to this one.
-export DONT_USE_CELLS     = $(shell cat $(VIEWS_DIR)/dont_use.txt)
+# The platform appends its own list to this one. DONT_USE_LIST can name
+# another file, so that a run with an empty file maps on the kit's own
+# list (flow/scripts/cell_list_cost.sh).
+DONT_USE_LIST            ?= $(VIEWS_DIR)/dont_use.txt
+export DONT_USE_CELLS     = $(shell cat $(DONT_USE_LIST))
 export ADDER_MAP_FILE    :=
 export ABC_AREA           = 1
 export SYNTH_ARGS         = -noabc -booth
