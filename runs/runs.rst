@@ -33,6 +33,7 @@ r12    ae255bd   global place    -           -       -         not run    not ru
 r13    ae255bd   global route    -0.405      -0.41   +0.050    0          not run   -           clock plan, chain ends
 r14    0caa407   global route    -5.10       -5.50   met       0          not run   -           hreadyout mask out
 r15    6a933ee   sign-off        -0.202      -0.20   -0.045    0          0         3.572       release run
+r16    b2b691a   synthesis       -           -       -         -          -         -           reduced list: 1.0% area
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 r10's slack is sign-off's, with extracted parasitics at every corner.
