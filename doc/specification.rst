@@ -715,6 +715,67 @@ antenna diodes come on top of the placed count: the release run r15
 (commit 6a933ee) ends with 89,574 standard cells of 726,483 um2, tap,
 fill and decap cells aside.
 
+12.1 Reduced cell list
+----------------------
+
+The block is mapped on a reduced list of the kit's cells.
+flow/scripts/dont_use.py withdraws 53 of the 428 cells of the
+sky130_fd_sc_hd Liberty: the full and half adders (``fa``, ``fah``,
+``fahcin``, ``fahcon``, ``ha``), ``maj3``, ``mux4``, the ``a2bb2o``,
+``a2bb2oi``, ``o2bb2a`` and ``o2bb2ai`` cells, the latches and every
+drive-16 cell except ``clkbuf_16`` and ``clkinv_16``. The platform's own
+list (probe and low-power cells) applies as well, and ``make cell_list``
+checks that no instance lies outside the list.
+
+Run r16 (commit b2b691a, ``make cell_list_cost``) gives the cost of the
+withdrawal. It repeats the flow's synthesis with the platform's list only
+(full list), and once more with the kit's adder map added, because the
+flow maps with ABC, which never picks a full or half adder without that
+map. The following table gives the synthesized cells and area of the
+block and of the units that change most.
+
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+Unit               Reduced      Full         Full, adder  Reduced      Full         Full, adder
+                   cells        cells        map cells    um2          um2          map um2
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+cp_correlator      20,220       19,701       17,324       127,815      126,710      136,632
+fe_farrow          11,631       11,400       6,802        66,912       66,561       63,804
+sp_estimator       10,627       10,491       7,706        66,261       65,140       61,759
+gi_correlator      6,857        6,675        5,077        39,508       38,773       39,135
+fe_derotator       3,245        3,173        1,881        19,634       18,619       17,100
+hunter_sync        66,943       65,824       53,179       437,961      433,456      440,423
+=================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The reduced list costs 1.7% of the cells and 1.0% of the area against
+the full list. The full-list netlist uses 117 withdrawn cells (100
+``maj3_1``, 16 ``a2bb2oi_1``, 1 ``o2bb2ai_1``). With the adder map it
+takes 1,523 ``fa_1`` and 4,570 ``ha_1``, which remove 20.6% of the cells
+but add 0.6% of area.
+
+The logic depth of the arithmetic is given in the following table as the
+worst register-to-register path into each group's registers, at ss 1.60
+V 100 C with ideal clocks, no wire load, no uncertainty and no derate.
+Levels count every cell between the two registers.
+
+=======================  ============  ============  ============
+Group                    Reduced       Full          Full, adder
+                         ns / levels   ns / levels   map
+=======================  ============  ============  ============
+Derotator multipliers    6.99 / 28     7.22 / 27     11.86 / 25
+Farrow multipliers       7.13 / 25     7.18 / 26     12.97 / 31
+CP accumulators          6.02 / 26     6.35 / 26     4.59 / 15
+Argmax tree              6.75 / 24     7.03 / 20     7.45 / 22
+=======================  ============  ============  ============
+
+No withdrawn cell lies on the four worst paths of the full list, and the
+differences of 0.06 to 0.33 ns are the spread of the mapping. With the
+adder map the multipliers become ripple chains of ``fa_1`` (1.0 to 1.1
+ns a stage at ss), so the Farrow squarer has -1.11 ns of setup slack at
+the 12.152 ns period before any wire or clock skew is added. The
+withdrawal therefore costs about 1% of the logic area and does not
+lengthen these paths. The full-list netlists were not placed, so the
+cost after repair and routing is not known.
+
 13. Clock gating
 ================
 
