@@ -122,6 +122,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make image`, `make image_final` | The layout picture of the placed or the final database |
 | `make clock_report PATH_STAGE=6_final.odb` | Clock latency, skew, clock-pin slew and tree cells of a database |
 | `make cells_by_unit PATH_STAGE=3_place.odb` | Placed cells and area by unit |
+| `make cell_list_cost` | Synthesis on the reduced and the full cell list: cells and area by unit, depth of the arithmetic groups (runs/r16) |
 | `make sram_slack` | SRAM pin slacks and clock arrivals at ss and ff, one corner a session |
 
 The project's own checks cover what the sign-off command does not
