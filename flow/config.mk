@@ -100,6 +100,7 @@ export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
 export HS_CLOCK_WIRE_UM       = 250
 export HS_LEAF_SPAN_UM        = 300
 export HS_PORT_SKEW_NS        = 0.25
+export HS_PORT_EARLY_NS       = 0.4
 
 # ----------------------------------------------------------------------
 # Global routing

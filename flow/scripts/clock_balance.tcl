@@ -119,24 +119,55 @@ estimate_parasitics -placement
 # Port registers
 # ----------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, and every port register
-# must arrive within 0.5 ns of it (clock gates do not count). The tree builder balances the port
-# registers' gates (u_igate_car, u_igate_fe) as sinks of their own, with
-# a chain of delay buffers in front, so the registers behind them came
-# up to 0.74 ns late in r15. Delay buffers are taken out of the chain
-# nearest each late port register until the register is within
-# HS_PORT_SKEW_NS of the mean at the slow corner.
+# must arrive within 0.5 ns of it (clock gates do not count). The tree
+# builder balances the port registers' gates (u_igate_car, u_igate_fe)
+# as sinks of their own behind a chain of delay buffers, so the registers
+# behind them came up to 0.74 ns late in r15. The branch of each late
+# port register is moved above the nearest delay buffer on its path, one
+# stage a round, until the register is within HS_PORT_SKEW_NS of the mean
+# at the slow corner. A move that would take another port register more
+# than HS_PORT_EARLY_NS below the mean is not made.
 proc balance_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-set clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk" && [get_property $pin is_clock]
-      && ![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend clock_pins $pin
-  }
+proc balance_is_gate {cell} {
+  return [string match *clkp* [get_property $cell ref_name]]
 }
+
+# Clock input pins from a register up to the root, nearest first
+proc balance_path {iterm} {
+  set path {}
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [balance_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lappend path [list $iterm $driver]
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $path
+}
+
+proc balance_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [balance_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc balance_spread {pins mean} {
   set rows {}
   foreach pin $pins {
@@ -148,12 +179,13 @@ proc balance_spread {pins mean} {
   }
 }
 
-proc balance_mean {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [balance_arrival $pin]}]
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk" && [get_property $pin is_clock]
+      && ![balance_is_gate [get_cells -of_objects $pin]]} {
+    lappend clock_pins $pin
   }
-  return [expr {$sum / [llength $pins]}]
 }
 
 set port_registers {}
@@ -172,76 +204,95 @@ foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_
 set port_clock_pins {}
 foreach name [dict keys $port_registers] {
   set pin [get_pins -quiet "$name/CLK"]
-  if {$pin ne "" && ![string match *clkp* [get_property [get_cells $name] ref_name]]} {
+  if {$pin ne "" && ![balance_is_gate [get_cells $name]]} {
     lappend port_clock_pins $pin
   }
 }
-set limit [expr {[balance_mean $clock_pins] + $::env(HS_PORT_SKEW_NS)}]
-balance_spread $port_clock_pins [balance_mean $clock_pins]
-puts [format "Port registers: %d, clock arrival mean %.3f ns at %d registers, limit %.3f ns" \
-  [llength $port_clock_pins] [balance_mean $clock_pins] [llength $clock_pins] $limit]
+set mean [balance_mean $clock_pins]
+set late_limit  [expr {$mean + $::env(HS_PORT_SKEW_NS)}]
+set early_limit [expr {$mean - $::env(HS_PORT_EARLY_NS)}]
+puts [format "Port registers: %d, clock arrival mean %.3f ns at %d registers, window %.3f to %.3f ns" \
+  [llength $port_clock_pins] $mean [llength $clock_pins] $early_limit $late_limit]
+balance_spread $port_clock_pins $mean
 
+set moved 0
 set removed 0
 for {set round 0} {$round < 12} {incr round} {
-  set late {}
+  # Path of every port register, and the registers below each pin
+  set below {}
+  set paths {}
   foreach pin $port_clock_pins {
-    if {[balance_arrival $pin] > $limit} {
-      lappend late $pin
+    set path [balance_path [sta::sta_to_db_pin $pin]]
+    dict set paths $pin $path
+    foreach step $path {
+      dict lappend below [[lindex $step 0] getName] $pin
     }
   }
-  if {[llength $late] == 0} {
-    break
-  }
 
-  # Nearest delay buffer above each late register, once per round
+  # Nearest delay buffer above each late register
   set chosen {}
-  foreach pin $late {
-    set iterm [sta::sta_to_db_pin $pin]
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver [balance_driver [$iterm getNet]]
-      if {$driver eq ""} {
-        break
-      }
+  set blocked 0
+  foreach pin $port_clock_pins {
+    if {[balance_arrival $pin] <= $late_limit} {
+      continue
+    }
+    foreach step [dict get $paths $pin] {
+      lassign $step load driver
       set inst [$driver getInst]
-      if {[string match delaybuf_* [$inst getName]]} {
-        dict set chosen [$inst getName] $inst
-        break
+      if {![string match delaybuf_* [$inst getName]]} {
+        continue
       }
-      set iterm [$inst findITerm A]
-      if {$iterm eq "NULL"} {
-        set iterm [$inst findITerm CLK]
+      set stage [expr {[balance_arrival [sta::find_pin [$driver getName]]]
+                       - [balance_arrival [sta::find_pin [[$inst findITerm A] getName]]]}]
+      set allowed 1
+      foreach other [dict get $below [$load getName]] {
+        if {[balance_arrival $other] - $stage < $early_limit} {
+          set allowed 0
+        }
       }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        break
+      if {$allowed} {
+        dict set chosen [$load getName] [list $load $inst]
+      } else {
+        incr blocked
       }
+      break
     }
   }
   if {[dict size $chosen] == 0} {
-    puts "Port registers: [llength $late] late with no delay buffer above them"
     break
   }
 
-  # Bypass: the buffer's loads move to its input net
-  dict for {name inst} $chosen {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
+  # The branch moves to the buffer's input net
+  dict for {name item} $chosen {
+    lassign $item load inst
+    if {[$load getNet] eq "NULL" || [balance_driver [$load getNet]] eq ""
+        || [[balance_driver [$load getNet]] getInst] ne $inst} {
+      continue
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed
+    set input [[$inst findITerm A] getNet]
+    set output [$load getNet]
+    $load disconnect
+    $load connect $input
+    incr moved
+    if {[llength [$output getITerms]] == 1} {
+      [$inst findITerm A] disconnect
+      [$inst findITerm X] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
   }
   estimate_parasitics -placement
 }
 
-set worst 0.0
+set mean [balance_mean $clock_pins]
+set outside 0
 foreach pin $port_clock_pins {
-  set worst [expr {max($worst, [balance_arrival $pin])}]
+  set offset [expr {[balance_arrival $pin] - $mean}]
+  if {$offset > $::env(HS_PORT_SKEW_NS) || $offset < -$::env(HS_PORT_EARLY_NS)} {
+    incr outside
+  }
 }
-puts [format "Port registers: %d delay buffers bypassed, latest %.3f ns, mean %.3f ns" \
-  $removed $worst [balance_mean $clock_pins]]
-balance_spread $port_clock_pins [balance_mean $clock_pins]
+puts [format "Port registers: %d branches moved above a delay buffer, %d delay buffers removed, %d registers outside the window, mean %.3f ns" \
+  $moved $removed $outside $mean]
+balance_spread $port_clock_pins $mean

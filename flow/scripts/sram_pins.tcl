@@ -112,7 +112,9 @@ foreach macro $macros {
 }
 utl::info FLW 943 "inserted [llength $drivers] $driver_cell drivers at SRAM inputs"
 
-# Drivers keep their cell and place through timing repair
+# Each driver's net to its macro pin is kept, so that repair neither
+# removes the driver nor buffers behind it. The driver itself stays free:
+# hold repair in front of a dont_touch cell stops with RSZ-3009.
 foreach driver $drivers {
-  $driver setDoNotTouch 1
+  [[$driver findITerm X] getNet] setDoNotTouch 1
 }
