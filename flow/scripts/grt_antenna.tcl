@@ -3,6 +3,18 @@
 # Antenna repair on the global routes
 # ----------------------------------------------------------------------
 
+# Release the SRAM input nets
+# Timing repair is over by now, and the diode pass must be able to join
+# these nets (ODB-0373 otherwise).
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 944 "released $released dont_touch nets ahead of antenna repair"
+
 # A 30% ratio margin leaves room for the detours of detailed routing.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
