@@ -1999,10 +1999,11 @@ module hunter_sync_tb;
   endtask
 
   // The input is stopped and clk is held low hold_at cycles after the last
-  // fe_valid, while that sample sits in the transfer stages to the east
-  // edge. rst_n is pulsed with test_mode set, so the core leaves reset in
-  // the first clk edge and any valid bit that the reset missed shows up
-  // as an output.
+  // fe_valid, while that sample sits in the Farrow output register or one
+  // of the two transfer stages to the east edge (cycles 12 to 14 of the
+  // 15-cycle sample latency). rst_n is pulsed with test_mode set, so the
+  // core leaves reset in the first clk edge and any valid bit that the
+  // reset missed shows up as an output.
   task automatic held_clock_reset(input int hold_at);
     longint fed;
 
@@ -2092,8 +2093,8 @@ module hunter_sync_tb;
         fail($sformatf("%0d outputs in the 150 inputs after ENABLE", model_outputs));
     end
 
-    // rst_n with clk held, the east transfer stages full
-    for (int hold_at = 12; hold_at <= 13; hold_at++)
+    // rst_n with clk held, the sample in each register before the output
+    for (int hold_at = 12; hold_at <= 14; hold_at++)
       held_clock_reset(hold_at);
 
     // each reset alone and both, at their minimum, at a random moment
