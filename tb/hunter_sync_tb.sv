@@ -1897,7 +1897,7 @@ module hunter_sync_tb;
   int post_errors = 0;
 
   task automatic reset_in_access(input bit write, input reset_kind_t kind, input int k,
-                                 output int length);
+                                 output int length, input real after_clk_ns = -1.0);
     ahb_req_t    r;
     ahb_req_t    post;
     ahb_rsp_t    rsp;
@@ -1923,13 +1923,19 @@ module hunter_sync_tb;
     what       = $sformatf("%s in cycle %0d of a %s of %s", kind_name(kind), k,
                            access_name(write), reg_name(x));
 
+    // a handshake left from the write above would hold the request back
+    if (after_clk_ns >= 0.0) repeat (12) @(posedge hclk);
     r = make_req(write, x, x_new);
     ahb_req_q.push_back(r);
     while (presented_tag != int'(r.tag)) @(posedge hclk_strobe);
     if (k == 0) #0.2;
     else begin
       repeat (k) @(posedge hclk);
-      #(0.5 + real'(rand_range(0, 180)) / 10.0);
+      if (after_clk_ns >= 0.0) begin
+        @(posedge clk);
+        #(after_clk_ns);
+      end else
+        #(0.5 + real'(rand_range(0, 180)) / 10.0);
     end
     if (core) expect_mode = -1;
     pulse_resets(core, fabric, core_reset_ns, RESET_MIN_NS);
@@ -2130,6 +2136,17 @@ module hunter_sync_tb;
           sweeps++;
         end
       end
+
+    // hresetn 1 ns after the first clk edge that follows the rise of a
+    // write request. The core has caught the request and writes it after
+    // the next hclk edge, at which the master already drives junk on
+    // hwdata, so the held write data must not follow the bus.
+    for (int n = 0; n < 4; n++) begin
+      stage = $sformatf("hresetn after the request of a write has crossed %0d", n);
+      allow_ns(1.0e6);
+      reset_in_access(1'b1, KIND_FABRIC, 2, measured, 1.0);
+      sweeps++;
+    end
 
     samples_off();
     traffic_carriers = 1'b0;
@@ -2543,6 +2560,19 @@ module hunter_sync_tb;
     set_ns = irq_rise_time - order_error_time;
     reg_read(REG_STATUS, data);
     if (!data[9]) fail($sformatf("STATUS %08h after a carrier order error, expected CP_ORDER", data));
+
+    // the rest of that symbol is dropped and sets CP_ORDER no more
+    stage = "irq, carriers after an order error";
+    irq_clear_last(32'h00000200, fall_max);
+    car_pos     = 4;
+    car_next    = cycle + 4;
+    car_symbols = 1;
+    wait (car_symbols == 0);
+    repeat (20) @(posedge hclk);
+    reg_read(REG_STATUS, data);
+    if (data[9])
+      fail($sformatf("STATUS %08h, CP_ORDER set again by carriers 4 to %0d of a dropped symbol",
+                     data, car_kmax));
 
     // CP_ORDER cleared once INT_FOUND reads back set: irq never falls
     stage = "irq, CP_ORDER cleared with INT_FOUND set";
