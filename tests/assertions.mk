@@ -14,3 +14,14 @@ ASSERT_RUN_SECONDS ?= 120
 assertions:
 	ASSERT_THREADS=$(ASSERT_THREADS) ASSERT_RUN_SECONDS=$(ASSERT_RUN_SECONDS) \
 	  tests/assertions/run_assertions.sh $(ASSERT_OUT) $(ASSERT_RTL)
+
+# ----------------------------------------------------------------------
+# Update-latency checks against one-cycle delay mutants
+# ----------------------------------------------------------------------
+LATENCY_OUT  ?= build/checks/latency_mutants
+LATENCY_JOBS ?= 4
+
+.PHONY: latency_mutants
+
+latency_mutants:
+	python3 tests/assertions/latency_mutants.py $(LATENCY_OUT) --jobs $(LATENCY_JOBS)

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 # Usage: run_assertions.sh OUTPUT_DIR [RTL_ROOT]
 # RTL_ROOT holds the design.json RTL paths (default: the project root).
+# ASSERT_RUNS names the runs to make (default: all).
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -66,13 +67,22 @@ done
 mapfile -t runs < <(jq -r '.bench.plusargs[]' "$design")
 [ ${#runs[@]} -gt 0 ] || finish FAIL "no bench runs in design.json"
 
+# ASSERT_RUNS="1 5" keeps only those runs, numbered as in design.json
+selected=()
+for number in ${ASSERT_RUNS:-}; do
+  [[ $number =~ ^[0-9]+$ ]] && [ "$number" -ge 1 ] && [ "$number" -le ${#runs[@]} ] \
+    || finish FAIL "run $number of ASSERT_RUNS is not in design.json"
+  selected+=("$number")
+done
+[ ${#selected[@]} -gt 0 ] || selected=($(seq 1 ${#runs[@]}))
+
 case $(realpath -m "$out") in
   / | "$root" | "$root/build" | "$HOME") finish FAIL "output folder $out would remove sources" ;;
 esac
 rm -rf "$out"
 mkdir -p "$out"
 out=$(realpath "$out")
-echo "rtl $rtl_root, ${#runs[@]} runs, $run_seconds s each at most"
+echo "rtl $rtl_root, ${#selected[@]} of ${#runs[@]} runs, $run_seconds s each at most"
 start=$SECONDS
 
 # ----------------------------------------------------------------------
@@ -117,9 +127,8 @@ echo "built in $((SECONDS - start)) s"
 ulimit -c 0
 error_limit=100
 failed=0
-for index in "${!runs[@]}"; do
-  number=$((index + 1))
-  line=${runs[$index]}
+for number in "${selected[@]}"; do
+  line=${runs[$((number - 1))]}
   log=$out/run_$number.log
   read -ra arguments <<< "$line"
   run_start=$SECONDS
@@ -172,5 +181,5 @@ for index in "${!runs[@]}"; do
 done
 
 total=$((SECONDS - start))
-[ $failed -eq 0 ] || finish FAIL "$failed of ${#runs[@]} runs failed, ${total} s"
-finish PASS "${#runs[@]} runs, no assertion fired, ${total} s"
+[ $failed -eq 0 ] || finish FAIL "$failed of ${#selected[@]} runs failed, ${total} s"
+finish PASS "${#selected[@]} runs, no assertion fired, ${total} s"
