@@ -2138,9 +2138,10 @@ module hunter_sync_tb;
       end
 
     // hresetn 1 ns after the first clk edge that follows the rise of a
-    // write request. The core has caught the request and writes it after
-    // the next hclk edge, at which the master already drives junk on
-    // hwdata, so the held write data must not follow the bus.
+    // write request, so the core has caught the request and writes it two
+    // clk cycles later. In most draws hresetn falls before the next
+    // falling hclk edge, from which the master drives junk on hwdata, so
+    // the held write data must not follow the bus.
     for (int n = 0; n < 4; n++) begin
       stage = $sformatf("hresetn after the request of a write has crossed %0d", n);
       allow_ns(1.0e6);
