@@ -85,6 +85,18 @@ MUTANTS = [
          "addend_integer_q <= ~frequency_update & ~lock_late_q;", 1),
         (LOOP_BUSY, "| addend_valid_q | step_loaded_q | restart | restart_ack | lock_late_q;", 1)]),
 
+    Mutant("track_nco", "NCO step (track), 20", "NCO step", "loop_filters.sv", [
+        ("  assign step_select      = frequency_update | lock_q | integer_update;\n",
+         flop("frequency_late_q", "frequency_update") +
+         "  logic signed [23:0] frequency_value_q;\n\n"
+         "  always_ff @(posedge clk) frequency_value_q <= span_out_value[31:8];\n\n"
+         "  assign step_select      = frequency_late_q | lock_q | integer_update;\n", 1),
+        ("    if (frequency_update) begin\n      step_operand = span_out_value[31:8];",
+         "    if (frequency_late_q) begin\n      step_operand = frequency_value_q;", 1),
+        ("    addend_track_q   <= frequency_update;\n    addend_integer_q <= ~frequency_update & ~lock_q;",
+         "    addend_track_q   <= frequency_late_q;\n    addend_integer_q <= ~frequency_late_q & ~lock_q;", 1),
+        (LOOP_BUSY, "| addend_valid_q | step_loaded_q | restart | restart_ack | frequency_late_q;", 1)]),
+
     Mutant("lock_window", "Window start W (lock), 24", "window start", "sym_timing.sv", [
         ("  assign reduce_track = ",
          flop("lock_late_q", "lock_now") + "  assign reduce_track = ", 1),
