@@ -309,10 +309,10 @@ tests/cases/, and flow runs as in runs/.
      - Specification 10.4 gives each update latency with its derivation.
        tb/hunter_sync_update_checks.sv checks each against a constant,
        bound into the design by ``make assertions``.
-     - ``make assertions`` passes all 12 runs at commit bf29cf1. Mutants
-       delaying the Farrow step and the integer result by one cycle each
-       fail it; the other eleven checks were not shown failing on a
-       mutant.
+     - ``make assertions`` passes all 12 runs at commit bf29cf1. In the
+       latency mutant run of commit a52c2b4 (``make latency_mutants``)
+       each of the 14 figures fails its own check on a mutant that makes
+       its update one cycle late (specification 17.2).
    * - R27
      - Run records and the README said that the flow maps without ABC,
        and the README gave a shift-mode setup figure that no record held.

@@ -400,9 +400,8 @@ SRAM input drivers                    None inserted in r13 to r15. The fixed scr
 Unit placement order                  Units off the planned data-flow order. With         r12
                                       regions only registers join them and the wire
                                       length doubles.
-Surviving mutants                     2, 12, 14, 33, 106, 109 and 110                     r15 status,
-                                                                                          ``make mutants``
-Update latency checks                 Shown failing on a mutant for 2 of 14 figures       r15 status
+Surviving mutants                     2, 14, 106 and 109 (14 equivalent, the others       Mutant run of
+                                      beyond a short test or the specification)           commit f0e01ff
 ====================================  ==================================================  ===================
 
 The hold misses are scan paths that the flow repaired against its own

@@ -1049,13 +1049,107 @@ register with ``R`` in every cycle, and ``make assertions`` runs the
 whole bench with the RTL's assertions on.
 doc/design_review.rst maps each review finding to its test or run.
 
-The mutant draw of sign-off (seed 0) catches 28 of 30 mutants and 19 of
-20 in control logic, and leaves three survivors. The frequency loop's PI
-output would need about 255 tracking spans at full angle to reach its
-upper saturation, so a wrong saturation constant stays invisible in the
-time budget of the bench (rtl/pi_filter.sv). A bit of the derotator's
-saturation compare that the mutant inverts does not change the compare
-for any input, which an exhaustive check of its 32,768 values showed, but
-the prover did not decide it in its time (rtl/fe_derotator.sv). The
-argmax tree's busy flag stuck at 1 only keeps the unit clock running
-(rtl/cp_argmax.sv), which no output shows.
+17.1 Surviving mutants
+----------------------
+
+The mutant draw of sign-off (seed 0, ``make mutants``) catches 28 of 30
+mutants and 18 of 20 in control logic in the mutant run of commit
+f0e01ff. The four survivors are given in the following table.
+
+======  ====================  ==========================================  ==========================
+Mutant  File                  Change                                      Outcome
+======  ====================  ==========================================  ==========================
+2       pi_filter.sv:32       Bit 16 of ``SAT_HIGH`` inverted in the      Observable only after at
+                              output saturation of the span filter        least 256 track spans
+14      fe_derotator.sv:30    ``q_total[9]`` inverted in the compare      Equivalent
+                              ``value > 2047``
+106     cp_argmax.sv:128      ``busy`` of the argmax tree stuck at 1      Not observable under this
+                                                                          specification
+109     sp_estimator.sv:284   Pending phase value loaded in every         Not observable under this
+                              cycle before a symbol begins, not only      specification
+                              at a phase decision
+======  ====================  ==========================================  ==========================
+
+Mutant 2 lowers the upper saturation of the span filter's output from
+2^31 - 1 to 2^31 - 2^16 - 1. Only the frequency channel reads the low 16
+bits, so it shows on ``nco_step`` once the frequency filter's output
+comes within 2^16 of 2^31. The integrator grows by at most 2^23 a span
+(a full-scale angle with ``KI_F`` = 0), so that takes at least 256
+tracking spans, each of at least 1,032 samples, or about 2.4 million
+cycles. The input must also hold the span angle near full scale against
+the loop, which needs a frequency ramp of 128 carrier spacings. At the
+workload run's simulation speed (about 37,000 cycles a second) the test
+would take about 65 s, beyond the 40 s that sign-off allows for all
+runs together, so it is not in the bench.
+
+Mutant 14 inverts bit 4 of the 15-bit value in the compare only. That
+moves the value by 16 within its aligned block of 32, and 2,048 is a
+multiple of 32, so the compare gives the same result for every value.
+An exhaustive check of the 32,768 values agrees, but the prover did not
+decide it in its time.
+
+Mutant 106 keeps the continual-pilot unit clock running, and with it the
+register unit clock. Every register of the two units holds its value
+without an input, except the pilot position prefetch and its read port
+in the register file, which may then fetch a table entry before the
+next carrier arrives. The fetched entry differs only if ``CP_COUNT`` or
+the table is written while the correlator runs, and doc/interface.rst
+(section 2.2) leaves that symbol's result undefined.
+
+Mutant 109 writes the pending phase in every clocked cycle between the
+KMAX carrier of a symbol and the next index 0, not only at the phase
+decision. The value is the step of the best bin modulo DY. The best bin
+is final at the decision, and no carrier is taken before the next
+index 0, so the value changes only if ``PILOT`` (DY) is written in that
+gap of a few cycles. This specification gives no result for a change
+of DY during acquisition.
+
+The mutant run also catches three mutants that earlier runs left: a
+lost reset of the east transfer valid (mutant 12, caught by the
+held-clock reset with the sample in the output register), the
+write-data gate of the AHB slave open outside CHECK (mutant 33, caught
+by a fabric reset just after the core has caught a write request) and
+the continual-pilot drop flag never set (mutant 110, caught by carriers
+of a dropped symbol after ``CP_ORDER`` is cleared).
+
+17.2 Update latency checks
+--------------------------
+
+Each figure of section 10.4 is shown failing its own check on a mutant
+that makes that update one cycle late, and the NCO step figure of 20
+cycles on one mutant for the lock and one for the tracking update. ``make latency_mutants``
+(tests/assertions/latency_mutants.py) copies rtl/ for each mutant, adds
+one register stage, and runs the build of ``make assertions`` with the
+workload run (run 1). A mutant counts as caught only when the check of
+its own figure fires, and the same run must pass on the design as it
+stands. The following table gives the result of the latency mutant run
+of commit a52c2b4, with the check line in
+tb/hunter_sync_update_checks.sv.
+
+========================  ===============================================  ======  ====
+Figure                    Mutant (one cycle late)                          Check   Run
+========================  ===============================================  ======  ====
+Span result, 14           ``span_valid`` registered after the CORDIC       133     1
+``GI_ANGLE``, 15          ``gi_angle`` registered after the span register  143     1
+Acquisition state, 16     ``acq_state`` registered once more               135     1
+NCO step (lock), 20       Lock event delayed before the NCO addend         137     1
+NCO step (track), 20      Frequency filter output delayed before the       137     1
+                          NCO addend
+Window start (lock), 24   Lock event delayed before the reduction          140     1
+Window start (track), 10  Window offset delayed before the reduction       140     1
+Integer result, 10        ``cp_found`` registered once more                145     1
+``INT_OFFSET``, 12        Status register enable delayed                   147     1
+NCO step (integer), 14    Integer update delayed before the NCO addend     137     1
+Pilot phase detection, 6  ``sp_phase_valid`` registered once more          149     1
+Timing error, 13          ``sp_err_valid`` registered after the CORDIC     151     1
+``SP_ERROR``, 15          Status register enable delayed                   153     1
+``R``, 17                 Rate register enable and ``rate_loaded``         155     1
+                          delayed
+Farrow step register, 18  Step register fed through one more register      157     1
+========================  ===============================================  ======  ====
+
+The checks at lines 137 and 140 accept either of their two events, so
+their messages list the history of the second event (integer result or
+new window offset) shifted by 16 cycles. ``GI_ANGLE``, ``INT_OFFSET``,
+``SP_ERROR`` and the Farrow step register are checked against the event
+before them (span result, integer result, timing error and ``R``).

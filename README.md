@@ -45,7 +45,7 @@ commit.
 | Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r15 bench, 6a933ee |
 | Pilot latency | at most 26 cycles | 18 | r15 bench, 6a933ee |
 | Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r15, 6a933ee |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r15, 6a933ee |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutant run of commit f0e01ff |
 | Setup at ss 1.60 V 100 C, OCV 5% | not negative | -0.202 ns (func, scan_in[7] to a scan input), +0.178 ns (shift) | r15 sign-off, open |
 | Hold at ff 1.95 V -40 C | not negative | -0.045 ns (5 scan inputs) | r15 sign-off, open |
 | Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r15 sign-off, 6a933ee |
@@ -71,10 +71,11 @@ band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
 (runs/r12, the third failed attempt). The SRAM input drivers of
 specification 13.1 were not inserted in r13 to r15 (runs/r15); the fixed
-script has not been in a run yet. Known weaknesses: mutants 2, 12, 14,
-33, 106, 109 and 110 survive (listed by `make mutants`), and the update
-latency checks were shown failing on a mutant for 2 of their 14
-figures.
+script has not been in a run yet. Known weaknesses: mutants 2, 14, 106
+and 109 survive the mutant run of commit f0e01ff (`make mutants`).
+Mutant 14 is equivalent, and the other three show only after about 256
+tracking spans or after a register write whose result the specification
+leaves undefined (specification 17.1).
 
 ## Layout of the repository
 
@@ -143,4 +144,5 @@ cannot run.
 | `make gated_flops` | Share of flops behind a clock gate, at least 85% |
 | `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
+| `make latency_mutants` | Each of the 14 update latency figures against a mutant that makes its update one cycle late, caught only by the check of that figure (tests/assertions) |
 | `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
