@@ -309,8 +309,8 @@ tests/cases/, and flow runs as in runs/.
      - Specification 10.4 gives each update latency with its derivation.
        tb/hunter_sync_update_checks.sv checks each against a constant,
        bound into the design by ``make assertions``.
-     - ``make assertions`` passes all 12 runs at commit bf29cf1. In the
-       latency mutant run of commit a52c2b4 (``make latency_mutants``)
+     - ``make assertions`` passes all 12 runs at commits bf29cf1 and
+       cedf368. In the latency mutant run of commit a52c2b4 (``make latency_mutants``)
        each of the 14 figures fails its own check on a mutant that makes
        its update one cycle late (specification 17.2).
    * - R27
