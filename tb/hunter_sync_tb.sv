@@ -1897,7 +1897,7 @@ module hunter_sync_tb;
   int post_errors = 0;
 
   task automatic reset_in_access(input bit write, input reset_kind_t kind, input int k,
-                                 output int length);
+                                 output int length, input real after_clk_ns = -1.0);
     ahb_req_t    r;
     ahb_req_t    post;
     ahb_rsp_t    rsp;
@@ -1923,13 +1923,19 @@ module hunter_sync_tb;
     what       = $sformatf("%s in cycle %0d of a %s of %s", kind_name(kind), k,
                            access_name(write), reg_name(x));
 
+    // a handshake left from the write above would hold the request back
+    if (after_clk_ns >= 0.0) repeat (12) @(posedge hclk);
     r = make_req(write, x, x_new);
     ahb_req_q.push_back(r);
     while (presented_tag != int'(r.tag)) @(posedge hclk_strobe);
     if (k == 0) #0.2;
     else begin
       repeat (k) @(posedge hclk);
-      #(0.5 + real'(rand_range(0, 180)) / 10.0);
+      if (after_clk_ns >= 0.0) begin
+        @(posedge clk);
+        #(after_clk_ns);
+      end else
+        #(0.5 + real'(rand_range(0, 180)) / 10.0);
     end
     if (core) expect_mode = -1;
     pulse_resets(core, fabric, core_reset_ns, RESET_MIN_NS);
@@ -1999,10 +2005,11 @@ module hunter_sync_tb;
   endtask
 
   // The input is stopped and clk is held low hold_at cycles after the last
-  // fe_valid, while that sample sits in the transfer stages to the east
-  // edge. rst_n is pulsed with test_mode set, so the core leaves reset in
-  // the first clk edge and any valid bit that the reset missed shows up
-  // as an output.
+  // fe_valid, while that sample sits in the Farrow output register or one
+  // of the two transfer stages to the east edge (cycles 12 to 14 of the
+  // 15-cycle sample latency). rst_n is pulsed with test_mode set, so the
+  // core leaves reset in the first clk edge and any valid bit that the
+  // reset missed shows up as an output.
   task automatic held_clock_reset(input int hold_at);
     longint fed;
 
@@ -2092,8 +2099,8 @@ module hunter_sync_tb;
         fail($sformatf("%0d outputs in the 150 inputs after ENABLE", model_outputs));
     end
 
-    // rst_n with clk held, the east transfer stages full
-    for (int hold_at = 12; hold_at <= 13; hold_at++)
+    // rst_n with clk held, the sample in each register before the output
+    for (int hold_at = 12; hold_at <= 14; hold_at++)
       held_clock_reset(hold_at);
 
     // each reset alone and both, at their minimum, at a random moment
@@ -2129,6 +2136,18 @@ module hunter_sync_tb;
           sweeps++;
         end
       end
+
+    // hresetn 1 ns after the first clk edge that follows the rise of a
+    // write request, so the core has caught the request and writes it two
+    // clk cycles later. In most draws hresetn falls before the next
+    // falling hclk edge, from which the master drives junk on hwdata, so
+    // the held write data must not follow the bus.
+    for (int n = 0; n < 4; n++) begin
+      stage = $sformatf("hresetn after the request of a write has crossed %0d", n);
+      allow_ns(1.0e6);
+      reset_in_access(1'b1, KIND_FABRIC, 2, measured, 1.0);
+      sweeps++;
+    end
 
     samples_off();
     traffic_carriers = 1'b0;
@@ -2542,6 +2561,19 @@ module hunter_sync_tb;
     set_ns = irq_rise_time - order_error_time;
     reg_read(REG_STATUS, data);
     if (!data[9]) fail($sformatf("STATUS %08h after a carrier order error, expected CP_ORDER", data));
+
+    // the rest of that symbol is dropped and sets CP_ORDER no more
+    stage = "irq, carriers after an order error";
+    irq_clear_last(32'h00000200, fall_max);
+    car_pos     = 4;
+    car_next    = cycle + 4;
+    car_symbols = 1;
+    wait (car_symbols == 0);
+    repeat (20) @(posedge hclk);
+    reg_read(REG_STATUS, data);
+    if (data[9])
+      fail($sformatf("STATUS %08h, CP_ORDER set again by carriers 4 to %0d of a dropped symbol",
+                     data, car_kmax));
 
     // CP_ORDER cleared once INT_FOUND reads back set: irq never falls
     stage = "irq, CP_ORDER cleared with INT_FOUND set";
