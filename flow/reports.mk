@@ -73,7 +73,11 @@ gated_flops:
 POWER_ODB  ?= $(REPORT_LATEST)
 POWER_SPEF ?= $(if $(filter %/6_final.odb,$(POWER_ODB)),$(wildcard $(REPORT_RESULTS)/6_final.spef))
 POWER_BENCH ?=
+POWER_NETLIST ?= $(REPORT_RESULTS)/1_2_yosys.v
 
+# The clock-tree share and the ungated flops follow the ratio in their own
+# report. A breakdown that cannot be made fails the target but leaves the
+# ratio's verdict as it is.
 idle_power:
 	@test -n "$(POWER_ODB)" || { echo "FAIL  idle_power: no placed database in $(REPORT_RESULTS)"; exit 1; }
 	@test -z "$(filter %/6_final.odb,$(POWER_ODB))" -o -n "$(POWER_SPEF)" || { \
@@ -83,9 +87,20 @@ idle_power:
 	  POWER_BENCH="$(POWER_BENCH)" SRAM_LIB=$(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib PYTHON=$(REPORT_PYTHON) \
 	  tests/power/idle_power.sh > $(REPORTS_DIR)/idle_power.log 2>&1; \
 	  status=$$?; cp $(REPORTS_DIR)/idle_power/idle_power.rpt $(REPORTS_DIR)/idle_power.rpt 2>/dev/null; \
-	  tail -12 $(REPORTS_DIR)/idle_power.log; \
+	  tail -n 12 $(REPORTS_DIR)/idle_power.log; \
 	  grep -qE '^(PASS|FAIL)  idle_power' $(REPORTS_DIR)/idle_power.log || { \
-	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; exit $$status
+	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; \
+	GATED_ODB=$(POWER_ODB) GATED_REPORT=$(REPORTS_DIR)/idle_power/gated_flops.rpt \
+	  GATED_LIST=$(REPORTS_DIR)/idle_power/ungated_flops.tsv \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/gated_flops.tcl > $(REPORTS_DIR)/idle_power/gated_flops.log 2>&1; \
+	$(REPORT_PYTHON) $(REPORTS_ROOT)/tests/power/power_breakdown.py --power $(REPORTS_DIR)/idle_power/power_full \
+	  --idle-power $(REPORTS_DIR)/idle_power/power_idle --gated $(REPORTS_DIR)/idle_power/gated_flops.rpt \
+	  --ungated $(REPORTS_DIR)/idle_power/ungated_flops.tsv --netlist $(POWER_NETLIST) \
+	  --reasons $(REPORTS_ROOT)/tests/power/ungated_flops.tsv --output $(REPORTS_DIR)/idle_power_breakdown.rpt \
+	  > $(REPORTS_DIR)/idle_power_breakdown.log 2>&1 || status=1; \
+	  grep -E '^(KEY|FAIL) ' $(REPORTS_DIR)/idle_power_breakdown.log || { tail -n 5 $(REPORTS_DIR)/idle_power_breakdown.log; \
+	  echo "FAIL  idle_power: breakdown stopped, see $(REPORTS_DIR)/idle_power_breakdown.log"; status=1; }; \
+	  exit $$status
 
 # ----------------------------------------------------------------------
 # SRAM pin slacks at ss and ff, one corner a session

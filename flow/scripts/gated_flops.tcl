@@ -71,6 +71,7 @@ set gated     0
 set ungated   [dict create]
 set by_root   [dict create]
 set stops     [dict create]
+set listing   {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [regexp $gate_rule [$master getName]]} {
@@ -96,6 +97,7 @@ foreach inst [$block getInsts] {
     set cut [expr {max([string last . $name], [string last / $name])}]
     set prefix [expr {$cut > 0 ? [string range $name 0 [expr {$cut - 1}]] : "(top)"}]
     dict lappend ungated $prefix [string range $name [expr {$cut + 1}] end]
+    lappend listing [join [list $name [[$inst getMaster] getName] $gates $root] "\t"]
     if {![string match "port *" $root]} {
       dict incr stops $root
     }
@@ -138,6 +140,13 @@ if {$flops == 0} {
   set ok [expr {$share >= $target_pct}]
   lappend lines [format "%s  gated_flops: %.2f%% of flops behind a clock gate (%d of %d), target at least %.0f%%" \
     [expr {$ok ? "PASS" : "FAIL"}] $share $gated $flops $target_pct]
+}
+
+# Every ungated flop, for the idle-power report
+if {[info exists ::env(GATED_LIST)]} {
+  set file [open $::env(GATED_LIST) w]
+  puts $file [join [concat [list "flop\tcell\tgates\troot"] $listing] "\n"]
+  close $file
 }
 
 set file [open $::env(GATED_REPORT) w]

@@ -141,6 +141,6 @@ cannot run.
 | `make cell_list` | No instance outside the reduced cell list, fill, tap and decap aside |
 | `make utilization` | Core held to the fixed outline; starting utilization beside the 45.08% at freeze |
 | `make gated_flops` | Share of flops behind a clock gate, at least 85% |
-| `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
+| `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power), then the clock tree's share and the ungated flops by register group with their reasons (build/reports/idle_power_breakdown.rpt) |
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
 | `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
