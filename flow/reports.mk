@@ -124,3 +124,43 @@ sram_slack:
 	    || { tail -5 $(REPORTS_DIR)/sram_slack_$$corner.log; exit 1; }; \
 	  cat $(REPORTS_DIR)/sram_slack_$$corner.rpt; \
 	done
+
+# ----------------------------------------------------------------------
+# SRAM margins, setup at ss and hold at ff
+# ----------------------------------------------------------------------
+# The flow's own extraction of the final database serves both corners
+# unless a corner's SPEF is given (sign-off's, for example).
+SRAM_MARGIN_ODB        ?= $(REPORT_RESULTS)/6_final.odb
+SRAM_MARGIN_SRAM_LIB   ?= $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib
+SRAM_MARGIN_SETUP      ?= ss_100C_1v60
+SRAM_MARGIN_HOLD       ?= ff_n40C_1v95
+SRAM_MARGIN_SETUP_SPEF ?= $(REPORT_RESULTS)/6_final.spef
+SRAM_MARGIN_HOLD_SPEF  ?= $(REPORT_RESULTS)/6_final.spef
+SRAM_MARGIN_MIN_SLACK  ?= 0.0
+
+.PHONY: sram_margin
+sram_margin:
+	@for file in $(SRAM_MARGIN_ODB) $(SRAM_MARGIN_SRAM_LIB) $(SRAM_MARGIN_SETUP_SPEF) $(SRAM_MARGIN_HOLD_SPEF); do \
+	  test -s $$file || { echo "FAIL  sram_margin: missing $$file"; exit 1; }; done
+	mkdir -p $(REPORTS_DIR)
+	@pids=; for entry in $(SRAM_MARGIN_SETUP):max:$(SRAM_MARGIN_SETUP_SPEF) $(SRAM_MARGIN_HOLD):min:$(SRAM_MARGIN_HOLD_SPEF); do \
+	  IFS=: read -r corner side spef <<< "$$entry"; \
+	  rm -f $(REPORTS_DIR)/sram_margin_$$corner.txt; \
+	  SRAM_MARGIN_CORNER=$$corner SRAM_MARGIN_SIDE=$$side SRAM_MARGIN_ODB=$(SRAM_MARGIN_ODB) SRAM_MARGIN_SPEF=$$spef \
+	    SRAM_MARGIN_SDC=$(REPORTS_ROOT)/constraints/hunter_sync_func.sdc \
+	    SRAM_MARGIN_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    SRAM_MARGIN_SRAM_LIB=$(SRAM_MARGIN_SRAM_LIB) SRAM_MARGIN_PATHS=$(REPORTS_DIR)/sram_margin_$$corner.txt \
+	    $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/sram_margin.tcl > $(REPORTS_DIR)/sram_margin_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(SRAM_MARGIN_SETUP) $(SRAM_MARGIN_HOLD); do \
+	  grep -q "^$(REPORTS_DIR)/sram_margin_$$corner.txt: " $(REPORTS_DIR)/sram_margin_$$corner.log || status=1; done; \
+	[ $$status = 0 ] || { tail -n 3 $(REPORTS_DIR)/sram_margin_*.log; \
+	  echo "FAIL  sram_margin: a timing session did not finish, see $(REPORTS_DIR)/sram_margin_*.log"; exit 1; }
+	@$(REPORT_PYTHON) $(REPORTS_MK_DIR)/scripts/sram_margin.py --setup $(REPORTS_DIR)/sram_margin_$(SRAM_MARGIN_SETUP).txt \
+	  --hold $(REPORTS_DIR)/sram_margin_$(SRAM_MARGIN_HOLD).txt --min-slack $(SRAM_MARGIN_MIN_SLACK) \
+	  --output $(REPORTS_DIR)/sram_margin.rpt > $(REPORTS_DIR)/sram_margin.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/sram_margin.log; \
+	  grep -qE '^(PASS|FAIL)  sram_margin' $(REPORTS_DIR)/sram_margin.log || { \
+	  echo "FAIL  sram_margin: no verdict, see $(REPORTS_DIR)/sram_margin.log"; exit 1; }; exit $$status

@@ -128,6 +128,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make cells_by_unit PATH_STAGE=3_place.odb` | Placed cells and area by unit |
 | `make cell_list_cost` | Synthesis on the reduced and the full cell list: cells and area by unit, depth of the arithmetic groups (runs/r16) |
 | `make sram_slack` | SRAM pin slacks and clock arrivals at ss and ff, one corner a session |
+| `make sram_margin` | Worst setup slack at ss and hold slack at ff on every macro's read and input paths and on the three tap reads, with the growth of the macro's delays each allows |
 
 The project's own checks cover what the sign-off command does not
 measure. Each prints PASS or FAIL with its figure and fails when it
