@@ -128,14 +128,15 @@ sram_slack:
 # ----------------------------------------------------------------------
 # SRAM margins, setup at ss and hold at ff
 # ----------------------------------------------------------------------
-# The flow's own extraction of the final database serves both corners
-# unless a corner's SPEF is given (sign-off's, for example).
+# Sign-off's extraction of each corner (maximum RC at ss, minimum at ff)
+# where it exists, else the flow's single extraction of the final database
 SRAM_MARGIN_ODB        ?= $(REPORT_RESULTS)/6_final.odb
 SRAM_MARGIN_SRAM_LIB   ?= $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib
 SRAM_MARGIN_SETUP      ?= ss_100C_1v60
 SRAM_MARGIN_HOLD       ?= ff_n40C_1v95
-SRAM_MARGIN_SETUP_SPEF ?= $(REPORT_RESULTS)/6_final.spef
-SRAM_MARGIN_HOLD_SPEF  ?= $(REPORT_RESULTS)/6_final.spef
+SRAM_MARGIN_SIGNOFF    ?= $(REPORTS_ROOT)/build/signoff/hunter_sync/parasitics
+SRAM_MARGIN_SETUP_SPEF ?= $(firstword $(wildcard $(SRAM_MARGIN_SIGNOFF)/$(SRAM_MARGIN_SETUP).spef) $(REPORT_RESULTS)/6_final.spef)
+SRAM_MARGIN_HOLD_SPEF  ?= $(firstword $(wildcard $(SRAM_MARGIN_SIGNOFF)/$(SRAM_MARGIN_HOLD).spef) $(REPORT_RESULTS)/6_final.spef)
 SRAM_MARGIN_MIN_SLACK  ?= 0.0
 
 .PHONY: sram_margin
