@@ -4,6 +4,7 @@
 # SRAM timing margins from the worst macro paths
 # ----------------------------------------------------------------------
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -74,6 +75,17 @@ def parse_path(lines, where):
     return path
 
 
+# Drivers that the SPEF left without parasitics, which no reported path may use
+def read_unannotated(file_name):
+    with open(file_name) as source:
+        lines = source.read().split("\n")
+    match = re.match(r"^Found (\d+) unannotated drivers\.$", lines[0])
+    names = {line.strip().replace("\\", "") for line in lines[1:] if line.startswith(" ")}
+    if not match or int(match.group(1)) != len(names):
+        raise Failure(f"{file_name}: unannotated drivers not listed in full")
+    return names
+
+
 def read_paths(file_name, side):
     with open(file_name) as source:
         text = source.read().split("\n")
@@ -94,6 +106,7 @@ def read_paths(file_name, side):
         raise Failure(f"{file_name}: side {header.get('side')}, expected {side}")
     if int(header.get("macros", "0")) != args.macros:
         raise Failure(f"{file_name}: {header.get('macros')} macros, expected {args.macros}")
+    unannotated = read_unannotated(os.path.splitext(file_name)[0] + "_unannotated.txt")
 
     results = {}
     for title, lines in sections.items():
@@ -119,6 +132,9 @@ def read_paths(file_name, side):
             if path.get("none") or "slack" not in path:
                 raise Failure(f"{file_name} {title}: {open_pins} connected pins and no timed path")
             check_path(path, name, group, side, f"{file_name} {title}")
+            bare = [pin for _, _, pin, _ in path["pins"] if pin in unannotated]
+            if bare:
+                raise Failure(f"{file_name} {title}: no parasitics on the net of {bare[0]}")
             entry["path"] = path
         elif "slack" in path:
             raise Failure(f"{file_name} {title}: a path on a group without connected pins")
