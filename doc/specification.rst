@@ -213,7 +213,7 @@ Read data leaves a macro after the falling edge, so capture is a
 half-cycle path. A capture register for each column of two macros takes
 the word, and the selection among the five columns follows in the next
 cycle. Timing figures on this path rest on the macros' typical-only model
-and are estimates.
+and are estimates (section 11.5).
 
 The macros are never cleared. A tap value is used only where section 5.3
 allows it, so no unknown value reaches a sum.
@@ -671,6 +671,48 @@ sampling. Every crossing path is bounded by ``set_max_delay
 -ignore_clock_latency`` of 12.0 ns (less than one core period) with
 ``set_false_path -hold``. There are no multicycle paths.
 
+11.5 SRAM paths on the typical view
+-----------------------------------
+
+The SRAM macro has a typical view only (TT 1.8 V 25 C), which is read at
+every corner, so the slack of a path through a macro does not show how
+much slower a real macro at ss may be. ``make sram_margin`` therefore
+states each slack as the growth of the macro's own delay that the path
+can take. Setup is read at ss and hold at ff, with sign-off's extraction
+of each corner where it exists and the flow's single extraction of the
+final database otherwise.
+
+For a read the delay is the macro's clock-to-``dout1`` arc within the
+path, with the SDCs' late derate of 1.10. For an input pin group it is
+the macro's setup time. The limit is the delay plus the slack, and the
+factor is the limit over the delay. The three taps share the column
+capture registers, so each tap's read has the worst read margin of all
+ten macros, and only the stage from the capture registers into the tap's
+``next_q`` is the tap's own. The input setup slacks already carry the
+SDCs' guard band of 0.5 ns. The target fails on any slack below
+``SRAM_MARGIN_MIN_SLACK`` (0 ns by default) and on any corner, pin group
+or path that it cannot read.
+
+The following table gives the worst paths of the release run r18 at ss
+(sign-off's maximum-RC extraction). ``dout0`` has no loads, and
+``web0`` and ``wmask0`` are tied, so they have no paths.
+
+================================  ========  ========  ========  ======
+Path, worst macro                 Slack     Delay     Limit     Factor
+================================  ========  ========  ========  ======
+Read, ``g_col[4].u_ram_lo``       1.311 ns  0.532 ns  1.843 ns  3.47
+``din0``, ``g_col[4].u_ram_lo``   2.887 ns  0.103 ns  2.990 ns  29.0
+``addr1``, ``g_col[0].u_ram_lo``  2.928 ns  0.103 ns  3.031 ns  29.4
+``addr0``, ``g_col[0].u_ram_lo``  3.901 ns  0.103 ns  4.004 ns  38.9
+``csb1``, ``g_col[0].u_ram_lo``   6.612 ns  0.103 ns  6.715 ns  65.2
+``csb0``, ``g_col[4].u_ram_lo``   6.830 ns  0.103 ns  6.933 ns  67.3
+================================  ========  ========  ========  ======
+
+After the capture the N, GN and G stages keep 7.546, 7.543 and 7.550 ns
+at ss. The worst hold slack into a macro pin at ff is 0.145 ns
+(``din0`` of ``g_col[3].u_ram_hi``, against a hold time of -0.056 ns),
+and a read's hold would fail only if its arc fell below zero.
+
 12. Size
 ========
 
@@ -833,9 +875,9 @@ Gate               Enable           Pins         Registers
 
 Leaf gates for each register group follow the pipeline valid bits, so
 at full load most registers see one edge in nine. Every gate is an
-``sdlclkp`` behind ``hs_clock_gate``, with SCE on ``scan_en``. Only the
-synchronizers, the registered interrupt flop and the two port valid
-flops are ungated.
+``sdlclkp`` behind ``hs_clock_gate``, with SCE on ``scan_en``. The flops
+that stay ungated are listed by register group, with the reason, in
+section 16.1.
 
 13.1 Clock tree
 ---------------
@@ -1024,6 +1066,71 @@ release run r15 gives 45.09 mW at tt in total, of which 15.09 mW is the
 standard cells (internal, switching and leakage) and 30 mW the ten
 macros at 3 mW each. Static drop is expected under 1% against the
 limit of 3%, and is measured after routing.
+
+16.1 Idle power
+---------------
+
+Idle standard-cell power must be at most 15% of the full-load
+standard-cell power, and at least 85% of the flops must be behind a
+clock gate. ``make idle_power`` runs the workload's bench on the final
+netlist in Verilator twice, first for the window times that the bench
+reports and then for the SAIF activity of each window. OpenSTA then
+gives the power of each window at tt with the routed SPEF, and the
+macros are left out of both figures. ``make gated_flops`` traces the
+clock pin of every flop through buffers, inverters and gates back to its
+clock port.
+
+After the ratio, ``make idle_power`` splits each window's power by class
+(build/reports/idle_power_breakdown.rpt). A cell whose outputs all carry
+a clock belongs to the clock tree, and the switching power of the clock
+nets is that of the cells that drive them. The trunk is the part of the
+tree ahead of every gate. The classes must add up to report_power's
+groups within 0.1%. Each ungated flop must fall in exactly one register
+group of tests/power/ungated_flops.tsv, which gives the reason, and the
+ungated flops of the power run and of ``gated_flops`` must be the same.
+The breakdown fails on any input that it cannot read or match, and the
+ratio keeps its own verdict.
+
+The following table gives the power of the release run r18 at tt.
+
+=============================  =========  ========
+Item                           Full load  Idle
+=============================  =========  ========
+Standard cells                 14.991 mW  1.879 mW
+Clock tree                     8.524 mW   1.793 mW
+Clock tree share               56.9%      95.4%
+Ungated trunk buffers (97)     1.769 mW   1.769 mW
+Buffers behind a gate (2,177)  6.506 mW   0.000 mW
+Clock gates (199)              0.250 mW   0.024 mW
+Clock nets, within the tree    3.612 mW   0.534 mW
+Flops                          2.038 mW   0.085 mW
+Combinational cells            4.429 mW   0.000 mW
+=============================  =========  ========
+
+In r18 idle standard-cell power was 12.53% of full load, and 99.56% of
+the flops (7,313 of 7,345) are behind a gate. In idle the ungated trunk
+of ``clk`` (83 buffers, 1.605 mW) takes 85% of the standard-cell power.
+The following table lists the 32 ungated flops of r18, which take 0.086
+mW in either window.
+
+============================  =====  =====  ========================================
+Register group                Flops  Clock  Reason
+============================  =====  =====  ========================================
+Port valid flops              2      clk    Each clears in the cycle after its port
+Reset synchronizers           4      both   They release their domain's reset
+Register bridge, core side    3      clk    The request opens the register unit gate
+Register bridge, fabric side  6      hclk   Synchronizers sample at every edge
+Interrupt registers           2      both   A status change has no later unit edge
+AHB slave, reset phase        2      hclk   They act at the first edge after reset
+AHB slave, data phase         13     hclk   An address phase can come at any edge
+============================  =====  =====  ========================================
+
+The port valid flops also feed the unit gate enables. The core-side
+bridge flops are the request synchronizer and ``ready_q``, which must
+set after the core reset while the register unit gate is still closed.
+The data-phase flops of the AHB slave hold its state, request,
+``hreadyout`` and ``hresp``, and a gate for them would have to open on
+``hsel``, ``htrans`` and ``hready`` within the same cycle.
 
 17. Verification
 ================
