@@ -73,7 +73,11 @@ gated_flops:
 POWER_ODB  ?= $(REPORT_LATEST)
 POWER_SPEF ?= $(if $(filter %/6_final.odb,$(POWER_ODB)),$(wildcard $(REPORT_RESULTS)/6_final.spef))
 POWER_BENCH ?=
+POWER_NETLIST ?= $(REPORT_RESULTS)/1_2_yosys.v
 
+# The clock-tree share and the ungated flops follow the ratio in their own
+# report. A breakdown that cannot be made fails the target but leaves the
+# ratio's verdict as it is.
 idle_power:
 	@test -n "$(POWER_ODB)" || { echo "FAIL  idle_power: no placed database in $(REPORT_RESULTS)"; exit 1; }
 	@test -z "$(filter %/6_final.odb,$(POWER_ODB))" -o -n "$(POWER_SPEF)" || { \
@@ -83,9 +87,20 @@ idle_power:
 	  POWER_BENCH="$(POWER_BENCH)" SRAM_LIB=$(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib PYTHON=$(REPORT_PYTHON) \
 	  tests/power/idle_power.sh > $(REPORTS_DIR)/idle_power.log 2>&1; \
 	  status=$$?; cp $(REPORTS_DIR)/idle_power/idle_power.rpt $(REPORTS_DIR)/idle_power.rpt 2>/dev/null; \
-	  tail -12 $(REPORTS_DIR)/idle_power.log; \
+	  tail -n 12 $(REPORTS_DIR)/idle_power.log; \
 	  grep -qE '^(PASS|FAIL)  idle_power' $(REPORTS_DIR)/idle_power.log || { \
-	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; exit $$status
+	  echo "FAIL  idle_power: no verdict, see $(REPORTS_DIR)/idle_power.log"; exit 1; }; \
+	GATED_ODB=$(POWER_ODB) GATED_REPORT=$(REPORTS_DIR)/idle_power/gated_flops.rpt \
+	  GATED_LIST=$(REPORTS_DIR)/idle_power/ungated_flops.tsv \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/gated_flops.tcl > $(REPORTS_DIR)/idle_power/gated_flops.log 2>&1; \
+	$(REPORT_PYTHON) $(REPORTS_ROOT)/tests/power/power_breakdown.py --power $(REPORTS_DIR)/idle_power/power_full \
+	  --idle-power $(REPORTS_DIR)/idle_power/power_idle --gated $(REPORTS_DIR)/idle_power/gated_flops.rpt \
+	  --ungated $(REPORTS_DIR)/idle_power/ungated_flops.tsv --netlist $(POWER_NETLIST) \
+	  --reasons $(REPORTS_ROOT)/tests/power/ungated_flops.tsv --output $(REPORTS_DIR)/idle_power_breakdown.rpt \
+	  > $(REPORTS_DIR)/idle_power_breakdown.log 2>&1 || status=1; \
+	  grep -E '^(KEY|FAIL) ' $(REPORTS_DIR)/idle_power_breakdown.log || { tail -n 5 $(REPORTS_DIR)/idle_power_breakdown.log; \
+	  echo "FAIL  idle_power: breakdown stopped, see $(REPORTS_DIR)/idle_power_breakdown.log"; status=1; }; \
+	  exit $$status
 
 # ----------------------------------------------------------------------
 # SRAM pin slacks at ss and ff, one corner a session
@@ -109,3 +124,44 @@ sram_slack:
 	    || { tail -5 $(REPORTS_DIR)/sram_slack_$$corner.log; exit 1; }; \
 	  cat $(REPORTS_DIR)/sram_slack_$$corner.rpt; \
 	done
+
+# ----------------------------------------------------------------------
+# SRAM margins, setup at ss and hold at ff
+# ----------------------------------------------------------------------
+# Sign-off's extraction of each corner (maximum RC at ss, minimum at ff)
+# where it exists, else the flow's single extraction of the final database
+SRAM_MARGIN_ODB        ?= $(REPORT_RESULTS)/6_final.odb
+SRAM_MARGIN_SRAM_LIB   ?= $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib
+SRAM_MARGIN_SETUP      ?= ss_100C_1v60
+SRAM_MARGIN_HOLD       ?= ff_n40C_1v95
+SRAM_MARGIN_SIGNOFF    ?= $(REPORTS_ROOT)/build/signoff/hunter_sync/parasitics
+SRAM_MARGIN_SETUP_SPEF ?= $(firstword $(wildcard $(SRAM_MARGIN_SIGNOFF)/$(SRAM_MARGIN_SETUP).spef) $(REPORT_RESULTS)/6_final.spef)
+SRAM_MARGIN_HOLD_SPEF  ?= $(firstword $(wildcard $(SRAM_MARGIN_SIGNOFF)/$(SRAM_MARGIN_HOLD).spef) $(REPORT_RESULTS)/6_final.spef)
+SRAM_MARGIN_MIN_SLACK  ?= 0.0
+
+.PHONY: sram_margin
+sram_margin:
+	@for file in $(SRAM_MARGIN_ODB) $(SRAM_MARGIN_SRAM_LIB) $(SRAM_MARGIN_SETUP_SPEF) $(SRAM_MARGIN_HOLD_SPEF); do \
+	  test -s $$file || { echo "FAIL  sram_margin: missing $$file"; exit 1; }; done
+	mkdir -p $(REPORTS_DIR)
+	@pids=; for entry in $(SRAM_MARGIN_SETUP):max:$(SRAM_MARGIN_SETUP_SPEF) $(SRAM_MARGIN_HOLD):min:$(SRAM_MARGIN_HOLD_SPEF); do \
+	  IFS=: read -r corner side spef <<< "$$entry"; \
+	  rm -f $(REPORTS_DIR)/sram_margin_$$corner.txt; \
+	  SRAM_MARGIN_CORNER=$$corner SRAM_MARGIN_SIDE=$$side SRAM_MARGIN_ODB=$(SRAM_MARGIN_ODB) SRAM_MARGIN_SPEF=$$spef \
+	    SRAM_MARGIN_SDC=$(REPORTS_ROOT)/constraints/hunter_sync_func.sdc \
+	    SRAM_MARGIN_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	    SRAM_MARGIN_SRAM_LIB=$(SRAM_MARGIN_SRAM_LIB) SRAM_MARGIN_PATHS=$(REPORTS_DIR)/sram_margin_$$corner.txt \
+	    $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/sram_margin.tcl > $(REPORTS_DIR)/sram_margin_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(SRAM_MARGIN_SETUP) $(SRAM_MARGIN_HOLD); do \
+	  grep -q "^$(REPORTS_DIR)/sram_margin_$$corner.txt: " $(REPORTS_DIR)/sram_margin_$$corner.log || status=1; done; \
+	[ $$status = 0 ] || { tail -n 3 $(REPORTS_DIR)/sram_margin_*.log; \
+	  echo "FAIL  sram_margin: a timing session did not finish, see $(REPORTS_DIR)/sram_margin_*.log"; exit 1; }
+	@$(REPORT_PYTHON) $(REPORTS_MK_DIR)/scripts/sram_margin.py --setup $(REPORTS_DIR)/sram_margin_$(SRAM_MARGIN_SETUP).txt \
+	  --hold $(REPORTS_DIR)/sram_margin_$(SRAM_MARGIN_HOLD).txt --min-slack $(SRAM_MARGIN_MIN_SLACK) \
+	  --output $(REPORTS_DIR)/sram_margin.rpt > $(REPORTS_DIR)/sram_margin.log 2>&1; \
+	  status=$$?; cat $(REPORTS_DIR)/sram_margin.log; \
+	  grep -qE '^(PASS|FAIL)  sram_margin' $(REPORTS_DIR)/sram_margin.log || { \
+	  echo "FAIL  sram_margin: no verdict, see $(REPORTS_DIR)/sram_margin.log"; exit 1; }; exit $$status

@@ -129,6 +129,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make cells_by_unit PATH_STAGE=3_place.odb` | Placed cells and area by unit |
 | `make cell_list_cost` | Synthesis on the reduced and the full cell list: cells and area by unit, depth of the arithmetic groups (runs/r16) |
 | `make sram_slack` | SRAM pin slacks and clock arrivals at ss and ff, one corner a session |
+| `make sram_margin` | Worst setup slack at ss and hold slack at ff on every macro's read and input paths and on the three tap reads, with the growth of the macro's delays each allows |
 
 The project's own checks cover what the sign-off command does not
 measure. Each prints PASS or FAIL with its figure and fails when it
@@ -142,7 +143,7 @@ cannot run.
 | `make cell_list` | No instance outside the reduced cell list, fill, tap and decap aside |
 | `make utilization` | Core held to the fixed outline; starting utilization beside the 45.08% at freeze |
 | `make gated_flops` | Share of flops behind a clock gate, at least 85% |
-| `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
+| `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power), then the clock tree's share and the ungated flops by register group with their reasons (build/reports/idle_power_breakdown.rpt) |
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
 | `make latency_mutants` | Each of the 14 update latency figures against a mutant that makes its update one cycle late, caught only by the check of that figure (tests/assertions) |
 | `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
