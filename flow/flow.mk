@@ -44,7 +44,7 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: macro_views synth floorplan place resize detail_place cts grt route final floorplan_check flow_clean path_classes clock_report cells_by_unit
+.PHONY: macro_views synth floorplan place resize detail_place cts grt route final eco floorplan_check flow_clean path_classes clock_report cells_by_unit
 
 # ----------------------------------------------------------------------
 # Macro views
@@ -140,6 +140,31 @@ final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) do-finish
 	$(FLOW_ORFS) do-gds
+
+# ----------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------
+# One round against sign-off's extraction of the final layout. The round
+# writes the fill stage's database again, and the flow's final report,
+# SPEF and GDS follow from it. It is not part of make signoff, because
+# its detailed route has not closed yet (192 shorts and spacing errors
+# left on r18's database).
+ECO_EXTRACT     := build/signoff/eco_extract
+ECO_MAX_SLEW_NS ?= 0.47
+ECO_HOLD_MARGIN ?= 0
+ECO_CLOCK_WIRE_UM ?= 600
+
+eco: $(FLOW_RESULTS)/6_eco.done
+
+$(FLOW_RESULTS)/6_eco.done: $(FLOW_RESULTS)/6_final.gds $(FLOW_SCRIPTS)/eco.tcl
+	signoff run $(SIGNOFF_CFG) --only parasitics --out $(ECO_EXTRACT)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_EXTRACT))/parasitics/ss_100C_1v60.spef \
+	  ECO_SPEF_FAST=$(abspath $(ECO_EXTRACT))/parasitics/ff_n40C_1v95.spef \
+	  ECO_MAX_SLEW_NS=$(ECO_MAX_SLEW_NS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_WIRE_UM=$(ECO_CLOCK_WIRE_UM)
+	$(FLOW_ORFS) do-6_final.sdc do-6_report
+	$(FLOW_ORFS) do-gds
+	touch $@
 
 # ----------------------------------------------------------------------
 # Checks
