@@ -12,55 +12,57 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release run r15 (grey:
+The picture shows the routed design of the release run r18 (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The outline is fixed at 3,846.06 by 1,923.04 um (7.396 mm2). After the
-release run r10 the RTL changed for review findings R19 to R22 (AHB
-slave after either reset, port registers on the carrier and sample
-inputs, SRAMs deselected in test mode), and the flow gained the clock
-plan of specification 13.1 (SRAM port gates at the macros, clock wires
-cut at 250 um, scan chains between port registers).
+Release 1.0 is **not signed off**. The release candidate is the final
+database of r18 and r19, two fresh clones built to GDS from an empty
+build folder that gave identical databases (runs/r18_release.rst). The
+sign-off command passes every check on it but two, which stay open in
+signoff/pending with their figures:
 
-The design is **not signed off**. The release run r15 rebuilt commit
-6a933ee from a clean checkout to GDS and ran the sign-off command and
-the project's own checks: SIGNOFF FAIL, with 26 checks passing, slack
-failing on one scan input at ss and five scan-path holds at ff, and
-clocks and electrical failing (recorded as open). After signoff/pending
-was brought up to date (commit 7db9c6d), a second whole run on the same
-database with `--record` wrote runs/signoff.csv and ended SIGNOFF
-OPEN: 26 checks passed, slack, clocks and electrical open. signoff/pending lists each open item with its
-figure and cause. The own check `make xcheck` fails (`hreadyout` is
-unknown in reset before the first `hclk` edge). The table gives the
-targets against the measured results, each with its run (runs/) and
-commit.
+- clocks: one port register, `fe_valid_q`, arrives 0.622 ns after the
+  mean `clk` arrival at ss (limit 0.5 ns, 1 of 94 port registers);
+- electrical: 17 pins over 0.5 ns of slew at ss (worst 0.577 ns), and
+  one SRAM output at 28.79 fF against its view's 27.56 fF.
+
+A repair round on the routed database (`make eco`) repairs the 18 pins
+and moves the late register's clock pin, but its detailed route did not
+close (192 violations), so it is not part of `make signoff`. Setup and hold pass in both modes at every
+corner, and every own check passes. `signoff run --release` requires
+nothing open, so release 1.0 is not recorded (RELEASE.md). The table
+gives the targets against the measured results, each with its run
+(runs/) and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | r15 bench, 6a933ee |
-| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r15 bench, 6a933ee |
-| Pilot latency | at most 26 cycles | 18 | r15 bench, 6a933ee |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r15, 6a933ee |
+| Throughput | 9.0 cycles a sample | 9.000 | r18 sign-off bench, 8a0a045 |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r18 sign-off bench, 8a0a045 |
+| Pilot latency | at most 26 cycles | 18 | r18 sign-off bench, 8a0a045 |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r18 sign-off, 8a0a045 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutant run of commit f0e01ff |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | -0.202 ns (func, scan_in[7] to a scan input), +0.178 ns (shift) | r15 sign-off, open |
-| Hold at ff 1.95 V -40 C | not negative | -0.045 ns (5 scan inputs) | r15 sign-off, open |
-| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r15 sign-off, 6a933ee |
-| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r15 sign-off, 6a933ee |
-| Idle standard-cell power | at most 15% of full load | 13.76% (2.043 of 14.841 mW, tt) | r15 `make idle_power`, 6a933ee |
-| Flops behind a clock gate | at least 85% | 99.56% | r15 `make gated_flops`, 6a933ee |
-| Cells outside the reduced list | 0 | 0 | r15 `make cell_list`, 6a933ee |
-| Outline | fixed, 45% at freeze | fixed; 45.14% at start, 50.11% placed | r15 `make utilization`, 6a933ee |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r15 `make scan_shift`, 6a933ee |
-| Scan capture | no unknown, no SRAM access in test mode | none | r15 `make scan_capture`, 6a933ee |
-| Control outputs after reset | never unknown | `hreadyout` unknown in reset before the first hclk edge | r15 `make xcheck`, open |
-| Clock slew at tt | at most 150 ps | 185.9 ps (10 of 7,345 pins) | r15 sign-off, open |
-| Port register skew | within 0.5 ns of the mean | 0.742 ns at ss (26 of 94), 0.437 at tt | r15 sign-off, open |
-| Slew at ss | at most 0.5 ns | 971 pins, worst 0.903 ns (SRAM address) | r15 sign-off, open |
-| Synthesized cells | at most 76,000 | 64,991 (buffers and ties aside) | r15 sign-off, 6a933ee |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.332 ns (func), +0.371 ns (shift) | r18 sign-off, 8a0a045 |
+| Hold at ff 1.95 V -40 C | not negative | +0.045 ns (func and shift) | r18 sign-off, 8a0a045 |
+| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r18 sign-off, 8a0a045 |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r18 sign-off, 8a0a045 |
+| Power at tt | none | 45.26 mW (14.95 mW cells, 30.31 mW macros at the estimate) | r18 sign-off, 8a0a045 |
+| Idle standard-cell power | at most 15% of full load | 12.53% (1.879 of 14.991 mW, tt) | r18 `make idle_power`, 8a0a045 |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | r18 `make gated_flops`, 8a0a045 |
+| Cells outside the reduced list | 0 | 0 | r18 `make cell_list`, 8a0a045 |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.39% placed | r18 `make utilization`, 8a0a045 |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r18 `make scan_shift`, 8a0a045 |
+| Scan capture | no unknown, no SRAM access in test mode | none | r18 `make scan_capture`, 8a0a045 |
+| Control outputs after reset | never unknown | known from reset on, both netlists | r18 `make xcheck`, `xcheck_final`, 8a0a045 |
+| Clock slew at tt | at most 150 ps | 141.5 ps | r18 sign-off, 8a0a045 |
+| Port register skew | within 0.5 ns of the mean | 0.622 ns at ss (1 of 94) | r18 sign-off, open |
+| Slew at ss | at most 0.5 ns | 17 pins, worst 0.577 ns | r18 sign-off, open |
+| Capacitance | Liberty's limits | SRAM `dout1[10]` 28.79 fF against 27.56 fF | r18 sign-off, open |
+| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | r18 sign-off, 8a0a045 |
+| SRAM read margin at ss | none (estimate) | 1.311 ns; the macro may be 3.47 times slower | r18 `make sram_margin` (runs/r18_reports.rst) |
 | CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
 
 Figures on paths through the SRAM and its power rest on the macro's
@@ -69,13 +71,13 @@ put a guard band of 0.5 ns (setup) and 0.2 ns (hold) on the macro's
 checks. The units do not follow the planned data-flow order in the logic
 band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
-(runs/r12, the third failed attempt). The SRAM input drivers of
-specification 13.1 were not inserted in r13 to r15 (runs/r15); the fixed
-script has not been in a run yet. Known weaknesses: mutants 2, 14, 106
-and 109 survive the mutant run of commit f0e01ff (`make mutants`).
+(runs/r12, the third failed attempt). Known weaknesses: mutants 2, 14,
+106 and 109 survive the mutant run of commit f0e01ff (`make mutants`).
 Mutant 14 is equivalent, and the other three show only after about 256
 tracking spans or after a register write whose result the specification
-leaves undefined (specification 17.1).
+leaves undefined (specification 17.1). The bench's runs take about 100
+s, against the 40 s that keeps sign-off's gate-level and mutant runs
+short.
 
 ## Layout of the repository
 
@@ -119,6 +121,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command and every check of the project's own |
+| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not closed: runs/r18_release.rst) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |
