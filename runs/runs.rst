@@ -34,11 +34,17 @@ r13    ae255bd   global route    -0.405      -0.41   +0.050    0          not ru
 r14    0caa407   global route    -5.10       -5.50   met       0          not run   -           hreadyout mask out
 r15    6a933ee   sign-off        -0.202      -0.20   -0.045    0          0         3.572       release run
 r16    b2b691a   synthesis       -           -       -         -          -         -           reduced list: 1.0% area
+r17    8890f54   clock tree      stopped     -       -         -          -         -           drivers' nets dont_touch
+r18    8a0a045   sign-off        +0.332      0.00    +0.045    0          0         3.592       release candidate
+r19    8a0a045   sign-off        +0.332      0.00    +0.045    0          0         3.592       repeats r18, recorded
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-r10's slack is sign-off's, with extracted parasitics at every corner.
-runs/signoff.csv holds r15's main figures as ``signoff run --record``
-wrote them, and the check 'record' compares later runs with it.
+Slack of r10, r15, r18 and r19 is sign-off's, with extracted parasitics
+at every corner. r18 ran global route onward at 8a0a045 and the stages
+before at 46c8622, which differs only in a script that global route
+reads. runs/signoff.csv holds r19's main figures as ``signoff run
+--record`` wrote them, and the check 'record' compares later runs with
+it.
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.
