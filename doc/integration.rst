@@ -20,21 +20,34 @@ and ``hclk`` for the AHB-Lite port, and one supply domain (VDD and VSS).
 Ports and registers are defined in doc/interface.rst and the function in
 doc/specification.rst.
 
-The block is not signed off. The last release run, r15, rebuilt commit
-6a933ee to GDS with ``make signoff`` (runs/r15_release.rst), and its
-recording run wrote runs/signoff.csv with the verdict SIGNOFF OPEN. The
-items still open are listed in section 9. Every measured figure below
-names its run. A figure marked *interim* is the r15 figure of a quantity
-that the next release run will measure again, and it will be replaced by
-that run's figure.
+The block is not signed off. The last release run, r18, built commit
+46c8622 from a clean clone and an empty build folder with ``make final
+NUM_CORES=12``. Global route of that build stopped on an antenna diode
+for an SRAM input net held as dont_touch (ODB-0373). Commit 8a0a045 releases
+those nets before antenna repair, and r18 went on from global route at
+8a0a045, while the stages before it kept 46c8622's databases, whose flow
+inputs 8a0a045 does not change. A second clean clone of 8a0a045 (r19)
+gave the same 3_place, 4_cts, 5_1_grt and 5_route databases, bit for
+bit (same SHA-1).
+
+The sign-off run of r18 (``make -k -j 2 signoff_run own_checks
+NUM_CORES=8``) ended SIGNOFF FAIL with 26 checks passed and clocks and
+electrical open (section 9). Its three failed checks concern the records
+and not the block. The slack check failed only because the pending row
+for slack had nothing left to excuse. Setup passes with 0.332 ns at ss
+in the functional mode (0.371 ns in shift), and hold with 0.045 ns at ff
+in both modes (0.311 ns at ss). The rebuilt check found no views of r18 in the build folder, and
+the views in the repository were still r15's. The record check compared
+r18 with r15's figures in runs/signoff.csv. The nine checks of ``make
+own_checks`` all passed. Every measured figure below names its run.
 
 1.1 Views
 ---------
 
-The views will be built by ``make views`` into views/ from the final
-database of a release run. None has been built from r15, so this
-datasheet quotes no figure from them. The following table lists the
-views.
+``make views`` builds the views from the final database of a release
+run. The views below are r18's, built from its 6_final database, and
+views/ keeps the LEF and both Liberty models of that build. The
+following table lists the views.
 
 =============  ==========================================================
 View           Contents
@@ -45,19 +58,39 @@ LEF            Abstract of the die with the signal pins of section 2, the
 Liberty, ss    Functional mode at ss, 1.60 V, 100 C, maximum RC
 Liberty, ff    Functional mode at ff, 1.95 V, -40 C, minimum RC
 Netlists       Gate-level Verilog of the final database, with the scan
-               chains and the ten macros as instances
+               chains and the ten macros as instances, without and with
+               supply connections
 SPEF           Parasitics of the final routing
 SDC            constraints/hunter_sync_func.sdc and hunter_sync_shift.sdc
 GDS            Final layout, with the kit's SRAM layout merged in by the
                flow (``ADDITIONAL_GDS`` in flow/config.mk)
 =============  ==========================================================
 
+The LEF of r18 holds 203 signal pins (25 west, 69 east and 109 north)
+and 69 VDD and 70 VSS rectangles on met5. The following table gives the
+SHA-256 of each file that ``make views`` wrote for r18 (SHA256SUMS).
+
+==================================  ================================================================
+File                                SHA-256, r18
+==================================  ================================================================
+``hunter_sync.lef``                 1ba7cac463ce54d3af42446fbe66e5befc048fbff887d059c4294fd314a18562
+``hunter_sync_ss_100C_1v60.lib``    409048fab6cb27d1e1131146b753891925e17c07877db14ad8b68b9fd00c39eb
+``hunter_sync_ff_n40C_1v95.lib``    46dfe458ad8bd83968cfb29d20ae2e764d065458a33a94e6bee5134858fd3661
+``hunter_sync.v``                   7c5d56d1b1cffe8d786ed698b360776529c037ce7b0bc1d9494e9092865665a1
+``hunter_sync_pg.v``                ad88215faffc9a092f0d77eb9848b2b01d59741630aa174c9ae460b759ba0e27
+``hunter_sync.spef``                71714b92aa676dd3d39a686a12f1f5cf12bbef94176310fa35dd766341d30def
+``hunter_sync_func.sdc``            371157b17255312bd80d820a57ea6f53e9a373326276fd6e0252d196ad6986c1
+``hunter_sync_shift.sdc``           60b5597b5355b5915622ff7453c0e6ca8263f42de6561345334e8535e299c422
+``hunter_sync.gds``                 0a507ee04a1c04f9cc29ef4421a31bf508b164e7a56a8eed35e7502c9cc5134d
+``hunter_sync_lef.rpt``             09953926a4799ff7efeeee78deed4ba01c8c77adac5f1de272bfdfdf4ea361a9
+==================================  ================================================================
+
 Both Liberty views are in the functional mode, with ``test_mode`` and
 ``scan_en`` at 0, and the shift mode is described by its SDC only. The
 SDCs take their clock reference (section 2) from the
 sign-off installation (``source /opt/signoff/sdc.tcl``), so a chip flow
 without that file must supply the mean port-register arrival of each
-clock itself. In r15, DRC and LVS treated the macro as the kit's black
+clock itself. In r18, DRC and LVS treated the macro as the kit's black
 box.
 
 2. Pins
@@ -159,26 +192,32 @@ Setup is closed at ss, 1.60 V, 100 C with maximum RC and hold at ff,
 and nets (10% on the macros).
 
 The block presents the following clock arrivals at its sinks. The
-port-register figures come from the r15 sign-off run with extracted
-parasitics (signoff/pending), and the ranges over all sinks from
-``make clock_report PATH_STAGE=6_final.odb`` on the flow's SPEF, worst
-over ss and ff (runs/r15_release.rst).
+port-register figures come from the clocks check of r18's sign-off run
+with extracted parasitics, and the ranges over all sinks from ``make
+clock_report PATH_STAGE=6_final.odb`` on r18's final database with the
+flow's SPEF, latest over ss and ff. The spread of the port registers is
+the largest distance of one of them from their mean.
 
 ================================  =================================  ==============
 Sinks                             Arrival from the clock pin         Run
 ================================  =================================  ==============
-clk port registers (94), ss       mean 6.515 ns, latest 7.257 ns     r15, interim
-clk port registers, spread        0.742 ns ss, 0.437 tt, 0.311 ff    r15, interim
-clk, all sinks (7,266)            5.436 to 8.237 ns                  r15, interim
-hclk, all sinks (99)              1.633 to 2.180 ns                  r15, interim
+clk port registers (94), ss       mean 6.552 ns, latest 7.174 ns     r18 sign-off
+clk port registers, tt and ff     mean 3.603 ns tt, 2.394 ns ff      r18 sign-off
+clk port registers, spread        0.622 ns ss, 0.384 tt, 0.291 ff    r18 sign-off
+hclk port registers (90), ss      mean 1.946 ns, earliest 1.570 ns   r18 sign-off
+hclk port registers, tt and ff    mean 1.069 ns tt, 0.715 ns ff      r18 sign-off
+hclk port registers, spread       0.376 ns ss, 0.191 tt, 0.122 ff    r18 sign-off
+clk, all sinks (7,266)            5.119 to 7.786 ns                  r18 clock_report
+hclk, all sinks (99)              1.632 to 2.167 ns                  r18 clock_report
 ================================  =================================  ==============
 
 Because the budgets count from the mean port-register arrival, the
-chip's tree must reach the block's ``clk`` pin that much earlier (6.515
-ns at ss in r15) than the chip flops that drive or capture the ``clk``
-ports. r15 gives no separate mean for the ``hclk`` port registers, which lie within the
-1.633 to 2.180 ns of all ``hclk`` sinks. The latest ``clk`` sink is an
-SRAM clock pin.
+chip's tree must reach the block's ``clk`` pin that much earlier (6.552
+ns at ss in r18) than the chip flops that drive or capture the ``clk``
+ports, and the ``hclk`` pin 1.946 ns earlier than those of the ``hclk``
+ports. The latest ``clk`` port register is ``fe_valid_q``, 0.622 ns
+after the mean at ss, which is open in section 9. The latest ``clk``
+sink is the ``clk0`` pin of the macro ``g_col[0].u_ram_lo``.
 
 4. Resets
 =========
@@ -236,12 +275,13 @@ Each pitch holds one VDD and one VSS strap. The rails connect to met4
 and met4 to met5. Each macro has its own grid with a 2.0 um halo, which
 connects the macro's met4 supply pins to the met5 straps above it.
 
-The power figure is 45.09 mW at tt over the full-load window of the
-workload, and the static drop 0.015% against the limit of 3% on each
-net (r15 sign-off). Both rest on the 3 mW estimate for each macro
-(section 8), so 30 mW of the power figure is estimated. The standard
-cells alone take 14.841 mW at full load and 2.043 mW in idle at tt
-(r15, ``make idle_power``).
+The power figure is 45.26 mW at tt over the full-load window of the
+workload, and the static drop 0.015% (0.27 mV) against the limit of 3%
+on each net (r18 sign-off). The ten macros take 30.31 mW of it, of which
+30 mW is the 3 mW estimate for each macro (section 8), and the static
+drop rests on the same estimate. The standard cells take 14.95 mW in the
+sign-off figure, and 14.991 mW at full load and 1.879 mW in idle at tt
+in r18's ``make idle_power`` (12.53%).
 
 5.3 Routing over the block
 --------------------------
@@ -270,9 +310,11 @@ the core is held in reset and for a short time after it. Unmapped
 offsets and writes to read-only registers end OKAY.
 
 While ``hresetn`` is low the master must drive ``htrans`` IDLE. The
-slave holds ``hreadyout`` high and ``hresp`` low from the first ``hclk``
-edge of the reset on. Before that edge ``hreadyout`` is unknown in the
-final netlist (r15, ``make xcheck``, open in section 9). A transfer may
+slave holds ``hreadyout`` high and ``hresp`` low from the fall of
+``hresetn``, before any ``hclk`` edge. In r18's ``make xcheck`` and
+``make xcheck_final`` both outputs were known 2 ns after the reset fell
+and held their reset values 4 ns after it, ahead of the first ``hclk``
+edge, on the synthesized and the final netlist. A transfer may
 start in the first ``hclk`` cycle after ``hresetn`` rises. The slave
 samples that address phase while its own reset is still applied and
 takes it one cycle later, so the first transfer has one more wait state.
@@ -308,21 +350,21 @@ last enabled status bit, it is low within four ``hclk`` cycles.
 
 Full scan runs on eight chains, seven on ``clk`` and one on ``hclk``,
 and no chain crosses a clock domain. The SRAM macros are in no chain.
-The following table gives the chains of r15 (``make scan_shift``,
+The following table gives the chains of r18 (``make scan_shift``,
 passed). The lengths follow from the 7,246 core and 99 fabric flops and
 the split of flow/scripts/scan_stitch.tcl, in which the last core chain
 takes the remainder.
 
-=====  =====  =====  ==============================  ==========================
+=====  =====  =====  ==============================  ==============================
 Chain  Clock  Flops  First flop                      Last flop
-=====  =====  =====  ==============================  ==========================
-0 - 5  clk    1,035  Port register of ``fe_data``    Port register of
-                     or ``car_data``                 ``fft_data``
-6      clk    1,036  Same                            Same
-7      hclk   99     ``u_fabric_reset.stage2_q``     An ``hclk`` flop that is
-                     (falling edge of ``hclk``)      no synchronizer's first
-                                                     stage
-=====  =====  =====  ==============================  ==========================
+=====  =====  =====  ==============================  ==============================
+0 - 5  clk    1,035  Port register of ``car_data``   Port register of ``fft_data``
+                     (``car_data_q[0]``, ``[10]``    (``fft_data[0]``, ``[10]`` to
+                     to ``[14]``)                    ``[14]``)
+6      clk    1,036  ``car_data_q[15]``              ``fft_data[15]``
+7      hclk   99     ``u_fabric_reset.stage2_q``     ``u_ahb_slave.acc_wdata[1]``,
+                     (falling edge of ``hclk``)      no synchronizer's first stage
+=====  =====  =====  ==============================  ==============================
 
 The tester holds ``test_mode`` at 1 throughout. For shift it sets
 ``scan_en`` to 1 and runs both clocks at 25 MHz, so one load takes
@@ -331,7 +373,7 @@ cycle. Chain 7 takes ``scan_in[7]`` on the falling edge of ``hclk``, so
 that input has half a tester cycle less than the other scan inputs. In
 ``test_mode`` both chip selects of every macro are held high and each
 macro wrapper returns its own write data, so shift and capture never
-access a macro and capture loads only known values. r15 shows no
+access a macro and capture loads only known values. r18 shows no
 unknown scan flop, no unknown unloaded bit and no selected SRAM port in
 test mode over two patterns (``make scan_capture``).
 
@@ -348,8 +390,9 @@ The kit provides the SRAM macro with a typical Liberty view only
 (``TT_1p8V_25C``), and the flow uses it at ss and at ff. Its tables stop
 at 0.04 ns of input slew, while the SDCs allow 0.5 ns on every pin, so
 figures on paths through the macros are estimates. The following table
-gives what the SDCs add for them and what r15 measured (``make
-sram_slack`` on sign-off's extraction, interim).
+gives what the SDCs add for them and what r18 measured (``make
+sram_slack`` on r18's final database with sign-off's extraction, and
+sign-off's slew check at ss).
 
 ===============================  ======================================  ==============
 Item                             Value                                   Source
@@ -360,9 +403,15 @@ Setup check at the macro         0.5 ns guard band on the clock's        SDCs
                                  0.36 ns, 0.86 ns in all
 Hold check at the macro          0.2 ns guard band on the clock's        SDCs
                                  0.05 ns, 0.25 ns in all
-Input slew at the macro          up to 0.903 ns at ss (``addr0[3]``)     r15 sign-off
-Half-cycle read path             0.73 ns slack at ss                     r15 sram_slack
-Macro clock, capture registers   6.01 to 8.47 ns, 5.89 to 6.82 ns at ss  r15 sram_slack
+Input slew at the macro          up to 0.072 ns at ss (``addr1[7]`` of   r18 sign-off
+                                 ``g_col[3].u_ram_hi``), 0.045 ns at tt
+Half-cycle read path             1.311 ns slack at ss                    r18 sram_slack
+Macro clock, capture registers   6.557 to 7.946 ns, 6.261 to 7.311 ns    r18 sram_slack
+                                 at ss
+Worst input setup, ss            2.887 ns (``din0`` of                   r18 sram_slack
+                                 ``g_col[4].u_ram_lo``)
+Worst input hold, ff             0.145 ns (``din0`` of                   r18 sram_slack
+                                 ``g_col[3].u_ram_hi``)
 Power of each macro              3 mW                                    Specification
                                                                          section 16
 ===============================  ======================================  ==============
@@ -371,32 +420,29 @@ The cell derate does not reach the macro's setup and hold checks, which
 is why the guard band is added as clock uncertainty on the macro's clock
 pins.
 
+Every SRAM input is driven by a ``buf_12`` beside the pin (520 in r18).
+The input slew still exceeds the view's 0.04 ns table at ss and tt, so
+the guard band stays. The read path would fail only if the macro's
+clock-to-``dout1`` delay grew to 3.47 times its derated value (r18,
+``make sram_margin``, runs/r18_reports.rst).
+
 9. Open items
 =============
 
-The following table lists every item still open after r15, from
-signoff/pending and the README. The sign-off rows are the slack, clocks
-and electrical entries of signoff/pending, and their figures are
-interim.
+The following table lists every item still open after r18. The first
+three are the clocks and electrical entries of signoff/pending, and
+the rest come from the README and the specification.
 
 ====================================  ==================================================  ===================
 Item                                  Figure                                              Run
 ====================================  ==================================================  ===================
-Setup, func, ss                       -0.202 ns, ``scan_in[7]`` to                        r15 sign-off
-                                      ``u_fabric_reset.stage2_q/SCD``, a half-cycle
-                                      path that ``scan_en`` deselects in func
-Hold, func and shift, ff              -0.045 ns on 5 scan inputs                          r15 sign-off
-                                      (``u_cp_correlator.in_index_q[6]`` to
-                                      ``u_reg_file.irq_core/SCD``)
-Port-register skew, clk               0.742 ns from the mean at ss, limit 0.5 ns, 26 of   r15 sign-off
-                                      94 over, carrier port registers late
-Clock-pin slew, tt                    185.9 ps on 10 of 7,345 pins, limit 150 ps          r15 sign-off
-Data slew, ss                         971 pins over 0.5 ns, worst 0.903 ns at SRAM        r15 sign-off
-                                      ``addr0[3]``, 1 pin over at tt
-``hreadyout`` in reset                Unknown before the first ``hclk`` edge              r15 ``make xcheck``
-SRAM input drivers                    None inserted in r13 to r15. The fixed script       r13 to r15
-                                      (commit d8b3d3b) inserted all 520 on r15's
-                                      placed database and has not been in a run.
+Port-register skew, clk, ss           ``fe_valid_q`` 0.622 ns after the mean (7.174       r18 sign-off
+                                      against 6.552 ns), limit 0.5 ns, 1 of 94 over.
+                                      0.384 ns at tt and 0.291 ns at ff pass.
+Data slew, ss                         17 pins over 0.5 ns, worst ``place48251/A``         r18 sign-off
+                                      0.577 ns, the others up to 0.534 ns, none at tt
+SRAM output load, ss                  ``dout1[10]`` of ``g_col[4].u_ram_hi`` drives       r18 sign-off
+                                      28.79 fF against the view's 27.56 fF
 Unit placement order                  Units off the planned data-flow order. With         r12
                                       regions only registers join them and the wire
                                       length doubles.
@@ -404,5 +450,21 @@ Surviving mutants                     2, 14, 106 and 109 (14 equivalent, the oth
                                       beyond a short test or the specification)           commit f0e01ff
 ====================================  ==================================================  ===================
 
-The hold misses are scan paths that the flow repaired against its own
-extraction with 0.05 ns of margin.
+The flow's clock balance after the tree left ``fe_valid_q`` as the only
+port register outside its window, 0.509 ns after the mean on estimated
+wires (r18, 4_1_cts.log). The flow repairs slew to 0.4 ns on its own
+extraction. At sign-off's extraction the 17 pins are 10 repair-buffer
+inputs, 2 antenna diodes, one SRAM driver input and 4 logic pins.
+
+A repair round on the routed database (``make eco``, commit 266d1b6)
+was tried on a copy of r18's final database. It repaired the 18 slew
+and load pins and moved the clock pin of ``fe_valid_q`` to an earlier
+point of the tree, where it was predicted 0.156 ns after the mean. Its detailed route
+first stopped on two ``RESET_B`` pins without an access point
+(DRT-1231), and after those nets were routed again it ended with 192
+violations (179 shorts, 13 spacing). The round is therefore not part of
+``make signoff``, and r18's figures above stand.
+
+r18's sign-off ran with the bench of commit 8a0a045 and left mutants 12,
+33 and 110 alive as well. The bench of commits 972b1de and e9218b5
+catches them, and the mutant run of commit f0e01ff includes both.
