@@ -241,8 +241,14 @@ tests/cases/, and flow runs as in runs/.
        R10 had avoided.
      - Bench at commit 3b250b3, ``sample_latency_cycles`` 15 (16 in
        short_guard) and ``pilot_latency_cycles`` 18 against the limits
-       of 17 and 26. Slack of the port paths and the idle-power ratio in
-       the next placement and routing run (not run yet).
+       of 17 and 26. Release run r18, sign-off's extraction: the port
+       paths meet setup at ss, ``fe_valid`` to ``u_igate_fe`` with
+       2.038 ns, ``car_valid`` to ``u_igate_car`` with 3.068 ns and
+       ``car_valid_q`` to ``u_ugate_cp`` with 3.786 ns, and every input
+       port keeps at least 2.289 ns (``fe_data[12]``). Idle power is
+       12.53% of full load (``make idle_power``). Open: ``fe_valid_q``,
+       on the ungated clock at the west edge, arrives 0.622 ns after the
+       mean of the ``clk`` port registers at ss, against 0.5 ns.
    * - R22
      - In shift, ``scan_en`` opens every SRAM port gate while ``wr_en``
        and ``rd_en`` come from scan flops, so the ten macros are written
@@ -271,7 +277,17 @@ tests/cases/, and flow runs as in runs/.
        or ``clkbuf_16``, and every core chain started on a carrier or
        sample port register and ended on an ``fft_data`` port register.
      - Sign-off's clocks and electrical checks and ``make clock_report``
-       on the routed design (runs/).
+       on the routed design. In r18 the flow placed the 20 SRAM port
+       gates at their clock pins, split 15 clock leaves and moved 4
+       port-register branches above a delay buffer (4_1_cts.log). Sign-off
+       passes the clock-pin slew at tt (141.5 ps, limit 150 ps), finds
+       no clock pin among the 17 pins over 0.5 ns at ss, and keeps the
+       ``hclk`` port registers within 0.376 ns of their mean and the
+       ``clk`` port registers within 0.384 ns at tt and 0.291 ns at ff.
+       Every core chain runs from a ``car_data`` to an ``fft_data`` port
+       register (``make scan_shift``). Open: ``fe_valid_q`` at 7.174 ns
+       against the ``clk`` mean of 6.552 ns at ss (0.622 ns, limit
+       0.5 ns).
    * - R24
      - The kit's SRAM tables stop at 0.04 ns of input slew, the typical
        view stands in at ss and ff, and the cell derate does not reach
@@ -284,12 +300,23 @@ tests/cases/, and flow runs as in runs/.
        from +0.009 ns to -0.158 ns at ff (``make sram_slack`` on r10's
        database), which the flow now repairs.
      - ``make sram_slack`` on the routed design of r15 at ss and ff: every
-       SRAM pin and the read capture meet their checks with the guard
-       band (worst setup 0.730 ns on the read capture at ss, worst hold
-       0.099 ns on din0 at ff). r15 lacked the drivers (the insertion
-       script matched no pin), and 42 SRAM pins broke the 0.5 ns slew
-       limit at ss; the fixed script (commit d8b3d3b) has not been in a
-       run yet.
+       SRAM pin and the read capture met their checks with the guard
+       band, but r15 lacked the drivers (the insertion script matched no
+       pin) and 42 SRAM pins broke the 0.5 ns slew limit at ss. r18
+       inserted all 520 drivers. ``make sram_slack`` on r18 with
+       sign-off's extraction gives a worst setup of 1.311 ns on the read
+       capture and 2.887 ns on ``din0`` at ss, and a worst hold of
+       0.145 ns on ``din0`` and 0.148 ns on ``csb1`` at ff. The SRAM
+       input slew at ss is at most 0.072 ns, still above the table, so
+       the guard band stays. The read would fail only at 3.47 times the
+       macro's clock-to-``dout1`` delay (``make sram_margin``,
+       runs/r18_reports.rst). Before r18 finished, the drivers held as
+       dont_touch stopped the flow twice: hold repair after the tree
+       with RSZ-3009 in r17, fixed in 46c8622 by holding the drivers'
+       output nets instead, and antenna repair with ODB-0373 in r18,
+       fixed in 8a0a045 by releasing those nets first. Open: ``dout1[10]``
+       of ``g_col[4].u_ram_hi`` drives 28.79 fF at ss against the view's
+       27.56 fF (r18 sign-off).
    * - R25
      - The units do not follow the data flow in the logic band, and unit
        regions made global placement diverge (r03, r05).
