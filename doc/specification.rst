@@ -753,8 +753,8 @@ hunter_sync        44,120       82,846       660,394
 
 The synthesized netlist of r13 has 66,953 cells of 437,961 um2, which the
 locked cell ceiling (76,000) binds. The clock tree, timing repair and
-antenna diodes come on top of the placed count: the release run r15
-(commit 6a933ee) ends with 89,574 standard cells of 726,483 um2, tap,
+antenna diodes come on top of the placed count: the release run r18
+(commit 8a0a045) ends with 89,055 standard cells of 746,659 um2, tap,
 fill and decap cells aside.
 
 12.1 Reduced cell list
@@ -862,8 +862,10 @@ port. Each port gate must sit beside its pins and its data registers.
 The flow's gate script (flow/scripts/clock_gate_place.tcl) moves only
 the unit gates, so the port gates are left to the placer. The ungated
 clock now also reaches the west and east edges, which adds the wire of
-those two branches to the idle power. The following table lists the
-port registers.
+those two branches to the idle power. In the release run r18 the port
+valids meet setup at ss with 2.038 ns into ``u_igate_fe`` and 3.068 ns
+into ``u_igate_car``, and ``car_valid_q`` reaches ``u_ugate_cp`` with
+3.786 ns (sign-off). The following table lists the port registers.
 
 =================  ===============  ===========  ====================
 Gate               Enable           Pins         Registers
@@ -925,11 +927,33 @@ Other skew                      no target, covered by setup and hold repair
                                 at ss and ff
 ==============================  ==============================================
 
-In the release run r15 no clock pin exceeded 0.5 ns at ss, but 10 of
-7,345 clock pins exceeded 150 ps at tt (185.9 ps, at the ``fft_data``
-registers), and the port registers of ``clk`` spread to 0.742 ns from
-their mean at ss, with the carrier port registers late. Both targets
-are open (signoff/pending).
+After the tree, flow/scripts/clock_balance.tcl splits every clock leaf
+whose sinks span more than 300 um (``HS_LEAF_SPAN_UM``) and gives the
+second half a copy of the leaf's driver. It then moves the branch of
+each late port register above the nearest delay buffer on its path, one
+stage a round, until the register lies within 0.25 ns of the mean at ss
+on estimated wires (``HS_PORT_SKEW_NS``). A move that would take another
+port register more than 0.4 ns early (``HS_PORT_EARLY_NS``) is not
+made. In the release run r18 it split 15 leaves and moved 4 branches,
+and ``fe_valid_q`` stayed 0.509 ns after the mean of 7.214 ns on
+estimated wires (4_1_cts.log).
+
+The following table gives the clock targets as met in the release run
+r18, on sign-off's extraction unless named otherwise.
+
+==============================  ==========================================  ======
+Target                          r18                                         Result
+==============================  ==========================================  ======
+Slew at clock pins, tt          141.5 ps at worst on 7,345 flop clock pins  Pass
+Slew at clock pins, ss          0.221 ns at worst (``make clock_report``,   Pass
+                                flow's SPEF)
+``clk`` port registers, ss      0.622 ns from the mean of 6.552 ns          Open
+                                (``fe_valid_q`` at 7.174 ns, 1 of 94)
+``clk`` port registers, tt, ff  0.384 ns, 0.291 ns                          Pass
+``hclk`` port registers         0.376 ns ss, 0.191 ns tt, 0.122 ns ff       Pass
+==============================  ==========================================  ======
+
+The late ``fe_valid_q`` is open in signoff/pending.
 
 A port register is a flop that captures an input port or drives an
 output port. The first flop of every scan chain takes ``scan_in`` and
@@ -944,13 +968,17 @@ of the port registers.
 The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
 end of the delay line's subtree, reached from the unit gate through the
-wire cuts, so a macro's clock comes later than its capture register's:
-in the release run r15 the macro clock pins arrived at 6.01 to 8.47 ns
-at ss and the capture registers at 5.89 to 6.82 ns, and the half-cycle
-read path kept 0.73 ns (``make sram_slack``). Every SRAM input pin is to
-be driven by a ``buf_12`` placed beside it (sram_pins.tcl), the
-sharpest edge of the reduced list (44 to 51 ps at ss into 12 fF); r15
-ran before the script found the pins and has no such drivers. The kit's
+wire cuts, so a macro's clock comes later than its capture register's.
+In the release run r18 the macro clock pins arrived at 6.557 to 7.946
+ns at ss and the capture registers at 6.261 to 7.311 ns, and the
+half-cycle read path kept 1.311 ns (``make sram_slack`` with sign-off's
+extraction). Every SRAM input pin is driven by a ``buf_12`` placed
+beside it (sram_pins.tcl, 520 in r18), the sharpest edge of the reduced
+list (44 to 51 ps at ss into 12 fF). In r18 the SRAM input slew at ss
+was at most 0.072 ns (sign-off). Each driver's output net is held
+through timing repair, so that repair neither removes the driver nor
+buffers behind it, and is released before antenna repair, which must
+be able to add a diode on it. The kit's
 SRAM tables stop at 0.04 ns of input slew, so the SDCs add a guard band
 of 0.5 ns to the macro's setup checks and 0.2 ns to its hold checks, on
 top of the clock uncertainty.
@@ -1062,10 +1090,11 @@ to met4, and met5 carries nothing but the grid.
 The grid uses met1 rails, met4 straps in the standard-cell area and met5
 straps over the whole core, which are also the block's supply pins. The
 macros' met4 supply pins (vccd1 and vssd1) join the met5 straps. The
-release run r15 gives 45.09 mW at tt in total, of which 15.09 mW is the
-standard cells (internal, switching and leakage) and 30 mW the ten
-macros at 3 mW each. Static drop is expected under 1% against the
-limit of 3%, and is measured after routing.
+release run r18 gives 45.26 mW at tt in total (sign-off), of which
+14.95 mW is the standard cells (8.51 mW clock, 2.04 mW sequential and
+4.40 mW combinational) and 30.31 mW the ten macros, 30 mW of it the
+estimate of 3 mW each. Its static drop is 0.015% (0.27 mV) on each net
+against the limit of 3%, resting on the same estimate.
 
 16.1 Idle power
 ---------------
