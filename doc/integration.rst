@@ -454,16 +454,17 @@ The flow's clock balance after the tree left ``fe_valid_q`` as the only
 port register outside its window, 0.509 ns after the mean on estimated
 wires (r18, 4_1_cts.log). The flow repairs slew to 0.4 ns on its own
 extraction. At sign-off's extraction the 17 pins are 10 repair-buffer
-inputs, 2 antenna diodes, one SRAM driver input and 4 logic pins.
+inputs, 2 antenna diodes, one SRAM driver input and 4 logic and
+register pins.
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
 was tried on a copy of r18's final database. It repaired the 18 slew
 and load pins and moved the clock pin of ``fe_valid_q`` to an earlier
-point of the tree, where it was predicted 0.156 ns after the mean. Its detailed route
-first stopped on two ``RESET_B`` pins without an access point
-(DRT-1231), and after those nets were routed again it ended with 192
-violations (179 shorts, 13 spacing). The round is therefore not part of
-``make signoff``, and r18's figures above stand.
+point of the tree, where it was predicted 0.156 ns after the mean. Its
+detailed route first stopped on two ``RESET_B`` pins without an access
+point (DRT-1231), and after those nets were routed again it ended with
+192 violations (179 shorts, 13 spacing). The round is therefore not
+part of ``make signoff``, and r18's figures above stand.
 
 r18's sign-off ran with the bench of commit 8a0a045 and left mutants 12,
 33 and 110 alive as well. The bench of commits 972b1de and e9218b5
