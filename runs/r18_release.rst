@@ -13,8 +13,9 @@ registers moved above a balancing buffer), the SRAM input drivers, a
 0.4 ns slew target once the tree is built, a 0.1 ns hold margin, and a
 setup false path from ``scan_in`` in the functional SDC. Its verdict was
 SIGNOFF FAIL, for reasons of bookkeeping only: slack passed everywhere,
-so the pending row for slack had nothing left to excuse, the committed
-views were still r15's, and the record compared with r15. Clocks and
+so the pending row for slack had nothing left to excuse, the views were
+built beside the sign-off run and were not there when 'rebuilt' looked
+for them, and the record compared with r15. Clocks and
 electrical stayed open on one port register and 18 pins.
 
 1. Runs
@@ -139,7 +140,7 @@ antenna
 drc, lvs     pass
 power, ir    pass    45.26 mW at tt (macros at the 3 mW estimate), drop
                      0.015%
-rebuilt      fail    committed views were r15's
+rebuilt      fail    build/views not yet written when the check ran
 record       fail    against r15's csv (cell area, exceptions, setup)
 others       pass    placement, macros, grid, sdc, constrained,
                      exceptions, corners, parasitics, structure, goals
@@ -164,8 +165,9 @@ and the scan-path hold misses are gone with the larger hold margin.
 ``fe_valid_q`` sits near the middle of the logic band, where the placer
 drew it towards its loads, about 1 mm from the root of the ungated
 register subtree, which reaches it through four wire-cut stages. The
-clock balance after the tree saw it within 0.25 ns of the mean on
-estimated wires. The 17 slew pins are long data nets and antenna diodes
+clock balance after the tree left it at +0.509 ns on estimated wires,
+the one port register outside its window, since no balancing buffer
+lies on its own branch. The 17 slew pins are long data nets and antenna diodes
 that repair at global route left at or below 0.4 ns on estimated wires.
 Routed and extracted by sign-off, they reach up to 0.577 ns (the flow's
 own extraction gives 0.53 ns for the worst).
