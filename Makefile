@@ -102,7 +102,8 @@ cell_list_cost:
 # The sign-off command and the project's checks run side by side, every
 # step runs, and the target fails when any of them failed. The views come
 # first, since the sign-off compares the committed ones with them.
-OWN_CHECKS := assertions scan_shift scan_capture xcheck xcheck_final cell_list utilization gated_flops idle_power
+OWN_CHECKS := assertions scan_shift scan_capture xcheck xcheck_final cell_list utilization gated_flops idle_power \
+              exception_reasons
 
 signoff: final
 	$(MAKE) views

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # checks.mk
-# Scan shift, scan capture and reset X checks on netlists
+# Scan, reset X and SDC exception reason checks
 # ----------------------------------------------------------------------
 
 FLOW_RESULTS   ?= build/flow/results/sky130hd/hunter_sync/base
@@ -11,7 +11,7 @@ SCAN_REPORT    ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_THREADS   ?= 2
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
-.PHONY: scan_shift scan_capture xcheck
+.PHONY: scan_shift scan_capture xcheck exception_reasons
 
 # Give SCAN_REPORT= to shift a netlist without its stitch report
 scan_shift:
@@ -23,3 +23,6 @@ scan_capture:
 
 xcheck:
 	tests/xcheck/xcheck.sh $(XCHECK_NETLIST) build/checks/xcheck
+
+exception_reasons:
+	python3 tests/sdc/exception_reasons.py $(wildcard constraints/*.sdc)

@@ -144,3 +144,4 @@ cannot run.
 | `make idle_power` | Idle over full-load standard-cell power from the workload's two windows, at most 15% (tests/power) |
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
 | `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
+| `make exception_reasons` | A comment of three words or more right above every exception in constraints/ (tests/sdc) |
