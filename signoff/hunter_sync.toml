@@ -130,3 +130,58 @@ reason = "read data held in the core while the acknowledge level stands; the sla
 scheme = "qualified"
 from   = ["u_ahb_slave.acc_addr", "u_ahb_slave.acc_wdata", "u_ahb_slave.acc_write"]
 reason = "access held in the slave while the request level stands; the core takes it after the synchronized request"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+# Builds damage the copied build in place by paths relative to the
+# copy's root, so the real build folder behind the link is never written.
+[[fault]]
+name    = "withdrawn_cell"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/withdrawn_cell.tcl"
+command = "make cell_list"
+says    = "instances outside the reduced list (sky130_fd_sc_hd__buf_16)"
+needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb"]
+
+[[fault]]
+name    = "ungated_unit"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/ungated_unit.tcl"
+command = "make gated_flops"
+says    = "FAIL  gated_flops:"
+needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb"]
+
+[[fault]]
+name    = "open_unit_gate"
+build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/open_unit_gate.tcl"
+command = "make idle_power POWER_THREADS=2"
+says    = "FAIL  idle_power:"
+needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb",
+           "build/flow/results/sky130hd/hunter_sync/base/6_final.spef"]
+
+[[fault]]
+name    = "cut_scan_chain"
+build   = "python3 tests/faults/cut_scan_chain.py"
+command = "make scan_shift"
+says    = "chain 3: broken"
+needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.v"]
+
+[[fault]]
+name  = "car_input_budget"
+patch = "tests/faults/car_input_budget.patch"
+fails = "sdc:input_delay/func"
+
+[[fault]]
+name  = "exception_reason"
+patch = "tests/faults/exception_reason.patch"
+fails = "exceptions:reasons"
+
+[[fault]]
+name  = "reset_exception_reasons"
+patch = "tests/faults/reset_exception_reasons.patch"
+fails = "exceptions:reasons"
+
+[[fault]]
+name    = "exception_reason_own"
+patch   = "tests/faults/exception_reason.patch"
+command = "make exception_reasons"
+says    = "no reason  constraints/hunter_sync_func.sdc:"

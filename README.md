@@ -145,3 +145,10 @@ cannot run.
 | `make assertions` | The bench with the RTL's assertions on, every run (tests/assertions) |
 | `make ahb_reset` | Unit test of the AHB slave around both resets, with crossing delays (tests/ahb_reset) |
 | `make exception_reasons` | A comment of three words or more right above every exception in constraints/ (tests/sdc) |
+
+Deliberate faults lie in tests/faults, each with a [[fault]] entry in
+signoff/hunter_sync.toml. The sign-off command plants every one in a
+copy of the project and its build and requires the check or target that
+the entry names to fail there and pass on the clean copy. They cover a
+withdrawn cell, a bypassed and an opened unit clock gate, a cut scan
+chain, a dropped input budget and removed exception reasons.
