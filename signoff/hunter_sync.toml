@@ -146,14 +146,14 @@ needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb"]
 [[fault]]
 name    = "ungated_unit"
 build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/ungated_unit.tcl"
-command = "make gated_flops"
+command = "make -s gated_flops"
 says    = "FAIL  gated_flops:"
 needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb"]
 
 [[fault]]
 name    = "open_unit_gate"
 build   = "openroad -no_init -no_splash -threads 1 -exit tests/faults/open_unit_gate.tcl"
-command = "make idle_power POWER_THREADS=2"
+command = "make -s idle_power POWER_THREADS=2"
 says    = "FAIL  idle_power:"
 needs   = ["build/flow/results/sky130hd/hunter_sync/base/6_final.odb",
            "build/flow/results/sky130hd/hunter_sync/base/6_final.spef"]
@@ -170,6 +170,8 @@ name  = "car_input_budget"
 patch = "tests/faults/car_input_budget.patch"
 fails = "sdc:input_delay/func"
 
+# The reasons item passes this fault, so exception_reason_own below
+# stands in for it (signoff/pending).
 [[fault]]
 name  = "exception_reason"
 patch = "tests/faults/exception_reason.patch"
