@@ -20,10 +20,11 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 ## Status
 
 Release 1.0 is **not signed off**. The release candidate is the final
-database of r18 and r19, two fresh clones built to GDS from an empty
-build folder that gave identical databases (runs/r18_release.rst). The
-sign-off command passes every check on it but two, which stay open in
-signoff/pending with their figures:
+database of r18 and r19, two fresh clones of commit 8a0a045 built to GDS
+from an empty build folder, which gave identical databases
+(runs/r18_release.rst). r19's whole sign-off run with `--record`
+(runs/r19_record.rst) ended SIGNOFF OPEN: 28 checks passed, and two
+stay open in signoff/pending with their figures:
 
 - clocks: one port register, `fe_valid_q`, arrives 0.622 ns after the
   mean `clk` arrival at ss (limit 0.5 ns, 1 of 94 port registers);
@@ -34,7 +35,11 @@ A repair round on the routed database (`make eco`) repairs the 18 pins
 and moves the late register's clock pin, but its detailed route did not
 close (192 violations), so it is not part of `make signoff`. Setup and hold pass in both modes at every
 corner, and every own check passes. `signoff run --release` requires
-nothing open, so release 1.0 is not recorded (RELEASE.md). The table
+nothing open, so release 1.0 is not recorded (RELEASE.md). Seven of
+the eight faults of the sign-off configuration were caught on r18
+(runs/r18_faults.rst); sign-off's exception-reason check misses the
+eighth, which is a 'tool:' row in signoff/pending, and the own check
+`make exception_reasons` stands in for it. The table
 gives the targets against the measured results, each with its run
 (runs/) and commit.
 
@@ -44,7 +49,7 @@ gives the targets against the measured results, each with its run
 | Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r18 sign-off bench, 8a0a045 |
 | Pilot latency | at most 26 cycles | 18 | r18 sign-off bench, 8a0a045 |
 | Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r18 sign-off, 8a0a045 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | mutant run of commit f0e01ff |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r19 sign-off, bc40187 |
 | Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.332 ns (func), +0.371 ns (shift) | r18 sign-off, 8a0a045 |
 | Hold at ff 1.95 V -40 C | not negative | +0.045 ns (func and shift) | r18 sign-off, 8a0a045 |
 | Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r18 sign-off, 8a0a045 |
@@ -72,7 +77,7 @@ checks. The units do not follow the planned data-flow order in the logic
 band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
 (runs/r12, the third failed attempt). Known weaknesses: mutants 2, 14,
-106 and 109 survive the mutant run of commit f0e01ff (`make mutants`).
+106 and 109 survive r19's sign-off run (`make mutants` lists them).
 Mutant 14 is equivalent, and the other three show only after about 256
 tracking spans or after a register write whose result the specification
 leaves undefined (specification 17.1). The bench's runs take about 100
