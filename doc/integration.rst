@@ -30,16 +30,13 @@ inputs 8a0a045 does not change. A second clean clone of 8a0a045 (r19)
 gave the same 3_place, 4_cts, 5_1_grt and 5_route databases, bit for
 bit (same SHA-1).
 
-The sign-off run of r18 (``make -k -j 2 signoff_run own_checks
-NUM_CORES=8``) ended SIGNOFF FAIL with 26 checks passed and clocks and
-electrical open (section 9). Its three failed checks concern the records
-and not the block. The slack check failed only because the pending row
-for slack had nothing left to excuse. Setup passes with 0.332 ns at ss
-in the functional mode (0.371 ns in shift), and hold with 0.045 ns at ff
-in both modes (0.311 ns at ss). The rebuilt check found no views of r18 in the build folder, and
-the views in the repository were still r15's. The record check compared
-r18 with r15's figures in runs/signoff.csv. The nine checks of ``make
-own_checks`` all passed. Every measured figure below names its run.
+The whole sign-off run of r19 with ``--record`` (runs/r19_record.rst)
+ended SIGNOFF OPEN: 28 checks passed, and clocks and electrical stay
+open (section 9). Setup passes with 0.332 ns at ss in the functional
+mode (0.371 ns in shift), and hold with 0.045 ns at ff in both modes
+(0.311 ns at ss). Every own check passed on r18 and r19. The earlier
+sign-off run of r18 had ended SIGNOFF FAIL for its records only
+(runs/r18_release.rst). Every measured figure below names its run.
 
 1.1 Views
 ---------

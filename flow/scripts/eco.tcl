@@ -247,6 +247,25 @@ utl::info FLW 965 "$eco_moved port registers moved to an earlier clock leaf"
 # zero only, because buffers on the reset nets left two RESET_B pins
 # without router access in the first try.
 set_max_transition $::env(ECO_MAX_SLEW_NS) [current_design]
+
+# Reset nets and their drivers stay as routed. Some RESET_B pins have no
+# access point once their net is unrouted, and the router then stops
+# (DRT-1231) or leaves shorts behind.
+set reset_nets 0
+foreach net [$eco_block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+      $net setDoNotTouch 1
+      set driver [eco_driver $net]
+      if {$driver ne ""} {
+        [$driver getInst] setDoNotTouch 1
+      }
+      incr reset_nets
+      break
+    }
+  }
+}
+utl::info FLW 967 "$reset_nets reset nets held"
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
