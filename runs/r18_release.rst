@@ -1,6 +1,6 @@
 .. ======================================================================
 .. r18_release.rst
-.. Release runs r17 to r19 and the routed-database round
+.. Release runs r17 and r18 and the routed-database round
 .. ======================================================================
 
 r18: release run
@@ -173,11 +173,37 @@ Routed and extracted by sign-off, they reach up to 0.577 ns (the flow's
 own extraction gives 0.53 ns for the worst).
 
 A repair round on the routed database (``make eco``, flow/scripts/
-eco.tcl) was run on a copy of r18's database, four times. It repairs
-the 18 pins against sign-off's extraction (13 buffers, 13 resized
-cells) and moves the clock pin of ``fe_valid_q`` to an ungated leaf 476
-um away (predicted +0.156 ns from the mean). Its detailed route first
-stopped on two ``RESET_B`` pins without an access point (DRT-1231). With
-those nets routed again, it stayed at 192 violations (179 shorts, 13
-spacing) from the sixth iteration on. The round is therefore not part
-of ``make signoff``, and both items stay open.
+eco.tcl) was run on a copy of r18's database seven times, each try
+after the cause of the last stop:
+
+=====  =============================================================
+Try    Outcome
+=====  =============================================================
+1      Stopped in the port-register step: an escaped bus name was
+       looked up in the database by its STA form.
+2      No ungated leaf within 300 um of ``fe_valid_q`` (99.56% of the
+       flops are gated, so the ungated subtree has few leaves), and
+       ``detailed_route`` refused the old layer options (DRT-0509).
+3      Still no candidate within 1,500 um, since the tree's own
+       buffers were not yet taps. The detailed route stopped on two
+       ``RESET_B`` pins without an access point (DRT-1231).
+4      With the buffers as taps, the choice fell on a point in the
+       balancing chain behind 11 new stages. Stopped by hand; a stage
+       now costs 0.03 ns in the choice.
+5      Clock pin moved to an ungated leaf 476 um away (predicted
+       +0.156 ns); 13 buffers, 13 resized cells and 2 hold buffers.
+       DRT-1231 on the same two pins.
+6      Hold repaired to zero only (no hold buffer), and the nets of
+       pins that stop the router unrouted and routed again. The route
+       stayed at 192 violations (179 shorts, 13 spacing) from the
+       sixth iteration on.
+7      Reset nets and their drivers held as routed. DRT-1231 on the
+       same two pins, which no change had touched, and then 185
+       violations (178 shorts, 7 spacing) that no later iteration
+       removed.
+=====  =============================================================
+
+The round is therefore not part of ``make signoff``, and both items
+stay open. The two ``RESET_B`` pins are among the four pins for which
+the router finds no access point in r18's own detailed route as well,
+where they did not stop it.
