@@ -319,6 +319,7 @@ foreach net [lsort -unique $eco_clock_nets] {
 }
 utl::info FLW 961 "$rerouted nets unrouted for rerouting"
 global_route -end_incremental
+
 # Detailed routing
 # The router can stop on a pin it no longer reaches (DRT-1231) among the
 # rerouted nets. Those pins' nets are then unrouted as well and routed
@@ -352,39 +353,18 @@ if {[catch {eco_detailed_route} message]} {
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  # Detailed routing
-# The router can stop on a pin it no longer reaches (DRT-1231) among the
-# rerouted nets. Those pins' nets are then unrouted as well and routed
-# again, once.
-proc eco_detailed_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-}
-if {[catch {eco_detailed_route} message]} {
-  set log [open $::env(LOG_DIR)/6_0_eco.log]
-  set blocked {}
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name]} {
-      lappend blocked $name
-    }
-  }
-  close $log
-  if {[llength $blocked] == 0} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach name [lsort -unique $blocked] {
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    utl::info FLW 966 "$name: net [$net getName] routed again after DRT-1231"
-  }
-  global_route -end_incremental
   eco_detailed_route
-}
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
+
+# A round that leaves router violations writes nothing
+set report [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if {$violations > 0} {
+  utl::error FLW 968 "$violations router violations left, see 6_eco_drc.rpt; no database written"
+}
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
