@@ -77,6 +77,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
+# Capacitance repair aims 15% below each pin's limit: in r18 and r19 the
+# SRAM output dout1[10] of g_col[4].u_ram_hi, within its 27.56 fF on the
+# global-route estimate, drove 28.79 fF (+4.5%) on sign-off's extraction.
+export CAP_MARGIN          = 15
 
 # ----------------------------------------------------------------------
 # Routing layers

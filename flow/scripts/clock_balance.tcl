@@ -3,6 +3,7 @@
 # Clock leaf splits and port-register latency
 # ----------------------------------------------------------------------
 
+source [file join [file dirname [info script]] port_clock.tcl]
 set balance_block [ord::get_db_block]
 set balance_dbu   [$balance_block getDbUnitsPerMicron]
 
@@ -19,15 +20,6 @@ proc balance_clock_loads {net} {
     lappend loads $iterm
   }
   return $loads
-}
-
-proc balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc balance_centre {iterms} {
@@ -143,7 +135,7 @@ proc balance_path {iterm} {
     if {$net eq "NULL"} {
       break
     }
-    set driver [balance_driver $net]
+    set driver [port_clock_driver $net]
     if {$driver eq ""} {
       break
     }
@@ -160,12 +152,15 @@ proc balance_path {iterm} {
   return $path
 }
 
-proc balance_mean {pins} {
-  set sum 0.0
+proc balance_outside {pins mean} {
+  set outside 0
   foreach pin $pins {
-    set sum [expr {$sum + [balance_arrival $pin]}]
+    set offset [expr {[balance_arrival $pin] - $mean}]
+    if {$offset > $::env(HS_PORT_SKEW_NS) || $offset < -$::env(HS_PORT_EARLY_NS)} {
+      incr outside
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  return $outside
 }
 
 proc balance_spread {pins mean} {
@@ -179,26 +174,10 @@ proc balance_spread {pins mean} {
   }
 }
 
-set clock_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk" && [get_property $pin is_clock]
-      && ![balance_is_gate [get_cells -of_objects $pin]]} {
-    lappend clock_pins $pin
-  }
-}
-
+set clock_pins [port_clock_register_pins]
 set port_registers {}
-set inputs [get_ports {fe_data* fe_valid car_data* car_index* car_valid}]
-foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-set outputs [get_ports {fft_data* fft_valid fft_symbol_start fft_mode*}]
-foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100] {
-  set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-  if {$cell ne ""} {
-    dict set port_registers [get_full_name $cell] 1
-  }
+foreach name [port_clock_registers] {
+  dict set port_registers $name 1
 }
 
 set port_clock_pins {}
@@ -208,7 +187,7 @@ foreach name [dict keys $port_registers] {
     lappend port_clock_pins $pin
   }
 }
-set mean [balance_mean $clock_pins]
+set mean [port_clock_mean $clock_pins]
 set late_limit  [expr {$mean + $::env(HS_PORT_SKEW_NS)}]
 set early_limit [expr {$mean - $::env(HS_PORT_EARLY_NS)}]
 puts [format "Port registers: %d, clock arrival mean %.3f ns at %d registers, window %.3f to %.3f ns" \
@@ -265,8 +244,8 @@ for {set round 0} {$round < 12} {incr round} {
   # The branch moves to the buffer's input net
   dict for {name item} $chosen {
     lassign $item load inst
-    if {[$load getNet] eq "NULL" || [balance_driver [$load getNet]] eq ""
-        || [[balance_driver [$load getNet]] getInst] ne $inst} {
+    if {[$load getNet] eq "NULL" || [port_clock_driver [$load getNet]] eq ""
+        || [[port_clock_driver [$load getNet]] getInst] ne $inst} {
       continue
     }
     set input [[$inst findITerm A] getNet]
@@ -285,14 +264,24 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
 }
 
-set mean [balance_mean $clock_pins]
-set outside 0
-foreach pin $port_clock_pins {
-  set offset [expr {[balance_arrival $pin] - $mean}]
-  if {$offset > $::env(HS_PORT_SKEW_NS) || $offset < -$::env(HS_PORT_EARLY_NS)} {
-    incr outside
-  }
-}
+set mean [port_clock_mean $clock_pins]
+set outside [balance_outside $port_clock_pins $mean]
 puts [format "Port registers: %d branches moved above a delay buffer, %d delay buffers removed, %d registers outside the window, mean %.3f ns" \
   $moved $removed $outside $mean]
+balance_spread $port_clock_pins $mean
+
+# ----------------------------------------------------------------------
+# Port registers without a delay buffer on their path
+# ----------------------------------------------------------------------
+# A register that is late only through wire-cut stages (fe_valid_q in
+# r18 and r19, +0.509 ns here and +0.622 ns at sign-off) has no delay
+# buffer to move above. Its clock pin moves to an earlier tap of the
+# ungated tree (port_clock.tcl), here on estimated wires, so that the
+# detailed router routes the new chain with the rest of the tree. A
+# clkbuf_16 stage driving HS_CLOCK_WIRE_UM takes about 0.19 ns at ss.
+port_clock_move_late portclk $::env(HS_CLOCK_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS)
+estimate_parasitics -placement
+set mean [port_clock_mean $clock_pins]
+set outside [balance_outside $port_clock_pins $mean]
+puts [format "Port registers after the tap moves: %d outside the window, mean %.3f ns" $outside $mean]
 balance_spread $port_clock_pins $mean
