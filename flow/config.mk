@@ -77,10 +77,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
-# Capacitance repair aims 15% below each pin's limit: in r18 and r19 the
-# SRAM output dout1[10] of g_col[4].u_ram_hi, within its 27.56 fF on the
-# global-route estimate, drove 28.79 fF (+4.5%) on sign-off's extraction.
-export CAP_MARGIN          = 15
 
 # ----------------------------------------------------------------------
 # Routing layers
@@ -115,6 +111,13 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MIN_CLK_ROUTING_LAYER  = met3
+# Repair at global routing aims at 0.32 ns of slew and 15% below each
+# capacitance limit (grt_setup.tcl). In r18 and r19, repaired to 0.4 ns
+# and to the limits on global-route parasitics, 17 pins read 0.50 to
+# 0.577 ns on sign-off's extraction (up to 44% more) and the SRAM output
+# dout1[10] of g_col[4].u_ram_hi drove 28.79 fF against its 27.56 fF.
+export HS_GRT_MAX_SLEW_NS     = 0.32
+export HS_GRT_CAP_MARGIN      = 15
 
 # ----------------------------------------------------------------------
 # Detailed routing and finishing

@@ -29,3 +29,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 950 "non-default rules taken off $ndr_nets nets"
+
+# Repair targets of this stage (flow/config.mk gives the reason). The
+# tree stage repairs to the flow SDC's 0.4 ns; with 0.32 ns and a 15%
+# capacitance margin there, r20's tree stage did not finish (the timing
+# graph's incremental levelization during repair_design recursed without
+# end; stopped after 20 minutes at the same net).
+if {[info exists ::env(HS_GRT_MAX_SLEW_NS)]} {
+  set_max_transition $::env(HS_GRT_MAX_SLEW_NS) [current_design]
+  set ::env(CAP_MARGIN) $::env(HS_GRT_CAP_MARGIN)
+  utl::info FLW 951 "repair targets: $::env(HS_GRT_MAX_SLEW_NS) ns of slew, capacitance $::env(HS_GRT_CAP_MARGIN)% below the limits"
+}
