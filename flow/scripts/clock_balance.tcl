@@ -279,8 +279,27 @@ balance_spread $port_clock_pins $mean
 # ungated tree (port_clock.tcl), here on estimated wires, so that the
 # detailed router routes the new chain with the rest of the tree. A
 # clkbuf_16 stage driving HS_CLOCK_WIRE_UM takes about 0.19 ns at ss.
+# The tap's own net grows by the new branch, so a register can land
+# later than the model predicts (r20 placement: +0.400 ns for a predicted
+# +0.196 ns, one stage and 477 um). A second round moves a register that
+# is still late again, with the error of the first as a bias.
+array unset ::port_clock_predicted
 port_clock_move_late portclk $::env(HS_CLOCK_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS)
 estimate_parasitics -placement
+set mean [port_clock_mean $clock_pins]
+set bias 0.0
+foreach name [array names ::port_clock_predicted] {
+  set offset [expr {[balance_arrival [get_pins "$name/CLK"]] - $mean}]
+  if {$offset > $::env(HS_PORT_SKEW_NS)} {
+    set bias [expr {max($bias, $offset - $::port_clock_predicted($name))}]
+  }
+}
+if {$bias > 0.0} {
+  puts [format "Port registers still late after the tap moves: model error %.3f ns, second round" $bias]
+  array unset ::port_clock_predicted
+  port_clock_move_late portclk2 $::env(HS_CLOCK_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS) $bias
+  estimate_parasitics -placement
+}
 set mean [port_clock_mean $clock_pins]
 set outside [balance_outside $port_clock_pins $mean]
 puts [format "Port registers after the tap moves: %d outside the window, mean %.3f ns" $outside $mean]

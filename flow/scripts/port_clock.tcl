@@ -100,7 +100,11 @@ proc port_clock_registers {} {
 #   cut_um    longest wire that one clkbuf_16 stage drives
 #   stage_ns  delay assumed for one stage
 #   reach_um  farthest tap considered
-proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns} {
+#   bias_ns   delay seen beyond the stages in an earlier round
+# The offset predicted for each moved register is left in
+# ::port_clock_predicted, so that a caller can measure the model's error.
+proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}} {
+  global port_clock_predicted
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set reach [expr {$reach_um * $dbu}]
@@ -174,8 +178,8 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns} {
         }
         set arrival [port_clock_arrival $sink]
         set needed [expr {max(0, int(ceil(double($distance) / $cut)) - 1)}]
-        set stages [expr {max($needed, round(($mean - $arrival) / $stage_ns))}]
-        set predicted [expr {$arrival + $stages * $stage_ns}]
+        set stages [expr {max($needed, round(($mean - $arrival - $bias_ns) / $stage_ns))}]
+        set predicted [expr {$arrival + $stages * $stage_ns + $bias_ns}]
         if {$predicted > $mean + $late_ns} {
           continue
         }
@@ -208,6 +212,7 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns} {
     $clock disconnect
     $clock connect $source
     lappend changed $source $net
+    set port_clock_predicted($name) [expr {$predicted - $mean}]
     utl::info FLW 964 [format "%s: %+.3f ns from the clk mean, clock pin moved from %s to %s behind %d stages, %.0f um away, predicted %+.3f ns" \
       $name $offset [$own getName] [$net getName] $stages [expr {$distance / double($dbu)}] [expr {$predicted - $mean}]]
 
