@@ -36,8 +36,9 @@ FLOW_DONT_USE  := $(FLOW_VIEWS)/dont_use.txt
 # timing graph's incremental levelization recursed past the 8 MB default
 # during repair_design and OpenROAD stopped with SIGSEGV (a call that
 # faulted in StaLevelizeObserver::levelChangedBefore under
-# Levelize::visit, read with gdb on a copy of the stage).
-FLOW_ORFS = ulimit -s unlimited && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Levelize::visit, read with gdb on a copy of the stage). Where the hard
+# limit is lower, the stages run with the limit as it is.
+FLOW_ORFS = ulimit -s unlimited 2>/dev/null || true; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) \
   FLOW_BUILD=$(FLOW_BUILD) DESIGN_JSON=$(abspath $(DESIGN_JSON)) NUM_CORES=$(NUM_CORES) \
   LIB_FILES="$(CELL_LIB_KIT)/sky130_fd_sc_hd__tt_025C_1v80.lib $(FLOW_SRAM_LIB)" \
