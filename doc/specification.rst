@@ -936,7 +936,21 @@ on estimated wires (``HS_PORT_SKEW_NS``). A move that would take another
 port register more than 0.4 ns early (``HS_PORT_EARLY_NS``) is not
 made. In the release run r18 it split 15 leaves and moved 4 branches,
 and ``fe_valid_q`` stayed 0.509 ns after the mean of 7.214 ns on
-estimated wires (4_1_cts.log).
+estimated wires (4_1_cts.log), since no delay buffer lay on its path:
+it was late through four wire-cut stages alone.
+
+A port register that is still late and has no clock gate or inverter on
+its path then moves to an earlier tap of the ungated ``clk`` tree
+(flow/scripts/port_clock.tcl): of the tree's leaves and buffers within
+1,500 um, the one whose arrival plus 0.19 ns for each new clkbuf_16
+stage lands nearest the mean, with fewer stages and shorter wires
+preferred, gets a chain of clkbuf_16 stages at most 250 um apart to the
+register, and the wire-cut buffers left without loads are removed. The
+tap's net grows by the new branch, so the register can land later than
+predicted; a register still late then moves once more, with the first
+round's error as a bias. On r20's placement (a build stopped in the
+tree stage, runs/r21_release.rst) ``fe_valid_q`` went from +0.514 ns to
++0.400 ns (predicted +0.196 ns) and then into the window.
 
 The following table gives the clock targets as met in the release run
 r18, on sign-off's extraction unless named otherwise.

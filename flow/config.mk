@@ -111,12 +111,16 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/grt_setup.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MIN_CLK_ROUTING_LAYER  = met3
-# Repair at global routing aims at 0.32 ns of slew and 15% below each
+# Repair at global routing aims at 0.36 ns of slew and 15% below each
 # capacitance limit (grt_setup.tcl). In r18 and r19, repaired to 0.4 ns
 # and to the limits on global-route parasitics, 17 pins read 0.50 to
 # 0.577 ns on sign-off's extraction (up to 44% more) and the SRAM output
 # dout1[10] of g_col[4].u_ram_hi drove 28.79 fF against its 27.56 fF.
-export HS_GRT_MAX_SLEW_NS     = 0.32
+# At 0.32 ns, repair_design did not finish in the tree stage (r20) nor at
+# global routing (r21, and r20's placement): the timing graph's
+# incremental levelization recursed without end after 11,000 to 15,000
+# drivers. 0.36 ns passed on the same database (runs/r21_release.rst).
+export HS_GRT_MAX_SLEW_NS     = 0.36
 export HS_GRT_CAP_MARGIN      = 15
 
 # ----------------------------------------------------------------------

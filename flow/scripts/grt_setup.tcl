@@ -31,10 +31,9 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 950 "non-default rules taken off $ndr_nets nets"
 
 # Repair targets of this stage (flow/config.mk gives the reason). The
-# tree stage repairs to the flow SDC's 0.4 ns; with 0.32 ns and a 15%
-# capacitance margin there, r20's tree stage did not finish (the timing
-# graph's incremental levelization during repair_design recursed without
-# end; stopped after 20 minutes at the same net).
+# tree stage repairs to the flow SDC's 0.4 ns: with 0.32 ns there,
+# repair_design did not finish in r20 (incremental levelization without
+# end, after a SIGSEGV at the 8 MB stack limit).
 if {[info exists ::env(HS_GRT_MAX_SLEW_NS)]} {
   set_max_transition $::env(HS_GRT_MAX_SLEW_NS) [current_design]
   set ::env(CAP_MARGIN) $::env(HS_GRT_CAP_MARGIN)
