@@ -20,23 +20,18 @@ and ``hclk`` for the AHB-Lite port, and one supply domain (VDD and VSS).
 Ports and registers are defined in doc/interface.rst and the function in
 doc/specification.rst.
 
-The block is not signed off. The last release run, r18, built commit
-46c8622 from a clean clone and an empty build folder with ``make final
-NUM_CORES=12``. Global route of that build stopped on an antenna diode
-for an SRAM input net held as dont_touch (ODB-0373). Commit 8a0a045 releases
-those nets before antenna repair, and r18 went on from global route at
-8a0a045, while the stages before it kept 46c8622's databases, whose flow
-inputs 8a0a045 does not change. A second clean clone of 8a0a045 (r19)
-gave the same 3_place, 4_cts, 5_1_grt and 5_route databases, bit for
-bit (same SHA-1).
-
-The whole sign-off run of r19 with ``--record`` (runs/r19_record.rst)
-ended SIGNOFF OPEN: 28 checks passed, and clocks and electrical stay
-open (section 9). Setup passes with 0.332 ns at ss in the functional
-mode (0.371 ns in shift), and hold with 0.045 ns at ff in both modes
-(0.311 ns at ss). Every own check passed on r18 and r19. The earlier
-sign-off run of r18 had ended SIGNOFF FAIL for its records only
-(runs/r18_release.rst). Every measured figure below names its run.
+The block is not signed off. The last release run, r21, built the block
+from a clean clone and an empty build folder (runs/r21_release.rst:
+commit d0c75e2 up to placement, 8d1fc25 for the tree stage, global
+routing with ``HS_GRT_MAX_SLEW_NS=0.36``, the default from 0b50002). In
+its sign-off run setup passes with 0.244 ns at ss in the functional mode
+(0.436 ns in shift), and hold with 0.048 ns at ff in both modes; clocks
+passes once its emptied pending row is removed, and electrical stays
+open on three pins just over 0.5 ns (section 9). Every own check passed
+on r21. The views and figures below that name r18 or r19 are from the
+earlier release candidate (runs/r18_release.rst, runs/r19_record.rst);
+the committed LEF and Liberty models are r21's. Every measured figure
+below names its run.
 
 1.1 Views
 ---------
@@ -426,20 +421,17 @@ clock-to-``dout1`` delay grew to 3.47 times its derated value (r18,
 9. Open items
 =============
 
-The following table lists every item still open after r18. The first
-three are the clocks and electrical entries of signoff/pending, and
-the rest come from the README and the specification.
+The following table lists every item still open after r21. The first
+is the electrical entry of signoff/pending, and the rest come from the
+README and the specification.
 
 ====================================  ==================================================  ===================
 Item                                  Figure                                              Run
 ====================================  ==================================================  ===================
-Port-register skew, clk, ss           ``fe_valid_q`` 0.622 ns after the mean (7.174       r18 sign-off
-                                      against 6.552 ns), limit 0.5 ns, 1 of 94 over.
-                                      0.384 ns at tt and 0.291 ns at ff pass.
-Data slew, ss                         17 pins over 0.5 ns, worst ``place48251/A``         r18 sign-off
-                                      0.577 ns, the others up to 0.534 ns, none at tt
-SRAM output load, ss                  ``dout1[10]`` of ``g_col[4].u_ram_hi`` drives       r18 sign-off
-                                      28.79 fF against the view's 27.56 fF
+Data and clock-input slew, ss         3 pins over 0.5 ns by at most 0.8 ps:               r21 sign-off
+                                      ``clkbuf_0_clk_gi/A`` 0.5008 ns,
+                                      ``ANTENNA_237/DIODE`` 0.5007 ns,
+                                      ``wire53655/A`` 0.5005 ns; none at tt
 Unit placement order                  Units off the planned data-flow order. With         r12
                                       regions only registers join them and the wire
                                       length doubles.
@@ -447,21 +439,19 @@ Surviving mutants                     2, 14, 106 and 109 (14 equivalent, the oth
                                       beyond a short test or the specification)           commit f0e01ff
 ====================================  ==================================================  ===================
 
-The flow's clock balance after the tree left ``fe_valid_q`` as the only
-port register outside its window, 0.509 ns after the mean on estimated
-wires (r18, 4_1_cts.log). The flow repairs slew to 0.4 ns on its own
-extraction. At sign-off's extraction the 17 pins are 10 repair-buffer
-inputs, 2 antenna diodes, one SRAM driver input and 4 logic and
-register pins.
+r18 left ``fe_valid_q`` 0.622 ns after the mean ``clk`` arrival, 17 pins
+over 0.5 ns (worst 0.577 ns) and one SRAM output over its capacitance
+limit. r21 moves a port register that is late through wire-cut stages
+alone to an earlier tap of the tree in the tree stage, and repairs at
+global routing to 0.36 ns and 15% below each capacitance limit: its
+worst port register is 0.377 ns from the mean, capacitance passes, and
+three pins remain just over the slew limit (runs/r21_release.rst).
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
-was tried on a copy of r18's final database. It repaired the 18 slew
-and load pins and moved the clock pin of ``fe_valid_q`` to an earlier
-point of the tree, where it was predicted 0.156 ns after the mean. Its
-detailed route first stopped on two ``RESET_B`` pins without an access
-point (DRT-1231), and after those nets were routed again it ended with
-192 violations (179 shorts, 13 spacing). The round is therefore not
-part of ``make signoff``, and r18's figures above stand.
+was tried on a copy of r18's final database. Its detailed route first
+stopped on two ``RESET_B`` pins without an access point (DRT-1231), and
+after those nets were routed again it ended with 185 to 192 violations.
+The round is therefore not part of ``make signoff``.
 
 r18's sign-off ran with the bench of commit 8a0a045 and left mutants 12,
 33 and 110 alive as well. The bench of commits 972b1de and e9218b5

@@ -37,9 +37,11 @@ r16    b2b691a   synthesis       -           -       -         -          -     
 r17    8890f54   clock tree      stopped     -       -         -          -         -           drivers' nets dont_touch
 r18    8a0a045   sign-off        +0.332      0.00    +0.045    0          0         3.592       release candidate
 r19    8a0a045   sign-off        +0.332      0.00    +0.045    0          0         3.592       repeats r18, recorded
+r20    1fd0ce6   clock tree      stopped     -       -         -          -         -           levelization fault
+r21    8d1fc25   sign-off        +0.244      0.00    +0.048    0          0         -           release candidate
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18 and r19 is sign-off's, with extracted parasitics
+Slack of r10, r15, r18, r19 and r21 is sign-off's, with extracted parasitics
 at every corner. r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
 reads. runs/signoff.csv holds r19's main figures as ``signoff run

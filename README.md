@@ -12,7 +12,7 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release run r18 (grey:
+The picture shows the routed design of the release run r21 (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
@@ -20,28 +20,31 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 ## Status
 
 Release 1.0 is **not signed off**. The release candidate is the final
-database of r18 and r19, two fresh clones of commit 8a0a045 built to GDS
-from an empty build folder, which gave identical databases
-(runs/r18_release.rst). r19's whole sign-off run with `--record`
-(runs/r19_record.rst) ended SIGNOFF OPEN: 28 checks passed, and two
-stay open in signoff/pending with their figures:
+database of r21, a fresh clone built to GDS from an empty build folder
+(runs/r21_release.rst: commit d0c75e2 up to placement, 8d1fc25 for the
+tree stage, and global routing again with `HS_GRT_MAX_SLEW_NS=0.36`,
+which commit 0b50002 makes the default). Its whole sign-off run with
+`--record` had not ended when this was written (runs/r21_release.rst
+lists the checks that had); of those, one item stays open in
+signoff/pending:
 
-- clocks: one port register, `fe_valid_q`, arrives 0.622 ns after the
-  mean `clk` arrival at ss (limit 0.5 ns, 1 of 94 port registers);
-- electrical: 17 pins over 0.5 ns of slew at ss (worst 0.577 ns), and
-  one SRAM output at 28.79 fF against its view's 27.56 fF.
+- electrical: 3 pins over 0.5 ns of slew at ss, by at most 0.8 ps
+  (`clkbuf_0_clk_gi/A` 0.5008 ns, `ANTENNA_237/DIODE` 0.5007 ns,
+  `wire53655/A` 0.5005 ns); capacitance passes.
 
-A repair round on the routed database (`make eco`) repairs the 18 pins
-and moves the late register's clock pin, but its detailed route did not
-close (192 violations), so it is not part of `make signoff`. Setup and hold pass in both modes at every
+Against r18 and r19, the late port register is fixed in the tree stage
+(flow/scripts/port_clock.tcl): the worst port register is now 0.377 ns
+from the mean (limit 0.5 ns), and clocks passes once its pending row is
+removed (`--only clocks,electrical` on r21's database with the present
+signoff/pending). The slew pins fell from 17 (worst 0.577 ns) to 3 with
+repair at global routing aimed at 0.36 ns; 0.32 ns made OpenROAD's
+repair_design run without end. Setup and hold pass in both modes at every
 corner, and every own check passes. `signoff run --release` requires
-nothing open, so release 1.0 is not recorded (RELEASE.md). Seven of
-the eight faults of the sign-off configuration were caught on r18
-(runs/r18_faults.rst); sign-off's exception-reason check misses the
-eighth, which is a 'tool:' row in signoff/pending, and the own check
-`make exception_reasons` stands in for it. The table
-gives the targets against the measured results, each with its run
-(runs/) and commit.
+nothing open, so release 1.0 is not recorded (RELEASE.md). Sign-off's
+exception-reason check misses the fault `exception_reason` on r21 as on
+r18, which is a 'tool:' row in signoff/pending, and the own check
+`make exception_reasons` stands in for it. The table gives the targets
+against the measured results, each with its run (runs/) and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,22 +53,22 @@ gives the targets against the measured results, each with its run
 | Pilot latency | at most 26 cycles | 18 | r18 sign-off bench, 8a0a045 |
 | Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r18 sign-off, 8a0a045 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r19 sign-off, bc40187 |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.332 ns (func), +0.371 ns (shift) | r18 sign-off, 8a0a045 |
-| Hold at ff 1.95 V -40 C | not negative | +0.045 ns (func and shift) | r18 sign-off, 8a0a045 |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.244 ns (func), +0.436 ns (shift) | r21 sign-off, 8d1fc25 |
+| Hold at ff 1.95 V -40 C | not negative | +0.048 ns (func and shift) | r21 sign-off, 8d1fc25 |
 | Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r18 sign-off, 8a0a045 |
 | Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r18 sign-off, 8a0a045 |
 | Power at tt | none | 45.26 mW (14.95 mW cells, 30.31 mW macros at the estimate) | r18 sign-off, 8a0a045 |
-| Idle standard-cell power | at most 15% of full load | 12.53% (1.879 of 14.991 mW, tt) | r18 `make idle_power`, 8a0a045 |
-| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | r18 `make gated_flops`, 8a0a045 |
-| Cells outside the reduced list | 0 | 0 | r18 `make cell_list`, 8a0a045 |
-| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.39% placed | r18 `make utilization`, 8a0a045 |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r18 `make scan_shift`, 8a0a045 |
-| Scan capture | no unknown, no SRAM access in test mode | none | r18 `make scan_capture`, 8a0a045 |
-| Control outputs after reset | never unknown | known from reset on, both netlists | r18 `make xcheck`, `xcheck_final`, 8a0a045 |
-| Clock slew at tt | at most 150 ps | 141.5 ps | r18 sign-off, 8a0a045 |
-| Port register skew | within 0.5 ns of the mean | 0.622 ns at ss (1 of 94) | r18 sign-off, open |
-| Slew at ss | at most 0.5 ns | 17 pins, worst 0.577 ns | r18 sign-off, open |
-| Capacitance | Liberty's limits | SRAM `dout1[10]` 28.79 fF against 27.56 fF | r18 sign-off, open |
+| Idle standard-cell power | at most 15% of full load | 12.62% (1.916 of 15.180 mW, tt) | r21 `make idle_power`, 8d1fc25 |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | r21 `make gated_flops`, 8d1fc25 |
+| Cells outside the reduced list | 0 | 0 | r21 `make cell_list`, 8d1fc25 |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.63% placed | r21 `make utilization`, 8d1fc25 |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r21 `make scan_shift`, 8d1fc25 |
+| Scan capture | no unknown, no SRAM access in test mode | none | r21 `make scan_capture`, 8d1fc25 |
+| Control outputs after reset | never unknown | known from reset on, both netlists | r21 `make xcheck`, `xcheck_final`, 8d1fc25 |
+| Clock slew at tt | at most 150 ps | 132.1 ps | r21 sign-off (clocks), 8d1fc25 |
+| Port register skew | within 0.5 ns of the mean | 0.377 ns | r21 sign-off (clocks), 8d1fc25 |
+| Slew at ss | at most 0.5 ns | 3 pins, worst 0.5008 ns | r21 sign-off, open, 8d1fc25 |
+| Capacitance | Liberty's limits | within every limit | r21 sign-off (electrical), 8d1fc25 |
 | Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | r18 sign-off, 8a0a045 |
 | SRAM read margin at ss | none (estimate) | 1.311 ns; the macro may be 3.47 times slower | r18 `make sram_margin` (runs/r18_reports.rst) |
 | CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
@@ -126,7 +129,7 @@ floorplan and scan targets (flow/scripts/check_floorplan.tcl).
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command and every check of the project's own |
-| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not closed: runs/r18_release.rst) |
+| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not closed on r18: runs/r18_release.rst; not used for r21) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |
