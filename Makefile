@@ -19,7 +19,7 @@ include flow/reports.mk
 include tests/assertions.mk
 include tests/ahb_reset.mk
 
-.PHONY: all ci bench mutants coverage early model cases cases_check image unit_cells cell_list_cost signoff signoff_run own_checks xcheck_final image_final
+.PHONY: all ci ci_function ci_flow function bench mutants coverage early model cases cases_check image unit_cells cell_list_cost signoff signoff_run own_checks xcheck_final image_final
 
 all: detail_place
 
@@ -50,6 +50,9 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/coverage
 
+function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(SIGNOFF_OUT)/function
+
 # ----------------------------------------------------------------------
 # Constraints and taps on the placed database
 # ----------------------------------------------------------------------
@@ -59,16 +62,26 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
+# The function checks and the flow run side by side. The bench runs once
+# for mutants and coverage together. CI places in a folder of its own
+# without the timing-driven mode: with it, global placement alone took
+# 32 of CI's 58 to 67 minutes, and the checks that follow (constraints,
+# macros, supplies, floorplan and scan) do not depend on it.
+CI_FLOW_BUILD ?= $(CURDIR)/build/flow_ci
+
 ci:
+	$(MAKE) -j 2 ci_function ci_flow
+	@echo "8 passed, 0 failed"
+
+ci_function:
 	$(MAKE) model
 	$(MAKE) cases_check
 	$(MAKE) ahb_reset
-	$(MAKE) mutants
-	$(MAKE) coverage
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) floorplan_check FLOW_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
-	@echo "8 passed, 0 failed"
+	$(MAKE) function
+
+ci_flow:
+	$(MAKE) place early FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_PLACE_ARGS="GPL_TIMING_DRIVEN=0"
+	$(MAKE) floorplan_check FLOW_BUILD=$(CI_FLOW_BUILD) FLOW_CHECK_ODB=$(CI_FLOW_BUILD)/results/sky130hd/hunter_sync/base/3_3_place_gp.odb
 
 # ----------------------------------------------------------------------
 # Layout picture of the placed design

@@ -101,6 +101,13 @@ export HS_CLOCK_WIRE_UM       = 250
 export HS_LEAF_SPAN_UM        = 300
 export HS_PORT_SKEW_NS        = 0.25
 export HS_PORT_EARLY_NS       = 0.4
+# Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
+# four pins over 0.45 ns at ss sat on two such nets, whose paths through
+# a channel ran 1,016 um (data) and 1,088 um (clock) by this script's
+# measure. Other such nets of up to 1,119 um read less, so the data
+# bound leaves room for weaker drivers.
+export HS_CLOCK_CROSSING_UM   = 900
+export HS_DATA_CROSSING_UM    = 600
 
 # ----------------------------------------------------------------------
 # Global routing
@@ -122,6 +129,7 @@ export MIN_CLK_ROUTING_LAYER  = met3
 # drivers. 0.36 ns passed on the same database (runs/r21_release.rst).
 export HS_GRT_MAX_SLEW_NS     = 0.36
 export HS_GRT_CAP_MARGIN      = 15
+export HS_GRT_MAX_WIRE_UM     = 500
 
 # ----------------------------------------------------------------------
 # Detailed routing and finishing

@@ -100,7 +100,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_SIZE_MK) $(F
 place: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
-	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp $(FLOW_PLACE_ARGS)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/constraint_check.tcl STAGE_ODB=3_3_place_gp.odb RUN_LOG_NAME_STEM=3_3_constraint_check
 
 resize: $(FLOW_RESULTS)/3_4_place_resized.odb
@@ -116,7 +116,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPT
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-CTS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl cts_setup.tcl sram_pins.tcl floorplan_plan.tcl cts_repair.tcl clock_balance.tcl clock_report.tcl)
+CTS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl cts_setup.tcl sram_pins.tcl floorplan_plan.tcl cts_repair.tcl clock_balance.tcl clock_report.tcl macro_crossing.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -126,7 +126,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(PROJECT_
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-GRT_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl grt_setup.tcl grt_antenna.tcl)
+GRT_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl grt_setup.tcl grt_antenna.tcl macro_crossing.tcl)
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 

@@ -37,6 +37,19 @@ foreach cell [get_lib_cells */*] {
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
+
+# Clock wires around the SRAMs
+# The cuts above are spaced on straight lines, and a cut that falls on an
+# SRAM is legalised to its edge. On legal positions, a clock net whose
+# path through a channel exceeds HS_CLOCK_CROSSING_UM gets buffers in
+# that channel (macro_crossing.tcl).
+source [file join [file dirname [info script]] tie_padding.tcl]
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+source [file join [file dirname [info script]] macro_crossing.tcl]
+crossing_buffer_nets CLOCK $::env(HS_CLOCK_CROSSING_UM) sky130_fd_sc_hd__buf_12 clkcross
 estimate_parasitics -placement
 
 # Long leaves and late port registers

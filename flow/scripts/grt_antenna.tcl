@@ -3,6 +3,17 @@
 # Antenna repair on the global routes
 # ----------------------------------------------------------------------
 
+# Data wires around the SRAMs, again
+# Repair at this stage can leave a new net across an SRAM. Such nets get
+# channel buffers before the diode pass.
+source [file join [file dirname [info script]] macro_crossing.tcl]
+global_route -start_incremental
+if {[crossing_buffer_nets SIGNAL $::env(HS_DATA_CROSSING_UM) sky130_fd_sc_hd__buf_12 routecross] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+
 # Release the SRAM input nets
 # Timing repair is over by now, and the diode pass must be able to join
 # these nets (ODB-0373 otherwise).

@@ -39,3 +39,30 @@ if {[info exists ::env(HS_GRT_MAX_SLEW_NS)]} {
   set ::env(CAP_MARGIN) $::env(HS_GRT_CAP_MARGIN)
   utl::info FLW 951 "repair targets: $::env(HS_GRT_MAX_SLEW_NS) ns of slew, capacitance $::env(HS_GRT_CAP_MARGIN)% below the limits"
 }
+
+# Long data nets are also bounded by length. The estimated slew of this
+# stage reads up to 44% below sign-off's, and in r21 a buf_6 driving a
+# straight 603 um net along the channel between the SRAM rows read
+# 0.490 ns at sign-off. The stock helper takes no length, so it is
+# defined again here with HS_GRT_MAX_WIRE_UM.
+proc repair_design_helper {} {
+  puts "Perform buffer insertion and gate resizing..."
+  set additional_args "-verbose"
+  append_env_var additional_args CAP_MARGIN -cap_margin 1
+  append_env_var additional_args SLEW_MARGIN -slew_margin 1
+  append_env_var additional_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  log_cmd repair_design -max_wire_length $::env(HS_GRT_MAX_WIRE_UM) {*}$additional_args
+}
+
+# Data wires around the SRAMs
+# A data net whose path through a channel exceeds HS_DATA_CROSSING_UM
+# gets buffers in that channel ahead of routing, so that the repair of
+# this stage times and sizes them (macro_crossing.tcl).
+source [file join [file dirname [info script]] macro_crossing.tcl]
+if {[crossing_buffer_nets SIGNAL $::env(HS_DATA_CROSSING_UM) sky130_fd_sc_hd__buf_12 datacross] > 0} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+}
