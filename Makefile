@@ -19,7 +19,7 @@ include flow/reports.mk
 include tests/assertions.mk
 include tests/ahb_reset.mk
 
-.PHONY: all ci ci_function ci_flow function bench mutants coverage early model cases cases_check image unit_cells cell_list_cost signoff signoff_run own_checks xcheck_final image_final
+.PHONY: all ci ci_function ci_flow function bench mutants coverage early model cases cases_check image unit_cells cell_list_cost signoff signoff_run own_checks signoff_release xcheck_final image_final
 
 all: detail_place
 
@@ -126,7 +126,11 @@ xcheck_final:
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 
 signoff_run:
-	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/hunter_sync
+	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/hunter_sync
+
+# The release bars on the same database, in a folder of its own
+signoff_release:
+	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release
 
 own_checks:
 	@failed=""; \
