@@ -183,8 +183,13 @@ proc crossing_buffer_nets {sig_type max_um cell prefix} {
 
   # Buffer chain along the longest path, driving every far load
   set inserted 0
+  set moved 0
   foreach item $work {
     lassign $item net far path length
+    if {$sig_type eq "CLOCK" && [crossing_move_cut $net $far $macros $max_length]} {
+      incr moved
+      continue
+    }
     set count [expr {int(ceil(double($length) / $max_length)) - 1}]
     set loads [lmap iterm $far { sta::find_pin [$iterm getName] }]
     set names {}
@@ -205,6 +210,63 @@ proc crossing_buffer_nets {sig_type max_um cell prefix} {
     puts [format "Macro crossing [$net getName]: %d far loads, %.0f um through the channel, %d buffers (%s)" \
       [llength $far] [expr {double($length) / $dbu}] $count [join $names " "]]
   }
-  utl::info FLW 960 "$inserted buffers on [llength $work] $sig_type nets routed around an SRAM"
-  return $inserted
+  utl::info FLW 960 "$inserted buffers on [expr {[llength $work] - $moved}] $sig_type nets routed around an SRAM, $moved cut buffers moved into a channel"
+  return [expr {$inserted + $moved}]
+}
+
+# A clock wire cut whose own input wire is short moves into the channel,
+# halfway along the path from the cut before it to its loads. The branch
+# keeps its stage count and so its latency: a new stage on the root net
+# of clk_gi raised the mean clk arrival by 76 ps in the tree stage, and
+# the gated port registers behind u_igate_fe could then no longer be
+# moved into their window.
+proc crossing_move_cut {net far macros max_length} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
+      || [llength [$net getITerms]] - 1 != [llength $far]} {
+    return 0
+  }
+  set input [$inst findITerm A]
+  set above [$input getNet]
+  if {$above eq "NULL" || [llength [$above getITerms]] != 2} {
+    return 0
+  }
+  set upstream ""
+  foreach iterm [$above getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set upstream $iterm
+    }
+  }
+  if {$upstream eq ""} {
+    return 0
+  }
+  set start [crossing_point $upstream]
+  set here [crossing_point $driver]
+  if {abs([lindex $start 0] - [lindex $here 0]) + abs([lindex $start 1] - [lindex $here 1]) > $max_length / 4} {
+    return 0
+  }
+  set load [lindex $far 0]
+  set path [crossing_path $macros $start [crossing_point $load] [list [$upstream getInst] [$load getInst]]]
+  if {$path eq ""} {
+    return 0
+  }
+  set length [crossing_length $path]
+  if {$length > 2 * $max_length} {
+    return 0
+  }
+  lassign [crossing_along $path [expr {$length / 2}]] x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+  $inst setPlacementStatus PLACED
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "Macro crossing [$net getName]: cut [$inst getName] moved into the channel, %.0f um from [[$upstream getInst] getName] to its load" \
+    [expr {double($length) / $dbu}]]
+  return 1
 }
