@@ -170,8 +170,11 @@ name  = "car_input_budget"
 patch = "tests/faults/car_input_budget.patch"
 fails = "sdc:input_delay/func"
 
-# The reasons item passes this fault, so exception_reason_own below
-# stands in for it (signoff/pending).
+# The exceptions check takes a comment above a group of exception lines
+# as the reason of each line in the group, so the patch also parts the
+# reset hold exception from the commented reset bound by a blank line.
+# exception_reason_own runs the project's stricter line-by-line check on
+# the same patch.
 [[fault]]
 name  = "exception_reason"
 patch = "tests/faults/exception_reason.patch"
