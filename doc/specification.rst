@@ -901,6 +901,20 @@ done, a unit gate's net reached 1.057 ns of slew at ss
 (``clkbuf_0_clk_sp/A``) and a leaf net of the continual-pilot window
 registers, 17 loads across 1.4 mm, gave 460 ps at tt.
 
+The cuts are spaced along straight lines, but the SRAMs block met1 to
+met4, so a wire between pins on opposite sides of a macro is routed
+through the channel beside it. In r21 the cut on the root net of the
+``clk_gi`` gate was legalised to the edge of an upper-row macro, and the
+remaining net ran 1,236 um around it to ``clkbuf_0_clk_gi`` (0.5008 ns at
+ss). flow/scripts/macro_crossing.tcl therefore measures each clock net's
+path through a channel once the cuts are legal. A net longer than 900 um
+there has its cut moved into the channel, halfway between the cut before
+it and its load, where that cut's own input wire is short, so the
+branch keeps its stage count. Otherwise the net gets a ``buf_12`` in the
+channel. Data nets get the same treatment before and after global
+routing at 600 um, and global-route repair also bounds every data net at
+500 um.
+
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the
 macro's ``clk0`` or ``clk1`` pin, before the tree is built

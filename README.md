@@ -112,23 +112,32 @@ with sky130_fd_sc_hd and sky130_sram_macros.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's
-self-test, checks that the committed cases equal the generator's output,
-runs the AHB reset unit test, runs `signoff run signoff/hunter_sync.toml --only lock,design,bench,mutants`
-and `--only lock,design,bench,coverage`, runs the flow through global
-placement (failing on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), runs
-`signoff run --early` on the placed database, and holds it to the
-floorplan and scan targets (flow/scripts/check_floorplan.tcl).
+The test command is `make ci`, which `.ci/run` calls. It runs two
+chains side by side. The first runs the model's self-test, checks that
+the committed cases equal the generator's output, runs the AHB reset unit
+test and then `signoff run signoff/hunter_sync.toml --only
+lock,design,bench,mutants,coverage` (`make function`). The second runs
+the flow through global placement in build/flow_ci (failing on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), runs `signoff run --early` on the placed
+database, and holds it to the floorplan and scan targets
+(flow/scripts/check_floorplan.tcl). CI places without the placer's
+timing-driven mode, which took 32 of 58 to 67 minutes before, and the
+checks that follow do not depend on it; `make signoff` places with it. A
+clean clone of commit 78e9755 passed `.ci/run` in 1,404 s (23.4 minutes)
+with an empty HOME, beside two flow runs on the same machine: global
+placement took 5.3 minutes and the mutant runs 17.5.
 
 | Target | Does |
 |---|---|
 | `make bench` | Bench runs under sign-off |
 | `make mutants`, `make coverage` | Bench with mutants, bench with coverage, under sign-off |
+| `make function` | Bench, mutants and coverage in one sign-off call, as CI runs them |
 | `make cases` | Regenerates tests/cases |
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
-| `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command and every check of the project's own |
+| `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command with `--record` and every check of the project's own |
+| `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release |
 | `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not closed on r18: runs/r18_release.rst; not used for r21) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
