@@ -125,12 +125,18 @@ signoff: final
 xcheck_final:
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 
+# The sign-off command plants each fault in a copy of the project and
+# runs make there. FLOW_BUILD and make's own variables are cleared first:
+# inherited from this make (r22), they sent the copies' checks to the
+# original build, and four faults went uncaught.
+SIGNOFF_ENV := env -u FLOW_BUILD -u NUM_CORES -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+
 signoff_run:
-	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/hunter_sync
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/hunter_sync
 
 # The release bars on the same database, in a folder of its own
 signoff_release:
-	signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CFG) -j $(NUM_CORES) --release --out $(SIGNOFF_OUT)/release
 
 own_checks:
 	@failed=""; \
