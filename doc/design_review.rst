@@ -13,7 +13,8 @@ requirements alone (R16 to R18). R19 comes from a failing test of the
 revised reset rules and R20 from working the reset timing through them
 with the crossing bound. R21 comes from the timing of the release run
 r10, and R22 from the scan mode of the frozen RTL. R23 to R27 come from
-reading the release run's reports, records and databases. The following
+reading the release run's reports, records and databases, and R28 and
+R29 from those of r21. The following
 table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
@@ -285,9 +286,13 @@ tests/cases/, and flow runs as in runs/.
        ``hclk`` port registers within 0.376 ns of their mean and the
        ``clk`` port registers within 0.384 ns at tt and 0.291 ns at ff.
        Every core chain runs from a ``car_data`` to an ``fft_data`` port
-       register (``make scan_shift``). Open: ``fe_valid_q`` at 7.174 ns
-       against the ``clk`` mean of 6.552 ns at ss (0.622 ns, limit
-       0.5 ns).
+       register (``make scan_shift``). In r18 ``fe_valid_q`` stood
+       0.622 ns after the ``clk`` mean at ss (limit 0.5 ns). Its clock
+       pin now moves to an earlier tap of the ungated tree in the tree
+       stage (flow/scripts/port_clock.tcl). In the release build r22 the
+       clocks check passes: ``fe_valid_q`` arrives 0.416 ns after the
+       mean of 6.560 ns at ss, the latest port register, and the earliest
+       (``fft_data[10]``) 0.337 ns before it.
    * - R24
      - The kit's SRAM tables stop at 0.04 ns of input slew, the typical
        view stands in at ss and ff, and the cell derate does not reach
@@ -314,9 +319,11 @@ tests/cases/, and flow runs as in runs/.
        dont_touch stopped the flow twice: hold repair after the tree
        with RSZ-3009 in r17, fixed in 46c8622 by holding the drivers'
        output nets instead, and antenna repair with ODB-0373 in r18,
-       fixed in 8a0a045 by releasing those nets first. Open: ``dout1[10]``
-       of ``g_col[4].u_ram_hi`` drives 28.79 fF at ss against the view's
-       27.56 fF (r18 sign-off).
+       fixed in 8a0a045 by releasing those nets first. In r18
+       ``dout1[10]`` of ``g_col[4].u_ram_hi`` drove 28.79 fF at ss
+       against the view's 27.56 fF. Repair at global routing now keeps
+       15% below each capacitance limit, and the electrical check passes
+       in r21 and r22.
    * - R25
      - The units do not follow the data flow in the logic band, and unit
        regions made global placement diverge (r03, r05).
@@ -349,3 +356,30 @@ tests/cases/, and flow runs as in runs/.
        tried (r11: 7.07 ns short after placement). README figures come
        from recorded runs.
      - runs/r11, README.
+   * - R28
+     - The SRAMs block met1 to met4, so a net between pins on opposite
+       sides of a macro is routed through the channel beside it, up to
+       2.9 times its straight length. No estimate before routing saw
+       this, and r21 kept three pins over 0.5 ns at ss on two such nets
+       (a clock wire cut legalised to a macro's edge, 1,236 um routed,
+       and a placement buffer's net, 1,026 um).
+     - Serious
+     - flow/scripts/macro_crossing.tcl measures each net's path through
+       a channel. Clock nets over 900 um get their cut moved into the
+       channel or a new ``buf_12`` there in the tree stage, and data nets
+       over 600 um get ``buf_12`` stages in the channel before and after
+       global routing. Global-route repair bounds data nets at 500 um.
+     - Release build r22 (runs/r22_release.rst): no pin over 0.5 ns at
+       ss, worst 0.4685 ns on sign-off's extraction, and electrical
+       passes.
+   * - R29
+     - The fault meant to show a missing exception reason left the
+       exception in a group under a comment, which sign-off counts as
+       that group's reason, so the fault was not caught and stood as a
+       fault of the tool.
+     - Minor
+     - The patch also parts the exception from the group by a blank
+       line. ``make exception_reasons`` checks each line on its own.
+     - ``signoff run --only exceptions`` on r21's database with the new
+       patch fails reasons (1 of 17), and with the group's comment also
+       removed, 2 of 17 (runs/r22_release.rst). The faults check of r22.

@@ -12,66 +12,63 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release run r21 (grey:
+The picture shows the routed design of the release build r22 (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-Release 1.0 is **not signed off**. The release candidate is the final
-database of r21, a fresh clone built to GDS from an empty build folder
-(runs/r21_release.rst: commit d0c75e2 up to placement, 8d1fc25 for the
-tree stage, and global routing again with `HS_GRT_MAX_SLEW_NS=0.36`,
-which commit 0b50002 makes the default). Its whole sign-off run with
-`--record` had not ended when this was written (runs/r21_release.rst
-lists the checks that had); of those, one item stays open in
-signoff/pending:
+Release 1.0 is not signed off. The release build is r22, one clean
+clone of commit e226b8c built with `make signoff NUM_CORES=12` from an
+empty build folder (runs/r22_release.rst). Its sign-off run, recorded in
+runs/signoff.csv, printed SIGNOFF FAIL on two checks whose causes lie
+outside the layout: rebuilt, since views/ still held an earlier build's
+models until r22's were committed (47e2ad1), and faults, where four of eight planted
+faults went uncaught because `make signoff` passed its own FLOW_BUILD to
+the sign-off command, so the fault copies ran their checks on the
+original build (fixed in 9b87c2f). Every other check passed, electrical
+and clocks included, as did every own check. On r22's database at commit 9b87c2f,
+`signoff run --only rebuilt,faults` passes rebuilt (3 of 3), and the
+faults withdrawn_cell, ungated_unit and cut_scan_chain, missed before,
+are caught there (open_unit_gate and the clean copies had not ended when this was written). The release run, `make
+signoff_release`, takes about 105 minutes on this database (drc 57 and
+faults 47 in r22's run) and has not been run to its end, so release 1.0
+is not recorded.
+signoff/pending is empty, and `signoff lock` passes.
 
-- electrical: 3 pins over 0.5 ns of slew at ss, by at most 0.8 ps
-  (`clkbuf_0_clk_gi/A` 0.5008 ns, `ANTENNA_237/DIODE` 0.5007 ns,
-  `wire53655/A` 0.5005 ns); capacitance passes.
+| Target | Limit | Measured (r22) |
+|---|---|---|
+| Throughput | 9.0 cycles a sample | 9.000 |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) |
+| Pilot latency | at most 26 cycles | 18 |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) |
+| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) |
+| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) |
+| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) |
+| Cells outside the reduced list | 0 | 0 |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift |
+| Scan capture | no unknown, no SRAM access in test mode | none |
+| Control outputs after reset | never unknown | known from reset on, both netlists |
+| Clock slew at tt | at most 150 ps | 136.6 ps |
+| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) |
+| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns |
+| Capacitance | Liberty's limits | within every limit |
+| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) |
+| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) |
+| CI time | about 20 minutes | 1,404 s on a clean clone of 78e9755 |
+| CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) |
 
-Against r18 and r19, the late port register is fixed in the tree stage
-(flow/scripts/port_clock.tcl): the worst port register is now 0.377 ns
-from the mean (limit 0.5 ns), and clocks passes once its pending row is
-removed (`--only clocks,electrical` on r21's database with the present
-signoff/pending). The slew pins fell from 17 (worst 0.577 ns) to 3 with
-repair at global routing aimed at 0.36 ns; 0.32 ns made OpenROAD's
-repair_design run without end. Setup and hold pass in both modes at every
-corner, and every own check passes. `signoff run --release` requires
-nothing open, so release 1.0 is not recorded (RELEASE.md). Sign-off's
-exception-reason check misses the fault `exception_reason` on r21 as on
-r18, which is a 'tool:' row in signoff/pending, and the own check
-`make exception_reasons` stands in for it. The table gives the targets
-against the measured results, each with its run (runs/) and commit.
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | r18 sign-off bench, 8a0a045 |
-| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | r18 sign-off bench, 8a0a045 |
-| Pilot latency | at most 26 cycles | 18 | r18 sign-off bench, 8a0a045 |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | r18 sign-off, 8a0a045 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r19 sign-off, bc40187 |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.244 ns (func), +0.436 ns (shift) | r21 sign-off, 8d1fc25 |
-| Hold at ff 1.95 V -40 C | not negative | +0.048 ns (func and shift) | r21 sign-off, 8d1fc25 |
-| Routing, antennas, DRC, LVS | clean | 0, 0, 0 markers, pass | r18 sign-off, 8a0a045 |
-| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | r18 sign-off, 8a0a045 |
-| Power at tt | none | 45.26 mW (14.95 mW cells, 30.31 mW macros at the estimate) | r18 sign-off, 8a0a045 |
-| Idle standard-cell power | at most 15% of full load | 12.62% (1.916 of 15.180 mW, tt) | r21 `make idle_power`, 8d1fc25 |
-| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | r21 `make gated_flops`, 8d1fc25 |
-| Cells outside the reduced list | 0 | 0 | r21 `make cell_list`, 8d1fc25 |
-| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.63% placed | r21 `make utilization`, 8d1fc25 |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | r21 `make scan_shift`, 8d1fc25 |
-| Scan capture | no unknown, no SRAM access in test mode | none | r21 `make scan_capture`, 8d1fc25 |
-| Control outputs after reset | never unknown | known from reset on, both netlists | r21 `make xcheck`, `xcheck_final`, 8d1fc25 |
-| Clock slew at tt | at most 150 ps | 132.1 ps | r21 sign-off (clocks), 8d1fc25 |
-| Port register skew | within 0.5 ns of the mean | 0.377 ns | r21 sign-off (clocks), 8d1fc25 |
-| Slew at ss | at most 0.5 ns | 3 pins, worst 0.5008 ns | r21 sign-off, open, 8d1fc25 |
-| Capacitance | Liberty's limits | within every limit | r21 sign-off (electrical), 8d1fc25 |
-| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | r18 sign-off, 8a0a045 |
-| SRAM read margin at ss | none (estimate) | 1.311 ns; the macro may be 3.47 times slower | r18 `make sram_margin` (runs/r18_reports.rst) |
-| CP_CANDIDATES | 65 to 97 | 65 | r01, 5df5ad5 |
+Every figure in the table but the last two comes from r22: sign-off's
+run of `make signoff` and the own checks beside it, `make sram_margin`
+on its database, and the worst slew pin from sign-off's ss parasitics
+read into OpenSTA (runs/r22_release.rst).
 
 Figures on paths through the SRAM and its power rest on the macro's
 typical-only view and the 3 mW estimate, so they are estimates; the SDCs
@@ -80,11 +77,11 @@ checks. The units do not follow the planned data-flow order in the logic
 band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
 (runs/r12, the third failed attempt). Known weaknesses: mutants 2, 14,
-106 and 109 survive r19's sign-off run (`make mutants` lists them).
+106 and 109 survive r22's sign-off run (`make mutants` lists them).
 Mutant 14 is equivalent, and the other three show only after about 256
 tracking spans or after a register write whose result the specification
-leaves undefined (specification 17.1). The bench's runs take about 100
-s, against the 40 s that keeps sign-off's gate-level and mutant runs
+leaves undefined (specification 17.1). The bench's runs took 209 s in
+r22, against the 40 s that keeps sign-off's gate-level and mutant runs
 short.
 
 ## Layout of the repository
@@ -138,7 +135,7 @@ placement took 5.3 minutes and the mutant runs 17.5.
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command with `--record` and every check of the project's own |
 | `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release |
-| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not closed on r18: runs/r18_release.rst; not used for r21) |
+| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff`, and not needed for r22) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |
