@@ -475,7 +475,7 @@ Committed views (rebuilt)             0 of 3 equal in r22's run. With r22's view
 Planted faults (faults)               4 of 8 caught in r22's run, since the fault         r22 sign-off
                                       copies read the original build through an
                                       inherited FLOW_BUILD (cleared in 9b87c2f).
-                                      At 9b87c2f, three of the four are caught
+                                      At 9b87c2f, 8 of 8 caught
 Release run                           ``make signoff_release`` not yet run to its end     -
 Unit placement order                  Units off the planned data-flow order. With         r12
                                       regions only registers join them and the wire

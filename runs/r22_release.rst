@@ -205,7 +205,9 @@ copies now read their own build (``CELL_LIST_DESIGN=/var/tmp/signoff-
 .../rel3/build/...``). withdrawn_cell failed cell_list (``1 instances
 outside the reduced list (sky130_fd_sc_hd__buf_16)``), ungated_unit
 failed gated_flops (67.57%) and cut_scan_chain failed scan_shift
-(``chain 3: broken``). The run had not ended when this was written (05:05): open_unit_gate, whose idle-power run takes about 30 minutes, and the clean copies were still to come. ``make signoff_release`` was started
+(``chain 3: broken``). open_unit_gate failed idle_power as well, and the run ended at 05:25
+with ``PASS  faults       8 of 8 items passed, 2666 s`` and SIGNOFF
+PARTIAL. ``make signoff_release`` was started
 at 04:38 and stopped at 04:40 in favour of that run, since the whole
 release run takes about 105 minutes. Release 1.0 is not recorded.
 

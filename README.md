@@ -29,9 +29,9 @@ faults went uncaught because `make signoff` passed its own FLOW_BUILD to
 the sign-off command, so the fault copies ran their checks on the
 original build (fixed in 9b87c2f). Every other check passed, electrical
 and clocks included, as did every own check. On r22's database at commit 9b87c2f,
-`signoff run --only rebuilt,faults` passes rebuilt (3 of 3), and the
-faults withdrawn_cell, ungated_unit and cut_scan_chain, missed before,
-are caught there (open_unit_gate and the clean copies had not ended when this was written). The release run, `make
+`signoff run --only rebuilt,faults` passes both checks: rebuilt 3 of 3,
+and faults 8 of 8, the four missed before included (SIGNOFF PARTIAL,
+04:40 to 05:25). The release run, `make
 signoff_release`, takes about 105 minutes on this database (drc 57 and
 faults 47 in r22's run) and has not been run to its end, so release 1.0
 is not recorded.

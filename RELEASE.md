@@ -26,9 +26,9 @@ run's figures (commit 9b87c2f).
 `make signoff_release` was started on r22's database at commit 9b87c2f
 and stopped after two minutes, since the whole run takes about 105
 minutes (drc 57 and faults 47 in r22's run). In its place, `signoff run
---only rebuilt,faults` at the same commit passes rebuilt (3 of 3) and
-catches the faults withdrawn_cell, ungated_unit and cut_scan_chain that
-r22's run missed (open_unit_gate and the clean copies had not ended when this was written). The release output is therefore not
+--only rebuilt,faults` at the same commit (04:40 to 05:25) passes
+rebuilt (3 of 3) and faults (8 of 8), the four faults that r22's run
+missed included. The release output is therefore not
 recorded, and release 1.0 stays unreleased until `make signoff_release`
 prints its verdict on this build.
 
