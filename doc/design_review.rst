@@ -371,7 +371,9 @@ tests/cases/, and flow runs as in runs/.
        global routing. Global-route repair bounds data nets at 500 um.
      - Release build r22 (runs/r22_release.rst): no pin over 0.5 ns at
        ss, worst 0.4685 ns on sign-off's extraction, and electrical
-       passes.
+       passes. The release build r23 (runs/r23_release.rst) repeats the
+       same database, and electrical passes in its recording and its
+       release run.
    * - R29
      - The fault meant to show a missing exception reason left the
        exception in a group under a comment, which sign-off counts as
@@ -382,4 +384,15 @@ tests/cases/, and flow runs as in runs/.
        line. ``make exception_reasons`` checks each line on its own.
      - ``signoff run --only exceptions`` on r21's database with the new
        patch fails reasons (1 of 17), and with the group's comment also
-       removed, 2 of 17 (runs/r22_release.rst). The faults check of r22.
+       removed, 2 of 17 (runs/r22_release.rst). The faults check of r22
+       and of both sign-off runs of r23 catch it.
+   * - R30
+     - ``make signoff`` exported its own FLOW_BUILD and make's variables
+       into the sign-off command, so the fault copies' make targets read
+       the original build and four planted faults went uncaught in r22.
+     - Serious
+     - The Makefile clears FLOW_BUILD, NUM_CORES and make's variables
+       for the sign-off command (SIGNOFF_ENV, commit 9b87c2f).
+     - ``signoff run --only rebuilt,faults`` on r22's database at
+       9b87c2f: faults 8 of 8. r23's recording and release runs: faults
+       8 of 8 (runs/r23_release.rst).

@@ -40,14 +40,16 @@ r19    8a0a045   sign-off        +0.332      0.00    +0.045    0          0     
 r20    1fd0ce6   clock tree      stopped     -       -         -          -         -           levelization fault
 r21    8d1fc25   sign-off        +0.244      0.00    +0.048    0          0         -           release candidate
 r22    e226b8c   sign-off        +0.194      0.00    +0.050    0          0         3.614       release build
+r23    63763db   sign-off        +0.194      0.00    +0.050    0          0         3.614       release 1.0
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21 and r22 is sign-off's, with extracted
-parasitics at every corner. r18 ran global route onward at 8a0a045 and the stages
+Slack of r10, r15, r18, r19, r21, r22 and r23 is sign-off's, with
+extracted parasitics at every corner. r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
-reads. runs/signoff.csv holds r22's main figures as ``signoff run
+reads. runs/signoff.csv holds r23's main figures as ``signoff run
 --record`` wrote them in ``make signoff``, and the check 'record'
-compares later runs with it.
+compares later runs with it. r23 rebuilt r22's databases byte for byte
+(runs/r23_release.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.

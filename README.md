@@ -12,32 +12,31 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release build r22 (grey:
+The picture shows the routed design of the release build r23 (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-Release 1.0 is not signed off. The release build is r22, one clean
-clone of commit e226b8c built with `make signoff NUM_CORES=12` from an
-empty build folder (runs/r22_release.rst). Its sign-off run, recorded in
-runs/signoff.csv, printed SIGNOFF FAIL on two checks whose causes lie
-outside the layout: rebuilt, since views/ still held an earlier build's
-models until r22's were committed (47e2ad1), and faults, where four of eight planted
-faults went uncaught because `make signoff` passed its own FLOW_BUILD to
-the sign-off command, so the fault copies ran their checks on the
-original build (fixed in 9b87c2f). Every other check passed, electrical
-and clocks included, as did every own check. On r22's database at commit 9b87c2f,
-`signoff run --only rebuilt,faults` passes both checks: rebuilt 3 of 3,
-and faults 8 of 8, the four missed before included (SIGNOFF PARTIAL,
-04:40 to 05:25). The release run, `make
-signoff_release`, takes about 105 minutes on this database (drc 57 and
-faults 47 in r22's run) and has not been run to its end, so release 1.0
-is not recorded.
-signoff/pending is empty, and `signoff lock` passes.
+The block is signed off by `make signoff`; the release run on its own
+build is still to be repeated. The release build is r23: one clean clone
+of commit 63763db, an empty build folder and `make signoff
+NUM_CORES=12` with nothing else on the command line
+(runs/r23_release.rst). Its sign-off run, with `--record`, printed
+SIGNOFF PASS (30 passed; lock, frozen, levels and record not
+applicable), and every own check passed beside it. The release run on
+the same build, `make signoff_release`, ran beside it and printed
+SIGNOFF FAIL on routing alone: the kernel killed that check's router for
+lack of memory (11.35 GB resident while two sign-off runs used the 47 GB),
+and the same check passed in the recording run. `make signoff_release`
+on the build folder of r22, whose final database, netlists and views
+r23 repeated byte for byte, printed SIGNOFF PASS from a clone of the
+same commit. Release 1.0 is not recorded until the release run passes
+on r23's own build. signoff/pending is empty, and `signoff lock` passes
+in the project folder.
 
-| Target | Limit | Measured (r22) |
+| Target | Limit | Measured (r23) |
 |---|---|---|
 | Throughput | 9.0 cycles a sample | 9.000 |
 | Sample latency | at most 17 cycles | 15 (16 for a burst's second output) |
@@ -62,13 +61,13 @@ signoff/pending is empty, and `signoff lock` passes.
 | Capacitance | Liberty's limits | within every limit |
 | Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) |
 | SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) |
-| CI time | about 20 minutes | 1,404 s on a clean clone of 78e9755 |
+| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db |
 | CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) |
 
-Every figure in the table but the last two comes from r22: sign-off's
+Every figure in the table but the last two comes from r23: sign-off's
 run of `make signoff` and the own checks beside it, `make sram_margin`
 on its database, and the worst slew pin from sign-off's ss parasitics
-read into OpenSTA (runs/r22_release.rst).
+read into OpenSTA (runs/r23_release.rst).
 
 Figures on paths through the SRAM and its power rest on the macro's
 typical-only view and the 3 mW estimate, so they are estimates; the SDCs
@@ -77,11 +76,11 @@ checks. The units do not follow the planned data-flow order in the logic
 band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
 (runs/r12, the third failed attempt). Known weaknesses: mutants 2, 14,
-106 and 109 survive r22's sign-off run (`make mutants` lists them).
+106 and 109 survive r23's sign-off run (`make mutants` lists them).
 Mutant 14 is equivalent, and the other three show only after about 256
 tracking spans or after a register write whose result the specification
-leaves undefined (specification 17.1). The bench's runs took 209 s in
-r22, against the 40 s that keeps sign-off's gate-level and mutant runs
+leaves undefined (specification 17.1). The bench's runs took 210 s in
+r23, against the 40 s that keeps sign-off's gate-level and mutant runs
 short.
 
 ## Layout of the repository
@@ -123,7 +122,9 @@ timing-driven mode, which took 32 of 58 to 67 minutes before, and the
 checks that follow do not depend on it; `make signoff` places with it. A
 clean clone of commit 78e9755 passed `.ci/run` in 1,404 s (23.4 minutes)
 with an empty HOME, beside two flow runs on the same machine: global
-placement took 5.3 minutes and the mutant runs 17.5.
+placement took 5.3 minutes and the mutant runs 17.5. The CI run on a
+clean clone of commit 63763db, the release build's commit, passed in
+1,101 s (18.4 minutes).
 
 | Target | Does |
 |---|---|
@@ -134,8 +135,8 @@ placement took 5.3 minutes and the mutant runs 17.5.
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command with `--record` and every check of the project's own |
-| `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release |
-| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff`, and not needed for r22) |
+| `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release; run it alone, since beside the recording run its routing check ran out of memory (r23) |
+| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff`, and not needed for r23) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |

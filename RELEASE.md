@@ -1,48 +1,63 @@
 # Hunter-SYNC release notes
 
-## 1.0: not released
+## 1.0: signed off, release run to repeat
 
 The candidate for release 1.0 of `hunter_sync` is the final database of
-the release build r22 (runs/r22_release.rst): one clean clone of commit
-e226b8c, an empty build folder, `make signoff NUM_CORES=12` and no other
-setting. The flow ran from 00:21 to 02:38 UTC on 2026-12-25, and its
-sign-off run with `--record` ended at 04:23.
+the release build r23 (runs/r23_release.rst): one clean clone of commit
+63763db, an empty build folder, `make signoff NUM_CORES=12` and no other
+setting. The flow ran from 05:49 to 08:22 UTC on 2026-12-25. The
+sign-off run with `--record` and the own checks ran from 08:23 to 10:40,
+and the release run, `make signoff_release NUM_CORES=8`, from 08:24 to
+10:33 beside them.
 
-### Sign-off of r22
+### Sign-off of r23
 
-The sign-off run of `make signoff` (signoff 1.6d) printed SIGNOFF FAIL
-on two checks, and every other check passed or had nothing to judge.
+The sign-off run of `make signoff` (signoff 1.6d, `--record`) printed
 
-| Check | Result | Cause |
-|---|---|---|
-| rebuilt | 0 of 3 views equal | views/ held an earlier build's LEF and Liberty when the clone was made; r22's views are committed in 47e2ad1 |
-| faults | 4 of 8 faults caught | `make signoff` passed FLOW_BUILD to the sign-off command, so the copies' own checks read the original build; 9b87c2f clears it |
+    SIGNOFF PASS hunter_sync: 30 passed; not applicable: lock, frozen, levels, record
 
-Every own check passed beside it (README). runs/signoff.csv holds the
-run's figures (commit 9b87c2f).
+Lock is not applicable in a clone outside the project folder, where
+`signoff lock` passes on its own; the configuration freezes nothing; no
+macro is a hardened block; and a recording run writes its figures to
+runs/signoff.csv instead of comparing them. Every own check passed
+beside it (README).
 
 ### Release run
 
-`make signoff_release` was started on r22's database at commit 9b87c2f
-and stopped after two minutes, since the whole run takes about 105
-minutes (drc 57 and faults 47 in r22's run). In its place, `signoff run
---only rebuilt,faults` at the same commit (04:40 to 05:25) passes
-rebuilt (3 of 3) and faults (8 of 8), the four faults that r22's run
-missed included. The release output is therefore not
-recorded, and release 1.0 stays unreleased until `make signoff_release`
-prints its verdict on this build.
+The release run on the same build printed
+
+    SIGNOFF FAIL hunter_sync (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
+
+Its routing check stopped in error when the kernel killed the router
+that re-checks one tile (`Out of memory: Killed process 18576
+(openroad.bin)`, 11.35 GB resident), while this run, the recording run
+and the own checks together used the machine's 47 GB. The same check passed on
+the same build in the recording run (6 of 6, no violation). Every other
+check of the release run passed, rebuilt, faults (8 of 8) and record (22
+of 22) included.
+
+`make signoff_release` from a clone of the same commit on the build
+folder of r22 (commit e226b8c, the same flow), whose final database,
+netlists and views r23 repeated byte for byte, printed
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: lock, frozen, levels
+
+Release 1.0 is recorded when `make signoff_release` passes on r23's own
+build, run alone.
 
 ### Open
 
-signoff/pending is empty. Items that no check fails but that remain
-known weaknesses are listed in the README (surviving mutants, unit
-placement order, bench run time).
+signoff/pending is empty, so no row is open, 'tool:' or other. The
+release run on r23 is to be repeated as above. Items that no check fails
+but that remain known weaknesses are listed in the README (surviving
+mutants, unit placement order, bench run time) and in
+doc/integration.rst, section 9.
 
 ### Views
 
 The LEF and the two Liberty models are committed under views/ (commit
-47e2ad1). The others are built by `make views` into build/views and are
-not committed. SHA-256 of the files that r22's `make views` wrote:
+47e2ad1, from r22, whose views r23 repeated byte for byte). The others are built by `make views` into build/views and are
+not committed. SHA-256 of the files that r23's `make views` wrote:
 
 | File | Contents | SHA-256 |
 |---|---|---|
@@ -53,8 +68,8 @@ not committed. SHA-256 of the files that r22's `make views` wrote:
 | hunter_sync_pg.v | Gate-level netlist with supply pins | 5bfb4be80a87d1d0691fe8e2e9bd61a3739d9caf281847e7c27cc5b46114136e |
 | hunter_sync_func.sdc | Functional constraints | 371157b17255312bd80d820a57ea6f53e9a373326276fd6e0252d196ad6986c1 |
 | hunter_sync_shift.sdc | Scan-shift constraints | 60b5597b5355b5915622ff7453c0e6ca8263f42de6561345334e8535e299c422 |
-| hunter_sync.spef | Parasitics of the flow's extraction | 5f613056e863babbcea00a72213e371c97b2e965c3eecfa50e6ed3a6d41fc41c |
-| hunter_sync.gds | Layout | 674ed4fe55a94e1b4f5236f252e5e912e810671aca4dfef0751424e3f0a412d3 |
+| hunter_sync.spef | Parasitics of the flow's extraction | cb9e8d5005ece9aeb1983974a6f538102421800987ee94ad336783020589c764 |
+| hunter_sync.gds | Layout | 77e4ae5f4f93d730b9d7579660191aa7670f36202b4bc1eb47353029df9ca23d |
 
 The SPEF carries the time of its extraction (`*DATE`) and the GDS the
 time of each structure, so their hashes differ from build to build.
@@ -67,6 +82,7 @@ From a clean clone, with `build` free or a link to an empty folder:
     make views_update             # copies the LEF and the Liberty models into views/, to commit
     make signoff_release NUM_CORES=15
 
-The flow repeats exactly at a fixed thread count: r22's placement at 12
-threads equals that of the previous build at the same count (141,070
-cells and 3.574 mm2 after detailed placement).
+The flow repeats exactly at a fixed thread count: r23's synthesized
+netlist, placed, tree and final databases and its views other than the
+GDS and SPEF have the same SHA-256 as those of r22 (commit e226b8c, same
+flow scripts) at 12 threads.
