@@ -124,7 +124,9 @@ clean clone of commit 78e9755 passed `.ci/run` in 1,404 s (23.4 minutes)
 with an empty HOME, beside two flow runs on the same machine: global
 placement took 5.3 minutes and the mutant runs 17.5. The CI run on a
 clean clone of commit 63763db, the release build's commit, passed in
-1,101 s (18.4 minutes).
+1,101 s (18.4 minutes), and a clean clone of 7cbe35d, which adds only
+records, passed `.ci/run` with an empty HOME in 1,365 s (22.8 minutes)
+after r23's sign-off had ended.
 
 | Target | Does |
 |---|---|
