@@ -22,13 +22,12 @@ doc/specification.rst.
 
 The release build r23 built the block from a clean clone of commit
 63763db with an empty build folder (``make signoff NUM_CORES=12``,
-runs/r23_release.rst). Its sign-off run (signoff 1.6d, ``--record``)
-printed SIGNOFF PASS. Its release run (``make signoff_release``), run
-beside it, failed only its routing check, whose router the kernel killed
-for lack of memory; the same check passed in the recording run, and the
-release run passed on r22's build folder, whose final database r23
-repeated byte for byte. Release 1.0 is recorded once the release run
-passes on r23 alone (section 9).
+runs/r23_release.rst); it is release 1.0. Its sign-off run (signoff
+1.6d, ``--record``) printed SIGNOFF PASS, and its release run (``make
+signoff_release NUM_CORES=15``, run alone on the same build folder)
+printed SIGNOFF PASS with 31 checks passed. A first release run, started
+beside the recording run, had failed only its routing check, whose
+router the kernel killed for lack of memory.
 Setup passes with 0.194 ns at ss in the functional mode (0.408 ns in
 shift), and hold with 0.050 ns at ff in both modes. Clocks and
 electrical pass at every corner. Each own check of ``make own_checks``
@@ -467,17 +466,12 @@ setup time grew 18.5 times (r23, ``make sram_margin``).
 =============
 
 The following table lists every item still open after r23. No check of
-r23's recording run failed, and signoff/pending holds no entry. The
-first item is the release run; the rest come from the README and the
-specification.
+r23's recording run or of its release run alone failed, and signoff/pending
+holds no entry. The items come from the README and the specification.
 
 ====================================  ==================================================  ===================
 Item                                  Figure                                              Run
 ====================================  ==================================================  ===================
-Release run on r23                    SIGNOFF FAIL on routing alone: the kernel killed    r23 release run
-                                      the check's router for lack of memory beside the
-                                      recording run. To be run again alone. On r22's
-                                      build folder (same database) SIGNOFF PASS
 Unit placement order                  Units off the planned data-flow order. With         r12
                                       regions only registers join them and the wire
                                       length doubles.

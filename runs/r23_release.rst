@@ -9,7 +9,8 @@ r23: the release build
 r23 is the release build for release 1.0 of ``hunter_sync``: one clean
 clone of commit 63763db in a new folder, ``build`` linked to an empty folder, ``make signoff
 NUM_CORES=12`` with nothing else on the command line, and then ``make
-signoff_release NUM_CORES=8`` on the same build. The flow scripts,
+signoff_release`` on the same build: first with ``NUM_CORES=8`` beside
+the recording run, then with ``NUM_CORES=15`` alone. The flow scripts,
 constraints and RTL of 63763db are those of e226b8c (r22); the commits
 between them change the Makefile's sign-off call (9b87c2f), the views,
 the records and the documents.
@@ -17,10 +18,11 @@ the records and the documents.
 1. Course
 ---------
 
-Its ``make signoff`` printed SIGNOFF PASS. Its release run, run beside
-the recording run, printed SIGNOFF FAIL on one check whose router the
-kernel stopped for lack of memory (section 4). The following table gives
-the course of the build (UTC, 2026-12-25).
+Its ``make signoff`` printed SIGNOFF PASS. Its first release run, run
+beside the recording run, printed SIGNOFF FAIL on one check whose router
+the kernel stopped for lack of memory; the release run alone printed
+SIGNOFF PASS (section 4). The following table gives the course of the
+build (UTC, 2026-12-25).
 
 =========================  ==============  ====================================
 Step                       Time            Notes
@@ -36,8 +38,11 @@ Detailed routing           to 08:15        49:18
 Final report               to 08:22        6:23
 Views                      to 08:23        ``make views``
 Sign-off with --record     08:23 to 10:40  beside the own checks
-Release run                08:24 to 10:33  ``make signoff_release NUM_CORES=8``
+First release run          08:24 to 10:33  ``make signoff_release NUM_CORES=8``
                                            in build/signoff/release
+Release run alone          11:34 to 13:51  ``make signoff_release NUM_CORES=15``
+                                           in build/signoff/release, nothing
+                                           else running
 =========================  ==============  ====================================
 
 The release run started as soon as the recording run had, so the two
@@ -117,8 +122,22 @@ exception_reasons      23 exceptions, each with a comment right above
 4. Release run
 --------------
 
-``make signoff_release NUM_CORES=8`` ran from 08:24 to 10:33 UTC beside
-the recording run and the own checks. Its verdict line was::
+``make signoff_release NUM_CORES=15`` ran alone on r23's build folder,
+in the same clone at 63763db, from 11:34:48 to 13:51:53 UTC, after the
+recording run and the own checks had ended. Its verdict line was::
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: lock, frozen, levels
+
+Every check passed: rebuilt 3 of 3 (the committed views), routing 6 of
+6, drc 3 of 3, faults 8 of 8 and record 22 of 22 against
+runs/signoff.csv among them. Its figures line gives setup
++0.194 ns, hold +0.050 ns, 45.465 mW and 9 cycles a sample, as the
+recording run did. One reading of ``free`` during the run, at 12:04,
+showed 13 GB used and 33 GB available. This run is release 1.0.
+
+The first release run, ``make signoff_release NUM_CORES=8``, ran from
+08:24 to 10:33 UTC beside the recording run and the own checks. Its
+verdict line was::
 
     SIGNOFF FAIL hunter_sync (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
 
@@ -131,11 +150,10 @@ GB. This is no finding on the layout: the same check on the same build
 passed in the recording run (``6 of 6``, 0 violations), and the whole
 release run on r22's database, which equals r23's byte for byte, passed
 (section 6). Every other check of the release run passed, rebuilt (3 of
-3), faults (8 of 8) and record (22 of 22) included. The release run was
-not repeated on r23 alone before these records were written, since it
-takes about two hours on this machine; ``signoff run --release`` refuses
-``--only`` (``SIGNOFF ERROR: a release runs every check: drop --only``).
-Release 1.0 is therefore not yet recorded on r23.
+3), faults (8 of 8) and record (22 of 22) included. ``signoff run
+--release`` refuses ``--only`` (``SIGNOFF ERROR: a release runs every
+check: drop --only``), so the whole release run was repeated alone, as
+above.
 
 5. Readings on r23's database
 -----------------------------
@@ -170,5 +188,5 @@ scheduling priority beside r23's flow). It printed::
 with rebuilt 3 of 3, faults 8 of 8 and record 22 of 22. Its build
 folder holds r22's results, made at e226b8c, and r23's final database,
 netlists and views equal them byte for byte. It is the release bars'
-verdict on this layout, but not on r23's own build folder, which
-section 4 needs run again alone.
+verdict on this layout; section 4 gives the verdict on r23's own build
+folder.

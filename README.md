@@ -19,22 +19,19 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The block is signed off by `make signoff`; the release run on its own
-build is still to be repeated. The release build is r23: one clean clone
-of commit 63763db, an empty build folder and `make signoff
-NUM_CORES=12` with nothing else on the command line
+The block is signed off and released as 1.0 (RELEASE.md). The release
+build is r23: one clean clone of commit 63763db, an empty build folder
+and `make signoff NUM_CORES=12` with nothing else on the command line
 (runs/r23_release.rst). Its sign-off run, with `--record`, printed
 SIGNOFF PASS (30 passed; lock, frozen, levels and record not
 applicable), and every own check passed beside it. The release run on
-the same build, `make signoff_release`, ran beside it and printed
-SIGNOFF FAIL on routing alone: the kernel killed that check's router for
-lack of memory (11.35 GB resident while two sign-off runs used the 47 GB),
-and the same check passed in the recording run. `make signoff_release`
-on the build folder of r22, whose final database, netlists and views
-r23 repeated byte for byte, printed SIGNOFF PASS from a clone of the
-same commit. Release 1.0 is not recorded until the release run passes
-on r23's own build. signoff/pending is empty, and `signoff lock` passes
-in the project folder.
+the same build folder, `make signoff_release NUM_CORES=15` with nothing
+else running (11:34 to 13:51 UTC), printed SIGNOFF PASS (31 passed;
+lock, frozen and levels not applicable). A first release run, started
+beside the recording run, had failed routing alone: the kernel killed
+that check's router for lack of memory (11.35 GB resident while two
+sign-off runs used the 47 GB). signoff/pending is empty, and `signoff
+lock` passes in the project folder.
 
 | Target | Limit | Measured (r23) |
 |---|---|---|
@@ -126,7 +123,8 @@ placement took 5.3 minutes and the mutant runs 17.5. The CI run on a
 clean clone of commit 63763db, the release build's commit, passed in
 1,101 s (18.4 minutes), and a clean clone of 7cbe35d, which adds only
 records, passed `.ci/run` with an empty HOME in 1,365 s (22.8 minutes)
-after r23's sign-off had ended.
+after r23's sign-off had ended. The landing CI of commit 080f1e5 passed
+in 1,505 s (25.1 minutes).
 
 | Target | Does |
 |---|---|
@@ -137,7 +135,7 @@ after r23's sign-off had ended.
 | `make macro_views` | SRAM run-time Liberty and LEF, and the withdrawn cells, in build/flow/views |
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command with `--record` and every check of the project's own |
-| `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release; run it alone, since beside the recording run its routing check ran out of memory (r23) |
+| `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release; run it with nothing else on the machine, since beside the recording run its routing check ran out of memory (r23's first release run) |
 | `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff`, and not needed for r23) |
 | `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |

@@ -1,14 +1,14 @@
 # Hunter-SYNC release notes
 
-## 1.0: signed off, release run to repeat
+## 1.0
 
-The candidate for release 1.0 of `hunter_sync` is the final database of
-the release build r23 (runs/r23_release.rst): one clean clone of commit
-63763db, an empty build folder, `make signoff NUM_CORES=12` and no other
-setting. The flow ran from 05:49 to 08:22 UTC on 2026-12-25. The
-sign-off run with `--record` and the own checks ran from 08:23 to 10:40,
-and the release run, `make signoff_release NUM_CORES=8`, from 08:24 to
-10:33 beside them.
+Release 1.0 of `hunter_sync` is the final database of the release build
+r23 (runs/r23_release.rst): one clean clone of commit 63763db, an empty
+build folder, `make signoff NUM_CORES=12` and no other setting. The flow
+ran from 05:49 to 08:22 UTC on 2026-12-25. The sign-off run with
+`--record` and the own checks ran from 08:23 to 10:40. The release run,
+`make signoff_release NUM_CORES=15` on the same build folder with
+nothing else running, ran from 11:34 to 13:51 and printed SIGNOFF PASS.
 
 ### Sign-off of r23
 
@@ -24,33 +24,33 @@ beside it (README).
 
 ### Release run
 
-The release run on the same build printed
+The release run on r23's own build, `make signoff_release
+NUM_CORES=15` run alone (11:34:48 to 13:51:53 UTC), printed
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: lock, frozen, levels
+
+with rebuilt 3 of 3 on the committed views, faults 8 of 8, routing 6 of 6
+and record 22 of 22 against runs/signoff.csv. Its figures line gives
+setup +0.194 ns, hold +0.050 ns and 45.465 mW, as the recording run did.
+
+A first release run on the same build, `make signoff_release
+NUM_CORES=8` started beside the recording run (08:24 to 10:33), printed
 
     SIGNOFF FAIL hunter_sync (not signed off): 30 passed; failed: routing; not applicable: lock, frozen, levels
 
 Its routing check stopped in error when the kernel killed the router
 that re-checks one tile (`Out of memory: Killed process 18576
-(openroad.bin)`, 11.35 GB resident), while this run, the recording run
-and the own checks together used the machine's 47 GB. The same check passed on
-the same build in the recording run (6 of 6, no violation). Every other
-check of the release run passed, rebuilt, faults (8 of 8) and record (22
-of 22) included.
-
-`make signoff_release` from a clone of the same commit on the build
-folder of r22 (commit e226b8c, the same flow), whose final database,
-netlists and views r23 repeated byte for byte, printed
-
-    SIGNOFF PASS hunter_sync: 31 passed; not applicable: lock, frozen, levels
-
-Release 1.0 is recorded when `make signoff_release` passes on r23's own
-build, run alone.
+(openroad.bin)`, 11.35 GB resident), while that run, the recording run
+and the own checks together used the machine's 47 GB. Every other check
+of that run passed. The run alone above repeats it without the memory
+shortage; `make signoff_release` is to be run with nothing else on the
+machine.
 
 ### Open
 
-signoff/pending is empty, so no row is open, 'tool:' or other. The
-release run on r23 is to be repeated as above. Items that no check fails
-but that remain known weaknesses are listed in the README (surviving
-mutants, unit placement order, bench run time) and in
+signoff/pending is empty, so no row is open, 'tool:' or other. Items
+that no check fails but that remain known weaknesses are listed in the
+README (surviving mutants, unit placement order, bench run time) and in
 doc/integration.rst, section 9.
 
 ### Views
@@ -80,7 +80,7 @@ From a clean clone, with `build` free or a link to an empty folder:
 
     make signoff NUM_CORES=12     # flow to GDS, views, sign-off with --record and own checks
     make views_update             # copies the LEF and the Liberty models into views/, to commit
-    make signoff_release NUM_CORES=15
+    make signoff_release NUM_CORES=15    # release run, with nothing else on the machine
 
 The flow repeats exactly at a fixed thread count: r23's synthesized
 netlist, placed, tree and final databases and its views other than the
