@@ -98,9 +98,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
 export HS_CLOCK_WIRE_UM       = 250
+export HS_LEAF_WIRE_UM        = 250
 export HS_LEAF_SPAN_UM        = 300
 export HS_PORT_SKEW_NS        = 0.25
 export HS_PORT_EARLY_NS       = 0.4
+export HS_GATE_DELAY_MOVE    ?= 0
+export HS_GATE_STAGE_NS      ?= 0.21
+export HS_PAD_CELL           ?= sky130_fd_sc_hd__clkbuf_16
+export HS_PAD_NET_UM         ?= 60
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through
 # a channel ran 1,016 um (data) and 1,088 um (clock) by this script's

@@ -165,3 +165,40 @@ sram_margin:
 	  status=$$?; cat $(REPORTS_DIR)/sram_margin.log; \
 	  grep -qE '^(PASS|FAIL)  sram_margin' $(REPORTS_DIR)/sram_margin.log || { \
 	  echo "FAIL  sram_margin: no verdict, see $(REPORTS_DIR)/sram_margin.log"; exit 1; }; exit $$status
+
+# ----------------------------------------------------------------------
+# Clock tree by role, with its power in both windows
+# ----------------------------------------------------------------------
+# Roles and arrivals at ss, power at tt from the SAIF that idle_power
+# wrote for the same database. TREE_SAIF_DIR may name another build's
+# power folder (TREE_GATE_ACTIVITY=1), for an estimate before routing.
+TREE_ODB      ?= $(POWER_ODB)
+TREE_SPEF     ?= $(if $(filter %/6_final.odb,$(TREE_ODB)),$(wildcard $(REPORT_RESULTS)/6_final.spef))
+TREE_SAIF_DIR ?= $(REPORTS_DIR)/idle_power
+TREE_GATE_ACTIVITY ?= 0
+TREE_OUT      ?= $(REPORTS_DIR)/clock_tree
+TREE_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+.PHONY: clock_tree_power
+clock_tree_power:
+	@for file in $(TREE_ODB) $(TREE_SAIF_DIR)/full.saif $(TREE_SAIF_DIR)/idle.saif $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib; do \
+	  test -s $$file || { echo "FAIL  clock_tree_power: missing $$file"; exit 1; }; done
+	rm -rf $(TREE_OUT) && mkdir -p $(TREE_OUT)
+	ROLES_ODB=$(TREE_ODB) ROLES_SPEF=$(TREE_SPEF) ROLES_TSV=$(TREE_OUT)/roles.tsv ROLES_REPORT=$(TREE_OUT)/roles.rpt \
+	  ROLES_SDC=$(REPORTS_ROOT)/constraints/hunter_sync_func.sdc ROLES_SETRC=$(REPORT_PLATFORM)/setRC.tcl \
+	  ROLES_LIBERTY="$(TREE_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib" \
+	  $(REPORT_OPENROAD) $(REPORTS_MK_DIR)/scripts/clock_tree_roles.tcl > $(TREE_OUT)/roles.log 2>&1 \
+	  || { tail -n 3 $(TREE_OUT)/roles.log; echo "FAIL  clock_tree_power: roles, see $(TREE_OUT)/roles.log"; exit 1; }
+	@pids=; for window in full idle; do \
+	  TREE_ODB=$(TREE_ODB) TREE_SPEF=$(TREE_SPEF) TREE_SAIF=$(TREE_SAIF_DIR)/$$window.saif TREE_SCOPE=TOP/hunter_sync_tb/dut \
+	    TREE_SDC=$(REPORTS_ROOT)/constraints/hunter_sync_func.sdc TREE_ROLES=$(TREE_OUT)/roles.tsv \
+	    TREE_OUTPUT=$(TREE_OUT)/power_$$window.tsv TREE_GATE_ACTIVITY=$(TREE_GATE_ACTIVITY) \
+	    TREE_LIBERTY="$(TREE_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(FLOW_BUILD)/views/$(REPORT_SRAM)_TT_1p8V_25C.lib" \
+	    $(REPORT_OPENROAD) $(REPORTS_ROOT)/tests/power/tree_power.tcl > $(TREE_OUT)/power_$$window.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status = 0 ] || { tail -n 3 $(TREE_OUT)/power_*.log; echo "FAIL  clock_tree_power: power, see $(TREE_OUT)"; exit 1; }
+	$(REPORT_PYTHON) $(REPORTS_ROOT)/tests/power/tree_breakdown.py --roles $(TREE_OUT)/roles.tsv \
+	  --roles-report $(TREE_OUT)/roles.rpt --full $(TREE_OUT)/power_full.tsv --idle $(TREE_OUT)/power_idle.tsv \
+	  --output $(REPORTS_DIR)/clock_tree_power.rpt

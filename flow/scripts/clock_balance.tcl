@@ -284,7 +284,7 @@ balance_spread $port_clock_pins $mean
 # +0.196 ns, one stage and 477 um). A second round moves a register that
 # is still late again, with the error of the first as a bias.
 array unset ::port_clock_predicted
-port_clock_move_late portclk $::env(HS_CLOCK_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS)
+port_clock_move_late portclk $::env(HS_LEAF_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS)
 estimate_parasitics -placement
 set mean [port_clock_mean $clock_pins]
 set bias 0.0
@@ -297,7 +297,7 @@ foreach name [array names ::port_clock_predicted] {
 if {$bias > 0.0} {
   puts [format "Port registers still late after the tap moves: model error %.3f ns, second round" $bias]
   array unset ::port_clock_predicted
-  port_clock_move_late portclk2 $::env(HS_CLOCK_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS) $bias
+  port_clock_move_late portclk2 $::env(HS_LEAF_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS) $bias
   estimate_parasitics -placement
 }
 set mean [port_clock_mean $clock_pins]

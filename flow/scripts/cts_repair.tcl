@@ -38,6 +38,57 @@ set_dont_use $small_buffers
 repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
 
+# Wires to register clock pins
+# A clkbuf_16 drives 600 um of clock wire at ss with a slew well inside
+# the data limit, but the registers at the end of such a wire saw up to
+# 159 ps at tt on placement estimates (r23's placement with 600 um cuts).
+# Where a net's registers lie more than HS_LEAF_WIRE_UM from its driver,
+# they move behind a clkbuf_16 at their centre.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set leaf_wire [expr {$::env(HS_LEAF_WIRE_UM) * $dbu}]
+set leaf_cuts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || [llength $registers] == 0
+      || ![regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set far 0
+  set sx 0
+  set sy 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    incr sx $x
+    incr sy $y
+  }
+  if {$far <= $leaf_wire} {
+    continue
+  }
+  set count [llength $registers]
+  set name "clkleaf_cut_$leaf_cuts"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -load_pins [lmap iterm $registers { sta::find_pin [$iterm getName] }] \
+    -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
+    -buffer_name $name -net_name "${name}_net"
+  [$block findNet "${name}_net"] setSigType CLOCK
+  incr leaf_cuts
+}
+utl::info FLW 983 "$leaf_cuts clock nets with registers beyond $::env(HS_LEAF_WIRE_UM) um got a buffer at their registers"
+
 # Clock wires around the SRAMs
 # The cuts above are spaced on straight lines, and a cut that falls on an
 # SRAM is legalised to its edge. On legal positions, a clock net whose
@@ -51,6 +102,13 @@ detailed_placement
 source [file join [file dirname [info script]] macro_crossing.tcl]
 crossing_buffer_nets CLOCK $::env(HS_CLOCK_CROSSING_UM) sky130_fd_sc_hd__buf_12 clkcross
 estimate_parasitics -placement
+
+# Balance delay of the unit gates behind them
+if {$::env(HS_GATE_DELAY_MOVE)} {
+  source [file join [file dirname [info script]] gate_delay_move.tcl]
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Long leaves and late port registers
 source [file join [file dirname [info script]] clock_balance.tcl]
