@@ -97,15 +97,32 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HS_SDC_FILE            = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
-export HS_CLOCK_WIRE_UM       = 250
+
+# The tree builder's dummy loads (641 cells in r23, up to clkbuf_16)
+# balance capacitance that the later cuts change anyway, and they switch
+# with their branch.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# A clkbuf_16 or buf_12 stage drives 600 um of clock wire at ss well
+# inside the slew limit, and each cut costs a stage of about 0.25 ns.
+# Cut every 250 um, r23's tree held 237 cuts (3.09 mW at full load), and
+# its registers saw 23.3 stages on average. Wires that end on register
+# clock pins stay within HS_LEAF_WIRE_UM, since registers at the end of
+# 600 um saw up to 159 ps at tt (runs/r24_tree_stage.rst).
+export HS_CLOCK_WIRE_UM       = 600
 export HS_LEAF_WIRE_UM        = 250
 export HS_LEAF_SPAN_UM        = 300
 export HS_PORT_SKEW_NS        = 0.25
 export HS_PORT_EARLY_NS       = 0.4
-export HS_GATE_DELAY_MOVE    ?= 0
-export HS_GATE_STAGE_NS      ?= 0.21
-export HS_PAD_CELL           ?= sky130_fd_sc_hd__clkbuf_16
-export HS_PAD_NET_UM         ?= 60
+
+# Balance buffers and port-register chains drive one clock input close
+# by. A clkbuf_4 gives the delay of a clkbuf_16 there at a third of its
+# input capacitance (22 stages: 5.460 against 5.280 ns at ss) and about
+# a third of its power. In r23 the 62 balance buffers ahead of every
+# gate took 1.14 of the 1.88 mW of idle power.
+export HS_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
+export HS_PAD_NET_UM          = 150
+
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through
 # a channel ran 1,016 um (data) and 1,088 um (clock) by this script's

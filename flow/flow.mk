@@ -116,7 +116,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPT
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-CTS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl cts_setup.tcl sram_pins.tcl floorplan_plan.tcl cts_repair.tcl clock_balance.tcl clock_report.tcl macro_crossing.tcl gate_delay_move.tcl)
+CTS_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl cts_setup.tcl sram_pins.tcl floorplan_plan.tcl cts_repair.tcl clock_balance.tcl clock_report.tcl macro_crossing.tcl clock_pad_cells.tcl)
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 

@@ -11,12 +11,12 @@ estimate_parasitics -placement
 # Long clock wires
 # The tree builder leaves the nets from the unit and leaf gates to their
 # subtrees unbuffered when the 0.5 ns data limit allows it. Each clock
-# wire is cut at HS_CLOCK_WIRE_UM so that clock pins see sharp edges.
-# Only buf_12 and clkbuf_16 may cut a clock wire. With smaller buffers
-# barred, the repair took bufbuf_8 and clkdlybuf4s18_2 (0.3 to 0.4 ns a
-# stage at ss) and the SRAM clock pins came 14 ns after the root; a
-# buf_4 cut left 180 ps at tt on its leaf and a clkbuf_8 148 ps on 15
-# loads at global routing. Buffers already withdrawn stay withdrawn.
+# wire is cut at HS_CLOCK_WIRE_UM, by buf_12 and clkbuf_16 only. With
+# smaller buffers barred, the repair took bufbuf_8 and clkdlybuf4s18_2
+# (0.3 to 0.4 ns a stage at ss) and the SRAM clock pins came 14 ns after
+# the root; a buf_4 cut left 180 ps at tt on its leaf and a clkbuf_8 148
+# ps on 15 loads at global routing. Buffers already withdrawn stay
+# withdrawn.
 set cut_buffers {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
 set small_buffers {}
 foreach cell [get_lib_cells */*] {
@@ -42,8 +42,9 @@ unset_dont_use $small_buffers
 # A clkbuf_16 drives 600 um of clock wire at ss with a slew well inside
 # the data limit, but the registers at the end of such a wire saw up to
 # 159 ps at tt on placement estimates (r23's placement with 600 um cuts).
-# Where a net's registers lie more than HS_LEAF_WIRE_UM from its driver,
-# they move behind a clkbuf_16 at their centre.
+# Where a net with registers spans more than HS_LEAF_WIRE_UM, the
+# registers move behind a clkbuf_16 at their centre, or behind an
+# HS_PAD_CELL where they are four at most.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set leaf_wire [expr {$::env(HS_LEAF_WIRE_UM) * $dbu}]
@@ -65,29 +66,40 @@ foreach net [$block getNets] {
       || ![regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [[$driver getInst] getLocation] dx dy
-  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$extent <= $leaf_wire} {
+    continue
+  }
   set sx 0
   set sy 0
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
-    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
     incr sx $x
     incr sy $y
   }
-  if {$far <= $leaf_wire} {
-    continue
-  }
   set count [llength $registers]
   set name "clkleaf_cut_$leaf_cuts"
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -load_pins [lmap iterm $registers { sta::find_pin [$iterm getName] }] \
+  set loads [lmap iterm $registers { sta::find_pin [$iterm getName] }]
+  set cell [expr {$count <= 4 ? $::env(HS_PAD_CELL) : "sky130_fd_sc_hd__clkbuf_16"}]
+  insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
     -buffer_name $name -net_name "${name}_net"
-  [$block findNet "${name}_net"] setSigType CLOCK
+  set new_net [[lindex $registers 0] getNet]
+  if {$new_net eq $net} {
+    utl::error FLW 984 "insert_buffer left the registers of [$net getName] on it"
+  }
+  $new_net setSigType CLOCK
   incr leaf_cuts
 }
-utl::info FLW 983 "$leaf_cuts clock nets with registers beyond $::env(HS_LEAF_WIRE_UM) um got a buffer at their registers"
+utl::info FLW 983 "$leaf_cuts clock nets with registers over $::env(HS_LEAF_WIRE_UM) um got a buffer at their registers"
 
 # Clock wires around the SRAMs
 # The cuts above are spaced on straight lines, and a cut that falls on an
@@ -103,12 +115,9 @@ source [file join [file dirname [info script]] macro_crossing.tcl]
 crossing_buffer_nets CLOCK $::env(HS_CLOCK_CROSSING_UM) sky130_fd_sc_hd__buf_12 clkcross
 estimate_parasitics -placement
 
-# Balance delay of the unit gates behind them
-if {$::env(HS_GATE_DELAY_MOVE)} {
-  source [file join [file dirname [info script]] gate_delay_move.tcl]
-  detailed_placement
-  estimate_parasitics -placement
-}
+# Balance buffers
+source [file join [file dirname [info script]] clock_pad_cells.tcl]
+estimate_parasitics -placement
 
 # Long leaves and late port registers
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -10,11 +10,13 @@
 # the end of a long branch of wire buffers (fe_valid_q in r18, 0.62 ns
 # after the mean at ss, 1 mm from the root of its ungated subtree, four
 # wire-cut stages, no delay buffer on its own path for the balance to
-# move it above). Its clock pin moves to a new chain of clkbuf_16 stages
+# move it above). Its clock pin moves to a new chain of HS_PAD_CELL stages
 # from the point of the ungated clk tree whose arrival, plus a stage
 # delay for each stage, lands nearest the mean, with fewer stages and
 # shorter wires preferred. The stages lie evenly on the line from the
-# tap to the register, at most one cut length apart.
+# tap to the register, at most one cut length apart. A tap net that
+# already spans more than a cut length is passed over, since the register
+# would see its slow edge (fe_valid_q at 199 ps at tt on a 600 um net).
 
 proc port_clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -50,6 +52,19 @@ proc port_clock_ungated {iterm} {
     }
   }
   return 0
+}
+
+# Width plus height of the box around a net's pins
+proc port_clock_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 proc port_clock_arrival {iterm} {
@@ -167,7 +182,7 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
     set best {}
     dict for {leaf entry} $leaves {
       lassign $entry net ungated sinks
-      if {!$ungated || [$net getName] eq [$own getName]} {
+      if {!$ungated || [$net getName] eq [$own getName] || [port_clock_extent $net] > $cut} {
         continue
       }
       foreach sink $sinks {
@@ -198,7 +213,7 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
     # Buffer chain from the chosen leaf
     set source $net
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "${prefix}_${moved}_${stage}"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HS_PAD_CELL)] "${prefix}_${moved}_${stage}"]
       set output [odb::dbNet_create $block "${prefix}_${moved}_${stage}_net"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $source
