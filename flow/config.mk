@@ -119,9 +119,11 @@ export HS_PORT_EARLY_NS       = 0.4
 # by. A clkbuf_4 gives the delay of a clkbuf_16 there at a third of its
 # input capacitance (22 stages: 5.460 against 5.280 ns at ss) and about
 # a third of its power. In r23 the 62 balance buffers ahead of every
-# gate took 1.14 of the 1.88 mW of idle power.
+# gate took 1.14 of the 1.88 mW of idle power. Over 60 um of wire the
+# clkbuf_4 is slower: with 150 um the front-end port registers came
+# 1.44 ns late and the balance left them at +0.44 ns (runs/r24).
 export HS_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
-export HS_PAD_NET_UM          = 150
+export HS_PAD_NET_UM          = 60
 
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through
