@@ -124,8 +124,6 @@ export HS_PORT_EARLY_NS       = 0.4
 # 1.44 ns late and the balance left them at +0.44 ns (runs/r24).
 export HS_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export HS_PAD_NET_UM          = 60
-export HS_TRUNK_CELL         ?=
-export HS_TRUNK_NET_UM       ?= 300
 
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through

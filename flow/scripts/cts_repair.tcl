@@ -44,7 +44,9 @@ unset_dont_use $small_buffers
 # 159 ps at tt on placement estimates (r23's placement with 600 um cuts).
 # Where a net with registers spans more than HS_LEAF_WIRE_UM, the
 # registers move behind a clkbuf_16 at their centre, or behind an
-# HS_PAD_CELL where they are four at most.
+# HS_PAD_CELL where they are four at most within HS_PAD_NET_UM. Spread
+# wider, four registers behind a clkbuf_4 saw 0.398 ns at ss
+# (u_core_reset.stage1_q, first tree stage of r26).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set leaf_wire [expr {$::env(HS_LEAF_WIRE_UM) * $dbu}]
@@ -88,7 +90,12 @@ foreach net [$block getNets] {
   set count [llength $registers]
   set name "clkleaf_cut_$leaf_cuts"
   set loads [lmap iterm $registers { sta::find_pin [$iterm getName] }]
-  set cell [expr {$count <= 4 ? $::env(HS_PAD_CELL) : "sky130_fd_sc_hd__clkbuf_16"}]
+  set xs [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 1 }]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set small [expr {$count <= 4 && $span <= $::env(HS_PAD_NET_UM) * $dbu}]
+  set cell [expr {$small ? $::env(HS_PAD_CELL) : "sky130_fd_sc_hd__clkbuf_16"}]
   insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
     -buffer_name $name -net_name "${name}_net"
