@@ -85,7 +85,7 @@ export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
 ifeq ($(HS_UNIT_REGIONS),1)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/unit_regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/unit_regions_post.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/unit_regions_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/unit_regions_clear.tcl
 endif
 

@@ -49,7 +49,7 @@ FLOW_SCRIPTS   := $(FLOW_DIR)/scripts
 FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.tcl macro_place.tcl \
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl \
-                  unit_regions.tcl unit_regions_post.tcl)
+                  unit_regions.tcl)
 
 .PHONY: macro_views synth floorplan place resize detail_place cts grt route final eco floorplan_check flow_clean path_classes clock_report cells_by_unit
 
@@ -106,7 +106,7 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPT
 
 resize: $(FLOW_RESULTS)/3_4_place_resized.odb
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/unit_regions_post.tcl
 	$(FLOW_ORFS) do-3_4_place_resized
 
 detail_place: $(FLOW_RESULTS)/3_place.odb

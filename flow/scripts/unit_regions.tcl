@@ -12,7 +12,7 @@
 # 0.75 and 0.94 mm2 in r05), so the regions' target density came out
 # negative and the placement diverged (GPL-0302, then GPL-0307). The
 # channel blockages are therefore lifted for the global placements and
-# put back after them (unit_regions_post.tcl).
+# repair and put back before detailed placement (unit_regions_post.tcl).
 #
 # The regions come before the first placement, so that the scan chains
 # are stitched in the order the regions give. The delay line, loops and
@@ -47,18 +47,25 @@ puts $file [join $::lifted_blockages "\n"]
 close $file
 utl::info FLW 963 "lifted [llength $::lifted_blockages] placement blockages for the regions"
 
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
 set band_bottom_um [::plan_logic_band_bottom [expr {[$core yMin] / double($dbu)}] $row_height \
   [expr {$sram_height / double($dbu)}]]
 
 # Regions as shares of the core width and of the logic band's height,
-# with 10 um left inside the core edges
+# with 10 um left inside the core edges. Edges lie on the site and row
+# grid, since detailed placement's region check failed on cells in rows
+# and sites that a region cut (r24).
 set regions {
   front_end {0.00 0.18 0.00 1.00 {u_fe_nco u_fe_derotator u_fe_farrow u_igate_fe}}
   guard     {0.18 0.50 0.00 0.45 {u_gi_correlator}}
   registers {0.50 0.72 0.55 1.00 {u_reg_file u_reg_bridge u_ahb_slave}}
   pilots    {0.72 1.00 0.00 1.00 {u_cp_correlator u_sp_estimator u_east_pipe u_igate_car u_sym_timing}}
 }
+proc snap {value origin pitch} {
+  return [expr {$origin + round(double($value - $origin) / $pitch) * $pitch}]
+}
+
 set margin [expr {round(10.0 * $dbu)}]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set band_y1 [expr {round(($band_bottom_um + 2.0 * $row_height) * $dbu)}]
@@ -71,6 +78,10 @@ foreach {name spec} $regions {
   set x2 [expr {min([$core xMin] + round($right * $core_width), [$core xMax] - $margin)}]
   set y1 [expr {$band_y1 + round($bottom * $band_height)}]
   set y2 [expr {$band_y1 + round($top * $band_height)}]
+  set x1 [snap $x1 [$core xMin] [$site getWidth]]
+  set x2 [snap $x2 [$core xMin] [$site getWidth]]
+  set y1 [snap $y1 [$core yMin] [$site getHeight]]
+  set y2 [snap $y2 [$core yMin] [$site getHeight]]
   set region [odb::dbRegion_create $block unit_$name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x1 $y1 $x2 $y2
