@@ -23,7 +23,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 12152
 
-# Units placed in data-flow order by regions (runs/r24), off by default
+# Units placed in data-flow order by regions (runs/r25), off by default
 HS_UNIT_REGIONS ?= 0
 
 # ----------------------------------------------------------------------

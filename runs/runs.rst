@@ -41,7 +41,7 @@ r20    1fd0ce6   clock tree      stopped     -       -         -          -     
 r21    8d1fc25   sign-off        +0.244      0.00    +0.048    0          0         -           release candidate
 r22    e226b8c   sign-off        +0.194      0.00    +0.050    0          0         3.614       release build
 r23    63763db   sign-off        +0.194      0.00    +0.050    0          0         3.614       release 1.0
-r24    0601771   detailed place  -0.226      -0.23   -         not run    not run   3.577       no unit regions
+r25    0601771   detailed place  -0.226      -0.23   -         not run    not run   3.577       no unit regions
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22 and r23 is sign-off's, with

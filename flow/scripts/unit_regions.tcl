@@ -55,7 +55,7 @@ set band_bottom_um [::plan_logic_band_bottom [expr {[$core yMin] / double($dbu)}
 # Regions as shares of the core width and of the logic band's height,
 # with 10 um left inside the core edges. Edges lie on the site and row
 # grid, since detailed placement's region check failed on cells in rows
-# and sites that a region cut (r24).
+# and sites that a region cut (r25).
 set regions {
   front_end {0.00 0.18 0.00 1.00 {u_fe_nco u_fe_derotator u_fe_farrow u_igate_fe}}
   guard     {0.18 0.50 0.00 0.45 {u_gi_correlator}}

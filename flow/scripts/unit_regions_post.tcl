@@ -21,7 +21,7 @@ utl::info FLW 964 "restored $restored placement blockages"
 # Global placement lets cells of no region into the regions, and repair
 # puts its buffers beside their loads, but detailed placement keeps each
 # region for its members: 438 such cells found no site within reach in
-# r24's first run. The delay line stays out and moves to the free rows.
+# r25's first run. The delay line stays out and moves to the free rows.
 set members {}
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {

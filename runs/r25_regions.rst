@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r24_regions.rst
+.. r25_regions.rst
 .. Unit regions with the unit hierarchy kept
 .. ======================================================================
 
-r24: unit regions, fourth attempt
+r25: unit regions, fourth attempt
 =================================
 
 r12 showed that regions hold only registers when synthesis is flat. This
@@ -57,7 +57,7 @@ Figures
 -------
 
 ==============================  ===============  ===============  ===============
-Figure                          r23              r24 untimed      r24 timed
+Figure                          r23              r25 untimed      r25 timed
 ==============================  ===============  ===============  ===============
 Synthesized cells               66,907           74,870           74,870
 Netlist cell area (um2)         436,451          468,259          468,259
