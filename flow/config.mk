@@ -23,9 +23,6 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 12152
 
-# Units placed in data-flow order by regions (runs/r25), off by default
-HS_UNIT_REGIONS ?= 0
-
 # ----------------------------------------------------------------------
 # Macro views
 # ----------------------------------------------------------------------
@@ -54,9 +51,6 @@ export SYNTH_ARGS         = -noabc -booth
 export SYNTH_HIERARCHICAL = 0
 # The RTL's largest inferred array (512 x 11 bits) maps to logic.
 export SYNTH_MEMORY_MAX_BITS = 8192
-ifeq ($(HS_UNIT_REGIONS),1)
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/unit_hierarchy.tcl
-endif
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -83,11 +77,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
-ifeq ($(HS_UNIT_REGIONS),1)
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/unit_regions.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/unit_regions_post.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/unit_regions_clear.tcl
-endif
 
 # ----------------------------------------------------------------------
 # Routing layers

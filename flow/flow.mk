@@ -48,8 +48,7 @@ FLOW_ORFS = ulimit -s unlimited 2>/dev/null || true; $(MAKE) --no-print-director
 FLOW_SCRIPTS   := $(FLOW_DIR)/scripts
 FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.tcl macro_place.tcl \
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
-PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl \
-                  unit_regions.tcl)
+PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
 .PHONY: macro_views synth floorplan place resize detail_place cts grt route final eco floorplan_check flow_clean path_classes clock_report cells_by_unit
 
@@ -72,7 +71,7 @@ $(FLOW_DONT_USE): $(FLOW_SCRIPTS)/dont_use.py
 # ----------------------------------------------------------------------
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_DIR)/config.mk $(FLOW_SCRIPTS)/unit_hierarchy.tcl \
+$(FLOW_RESULTS)/1_synth.odb: $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_DIR)/config.mk \
     $(PROJECT_DIR)/constraints/hunter_sync_flow.sdc $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF) $(FLOW_DONT_USE)
 	@test -n "$(FLOW_RTL)" || { echo "error: no RTL listed in $(DESIGN_JSON)"; exit 1; }
 	rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/clock_period.txt
@@ -106,12 +105,12 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_SCRIPT
 
 resize: $(FLOW_RESULTS)/3_4_place_resized.odb
 
-$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)/unit_regions_post.tcl
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_ORFS) do-3_4_place_resized
 
 detail_place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPTS)/tie_padding.tcl $(FLOW_SCRIPTS)/unit_regions_clear.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_SCRIPTS)/tie_padding.tcl
 	$(FLOW_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ----------------------------------------------------------------------

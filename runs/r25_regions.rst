@@ -106,3 +106,8 @@ keep the placer's repair virtual with regions (GPL_KEEP_OVERFLOW=0), so
 that buffers come only after placement and join their regions as in the
 untimed run, and would keep the free cells out of the channels that the
 lifted blockages open. Neither was run. The flow stays without regions.
+
+The option's scripts (``HS_UNIT_REGIONS``, unit_hierarchy.tcl,
+unit_regions_clear.tcl and the changes to unit_regions.tcl and
+unit_regions_post.tcl) are those of commit 0601771. They were taken out
+of the flow again after the merge, since the flow stays without regions.

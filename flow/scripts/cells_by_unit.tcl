@@ -18,7 +18,7 @@ proc unit_of {name} {
   if {[regexp {^u_ugate_} $name]} {
     return "unit gates"
   }
-  if {[regexp {^(u_[a-z_]+?)([./]|$)} $name -> unit]} {
+  if {[regexp {^(u_[a-z_]+?)(\.|$)} $name -> unit]} {
     return $unit
   }
   return ""

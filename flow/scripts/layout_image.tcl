@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set unit [lindex [split $name "./"] 0]
+  set unit [lindex [split $name "."] 0]
   if {[$master isBlock]} {
     set unit macro
   } elseif {[string match "u_ugate_*" $unit]} {

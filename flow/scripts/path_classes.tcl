@@ -54,7 +54,7 @@ foreach unit {u_fe_nco u_fe_derotator u_fe_farrow u_delay_line u_gi_correlator
               u_cp_correlator u_sp_estimator u_loop_filters u_sym_timing u_reg_file} {
   set data_pins {}
   foreach cell $all_flops {
-    if {[regexp "^$unit\[./\]" [get_full_name $cell]]} {
+    if {[string first "$unit." [get_full_name $cell]] == 0} {
       foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] eq "D"} {
           lappend data_pins $pin
