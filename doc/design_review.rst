@@ -14,7 +14,8 @@ revised reset rules and R20 from working the reset timing through them
 with the crossing bound. R21 comes from the timing of the release run
 r10, and R22 from the scan mode of the frozen RTL. R23 to R27 come from
 reading the release run's reports, records and databases, and R28 and
-R29 from those of r21. The following
+R29 from those of r21. R31 to R35 come from a review of the plan for
+release 1.1, which recovers clock-tree power in the 1.0 outline. The following
 table keeps each finding with its severity, the
 fix taken into the plan (or the reason for none) and the test or run that
 covers it. Bench runs are named as in design.json, cases as in
@@ -396,3 +397,61 @@ tests/cases/, and flow runs as in runs/.
      - ``signoff run --only rebuilt,faults`` on r22's database at
        9b87c2f: faults 8 of 8. r23's recording and release runs: faults
        8 of 8 (runs/r23_release.rst).
+   * - R31
+     - The views and recorded figures that the release run compares are
+       those of the commit it builds, and 1.1 moves the clock arrival, so
+       one build cannot both write and pass them.
+     - Serious
+     - A candidate build whose views and recorded figures are committed,
+       then a release build, a clean clone of that commit, that repeats
+       the candidate's databases and views byte for byte.
+     - Candidate build r26 (runs/r26_candidate.rst). The release build
+       is not yet run.
+   * - R32
+     - The power breakdown in the specification was r18's, before the
+       port-register taps of r20 and r21, and the ungated-group table
+       fails on any database whose groups differ, so 1.0 and 1.1 figures
+       were not comparable.
+     - Serious
+     - A baseline measured on r23's database with 1.0's scripts before
+       any change. Each database is read with its own activity, SPEF and
+       group table, from the same workload windows and tt corner.
+     - runs/r23_power_baseline.rst: ``make idle_power`` of r23 and
+       ``make clock_tree_power`` on r23's database, whose tree totals
+       equal the breakdown's clock class. The same targets give r26's
+       figures.
+   * - R33
+     - Moving the port valid flops toward the root breaks port skew:
+       ``fe_valid_q`` is already 0.415 ns from the mean and about eight
+       cut stages from the root.
+     - Serious
+     - The port valid flops and their gates stay by their pins, and the
+       ungated branches to both edges are a fixed part of the idle
+       budget. Their balance stages become ``clkbuf_4``.
+     - r24 (runs/r24_tree_stage.rst): r24b, with no balance, put all 94
+       port registers outside their window. r26's tree stage keeps them
+       within -0.27 and +0.35 ns of the mean on placement estimates.
+   * - R34
+     - Resizing the tree repeated what was tried: clock nets already
+       route on met3 and met4, and smaller cuts left 148 to 180 ps at
+       tt.
+     - Minor
+     - Stages first: cuts every 600 um instead of 250 um, no dummy
+       loads. A smaller buffer stays only where its tt slew plus the
+       flow-to-sign-off difference measured on r23 (-2.8 ps, 139.4 ps on
+       the flow's SPEF against 136.6 ps at sign-off) is under 150 ps:
+       balance stages that drive one clock input within 60 um, and cuts
+       that drive four registers at most.
+     - r24: stages from 23.3 to 19.0 on average, tree estimate from
+       6.150 to 4.256 mW. Clock-pin slew at tt on r26's final database
+       (runs/r26_candidate.rst).
+   * - R35
+     - A region for the delay line would pull the SRAM port gates and
+       capture registers out of the channels.
+     - Serious
+     - The delay line stays out of every region, and the regions are
+       removed before the SRAM pins are placed.
+     - r25 (runs/r25_regions.rst): the fourth region attempt, with the
+       unit hierarchy kept, converges untimed but diverges in timed
+       placement, and the flow stays without regions.
+

@@ -1,0 +1,92 @@
+.. ======================================================================
+.. r24_tree_stage.rst
+.. Clock-tree changes judged in the tree stage on r23's placement
+.. ======================================================================
+
+r24: clock-tree power at the tree stage
+=======================================
+
+The baseline (runs/r23_power_baseline.rst) puts most of release 1.0's
+clock power in three places: 237 wire cuts (3.09 mW at full load), 188
+balance buffers of the tree builder (2.24 mW, and 1.14 mW of the 1.88 mW
+idle power ahead of every gate) and 641 dummy loads. Each change below
+was run as the tree stage alone (``make cts``, 4 threads, 8 for r24e)
+on a copy of r23's detailed placement (3_place.odb), so that nothing
+but the tree differs. The stage ends with the flow's own repair of
+setup and hold.
+
+The figures are on placement estimates. Tree power comes from ``make
+clock_tree_power TREE_GATE_ACTIVITY=1``: each tree cell switches as the
+registers below it do in r23's SAIF of the same workload windows, at
+tt. r23's own tree stage, measured the same way, gives 6.150 and
+1.475 mW against the 8.545 and 1.793 mW of its routed database, so the
+estimates stand for comparison between these runs only. Arrivals are
+the latest rise at the 7,246 register clock pins at ss.
+
+=====  ================================================  =====  ======  ========  =======  ========  ========
+Run    Tree stage                                        Cells  Stages  Mean      WNS      Full      Idle
+=====  ================================================  =====  ======  ========  =======  ========  ========
+r23    1.0: cuts every 250 um, dummy loads               2,476  23.3    7.269 ns  -0.48    6.150 mW  1.475 mW
+r24a   cuts every 600 um, no dummy loads                 1,650  18.0    6.480 ns  -0.36    4.501 mW  1.251 mW
+r24b   r24a without the builder's balance                1,414  10.7    5.449 ns  -1.05    not read  not read
+r24c   r24a, unit-gate balance moved behind the gates    1,702  19.5    6.551 ns  -0.36    4.723 mW  1.217 mW
+r24d   r24c, balance buffers on clkbuf_4                 1,696  19.5    6.546 ns  -0.36    3.712 mW  0.644 mW
+r24f   r24a cut at 400 um, register wires at 250 um,     1,721  19.6    6.857 ns  -0.47    4.301 mW  0.786 mW
+       balance buffers on clkbuf_4
+r24e   r24a, register wires at 250 um, balance buffers   1,750  19.0    6.833 ns  -0.36    4.256 mW  0.811 mW
+       on clkbuf_4, port taps on compact nets
+r24g   r24e, small register cuts and port chains on      1,744  19.0    6.955 ns  -0.36    3.692 mW  0.506 mW
+       clkbuf_4, trunk clkbuf_16 of 4 loads and 300 um
+       at most on clkbuf_8
+=====  ================================================  =====  ======  ========  =======  ========  ========
+
+Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
+0.25 ns at ss whatever wire it drives up to some hundreds of um, so the
+250 um cuts added stages without need. At 600 um the cuts fell from 225
+to 52, the mean stage count from 23.3 to 18.0 and the tree's estimate
+by 1.65 mW. Registers at the far end of such a wire saw up to 159 ps at
+tt (``u_delay_line.select_q[4]``), so in r24e a net that ends on
+register clock pins and spans more than 250 um has its registers moved
+behind a buffer at their centre (104 nets), and the port-register taps
+are taken only on nets of 250 um at most (``fe_valid_q`` had reached 199
+ps at tt on a 600 um tap net). r24e's worst clock pin then read 126.6
+ps at tt, against r23's 122.7 ps at the same stage.
+
+No balance (r24b). Without the tree builder's delay buffers the mean
+fell to 5.449 ns, but the registers spread from 1.376 to 7.854 ns, all
+94 port registers fell outside their window, and setup after repair
+was -1.05 ns. The power estimate of r24b read zero on all 270 leaves and
+is not used.
+
+Balance behind the gates (r24c). The unit gates tap the balance chains
+of the two port gates and of the eight ungated registers, so moving the
+gates to the earliest tap freed no trunk buffer and added 54 buffers
+behind the gates: +0.22 mW at full load for -0.03 mW idle. The change
+was dropped. With the gates clocked early, the enables would also have
+lost up to 2.4 ns of setup budget (``u_ugate_sym``: 3.032 ns of slack at
+ss in r23).
+
+Balance buffers on clkbuf_4 (r24d, r24e). A balance stage drives one
+clock input a few um away. On r23's 22-stage chain ahead of the ungated
+registers, the chain's end came at 5.280 ns with ``clkbuf_16``, 5.460 ns
+with ``clkbuf_4`` (slew 0.117 ns), 5.121 ns with ``clkbuf_8`` and
+4.626 ns with ``clkbuf_2`` (0.173 ns). The ``clkbuf_4`` keeps the
+builder's balance within 3% at about a third of the power, and idle
+tree power fell by half. Over longer wires it is slower: with balance
+buffers resized up to 150 um away (the first start of the candidate
+build, commit 202b993), the front-end port registers came 1.44 ns late
+and the port balance left them 0.44 ns after the mean, so the bound
+stays at 60 um.
+
+Trunk buffers on clkbuf_8 (r24g, commit 186135c). The 24 trunk
+``clkbuf_16`` that drive four inputs at most over 300 um at most became
+``clkbuf_8``, and idle tree power fell by another 0.15 mW on estimates.
+The trunk then ran faster than the gated subtrees, and the ``fft_data``
+port registers came 0.466 ns after the mean, against the 0.5 ns of the
+clock check, with routing still to come. The option was dropped.
+
+Mean arrival. Every change kept the mean near 6.5 to 6.9 ns, against the
+4.5 ns aimed at. The tree builder balances every subtree to the delay
+line's, whose SRAM port gates and capture registers are spread over the
+whole macro band, and r24b shows that even unbalanced that subtree ends
+at 7.7 ns.
