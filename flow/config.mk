@@ -77,11 +77,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_gp_skip_io.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/tie_padding.tcl
 export TNS_END_PERCENT     = 100
 export HOLD_SLACK_MARGIN   = 0.1
-# Setup repair keeps the buffers that slew repair inserted. In r26 it
-# removed the one on net _045927_ at global routing, and the nand2_4 was
-# left driving 33 loads at 0.605 ns of slew at ss (42 pins over 0.5 ns on
-# sign-off's extraction).
-export SKIP_BUFFER_REMOVAL = 1
 
 # ----------------------------------------------------------------------
 # Routing layers

@@ -130,8 +130,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Slew and capacitance of the data nets that the tree's sinks moved,
-# then setup and hold
+# then setup and hold, with the slew buffers kept (grt_setup.tcl)
 repair_design_helper
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper
 
 # Legalise the repair buffers

@@ -5,6 +5,13 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
+# Setup repair keeps the buffers of slew repair
+# In r26 setup repair at this stage removed the buffer on net _045927_,
+# and its nand2_4 was left driving 33 loads at 0.605 ns at ss (42 pins
+# over 0.5 ns on sign-off's extraction). The floorplan stage's own repair
+# is left as it is, so that placement does not change.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 # Signals on met1 to met4, the clock on met3 and met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
