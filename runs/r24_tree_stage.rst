@@ -38,6 +38,10 @@ r24e   r24a, register wires at 250 um, balance buffers   1,750  19.0    6.833 ns
 r24g   r24e, small register cuts and port chains on      1,744  19.0    6.955 ns  -0.36    3.692 mW  0.506 mW
        clkbuf_4, trunk clkbuf_16 of 4 loads and 300 um
        at most on clkbuf_8
+r26    r24e, port chains on clkbuf_4, register cuts on   1,748  19.0    6.847 ns  -0.36    3.998 mW  0.683 mW
+       clkbuf_4 for four registers within 60 um
+r24h   r26, register clusters of 30 within 150 um        1,561  18.9    6.867 ns  -0.36    4.020 mW  0.683 mW
+r24i   r26, clkbuf_8 offered to the tree builder         1,748  19.0    6.848 ns  -0.36    3.998 mW  0.683 mW
 =====  ================================================  =====  ======  ========  =======  ========  ========
 
 Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
@@ -84,6 +88,12 @@ Trunk buffers on clkbuf_8 (r24g, commit 186135c). The 24 trunk
 The trunk then ran faster than the gated subtrees, and the ``fft_data``
 port registers came 0.466 ns after the mean, against the 0.5 ns of the
 clock check, with routing still to come. The option was dropped.
+
+Tree builder's clusters and cells (r24h, r24i, on the tree of the
+candidate r26, commit 2c45671). Clusters of up to 30 registers within
+150 um in place of the builder's own choice left 187 fewer cells but no
+less power, since the leaf wires grew with them. Offered ``clkbuf_8``
+beside ``clkbuf_16``, the builder built the same tree.
 
 Mean arrival. Every change kept the mean near 6.5 to 6.9 ns, against the
 4.5 ns aimed at. The tree builder balances every subtree to the delay

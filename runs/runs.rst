@@ -41,11 +41,15 @@ r20    1fd0ce6   clock tree      stopped     -       -         -          -     
 r21    8d1fc25   sign-off        +0.244      0.00    +0.048    0          0         -           release candidate
 r22    e226b8c   sign-off        +0.194      0.00    +0.050    0          0         3.614       release build
 r23    63763db   sign-off        +0.194      0.00    +0.050    0          0         3.614       release 1.0
+r24    6a8c594   clock tree      -0.36       -       +0.10     not run    not run   -           600 um cuts, clkbuf_4 balance
 r25    0601771   detailed place  -0.226      -0.23   -         not run    not run   3.577       no unit regions
+r26    2c45671   sign-off part   +0.363      0.00    +0.076    0          0         3.677       first 1.1 candidate
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21, r22 and r23 is sign-off's, with
-extracted parasitics at every corner. r18 ran global route onward at 8a0a045 and the stages
+Slack of r10, r15, r18, r19, r21, r22, r23 and r26 is sign-off's, with
+extracted parasitics at every corner (r26: its slack check alone). r24
+is a set of tree stages on r23's placement, with the worst of them in
+the table (runs/r24_tree_stage.rst). r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
 reads. runs/signoff.csv holds r23's main figures as ``signoff run
 --record`` wrote them in ``make signoff``, and the check 'record'
