@@ -108,6 +108,11 @@ combinational power at ss with r23's activity fell from 4.34 to 4.20 mW,
 with worst setup unchanged. The change is small beside the tree's, and
 it was not taken into this candidate.
 
+Picture
+-------
+
+runs/r26_routed.png shows the routed design of r26. Its placement is r23's.
+
 Not run
 -------
 

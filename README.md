@@ -33,6 +33,27 @@ that check's router for lack of memory (11.35 GB resident while two
 sign-off runs used the 47 GB). signoff/pending is empty, and `signoff
 lock` passes in the project folder.
 
+Release 1.1, which recovers clock-tree power in the same outline, is in
+progress, and the flow on main is already 1.1's. Release 1.0 is rebuilt
+from commit 63763db: a clean clone at that commit, an empty build folder
+and `make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
+commit are still 1.0's, so the sign-off checks 'rebuilt' and 'record'
+fail on main's flow until a 1.1 candidate's are committed. The baseline
+of 1.0 (runs/r23_power_baseline.rst) and the first candidate r26
+(runs/r26_candidate.rst) give, at tt with the same workload windows:
+
+| Item | Target | r23 (1.0) | r26 |
+|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW |
+| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW |
+| Clock tree, full load and idle | none | 8.545 and 1.793 mW | 6.456 and 0.978 mW |
+| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns |
+| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns |
+
+r26's electrical check failed on one net, whose slew buffer setup repair
+had removed (fixed in commit 76e8551), and the rest of its sign-off was
+not run. The unit regions failed a fourth time (runs/r25_regions.rst).
+
 | Target | Limit | Measured (r23) |
 |---|---|---|
 | Throughput | 9.0 cycles a sample | 9.000 |
@@ -144,6 +165,7 @@ in 1,505 s (25.1 minutes).
 | `make path_classes PATH_STAGE=4_cts.odb` | Worst paths by class on a database |
 | `make image`, `make image_final` | The layout picture of the placed or the final database |
 | `make clock_report PATH_STAGE=6_final.odb` | Clock latency, skew, clock-pin slew and tree cells of a database |
+| `make clock_tree_power` | Clock-tree cells by role, cell and unit, their power in both windows of `make idle_power`, and the `clk` arrival at ss |
 | `make cells_by_unit PATH_STAGE=3_place.odb` | Placed cells and area by unit |
 | `make cell_list_cost` | Synthesis on the reduced and the full cell list: cells and area by unit, depth of the arithmetic groups (runs/r16) |
 | `make sram_slack` | SRAM pin slacks and clock arrivals at ss and ff, one corner a session |
