@@ -894,12 +894,27 @@ The tree builder (TritonCTS) builds an H-tree below every gate and sends
 the clock from the gate to the subtree's root on a single wire, and it
 leaves wires between levels and to dispersed leaf clusters as long as the
 0.5 ns data slew limit allows. After the tree is built, every clock wire
-is therefore cut into pieces of at most 250 um, each driven by a
+is therefore cut into pieces of at most 600 um, each driven by a
 ``buf_12`` or a ``clkbuf_16`` (flow/scripts/cts_repair.tcl), and smaller
 buffers are barred for that step. In the release run r10, where this was not
 done, a unit gate's net reached 1.057 ns of slew at ss
 (``clkbuf_0_clk_sp/A``) and a leaf net of the continual-pilot window
-registers, 17 loads across 1.4 mm, gave 460 ps at tt.
+registers, 17 loads across 1.4 mm, gave 460 ps at tt. Release 1.0 cut
+every 250 um. A stage costs about 0.25 ns at ss over either length, so
+the shorter cuts added stages and power without need (runs/r24). A net
+that ends on register clock pins and spans more than 250 um then has
+its registers moved behind a ``clkbuf_16`` at their centre, or behind a
+``clkbuf_4`` where they are four at most within 60 um, since registers
+at the end of 600 um saw up to 159 ps at tt.
+
+The tree builder balances each gate's subtrees with chains of delay
+buffers, ahead of the port gates and of the ungated registers on the
+trunk as well, and it adds no dummy loads (``-dont_use_dummy_load``).
+A balance stage that drives one clock input within 60 um is a
+``clkbuf_4``, which gives the delay of a ``clkbuf_16`` there (22 stages:
+5.460 against 5.280 ns at ss) at about a third of the power. In release
+1.0 the 62 balance stages ahead of every gate, all ``clkbuf_16``, took
+1.14 of the 1.88 mW of idle power.
 
 The cuts are spaced along straight lines, but the SRAMs block met1 to
 met4, so a wire between pins on opposite sides of a macro is routed
@@ -930,10 +945,16 @@ Item                            Value
 ==============================  ==============================================
 Gates                           ``sdlclkp_4`` for every unit, leaf and port gate
 Tree buffers                    ``clkbuf_16`` (root, tree and sink buffers)
+Balance buffers                 ``clkbuf_4`` within 60 um of their load,
+                                else ``clkbuf_16``
 Wire cuts                       ``buf_12``, ``clkbuf_16``
-Inverters                       none in the tree
+Register cuts                   ``clkbuf_16``, or ``clkbuf_4`` for four
+                                registers at most within 60 um
+Port-register chains            ``clkbuf_4``
+Dummy loads, inverters          none in the tree
 Leaf clusters                   up to 10 sinks within 50 um
-Clock wire between buffers      at most 250 um
+Clock wire between buffers      at most 600 um, 250 um where it ends on
+                                register clock pins
 Slew at clock pins              at most 150 ps at tt, 0.5 ns at ss
 Port registers                  within 0.5 ns (``clk``) or 0.6 ns (``hclk``) of
                                 their mean arrival, at every corner
@@ -956,10 +977,11 @@ it was late through four wire-cut stages alone.
 A port register that is still late and has no clock gate or inverter on
 its path then moves to an earlier tap of the ungated ``clk`` tree
 (flow/scripts/port_clock.tcl): of the tree's leaves and buffers within
-1,500 um, the one whose arrival plus 0.19 ns for each new clkbuf_16
-stage lands nearest the mean, with fewer stages and shorter wires
-preferred, gets a chain of clkbuf_16 stages at most 250 um apart to the
-register, and the wire-cut buffers left without loads are removed. The
+1,500 um, the one whose arrival plus 0.19 ns for each new stage lands nearest
+the mean, with fewer stages and shorter wires preferred, gets a chain of
+``clkbuf_4`` stages at most 250 um apart to the register, and the
+wire-cut buffers left without loads are removed. A tap net that already
+spans more than 250 um is passed over. The
 tap's net grows by the new branch, so the register can land later than
 predicted; a register still late then moves once more, with the first
 round's error as a bias. On r20's placement (a build stopped in the
