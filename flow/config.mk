@@ -125,6 +125,14 @@ export HS_PORT_EARLY_NS       = 0.4
 export HS_PAD_CELL            = sky130_fd_sc_hd__clkbuf_4
 export HS_PAD_NET_UM          = 60
 
+# Other tree buffers that drive six buffer or gate inputs at most over
+# 400 um at most become clkbuf_8: on r23's placement 336 of them, and the
+# tree's estimate fell from 3.998 to 3.487 mW at full load and from 0.683
+# to 0.567 mW idle (runs/r24, r24k).
+export HS_LIGHT_CELL          = sky130_fd_sc_hd__clkbuf_8
+export HS_LIGHT_LOADS         = 6
+export HS_LIGHT_NET_UM        = 400
+
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through
 # a channel ran 1,016 um (data) and 1,088 um (clock) by this script's

@@ -42,6 +42,10 @@ r26    r24e, port chains on clkbuf_4, register cuts on   1,748  19.0    6.847 ns
        clkbuf_4 for four registers within 60 um
 r24h   r26, register clusters of 30 within 150 um        1,561  18.9    6.867 ns  -0.36    4.020 mW  0.683 mW
 r24i   r26, clkbuf_8 offered to the tree builder         1,748  19.0    6.848 ns  -0.36    3.998 mW  0.683 mW
+r24j   r26, 257 tree buffers of 3 inputs and 200 um at   1,746  19.0    6.875 ns  -0.36    3.683 mW  0.608 mW
+       most on clkbuf_8
+r24k   r26, 336 tree buffers of 6 inputs and 400 um at   1,748  19.0    7.006 ns  -0.40    3.487 mW  0.567 mW
+       most on clkbuf_8
 =====  ================================================  =====  ======  ========  =======  ========  ========
 
 Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
@@ -94,6 +98,14 @@ candidate r26, commit 2c45671). Clusters of up to 30 registers within
 150 um in place of the builder's own choice left 187 fewer cells but no
 less power, since the leaf wires grew with them. Offered ``clkbuf_8``
 beside ``clkbuf_16``, the builder built the same tree.
+
+Light tree buffers (r24j, r24k, commit of this record). A ``clkbuf_16``
+of the tree that drives a few buffer or gate inputs, and no register,
+becomes a ``clkbuf_8``. With up to six inputs over up to 400 um (r24k)
+the estimate fell by 0.511 mW at full load and 0.116 mW idle against
+r26's tree, and the mean rose by 0.16 ns. The port registers stayed
+within -0.409 and +0.388 ns of the mean on estimates (r26: -0.422 and
++0.378 ns). r24k's setting is the flow's for the next candidate.
 
 Mean arrival. Every change kept the mean near 6.5 to 6.9 ns, against the
 4.5 ns aimed at. The tree builder balances every subtree to the delay

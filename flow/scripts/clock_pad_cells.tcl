@@ -45,3 +45,45 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 982 "$resized balance buffers resized to $::env(HS_PAD_CELL)"
 
+
+# Light tree buffers
+# A clkbuf_16 of the tree that drives HS_LIGHT_LOADS buffer or gate
+# inputs at most, over HS_LIGHT_NET_UM at most, becomes HS_LIGHT_CELL.
+# Buffers that drive register clock pins keep their size.
+if {[info exists ::env(HS_LIGHT_CELL)] && $::env(HS_LIGHT_CELL) ne ""} {
+  set light_master [[ord::get_db] findMaster $::env(HS_LIGHT_CELL)]
+  set light_resized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || $loads > $::env(HS_LIGHT_LOADS)} {
+      continue
+    }
+    set light 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && ([$master isSequential] || [string match sky130_sram_* [$master getName]])} {
+        set light 0
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {!$light || $extent > $::env(HS_LIGHT_NET_UM) * $dbu} {
+      continue
+    }
+    $inst swapMaster $light_master
+    incr light_resized
+  }
+  utl::info FLW 986 "$light_resized tree buffers resized to $::env(HS_LIGHT_CELL)"
+}
