@@ -948,6 +948,8 @@ Tree buffers                    ``clkbuf_16`` (root, tree and sink buffers)
 Balance buffers                 ``clkbuf_4`` within 60 um of their load,
                                 else ``clkbuf_16``
 Wire cuts                       ``buf_12``, ``clkbuf_16``
+Light tree buffers              ``clkbuf_8`` where six buffer or gate inputs
+                                at most lie within 400 um
 Register cuts                   ``clkbuf_16``, or ``clkbuf_4`` for four
                                 registers at most within 60 um
 Port-register chains            ``clkbuf_4``

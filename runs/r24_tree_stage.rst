@@ -99,7 +99,7 @@ candidate r26, commit 2c45671). Clusters of up to 30 registers within
 less power, since the leaf wires grew with them. Offered ``clkbuf_8``
 beside ``clkbuf_16``, the builder built the same tree.
 
-Light tree buffers (r24j, r24k, commit of this record). A ``clkbuf_16``
+Light tree buffers (r24j, r24k, commit 5772bc2). A ``clkbuf_16``
 of the tree that drives a few buffer or gate inputs, and no register,
 becomes a ``clkbuf_8``. With up to six inputs over up to 400 um (r24k)
 the estimate fell by 0.511 mW at full load and 0.116 mW idle against
