@@ -430,7 +430,9 @@ tests/cases/, and flow runs as in runs/.
        budget. Their balance stages become ``clkbuf_4``.
      - r24 (runs/r24_tree_stage.rst): r24b, with no balance, put all 94
        port registers outside their window. r26's tree stage keeps them
-       within -0.27 and +0.35 ns of the mean on placement estimates.
+       within -0.422 and +0.378 ns of the mean on placement estimates,
+       and sign-off's clocks check passes on r26's final database
+       (runs/r26_candidate.rst).
    * - R34
      - Resizing the tree repeated what was tried: clock nets already
        route on met3 and met4, and smaller cuts left 148 to 180 ps at
