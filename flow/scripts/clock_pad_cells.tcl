@@ -87,3 +87,68 @@ if {[info exists ::env(HS_LIGHT_CELL)] && $::env(HS_LIGHT_CELL) ne ""} {
   }
   utl::info FLW 986 "$light_resized tree buffers resized to $::env(HS_LIGHT_CELL)"
 }
+
+
+# Light leaf buffers
+# A clkbuf_16 whose net ends on HS_LEAF_REGS register clock pins at most,
+# and on nothing else, over HS_LEAF_CELL_UM at most, becomes
+# HS_LEAF_CELL. The clock balance that follows sees the new delays.
+if {[info exists ::env(HS_LEAF_CELL)] && $::env(HS_LEAF_CELL) ne ""} {
+  set leaf_master [[ord::get_db] findMaster $::env(HS_LEAF_CELL)]
+  set leaf_resized 0
+  set ::leaf_light {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || $loads > $::env(HS_LEAF_REGS)} {
+      continue
+    }
+    set leaf 1
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isOutputSignal] && (![$master isSequential] || [string match *dlclkp* [$master getName]])} {
+        set leaf 0
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {!$leaf || $extent > $::env(HS_LEAF_CELL_UM) * $dbu} {
+      continue
+    }
+    $inst swapMaster $leaf_master
+    lappend ::leaf_light $inst
+  }
+  # A leaf whose register clock pins exceed HS_LEAF_SLEW_NS at the
+  # flow's slow corner on placement estimates gets its clkbuf_16 back.
+  estimate_parasitics -placement
+  set leaf_master16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set leaf_restored 0
+  foreach inst $::leaf_light {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $::env(HS_LEAF_SLEW_NS)} {
+      $inst swapMaster $leaf_master16
+      incr leaf_restored
+    } else {
+      incr leaf_resized
+    }
+  }
+  utl::info FLW 987 "$leaf_resized leaf buffers resized to $::env(HS_LEAF_CELL), $leaf_restored kept at clkbuf_16 for slew over $::env(HS_LEAF_SLEW_NS) ns"
+}
