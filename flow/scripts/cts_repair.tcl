@@ -34,6 +34,61 @@ foreach cell [get_lib_cells */*] {
     lappend small_buffers $cell
   }
 }
+# Subtree roots beside weak drivers
+# An input port (the SDC's driving cell) or a clock gate (sdlclkp_4 at
+# most) drives a long clock wire far worse than a clkbuf_16: with cuts
+# every 600 um, the tree builder's roots of hclk and clk_loop sat 482
+# and 586 um from the port and the gate, and their inputs read 0.559 and
+# 0.512 ns of slew at ss on sign-off's extraction (r27). A buffer on such
+# a net that lies more than HS_LEAF_WIRE_UM from the driver moves
+# towards it, to 90% of that distance, on the line between them: the
+# stage count stays, and the wire moves behind the buffer.
+set root_block [ord::get_db_block]
+set root_dbu [$root_block getDefUnits]
+set root_limit [expr {0.9 * $::env(HS_LEAF_WIRE_UM) * $root_dbu}]
+set root_moves 0
+foreach root_net [$root_block getNets] {
+  if {[$root_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set root_driver ""
+  foreach root_bterm [$root_net getBTerms] {
+    if {[$root_bterm getIoType] eq "INPUT"} {
+      set root_box [$root_bterm getBBox]
+      set root_driver [list [$root_box xMin] [$root_box yMin]]
+    }
+  }
+  foreach root_iterm [$root_net getITerms] {
+    if {[$root_iterm isOutputSignal] && [string match *dlclkp* [[[$root_iterm getInst] getMaster] getName]]} {
+      set root_driver [[$root_iterm getInst] getLocation]
+    }
+  }
+  if {$root_driver eq ""} {
+    continue
+  }
+  lassign $root_driver root_dx root_dy
+  foreach root_iterm [$root_net getITerms] {
+    set root_inst [$root_iterm getInst]
+    if {[$root_iterm isOutputSignal] || ![regexp {__(clk)?buf_\d+$} [[$root_inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$root_inst getLocation] root_x root_y
+    set root_distance [expr {abs($root_x - $root_dx) + abs($root_y - $root_dy)}]
+    if {$root_distance <= $::env(HS_LEAF_WIRE_UM) * $root_dbu} {
+      continue
+    }
+    set root_share [expr {$root_limit / double($root_distance)}]
+    set root_nx [expr {round($root_dx + ($root_x - $root_dx) * $root_share)}]
+    set root_ny [expr {round($root_dy + ($root_y - $root_dy) * $root_share)}]
+    $root_inst setLocation $root_nx $root_ny
+    $root_inst setPlacementStatus PLACED
+    utl::info FLW 988 [format "%s on %s moved from %.0f to %.0f um of its driver" [$root_inst getName] \
+      [$root_net getName] [expr {$root_distance / double($root_dbu)}] [expr {$root_limit / double($root_dbu)}]]
+    incr root_moves
+  }
+}
+utl::info FLW 989 "$root_moves clock buffers moved towards a port or clock gate that drives them"
+
 set_dont_use $small_buffers
 repair_clock_nets -max_wire_length $::env(HS_CLOCK_WIRE_UM)
 unset_dont_use $small_buffers
