@@ -133,6 +133,17 @@ export HS_LIGHT_CELL          = sky130_fd_sc_hd__clkbuf_8
 export HS_LIGHT_LOADS         = 6
 export HS_LIGHT_NET_UM        = 400
 
+# Leaf buffers that drive sixteen registers at most over 150 um at most
+# become clkbuf_8, unless a register's clock slew at ss on estimates then
+# exceeds 0.175 ns (about 115 ps at tt). On r23's placement 602 leaves,
+# and the tree's estimate fell from 3.487 to 3.245 mW at full load and
+# from 0.567 to 0.549 mW idle, with the worst clock-pin slew at tt
+# unchanged at 126.8 ps (runs/r24, r24m).
+export HS_LEAF_CELL           = sky130_fd_sc_hd__clkbuf_8
+export HS_LEAF_REGS           = 16
+export HS_LEAF_CELL_UM        = 150
+export HS_LEAF_SLEW_NS        = 0.175
+
 # Nets routed around an SRAM (macro_crossing.tcl). In r21 three of the
 # four pins over 0.45 ns at ss sat on two such nets, whose paths through
 # a channel ran 1,016 um (data) and 1,088 um (clock) by this script's
