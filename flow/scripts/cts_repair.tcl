@@ -42,7 +42,10 @@ foreach cell [get_lib_cells */*] {
 # 0.512 ns of slew at ss on sign-off's extraction (r27). A buffer on such
 # a net that lies more than HS_LEAF_WIRE_UM from the driver moves
 # towards it, to 90% of that distance, on the line between them: the
-# stage count stays, and the wire moves behind the buffer.
+# stage count stays, and the wire moves behind the buffer. Buffers more
+# than HS_CLOCK_WIRE_UM away stay, since the wire cuts below put a
+# clkbuf_16 or buf_12 near the driver (216 to 232 um in r27); moved,
+# the unit roots would have drawn a long wire to each of their branches.
 set root_block [ord::get_db_block]
 set root_dbu [$root_block getDefUnits]
 set root_limit [expr {0.9 * $::env(HS_LEAF_WIRE_UM) * $root_dbu}]
@@ -74,7 +77,8 @@ foreach root_net [$root_block getNets] {
     }
     lassign [$root_inst getLocation] root_x root_y
     set root_distance [expr {abs($root_x - $root_dx) + abs($root_y - $root_dy)}]
-    if {$root_distance <= $::env(HS_LEAF_WIRE_UM) * $root_dbu} {
+    if {$root_distance <= $::env(HS_LEAF_WIRE_UM) * $root_dbu
+        || $root_distance > $::env(HS_CLOCK_WIRE_UM) * $root_dbu} {
       continue
     }
     set root_share [expr {$root_limit / double($root_distance)}]
