@@ -907,6 +907,17 @@ its registers moved behind a ``clkbuf_16`` at their centre, or behind a
 ``clkbuf_4`` where they are four at most within 60 um, since registers
 at the end of 600 um saw up to 159 ps at tt.
 
+An input port or a clock gate (``sdlclkp_4`` at most) drives a long
+wire worse than a ``clkbuf_16``. Before the cuts, a buffer on a net
+from a port or a gate that lies between 250 and 600 um from its driver
+moves towards it, to 225 um on the line between them, so that the wire
+lies behind the buffer and the stage count stays. In r27 the roots of
+``hclk`` and ``clk_loop``, 482 and 586 um from the port and the gate,
+read 0.559 and 0.512 ns at ss on sign-off's extraction
+(runs/r27_candidate.rst). A buffer farther away stays where the tree
+builder put it, since the cuts then put a ``clkbuf_16`` or ``buf_12``
+near the driver.
+
 The tree builder balances each gate's subtrees with chains of delay
 buffers, ahead of the port gates and of the ungated registers on the
 trunk as well, and it adds no dummy loads (``-dont_use_dummy_load``).
@@ -950,6 +961,9 @@ Balance buffers                 ``clkbuf_4`` within 60 um of their load,
 Wire cuts                       ``buf_12``, ``clkbuf_16``
 Light tree buffers              ``clkbuf_8`` where six buffer or gate inputs
                                 at most lie within 400 um
+Light leaf buffers              ``clkbuf_8`` where sixteen registers at most
+                                lie within 150 um and their clock slew stays
+                                under 0.175 ns at ss on estimates
 Register cuts                   ``clkbuf_16``, or ``clkbuf_4`` for four
                                 registers at most within 60 um
 Port-register chains            ``clkbuf_4``

@@ -46,6 +46,10 @@ r24j   r26, 257 tree buffers of 3 inputs and 200 um at   1,746  19.0    6.875 ns
        most on clkbuf_8
 r24k   r26, 336 tree buffers of 6 inputs and 400 um at   1,748  19.0    7.006 ns  -0.40    3.487 mW  0.567 mW
        most on clkbuf_8
+r24l   r24k, 619 leaf buffers of 16 registers and 150    1,748  19.0    6.986 ns  -0.38    3.225 mW  0.549 mW
+       um at most on clkbuf_8
+r24m   r24l, 17 of the leaves back on clkbuf_16 for       1,748  19.0    6.985 ns  -0.38    3.245 mW  0.549 mW
+       slew over 0.175 ns at ss
 =====  ================================================  =====  ======  ========  =======  ========  ========
 
 Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
@@ -112,3 +116,20 @@ Mean arrival. Every change kept the mean near 6.5 to 6.9 ns, against the
 line's, whose SRAM port gates and capture registers are spread over the
 whole macro band, and r24b shows that even unbalanced that subtree ends
 at 7.7 ns.
+
+Light leaf buffers (r24l, r24m, commit b71738a, 3 threads). The third
+attempt at the full-load target, after r27 read 12.603 mW. A leaf
+``clkbuf_16`` drives five to twelve registers in most of the tree's
+911 leaves (496 of five to eight, 276 of nine to twelve) over 150 um at
+most in 662 of them. With every leaf of sixteen registers at most within
+150 um on ``clkbuf_8`` (r24l, 619 leaves), the tree's estimate fell by
+0.262 mW at full load, but the worst register clock pin read 145.3 ps at
+tt on estimates (``u_sp_estimator.sum_q_q``, against 126.8 ps in r24k)
+and 144 pins read over 120 ps. r24m puts a leaf back on ``clkbuf_16``
+where one of its registers reads over 0.175 ns at ss on estimates
+(about 115 ps at tt, by r24k's ratio of 0.193 ns at ss to 126.8 ps at
+tt): 602 leaves stay on ``clkbuf_8``, the estimate falls by 0.242 mW at
+full load and 0.018 mW idle, and the worst clock pin at tt is r24k's
+126.8 ps again, with five pins over 120 ps. r24m's setting is the
+flow's for the third candidate. The tt slew figures of r24k to r24m come
+from flow/scripts/clock_pin_slew.tcl on each run's 4_cts.odb.

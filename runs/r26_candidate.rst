@@ -50,13 +50,21 @@ Check           Verdict  Figures
 parasitics      pass     3 of 3
 slack           pass     45 of 45, setup +0.363 ns, hold +0.076 ns
 clocks          pass     16 of 16 (clock-pin slew at tt, port registers)
-electrical      fail     42 pins over 0.5 ns at ss, all on net ``_045927_``
+electrical      fail     42 pins over 0.5 ns at ss, 34 of them on ``_045927_``
 ==============  =======  ==================================================
 
-The 42 pins are the loads of one ``nand2_4`` (``_102098_``), 33 loads in
-a box of 84 by 44 um, at 0.605 ns. Placement had split the net with a
-buffer (16 pins in 3_place.odb and 4_cts.odb), and the setup repair of
-the global-route stage removed that buffer again (5_1_grt.odb: 34
+The check prints only its two worst pins, and this record first put
+all 42 on one net. OpenSTA on this run's sign-off SPEF at ss (read
+later, for r27) finds 40 input pins over 0.5 ns: 34 loads of one
+``nand2_4`` (``_102098_``, net ``_045927_``), 33 of them in a box of 84
+by 44 um, at 0.605 ns; three on ``hclk`` from its port to the tree root
+``clkbuf_0_hclk`` (0.598 ns); and three on ``clk_loop`` from its unit
+gate to ``clkbuf_0_clk_loop`` (0.592 ns). The two clock nets are taken
+up in runs/r27_candidate.rst.
+
+On ``_045927_``, placement had split the net with a buffer (16 pins in
+3_place.odb and 4_cts.odb), and the setup repair of the global-route
+stage removed that buffer again (5_1_grt.odb: 34
 pins; 11 buffers removed in all). In r23 the same repair kept it.
 Commit 76e8551 turns buffer removal off in the setup repair of the tree
 and global-route stages; the floorplan stage's repair is left as it
