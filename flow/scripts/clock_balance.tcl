@@ -304,3 +304,87 @@ set mean [port_clock_mean $clock_pins]
 set outside [balance_outside $port_clock_pins $mean]
 puts [format "Port registers after the tap moves: %d outside the window, mean %.3f ns" $outside $mean]
 balance_spread $port_clock_pins $mean
+
+# ----------------------------------------------------------------------
+# Late port registers behind a port gate
+# ----------------------------------------------------------------------
+# A gated port register has no tap of the ungated tree to move to, and
+# the delay buffer above its gate moves every register behind the gate
+# at once. Behind u_igate_car the 39 registers spread from -0.06 to
+# +0.41 ns on estimates (r29's tree stage), so that move would have taken
+# the early ones below the window, and sign-off read car_data_q[10] at
+# +0.533 ns on r29. A leaf whose registers are still late here takes its
+# input from the net above its parent buffer instead, skipping that one
+# stage, where every port register below it stays inside the window and
+# the net above stays within HS_CLOCK_WIRE_UM.
+set skip_moves 0
+set skip_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+for {set skip_round 0} {$skip_round < 4} {incr skip_round} {
+  set mean [port_clock_mean $clock_pins]
+  set late_limit  [expr {$mean + $::env(HS_PORT_SKEW_NS)}]
+  set early_limit [expr {$mean - $::env(HS_PORT_EARLY_NS)}]
+  set skip_below {}
+  foreach pin $port_clock_pins {
+    foreach step [balance_path [sta::sta_to_db_pin $pin]] {
+      dict lappend skip_below [[lindex $step 0] getName] $pin
+    }
+  }
+  set skip_chosen {}
+  foreach pin $port_clock_pins {
+    if {[balance_arrival $pin] <= $late_limit} {
+      continue
+    }
+    set skip_path [balance_path [sta::sta_to_db_pin $pin]]
+    if {[llength $skip_path] < 3} {
+      continue
+    }
+    # Leaf input and the parent buffer that drives it
+    lassign [lindex $skip_path 1] skip_load skip_driver
+    set skip_parent [$skip_driver getInst]
+    if {![regexp {__(clk)?buf_\d+$} [[$skip_parent getMaster] getName]]} {
+      continue
+    }
+    set skip_input [[$skip_parent findITerm A] getNet]
+    set skip_stage [expr {[balance_arrival [sta::find_pin [$skip_driver getName]]]
+                          - [balance_arrival [sta::find_pin [[$skip_parent findITerm A] getName]]]}]
+    set skip_allowed 1
+    foreach other [dict get $skip_below [$skip_load getName]] {
+      if {[balance_arrival $other] - $skip_stage < $early_limit} {
+        set skip_allowed 0
+      }
+    }
+    if {!$skip_allowed} {
+      continue
+    }
+    dict set skip_chosen [$skip_load getName] [list $skip_load $skip_input]
+  }
+  if {[dict size $skip_chosen] == 0} {
+    break
+  }
+  dict for {skip_name skip_item} $skip_chosen {
+    lassign $skip_item skip_load skip_input
+    set skip_output [$skip_load getNet]
+    $skip_load disconnect
+    $skip_load connect $skip_input
+    if {[port_clock_extent $skip_input] > $::env(HS_CLOCK_WIRE_UM) * $skip_dbu} {
+      $skip_load disconnect
+      $skip_load connect $skip_output
+      continue
+    }
+    set skip_parent [[port_clock_driver $skip_output] getInst]
+    utl::info FLW 990 "[[$skip_load getInst] getName] moved above [$skip_parent getName]"
+    if {[llength [$skip_output getITerms]] == 1} {
+      [$skip_parent findITerm A] disconnect
+      [$skip_parent findITerm X] disconnect
+      odb::dbInst_destroy $skip_parent
+      odb::dbNet_destroy $skip_output
+    }
+    incr skip_moves
+  }
+  estimate_parasitics -placement
+}
+set mean [port_clock_mean $clock_pins]
+set outside [balance_outside $port_clock_pins $mean]
+puts [format "Port registers after %d leaf moves behind port gates: %d outside the window, mean %.3f ns" \
+  $skip_moves $outside $mean]
+balance_spread $port_clock_pins $mean
