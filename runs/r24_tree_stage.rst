@@ -50,6 +50,8 @@ r24l   r24k, 619 leaf buffers of 16 registers and 150    1,748  19.0    6.986 ns
        um at most on clkbuf_8
 r24m   r24l, 17 of the leaves back on clkbuf_16 for       1,748  19.0    6.985 ns  -0.38    3.245 mW  0.549 mW
        slew over 0.175 ns at ss
+r24n   r24m with the tree-root moves of f0892fb and      1,742  19.0    6.960 ns  -0.33    3.255 mW  0.562 mW
+       leaf moves behind port gates
 =====  ================================================  =====  ======  ========  =======  ========  ========
 
 Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
@@ -133,3 +135,21 @@ full load and 0.018 mW idle, and the worst clock pin at tt is r24k's
 126.8 ps again, with five pins over 120 ps. r24m's setting is the
 flow's for the third candidate. The tt slew figures of r24k to r24m come
 from flow/scripts/clock_pin_slew.tcl on each run's 4_cts.odb.
+
+Late port registers behind a port gate (r24n, commit 07b8f7b, 4
+threads). r29 failed sign-off's clocks check with ``car_data_q[10]``
+0.533 ns after the mean (runs/r29_candidate.rst). Behind the port gate
+``u_igate_car`` its 39 registers spread from -0.06 to +0.41 ns on
+r24m's estimates, and the delay buffer above the gate (0.43 ns) could
+not move them all without taking the early ones out of the window. In
+r24n a leaf whose port registers are still late takes its input from
+the net above its parent buffer where every port register below it
+stays in the window: 12 leaf moves behind the ``fe``, ``car`` and
+output port gates, 22 port registers outside the flow's own window
+(-0.4 to +0.25 ns) against 53, and the port registers from -0.298 to
++0.344 ns of the mean against -0.341 to +0.410 ns (flow/scripts/port_offsets.tcl
+on each run's 4_cts.odb). Setup
+after the stage's repair is -0.33 ns, as with r29's tree. The light
+leaves and the tree-root moves of r29 are in it; the tree's estimate is
+3.255 mW at full load and 0.562 mW idle, against r24m's 3.245 and 0.549
+mW without the root moves and leaf moves.
