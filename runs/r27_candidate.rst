@@ -81,7 +81,36 @@ missed; the tree builder balances every subtree to the delay line's
 Sign-off checks
 ---------------
 
-SIGNOFF_RESULTS
+``make -o .../3_place.odb views_update``, then ``make -o .../3_place.odb
+-k -j 2 signoff_run own_checks NUM_CORES=12`` in the clone (signoff
+1.6d with ``--record``, 01:08 to about 03:00 UTC; the views were copied
+into the clone's views/ first, so that 'rebuilt' compares this build's
+own). Verdict SIGNOFF FAIL: 29 passed, electrical failed, and lock,
+frozen, levels and record were not applicable (no ../shared/lock beside
+the clone; record writes the figures rather than comparing them). Every
+own check passed (``own checks PASS``).
+
+==============  =======  ==================================================
+Check           Verdict  Figures
+==============  =======  ==================================================
+slack           pass     setup +0.351 ns (shift, ss), +0.380 ns (func, ss);
+                         hold +0.051 ns (ff)
+clocks          pass     port skew 0.480 ns (limit 0.5), clock-pin slew
+                         122.6 ps at tt
+electrical      fail     9 pins over 0.5 ns at ss, worst
+                         ``clkbuf_0_hclk/A`` 0.559 ns (below)
+drc, lvs        pass     0 DRC markers; LVS 10 of 10
+routing         pass     0 router violations
+antenna, ir     pass     IR drop 0.015%
+power           pass     42.88 mW (cells 12.58 mW, macros 30.31 mW estimate)
+mutants         pass     28 of 30, 18 of 20 in control
+coverage        pass     98.7% lines, 97.9% branches
+faults          pass     8 of 8
+==============  =======  ==================================================
+
+The flow's ``_045927_`` (r26's 34 pins) is gone: the buffer-removal fix
+of 76e8551 kept the placement buffer. The port skew of 0.480 ns is 20 ps
+inside the limit, against 0.415 ns in r23.
 
 Slew at two subtree roots
 -------------------------

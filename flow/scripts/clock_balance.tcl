@@ -310,8 +310,8 @@ balance_spread $port_clock_pins $mean
 # ----------------------------------------------------------------------
 # A gated port register has no tap of the ungated tree to move to, and
 # the delay buffer above its gate moves every register behind the gate
-# at once. Behind u_igate_car the 39 registers spread from -0.06 to
-# +0.41 ns on estimates (r29's tree stage), so that move would have taken
+# at once. Behind u_igate_car the 39 registers spread from -0.033 to
+# +0.433 ns on estimates (r29's tree stage), so that move would have taken
 # the early ones below the window, and sign-off read car_data_q[10] at
 # +0.533 ns on r29. A leaf whose registers are still late here takes its
 # input from the net above its parent buffer instead, skipping that one
