@@ -1,0 +1,91 @@
+.. ======================================================================
+.. r29_candidate.rst
+.. Third 1.1 candidate: light leaf buffers and tree roots beside their
+.. drivers, on r23's placement
+.. ======================================================================
+
+r29: third 1.1 candidate
+========================
+
+r29 is the third candidate for release 1.1 and the third attempt at the
+full-load power target. It is a clean clone of commit f0892fb
+(/var/cache/hunter_sync/c29, build folder c29_build): r27's flow, plus
+
+* light leaf buffers (r24m, commit b71738a): 602 leaf ``clkbuf_16`` of
+  sixteen registers at most within 150 um become ``clkbuf_8``, and 17
+  go back for slew;
+* tree roots beside weak drivers (commits ab106b5 and f0892fb): the
+  roots of ``hclk``, ``clk_loop`` and a balance buffer of ``clk_sym``,
+  between 250 and 600 um from the port or gate that drives them, move to
+  225 um of it (runs/r27_candidate.rst).
+
+Synthesis, floorplan and placement are r23's own databases, copied into
+the empty build folder, as for r26 and r27. ``make -o .../3_place.odb
+final NUM_CORES=12`` ran from 01:33 to 03:18 UTC on 2026-12-26, beside
+r27's sign-off run. A first start at ab106b5 moved all nine unit-gate
+roots, up to 1,289 um, and was stopped in its tree stage (FLW-0988).
+
+Flow
+----
+
+==============================  ==============  ==============  ==============
+Figure                          r23             r27             r29
+==============================  ==============  ==============  ==============
+Tree stage, time                7:10            6:27            7:43
+Setup after the tree (est.)     -0.48 ns        -0.40 ns        -0.33 ns
+Global route overflow           0               0               0
+Global route wire length        4,512,669 um    4,505,513 um    4,505,341 um
+Setup after global route        -0.50 ns        -0.41 ns        -0.35 ns
+Detailed route violations       0               0               0
+Routed wire length              3,337,046 um    3,335,588 um    3,336,378 um
+Design area                     3,687,505 um2   3,674,706 um2   3,667,626 um2
+Flow's final setup (flow SDC)   -0.37 ns        -0.25 ns        -0.16 ns
+==============================  ==============  ==============  ==============
+
+The setup figures are the flow's, on its own estimates and with the flow
+SDC; r29's final worst path starts at the ``test_mode`` input, which
+sign-off holds by case analysis in its modes.
+
+Sign-off checks
+---------------
+
+SIGNOFF_RESULTS
+
+Power
+-----
+
+POWER_RESULTS
+
+Port registers behind a port gate
+---------------------------------
+
+Sign-off's clocks check failed on one item: ``car_data_q[10]`` 0.533 ns
+after the mean clk arrival (6.749 against 6.216 ns at ss), with 13 of
+the 94 port registers over 0.5 ns. In r27 the same check read 0.480 ns.
+The register's own clock arrival did not change (7.081 against 7.086 ns
+with OpenSTA on each run's sign-off SPEF); the mean came 47 ps earlier,
+with r29's light leaves and root moves.
+
+The ``car_data_q`` registers hang behind the port gate ``u_igate_car``,
+whose 39 registers spread from -0.033 to +0.433 ns of the mean on
+r29's tree-stage estimates (flow/scripts/port_offsets.tcl on its
+4_cts.odb). The flow's balance moves a
+late register's branch above the nearest delay buffer, and the nearest
+one is above the gate (0.43 ns), which would take the gate's early
+registers below the flow's early bound of -0.4 ns; the tap move of port_clock.tcl serves only
+ungated registers. So the late ones stayed at +0.43 ns on estimates,
+about 0.1 ns below what sign-off reads.
+
+The fix (commit 07b8f7b, clock_balance.tcl): a leaf whose port
+registers are still late takes its input from the net above its parent
+buffer, where every port register below it stays in the window and the
+net stays within 600 um. On r23's placement (r24n,
+runs/r24_tree_stage.rst) it made 12 leaf moves behind the ``fe``,
+``car`` and output port gates, and the port registers came within
+-0.298 and +0.344 ns of the mean on estimates, against -0.341 and
++0.410 ns. The fourth candidate, r30, carries it.
+
+Picture
+-------
+
+runs/r29_routed.png shows the routed design of r29. Its placement is r23's.
