@@ -405,8 +405,10 @@ tests/cases/, and flow runs as in runs/.
      - A candidate build whose views and recorded figures are committed,
        then a release build, a clean clone of that commit, that repeats
        the candidate's databases and views byte for byte.
-     - Candidate build r26 (runs/r26_candidate.rst). The release build
-       is not yet run.
+     - Candidate builds r26, r27 and r29 (runs/r26_candidate.rst,
+       runs/r27_candidate.rst, runs/r29_candidate.rst): each failed one
+       sign-off check, so no candidate's views or recorded figures are
+       committed yet, and the release build is not yet run.
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table
@@ -431,8 +433,13 @@ tests/cases/, and flow runs as in runs/.
      - r24 (runs/r24_tree_stage.rst): r24b, with no balance, put all 94
        port registers outside their window. r26's tree stage keeps them
        within -0.422 and +0.378 ns of the mean on placement estimates,
-       and sign-off's clocks check passes on r26's final database
-       (runs/r26_candidate.rst).
+       and sign-off's clocks check passes on r26's and r27's final
+       databases (r27: 0.480 ns). r29's failed it at 0.533 ns
+       (``car_data_q[10]``, behind the port gate ``u_igate_car``, which
+       no delay-buffer move could reach); the leaf moves of 07b8f7b took
+       r24n's port registers from +0.410 to +0.344 ns on estimates
+       (runs/r24_tree_stage.rst, runs/r29_candidate.rst), not yet
+       measured routed.
    * - R34
      - Resizing the tree repeated what was tried: clock nets already
        route on met3 and met4, and smaller cuts left 148 to 180 ps at
@@ -445,8 +452,10 @@ tests/cases/, and flow runs as in runs/.
        balance stages that drive one clock input within 60 um, and cuts
        that drive four registers at most.
      - r24: stages from 23.3 to 19.0 on average, tree estimate from
-       6.150 to 4.256 mW. Clock-pin slew at tt on r26's final database
-       (runs/r26_candidate.rst).
+       6.150 to 4.256 mW. Sign-off's clock-pin slew at tt: r27 122.6 ps
+       (runs/r27_candidate.rst). Light leaves on ``clkbuf_8`` (r24l) read
+       145.3 ps at tt on estimates and were held back where a register
+       read over 0.175 ns at ss (r24m, 126.8 ps).
    * - R35
      - A region for the delay line would pull the SRAM port gates and
        capture registers out of the channels.

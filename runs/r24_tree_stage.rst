@@ -52,6 +52,8 @@ r24m   r24l, 17 of the leaves back on clkbuf_16 for       1,748  19.0    6.985 n
        slew over 0.175 ns at ss
 r24n   r24m with the tree-root moves of f0892fb and      1,742  19.0    6.960 ns  -0.33    3.255 mW  0.562 mW
        leaf moves behind port gates
+r24o   r24n, ungated port registers with over 500 um of   1,743  19.0    6.960 ns  -0.33    3.238 mW  0.545 mW
+       their own branch move to a tap
 =====  ================================================  =====  ======  ========  =======  ========  ========
 
 Longer cuts (r24a). A ``clkbuf_16`` or ``buf_12`` stage costs about
@@ -153,3 +155,20 @@ after the stage's repair is -0.33 ns, as with r29's tree. The light
 leaves and the tree-root moves of r29 are in it; the tree's estimate is
 3.255 mW at full load and 0.562 mW idle, against r24m's 3.245 and 0.549
 mW without the root moves and leaf moves.
+
+Ungated port registers on a long branch of their own (r24o, 4
+threads). r29 read 0.976 mW idle against r27's 0.948 mW: the root moves
+changed the balance, ``fe_valid_q`` came into the flow's window without
+a tap move, and it kept 856 um of its own ungated branch with two
+``buf_12`` cuts (runs/r29_candidate.rst). In r24o an ungated port
+register whose own branch carries more than 500 um of wire (twice
+HS_LEAF_WIRE_UM) takes the tap move of port_clock.tcl whether it is late
+or not, and the branch's buffers are removed. ``fe_valid_q`` moved, as
+in r27, to a chain from ``delaynet_138_clk`` and then to one stage from
+``portclk_0_2``; it ends at -0.316 ns of the mean, and the other port
+registers stay within -0.298 and +0.344 ns. The tree's estimate fell by
+0.017 mW at full load and idle against r24n. Its first start also moved
+the port gates, whose clock branches are long too, and stopped on a
+removed buffer still listed as a tap (Tcl error in cts.tcl); the gates
+are now left out of that criterion, and removed buffers are skipped as
+taps.

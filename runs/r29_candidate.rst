@@ -54,7 +54,41 @@ SIGNOFF_RESULTS
 Power
 -----
 
-POWER_RESULTS
+``make idle_power`` (in the own checks) and ``make clock_tree_power``
+on r29's final database, with its own netlist, SPEF and SAIF, the same
+workload windows and the tt corner as r23's baseline.
+
+==================================  =========  =========  =========  ========  ========  ========
+Item                                r23 full   r27 full   r29 full   r23 idle  r27 idle  r29 idle
+==================================  =========  =========  =========  ========  ========  ========
+Standard cells                      15.195 mW  12.603 mW  12.398 mW  1.879 mW  0.948 mW  0.976 mW
+Clock tree                          8.545 mW   5.946 mW   5.745 mW   1.793 mW  0.862 mW  0.890 mW
+Clock nets, within the tree         3.600 mW   3.122 mW   3.118 mW   0.533 mW  0.379 mW  0.412 mW
+Flops                               2.039 mW   2.040 mW   2.039 mW   0.085 mW  0.085 mW  0.085 mW
+Combinational                       4.610 mW   4.617 mW   4.614 mW   0.000 mW  0.000 mW  0.000 mW
+==================================  =========  =========  =========  ========  ========  ========
+
+Full load is 12.398 mW, inside the 12.5 mW target (third attempt). Idle
+is 0.9758 mW against 0.95 mW, a miss; idle is 7.87% of full load and
+flops behind a gate stay at 99.56%. Behind the gates, 904 ``clkbuf_8``
+now take 1.351 mW and 449 ``clkbuf_16`` 2.322 mW (r27: 313 and 1,040
+cells, 0.884 and 3.015 mW), and the H-tree level buffers fell from
+1.509 to 1.316 mW.
+
+The idle rise against r27 (+28 uW) is not the leaves, which sit behind
+the gates. The ungated ``clk`` cells ahead of every gate take 0.795 mW
+idle against 0.761 mW, and of that the trunk's wire cuts 0.118 against
+0.056 mW: in r27 the tap move of port_clock.tcl had moved ``fe_valid_q``
+to a chain near its pin, and its old branch was removed; in r29 the root
+moves changed the balance (14 branches moved above a delay buffer
+against 13), ``fe_valid_q`` came into the flow's window without a tap
+move, and it kept 856 um of its own ungated branch through two
+``buf_12`` cuts (``max_length54428``, ``wire54427``). The ``hclk`` tree
+fell from 0.100 to 0.095 mW.
+
+``clk`` arrival at ss on the flow's SPEF, at the register clock pins:
+5.004, 6.360 and 7.296 ns (r27: 5.023, 6.408 and 7.362 ns), 19.0
+stages on average.
 
 Port registers behind a port gate
 ---------------------------------

@@ -283,8 +283,16 @@ balance_spread $port_clock_pins $mean
 # later than the model predicts (r20 placement: +0.400 ns for a predicted
 # +0.196 ns, one stage and 477 um). A second round moves a register that
 # is still late again, with the error of the first as a bias.
+#
+# An ungated port register whose own branch carries more than twice
+# HS_LEAF_WIRE_UM of wire moves as well, in time or not: in r29 the
+# balance brought fe_valid_q into the window, and it kept 856 um of its
+# own ungated branch with two buf_12 cuts, while r27 had moved it to a
+# tap near its pin. r29's idle power was 0.976 mW against r27's 0.948,
+# the trunk's wire cuts taking 0.118 against 0.056 mW.
 array unset ::port_clock_predicted
-port_clock_move_late portclk $::env(HS_LEAF_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS)
+port_clock_move_late portclk $::env(HS_LEAF_WIRE_UM) 0.19 1500 $::env(HS_PORT_SKEW_NS) 0.0 \
+  [expr {2 * $::env(HS_LEAF_WIRE_UM)}]
 estimate_parasitics -placement
 set mean [port_clock_mean $clock_pins]
 set bias 0.0

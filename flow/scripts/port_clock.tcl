@@ -67,6 +67,28 @@ proc port_clock_extent {net} {
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Wire on the branch that serves a clock pin alone: the nets from the pin
+# up to the first net with another load, in database units
+proc port_clock_branch {iterm} {
+  set total 0
+  for {set depth 0} {$depth < 80} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set total [expr {$total + [port_clock_extent $net]}]
+    set driver [port_clock_driver $net]
+    if {$driver eq "" || [port_clock_is_gate [$driver getInst]]} {
+      break
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $total
+}
+
 proc port_clock_arrival {iterm} {
   return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
 }
@@ -116,9 +138,11 @@ proc port_clock_registers {} {
 #   stage_ns  delay assumed for one stage
 #   reach_um  farthest tap considered
 #   bias_ns   delay seen beyond the stages in an earlier round
+#   far_um    a register whose own branch carries more wire than this
+#             moves too, late or not (0: late registers only)
 # The offset predicted for each moved register is left in
 # ::port_clock_predicted, so that a caller can measure the model's error.
-proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}} {
+proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0} {far_um 0}} {
   global port_clock_predicted
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -161,6 +185,8 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
 
   set changed {}
   set moved 0
+  # Nets and clock inputs of the wire buffers removed so far
+  set removed {}
   foreach name [port_clock_registers] {
     set pin [get_pins -quiet "$name/CLK"]
     if {$pin eq ""} {
@@ -172,7 +198,8 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
       continue
     }
     set offset [expr {[port_clock_arrival $clock] - $mean}]
-    if {$offset <= $late_ns} {
+    if {$offset <= $late_ns
+        && !($far_um > 0 && ![port_clock_is_gate $inst] && [port_clock_branch $clock] > $far_um * $dbu)} {
       continue
     }
     set own [$clock getNet]
@@ -182,10 +209,16 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
     set best {}
     dict for {leaf entry} $leaves {
       lassign $entry net ungated sinks
+      if {[dict exists $removed $leaf]} {
+        continue
+      }
       if {!$ungated || [$net getName] eq [$own getName] || [port_clock_extent $net] > $cut} {
         continue
       }
       foreach sink $sinks {
+        if {[dict exists $removed $sink]} {
+          continue
+        }
         lassign [[$sink getInst] getLocation] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$distance > $reach} {
@@ -234,10 +267,12 @@ proc port_clock_move_late {prefix cut_um stage_ns reach_um late_ns {bias_ns 0.0}
     # Wire buffers left without loads
     while {[llength [$own getITerms]] == 1 && [port_clock_driver $own] ne ""} {
       set dead [[port_clock_driver $own] getInst]
+      dict set removed [$dead findITerm A] 1
       set above [[$dead findITerm A] getNet]
       [$dead findITerm A] disconnect
       [$dead findITerm X] disconnect
       odb::dbInst_destroy $dead
+      dict set removed [$own getName] 1
       odb::dbNet_destroy $own
       set own $above
     }
