@@ -49,7 +49,31 @@ sign-off holds by case analysis in its modes.
 Sign-off checks
 ---------------
 
-SIGNOFF_RESULTS
+``make -o .../3_place.odb views_update``, then ``make -o .../3_place.odb
+-k -j 2 signoff_run own_checks NUM_CORES=12`` in the clone (signoff
+1.6d with ``--record``, 03:19 to 05:20 UTC, beside r30's and r31's
+flows and tree-stage experiments). Verdict SIGNOFF FAIL: 29 passed,
+clocks failed, and lock, frozen, levels and record were not applicable.
+Every own check passed (``own checks PASS``).
+
+==============  =======  ==================================================
+Check           Verdict  Figures
+==============  =======  ==================================================
+slack           pass     setup +0.325 ns (shift, ss), +0.365 ns (func, ss);
+                         hold +0.045 ns (ff)
+clocks          fail     port skew 0.533 ns (limit 0.5), clock-pin slew
+                         127.7 ps at tt
+electrical      pass     no pin over 0.5 ns at ss
+drc, lvs        pass     0 DRC markers; LVS 10 of 10
+routing         pass     0 router violations
+antenna, ir     pass     IR drop 0.015%
+power           pass     42.69 mW (macros 30.31 mW at the estimate)
+mutants         pass     28 of 30, 18 of 20 in control
+coverage        pass     98.7% lines, 97.9% branches
+faults          pass     8 of 8
+==============  =======  ==================================================
+
+The root moves cleared the electrical failure of r27.
 
 Power
 -----
@@ -117,9 +141,21 @@ net stays within 600 um. On r23's placement (r24n,
 runs/r24_tree_stage.rst) it made 12 leaf moves behind the ``fe``,
 ``car`` and output port gates, and the port registers came within
 -0.298 and +0.344 ns of the mean on estimates, against -0.341 and
-+0.410 ns. The fourth candidate, r30, carries it.
++0.410 ns. r30, a clean clone of 07b8f7b started at 03:55, was stopped
+in detailed routing once the fix for idle power below came; the fifth
+candidate, r31 (68f2aa0), carries both.
 
 Picture
 -------
 
 runs/r29_routed.png shows the routed design of r29. Its placement is r23's.
+
+Idle power and ``fe_valid_q``
+-----------------------------
+
+The fix for r29's idle rise (commit 68f2aa0, port_clock.tcl and
+clock_balance.tcl): an ungated port register whose own clock branch
+carries more than 500 um of wire takes the tap move whether it is late
+or not. On r23's placement (r24o, runs/r24_tree_stage.rst)
+``fe_valid_q`` moved as in r27, and the tree's estimate fell by 0.017
+mW idle against r24n, with the port registers from -0.316 to +0.344 ns.

@@ -44,12 +44,22 @@ r23    63763db   sign-off        +0.194      0.00    +0.050    0          0     
 r24    6a8c594   clock tree      -0.36       -       +0.10     not run    not run   -           600 um cuts, clkbuf_4 balance
 r25    0601771   detailed place  -0.226      -0.23   -         not run    not run   3.577       no unit regions
 r26    2c45671   sign-off part   +0.363      0.00    +0.076    0          0         3.677       first 1.1 candidate
+r27    83d8d2a   sign-off        +0.351      0.00    +0.051    0          0         3.675       electrical fails
+r29    f0892fb   sign-off        +0.325      0.00    +0.045    0          0         3.668       port window fails
+r30    07b8f7b   detailed route  stopped     -       -         -          -         -           replaced by r31
+r31    68f2aa0   global route    running     -       -         -          -         -           fifth 1.1 candidate
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21, r22, r23 and r26 is sign-off's, with
+Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27 and r29 is sign-off's, with
 extracted parasitics at every corner (r26: its slack check alone). r24
 is a set of tree stages on r23's placement, with the worst of them in
-the table (runs/r24_tree_stage.rst). r18 ran global route onward at 8a0a045 and the stages
+the table (runs/r24_tree_stage.rst), and its rows r24l to r24o are
+the tree stages of the later candidates. r28 (76cce75, light leaves
+without the root moves) was stopped in detailed routing once r27's
+electrical failure was read, and r30 in detailed routing once r29's idle
+rise was read; neither has a record of its own. r31 was stopped by the
+end of a working session in global routing and goes on from its saved
+databases. r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
 reads. runs/signoff.csv holds r23's main figures as ``signoff run
 --record`` wrote them in ``make signoff``, and the check 'record'

@@ -51,7 +51,7 @@ windows:
 | Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW |
 | Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW |
 | Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns |
-| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | SLACK29 |
+| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns |
 | Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed |
 
 Each full-load figure is an attempt at its target: the third, r29,
