@@ -64,7 +64,10 @@ port-register window (``car_data_q[10]`` 0.533 ns after the mean, limit
 routed database. The mean `clk` arrival stays near 6.4 ns against the
 4.5 ns aimed at, since the tree builder balances every subtree to the
 delay line's. The unit regions failed a fourth time
-(runs/r25_regions.rst).
+(runs/r25_regions.rst). The fifth candidate, r31 (commit 68f2aa0), carries
+the fixes for both failures and for r29's idle rise (runs/r29_candidate.rst);
+it is built from r23's placement and had reached global routing when this
+commit was made.
 
 | Target | Limit | Measured (r23) |
 |---|---|---|
