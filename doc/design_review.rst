@@ -406,9 +406,14 @@ tests/cases/, and flow runs as in runs/.
        then a release build, a clean clone of that commit, that repeats
        the candidate's databases and views byte for byte.
      - Candidate builds r26, r27 and r29 (runs/r26_candidate.rst,
-       runs/r27_candidate.rst, runs/r29_candidate.rst): each failed one
-       sign-off check, so no candidate's views or recorded figures are
-       committed yet, and the release build is not yet run.
+       runs/r27_candidate.rst, runs/r29_candidate.rst) each failed one
+       sign-off check. r31 passed with ``--record``, and its views and
+       runs/signoff.csv are committed (7897190, 1cf39f8;
+       runs/r31_candidate.rst). r32, r31's flow from an empty build
+       folder, repeated r23's placement and r31's tree stage byte for
+       byte. The release build is not yet run, since r31 misses the
+       0.475 ns logic-pin slew of 1.1 on one net and its fix (07853e3)
+       makes the next candidate, r33.
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table
@@ -438,8 +443,8 @@ tests/cases/, and flow runs as in runs/.
        (``car_data_q[10]``, behind the port gate ``u_igate_car``, which
        no delay-buffer move could reach); the leaf moves of 07b8f7b took
        r24n's port registers from +0.410 to +0.344 ns on estimates
-       (runs/r24_tree_stage.rst, runs/r29_candidate.rst), not yet
-       measured routed.
+       (runs/r24_tree_stage.rst, runs/r29_candidate.rst), and r31's
+       sign-off reads 0.461 ns (runs/r31_candidate.rst).
    * - R34
      - Resizing the tree repeated what was tried: clock nets already
        route on met3 and met4, and smaller cuts left 148 to 180 ps at
@@ -453,7 +458,8 @@ tests/cases/, and flow runs as in runs/.
        that drive four registers at most.
      - r24: stages from 23.3 to 19.0 on average, tree estimate from
        6.150 to 4.256 mW. Sign-off's clock-pin slew at tt: r27 122.6 ps
-       (runs/r27_candidate.rst). Light leaves on ``clkbuf_8`` (r24l) read
+       (runs/r27_candidate.rst), r31 120.3 ps with 1,743 tree cells
+       (runs/r31_candidate.rst). Light leaves on ``clkbuf_8`` (r24l) read
        145.3 ps at tt on estimates and were held back where a register
        read over 0.175 ns at ss (r24m, 126.8 ps).
    * - R35

@@ -47,10 +47,12 @@ r26    2c45671   sign-off part   +0.363      0.00    +0.076    0          0     
 r27    83d8d2a   sign-off        +0.351      0.00    +0.051    0          0         3.675       electrical fails
 r29    f0892fb   sign-off        +0.325      0.00    +0.045    0          0         3.668       port window fails
 r30    07b8f7b   detailed route  stopped     -       -         -          -         -           replaced by r31
-r31    68f2aa0   global route    running     -       -         -          -         -           fifth 1.1 candidate
+r31    68f2aa0   sign-off        +0.370      0.00    +0.033    0          0         3.667       1.1 candidate passes
+r32    2587d67   detailed route  running     -       -         -          -         -           r31 from an empty build
+r33    07853e3   global route    running     -       -         -          -         -           diode drivers sized
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27 and r29 is sign-off's, with
+Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29 and r31 is sign-off's, with
 extracted parasitics at every corner (r26: its slack check alone). r24
 is a set of tree stages on r23's placement, with the worst of them in
 the table (runs/r24_tree_stage.rst), and its rows r24l to r24o are
@@ -58,12 +60,15 @@ the tree stages of the later candidates. r28 (76cce75, light leaves
 without the root moves) was stopped in detailed routing once r27's
 electrical failure was read, and r30 in detailed routing once r29's idle
 rise was read; neither has a record of its own. r31 was stopped by the
-end of a working session in global routing and goes on from its saved
-databases. r18 ran global route onward at 8a0a045 and the stages
+end of a working session at the start of detailed routing and went on
+from its saved global-route database; it passed sign-off, and its views
+and runs/signoff.csv are the committed ones. r32 repeats r31's flow from
+an empty build folder, and r33 is r31's tree stage with the diode-driver
+sizing of 07853e3 (both in runs/r31_candidate.rst). r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
-reads. runs/signoff.csv holds r23's main figures as ``signoff run
---record`` wrote them in ``make signoff``, and the check 'record'
-compares later runs with it. r23 rebuilt r22's databases byte for byte
+reads. runs/signoff.csv holds r31's main figures as ``signoff run
+--record`` wrote them, and the check 'record' compares later runs with
+it (r23's, release 1.0's, are in the file at commit 63763db). r23 rebuilt r22's databases byte for byte
 (runs/r23_release.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record

@@ -34,40 +34,39 @@ sign-off runs used the 47 GB). signoff/pending is empty, and `signoff
 lock` passes in the project folder.
 
 Release 1.1, which recovers clock-tree power in the same outline, is in
-progress, and the flow on main is already 1.1's. Release 1.0 is rebuilt
-from commit 63763db: a clean clone at that commit, an empty build folder
-and `make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
-commit are still 1.0's, so the sign-off checks 'rebuilt' and 'record'
-fail on main's flow until a 1.1 candidate's are committed; both stand
-in signoff/pending with their cause. The baseline of 1.0
-(runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27 and r29
-(runs/r26_candidate.rst, runs/r27_candidate.rst, runs/r29_candidate.rst),
-each built from r23's placement, give at tt with the same workload
-windows:
+progress, and the flow on main is 1.1's. Release 1.0 is rebuilt from
+commit 63763db: a clean clone at that commit, an empty build folder and
+`make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
+commit are those of the fifth 1.1 candidate, r31 (runs/r31_candidate.rst),
+whose sign-off run with `--record` printed SIGNOFF PASS (30 passed) with
+every own check passing, and signoff/pending is empty. The baseline of
+1.0 (runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27, r29
+and r31, each built from r23's placement, give at tt with the same
+workload windows:
 
-| Item | Target | r23 (1.0) | r26 | r27 | r29 |
-|---|---|---|---|---|---|
-| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW |
-| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW |
-| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW |
-| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns |
-| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns |
-| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed |
+| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 |
+|---|---|---|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW |
+| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW |
+| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW |
+| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns |
+| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns |
+| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns |
+| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS |
 
-Each full-load figure is an attempt at its target: the third, r29,
-meets it. Idle met its target in r27 and missed it in r29, whose
-``fe_valid_q`` kept a long ungated branch. r27 failed sign-off's
-electrical check at the roots of the ``hclk`` and ``clk_loop`` trees,
-fixed in r29 (0.559 ns before, electrical passes in r29); r29 failed the
-port-register window (``car_data_q[10]`` 0.533 ns after the mean, limit
-0.5 ns), whose fix is in commit 07b8f7b and is not yet measured on a
-routed database. The mean `clk` arrival stays near 6.4 ns against the
+r31 meets both power targets in one build. r27 had failed sign-off's
+electrical check at the roots of the `hclk` and `clk_loop` trees, and r29
+the port-register window (`car_data_q[10]` 0.533 ns after the mean);
+r31 carries the fixes of both (0.461 ns). r31 misses the 0.475 ns slew
+target of 1.1's logic pins by 3.3 ps on one net, where antenna diodes
+added after the global-route repair load a `buf_4`. The fix, commit
+07853e3, sizes such drivers after the antenna repair; it is under test
+as the sixth candidate r33, and main carries its revert (6132f49) until
+r33 passes sign-off, so that main's flow stays the one that built the
+committed views. The mean `clk` arrival stays near 6.35 ns against the
 4.5 ns aimed at, since the tree builder balances every subtree to the
 delay line's. The unit regions failed a fourth time
-(runs/r25_regions.rst). The fifth candidate, r31 (commit 68f2aa0), carries
-the fixes for both failures and for r29's idle rise (runs/r29_candidate.rst);
-it is built from r23's placement and had reached global routing when this
-commit was made.
+(runs/r25_regions.rst).
 
 | Target | Limit | Measured (r23) |
 |---|---|---|
