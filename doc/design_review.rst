@@ -410,8 +410,8 @@ tests/cases/, and flow runs as in runs/.
        sign-off check. r31 passed with ``--record``, and its views and
        runs/signoff.csv are committed (7897190, 1cf39f8;
        runs/r31_candidate.rst). r32, r31's flow from an empty build
-       folder, repeated r23's placement and r31's tree stage byte for
-       byte. The release build is not yet run, since r31 misses the
+       folder, repeated r23's placement and r31's final database,
+       netlists and views byte for byte. The release build is not yet run, since r31 misses the
        0.475 ns logic-pin slew of 1.1 on one net and its fix (07853e3)
        makes the next candidate, r33.
    * - R32

@@ -178,16 +178,19 @@ Repeating the flow from an empty build
 
 r32 is ``make final NUM_CORES=12`` in a clean clone of 2587d67 (the
 flow of 68f2aa0) with an empty build folder, started at 06:11 UTC on
-cores 12 to 14 while r31 routed, and on every core from 09:30. Its
-1_2_yosys.v, 1_synth.odb, 2_floorplan.odb and every placement database
-up to 3_place.odb have the SHA-256 of r23's, and its 4_cts.odb that of
-r31's. Its 5_1_grt.odb is 44 bytes longer than r31's (one internal list
+cores 12 to 14 while r31 routed, and on every core from 09:30 to 10:25.
+Its 1_2_yosys.v, 1_synth.odb, 2_floorplan.odb and every placement
+database up to 3_place.odb have the SHA-256 of r23's, and its 4_cts.odb,
+5_route.odb, 6_final.odb, 6_final.def and 6_final.v those of r31's.
+``make views`` on r32 then wrote the LEF and both Liberty models that
+views/ holds (r31's) and r31's two netlists, byte for byte. Only its
+5_1_grt.odb differs from r31's: it is 44 bytes longer (one internal list
 of the database has 277 entries against 276), while a dump of every
 instance (master, place, orientation), net, routing guide and preferred
 access point reads the same in both, and the two global-route logs
-match line for line but for times. Its detailed routing had matched r31's
-violation counts through the first 17 reports when this record was
-written.
+match line for line but for times. The flow therefore repeats from an
+empty build folder at 12 threads, also on three cores, and r31's copied
+placement is the one that the flow makes.
 
 Picture
 -------

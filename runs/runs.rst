@@ -48,8 +48,8 @@ r27    83d8d2a   sign-off        +0.351      0.00    +0.051    0          0     
 r29    f0892fb   sign-off        +0.325      0.00    +0.045    0          0         3.668       port window fails
 r30    07b8f7b   detailed route  stopped     -       -         -          -         -           replaced by r31
 r31    68f2aa0   sign-off        +0.370      0.00    +0.033    0          0         3.667       1.1 candidate passes
-r32    2587d67   detailed route  running     -       -         -          -         -           r31 from an empty build
-r33    07853e3   global route    running     -       -         -          -         -           diode drivers sized
+r32    2587d67   final, views    -           -       -         0          0         3.667       repeats r31 exactly
+r33    07853e3   detailed route  running     -       -         -          -         -           diode drivers sized
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29 and r31 is sign-off's, with

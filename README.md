@@ -39,7 +39,9 @@ commit 63763db: a clean clone at that commit, an empty build folder and
 `make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
 commit are those of the fifth 1.1 candidate, r31 (runs/r31_candidate.rst),
 whose sign-off run with `--record` printed SIGNOFF PASS (30 passed) with
-every own check passing, and signoff/pending is empty. The baseline of
+every own check passing, and signoff/pending is empty. r32, the same
+flow from an empty build folder, wrote r31's final database and views
+byte for byte. The baseline of
 1.0 (runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27, r29
 and r31, each built from r23's placement, give at tt with the same
 workload windows:
