@@ -1004,6 +1004,26 @@ round's error as a bias. On r20's placement (a build stopped in the
 tree stage, runs/r21_release.rst) ``fe_valid_q`` went from +0.514 ns to
 +0.400 ns (predicted +0.196 ns) and then into the window.
 
+An ungated port register whose own branch, from the last buffer that
+drives other loads down to its clock pin, carries more than 500 um of
+wire (twice ``HS_LEAF_WIRE_UM``) takes the same tap move even when it is
+in the window, since each 600 um of that branch costs a wire cut that
+toggles in idle. In r29 ``fe_valid_q`` came into the window without a
+move and kept 856 um through two ``buf_12`` cuts, and the trunk's cuts
+took 0.118 against 0.056 mW idle in r27 (runs/r29_candidate.rst).
+
+Registers behind a port gate cannot take a tap move, and the nearest
+delay buffer above them may lie above the gate, where a move would take
+the gate's early registers out of the window. At the end of the balance,
+a leaf behind a port gate whose port registers are still late therefore
+takes its input from the net above its parent buffer, one stage
+earlier, where every port register below it stays in the window and the
+net stays within 600 um; a parent buffer left without loads is removed.
+In r29 the ``car_data_q`` registers behind ``u_igate_car`` spread from
+-0.033 to +0.433 ns on estimates, and ``car_data_q[10]`` read 0.533 ns
+after the mean at sign-off; with the leaf moves r31 read 0.461 ns
+(runs/r31_candidate.rst).
+
 The following table gives the clock targets as met in the release run
 r18, on sign-off's extraction unless named otherwise.
 
