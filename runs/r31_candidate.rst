@@ -156,9 +156,16 @@ buffer that drives a diode and reads over HS_GRT_MAX_SLEW_NS takes the
 next larger ``buf_`` until it reads within it. Run alone on r31's
 5_1_grt.odb, it resized those 46 buffers, and ``net49000`` read 0.344
 against 0.475 ns. The sixth candidate, r33, a clean clone of 07853e3
-with r31's tree-stage database copied in, was started at 09:48 UTC. Main
-carries the revert of the fix (6132f49) until r33 passes sign-off, so
-that its flow stays the one that built the committed views.
+with r31's databases up to 4_cts.odb copied in (which r32 showed to be
+the flow's own), ran ``make -o .../4_cts.odb final NUM_CORES=12`` from
+09:48 to 11:17 UTC. At global routing the new step resized 42 buffers
+(``net49000``: ``buf_4`` to ``buf_6``, 0.475 to 0.344 ns on estimates),
+the antenna pass after it repaired two nets, global-route wire length
+stayed at 4,505,396 um, detailed routing ended with 0 violations and
+3,335,345 um of wire, and the flow's final setup (flow SDC) read -0.15
+ns. Its sign-off has not run yet. Main carries the revert of the fix
+(6132f49) until r33 passes sign-off, so that its flow stays the one that
+built the committed views.
 
 Worst paths by class
 --------------------

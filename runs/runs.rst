@@ -49,7 +49,7 @@ r29    f0892fb   sign-off        +0.325      0.00    +0.045    0          0     
 r30    07b8f7b   detailed route  stopped     -       -         -          -         -           replaced by r31
 r31    68f2aa0   sign-off        +0.370      0.00    +0.033    0          0         3.667       1.1 candidate passes
 r32    2587d67   final, views    -           -       -         0          0         3.667       repeats r31 exactly
-r33    07853e3   detailed route  running     -       -         -          -         -           diode drivers sized
+r33    07853e3   final           -0.15       -       -         0          0         3.668       diode drivers sized
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29 and r31 is sign-off's, with
@@ -64,7 +64,8 @@ end of a working session at the start of detailed routing and went on
 from its saved global-route database; it passed sign-off, and its views
 and runs/signoff.csv are the committed ones. r32 repeats r31's flow from
 an empty build folder, and r33 is r31's tree stage with the diode-driver
-sizing of 07853e3 (both in runs/r31_candidate.rst). r18 ran global route onward at 8a0a045 and the stages
+sizing of 07853e3 (both in runs/r31_candidate.rst); r33's slack is the
+flow's final figure on the flow SDC, ahead of its sign-off. r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
 reads. runs/signoff.csv holds r31's main figures as ``signoff run
 --record`` wrote them, and the check 'record' compares later runs with
