@@ -167,6 +167,19 @@ ns. Its sign-off has not run yet. Main carries the revert of the fix
 (6132f49) until r33 passes sign-off, so that its flow stays the one that
 built the committed views.
 
+The fix is not enough. ``signoff run --only parasitics`` on r33 (11:20
+to 11:27 UTC) and the same OpenSTA reading on its ss SPEF give 4 pins
+over 0.45 ns, none of them on a diode net: ``_079942_/Y`` and
+``place43646/A`` read 0.4850 ns (r31: 0.4533 ns), ``_116698_/A2``
+0.4657 and ``place49406/X`` 0.4538 ns. ``_079942_`` is an ``a21oi_1``
+whose net ``_025036_`` runs 46 um to one ``buf_2``; its wire capacitance
+rose from 10 to 11 fF with r33's routing, and its falling edge from
+0.229 to 0.244 ns. On r31's global-route estimates the pin read 0.441
+ns, above the stage's 0.36 ns repair target, although larger ``a21oi``
+cells are on the cell list. Why the repair at global routing left it is
+not yet known, so r33 misses the 0.475 ns target too, by 10 ps, on a
+different net.
+
 Worst paths by class
 --------------------
 

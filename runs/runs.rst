@@ -49,7 +49,7 @@ r29    f0892fb   sign-off        +0.325      0.00    +0.045    0          0     
 r30    07b8f7b   detailed route  stopped     -       -         -          -         -           replaced by r31
 r31    68f2aa0   sign-off        +0.370      0.00    +0.033    0          0         3.667       1.1 candidate passes
 r32    2587d67   final, views    -           -       -         0          0         3.667       repeats r31 exactly
-r33    07853e3   final           -0.15       -       -         0          0         3.668       diode drivers sized
+r33    07853e3   final           -0.15       -       -         0          0         3.668       a21oi_1 pin 0.485 ns
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29 and r31 is sign-off's, with

@@ -62,10 +62,11 @@ the port-register window (`car_data_q[10]` 0.533 ns after the mean);
 r31 carries the fixes of both (0.461 ns). r31 misses the 0.475 ns slew
 target of 1.1's logic pins by 3.3 ps on one net, where antenna diodes
 added after the global-route repair load a `buf_4`. The fix, commit
-07853e3, sizes such drivers after the antenna repair; the sixth
-candidate r33 carries it and is routed (runs/r31_candidate.rst) but not
-yet signed off, and main carries its revert (6132f49) until r33 passes
-sign-off, so that main's flow stays the one that built the
+07853e3, sizes such drivers after the antenna repair. The sixth
+candidate r33 carries it and is routed, but on sign-off's extraction an
+`a21oi_1` net that no diode loads reads 0.4850 ns there (0.4533 ns in
+r31), so r33 misses the target too (runs/r31_candidate.rst); main
+carries the revert of 07853e3 (6132f49) until a candidate meets it, so that main's flow stays the one that built the
 committed views. The mean `clk` arrival stays near 6.35 ns against the
 4.5 ns aimed at, since the tree builder balances every subtree to the
 delay line's. The unit regions failed a fourth time
