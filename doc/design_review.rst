@@ -411,9 +411,11 @@ tests/cases/, and flow runs as in runs/.
        runs/signoff.csv are committed (7897190, 1cf39f8;
        runs/r31_candidate.rst). r32, r31's flow from an empty build
        folder, repeated r23's placement and r31's final database,
-       netlists and views byte for byte. The release build is not yet run, since r31 misses the
-       0.475 ns logic-pin slew of 1.1 on one net and its fix (07853e3)
-       makes the next candidate, r33.
+       netlists and views byte for byte. The release build is not yet
+       run, since r31 misses the 0.475 ns logic-pin slew of 1.1 on one
+       net (0.4783 ns); r33, with the diode-driver sizing of 07853e3,
+       cures that net and misses on another (0.4850 ns,
+       runs/r31_candidate.rst).
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table
