@@ -173,6 +173,14 @@ export MIN_CLK_ROUTING_LAYER  = met3
 export HS_GRT_MAX_SLEW_NS     = 0.36
 export HS_GRT_CAP_MARGIN      = 15
 export HS_GRT_MAX_WIRE_UM     = 500
+# After the antenna repair, drivers of nets that read over
+# HS_GRT_MAX_SLEW_NS on the stage's own routes take the next larger drive
+# of their family, one step a round (grt_slew_sizing.tcl). On r31's
+# 5_1_grt.odb four rounds resized 169, 18, 2 and 1 cells: the pins over
+# 0.36 ns at ss went from 1,370 to 301 (clock nets, and drivers already
+# at their family's largest drive, the worst logic pin at 0.426 ns), the
+# flow's worst setup stayed at -0.35 ns and hold at +0.09 ns.
+export HS_GRT_SIZE_ROUNDS     = 4
 
 # ----------------------------------------------------------------------
 # Detailed routing and finishing

@@ -126,7 +126,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(CTS_SCRIPTS) $(PROJECT_
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-GRT_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl grt_setup.tcl grt_antenna.tcl macro_crossing.tcl)
+GRT_SCRIPTS    := $(addprefix $(FLOW_SCRIPTS)/,tie_padding.tcl grt_setup.tcl grt_antenna.tcl grt_slew_sizing.tcl macro_crossing.tcl)
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 

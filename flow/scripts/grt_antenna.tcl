@@ -28,6 +28,14 @@ utl::info FLW 944 "released $released dont_touch nets ahead of antenna repair"
 
 # A 30% ratio margin leaves room for the detours of detailed routing.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# Drivers that read slow on the stage's routes take a larger drive
+source [file join [file dirname [info script]] grt_slew_sizing.tcl]
+
+# Cells that legalisation moved get their diodes too
+if {$grtsize_total > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_1_grt_antennas.rpt
 estimate_parasitics -global_routing
