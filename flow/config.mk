@@ -174,12 +174,17 @@ export HS_GRT_MAX_SLEW_NS     = 0.36
 export HS_GRT_CAP_MARGIN      = 15
 export HS_GRT_MAX_WIRE_UM     = 500
 # After the antenna repair, drivers of nets that read over
-# HS_GRT_MAX_SLEW_NS on the stage's own routes take the next larger drive
-# of their family, one step a round (grt_slew_sizing.tcl). On r31's
-# 5_1_grt.odb four rounds resized 169, 18, 2 and 1 cells: the pins over
-# 0.36 ns at ss went from 1,370 to 301 (clock nets, and drivers already
-# at their family's largest drive, the worst logic pin at 0.426 ns), the
-# flow's worst setup stayed at -0.35 ns and hold at +0.09 ns.
+# HS_GRT_SIZE_SLEW_NS on the stage's own routes take the next larger
+# drive of their family, one step a round (grt_slew_sizing.tcl). With
+# 0.36 ns, on r31's 5_1_grt.odb four rounds resized 169, 18, 2 and 1
+# cells, the pins over 0.36 ns at ss went from 1,370 to 301 (clock nets,
+# and drivers already at their family's largest drive) and the flow's
+# worst setup stayed at -0.35 ns. In r35, built that way, every logic
+# pin over 0.42 ns at ss on sign-off's extraction had read 0.344 to
+# 0.360 ns on the global routes, just under the repair's target (the
+# worst, _082449_/Y, 0.349 against 0.4850 ns, 1.39 times), while no pin
+# at 0.34 ns or less there read over 0.418 ns.
+export HS_GRT_SIZE_SLEW_NS    = 0.34
 export HS_GRT_SIZE_ROUNDS     = 4
 
 # ----------------------------------------------------------------------

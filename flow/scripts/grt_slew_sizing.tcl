@@ -16,8 +16,10 @@
 # from it (runs/runs.rst, r34), so this step only sizes.
 #
 # Each round, every standard cell that drives a signal net with a pin over
-# HS_GRT_MAX_SLEW_NS takes the next larger drive of its own family from
-# the cell list, up to HS_GRT_SIZE_ROUNDS rounds. A larger driver leaves
+# HS_GRT_SIZE_SLEW_NS takes the next larger drive of its own family from
+# the cell list, up to HS_GRT_SIZE_ROUNDS rounds. The repair leaves many
+# pins just under its own target, and sign-off's extraction reads some of
+# them up to 39% slower (flow/config.mk), so this step aims lower. A larger driver leaves
 # the net's wires, and so the antenna ratios of its gates, as they were.
 # Clock nets are the tree's and are left alone.
 
@@ -106,6 +108,7 @@ proc grtsize_drivers {pins} {
 
 set grtsize_report [file join $::env(REPORTS_DIR) 5_1_grt_slew_sizing.rpt]
 set grtsize_total 0
+set_max_transition $::env(HS_GRT_SIZE_SLEW_NS) [current_design]
 global_route -start_incremental
 for {set grtsize_round 1} {$grtsize_round <= $::env(HS_GRT_SIZE_ROUNDS)} {incr grtsize_round} {
   estimate_parasitics -global_routing
@@ -124,7 +127,7 @@ for {set grtsize_round 1} {$grtsize_round <= $::env(HS_GRT_SIZE_ROUNDS)} {incr g
     utl::info FLW 993 "slew sizing round $grtsize_round: $grtsize_name $grtsize_from to $grtsize_to"
     incr grtsize_count
   }
-  utl::info FLW 995 "slew sizing round $grtsize_round: [llength $grtsize_pins] pins over $::env(HS_GRT_MAX_SLEW_NS) ns, [dict size $grtsize_drivers] signal drivers, $grtsize_count resized"
+  utl::info FLW 995 "slew sizing round $grtsize_round: [llength $grtsize_pins] pins over $::env(HS_GRT_SIZE_SLEW_NS) ns, [dict size $grtsize_drivers] signal drivers, $grtsize_count resized"
   incr grtsize_total $grtsize_count
   if {$grtsize_count == 0} {
     break
@@ -135,4 +138,7 @@ if {$grtsize_total > 0} {
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
-utl::info FLW 996 "slew sizing: $grtsize_total cells resized, [llength [grtsize_violators $grtsize_report]] pins over $::env(HS_GRT_MAX_SLEW_NS) ns left"
+utl::info FLW 996 "slew sizing: $grtsize_total cells resized, [llength [grtsize_violators $grtsize_report]] pins over $::env(HS_GRT_SIZE_SLEW_NS) ns left"
+
+# The stage's own target again, for the rest of the flow
+set_max_transition $::env(HS_GRT_MAX_SLEW_NS) [current_design]
