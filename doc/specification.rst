@@ -941,6 +941,19 @@ channel. Data nets get the same treatment before and after global
 routing at 600 um, and global-route repair also bounds every data net at
 500 um.
 
+Data slew is held below sign-off's 0.5 ns at ss with a margin: release
+1.1 holds every logic pin to 0.475 ns on sign-off's extraction (the SRAM
+address and mask pins have their own rule). Global-route repair aims at
+0.36 ns on the router's estimates and 15% below each capacitance limit.
+It judges the nets that it buffers on placement estimates and leaves many
+pins just under its target, and sign-off's extraction read some of those
+up to 1.39 times slower (r35, runs/r36_candidate.rst). After the antenna
+repair, every cell that drives a signal net with a pin over 0.34 ns on
+the global routes therefore takes the next larger drive of its family,
+for up to four rounds (flow/scripts/grt_slew_sizing.tcl); in r36 this
+resized 2,557 cells, and the worst logic pin read 0.4432 ns at ss on
+sign-off's extraction.
+
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the
 macro's ``clk0`` or ``clk1`` pin, before the tree is built
