@@ -415,7 +415,11 @@ tests/cases/, and flow runs as in runs/.
        run, since r31 misses the 0.475 ns logic-pin slew of 1.1 on one
        net (0.4783 ns); r33, with the diode-driver sizing of 07853e3,
        cures that net and misses on another (0.4850 ns,
-       runs/r31_candidate.rst).
+       runs/r31_candidate.rst), and so does r35. r36, with the driver
+       sizing at 0.34 ns after the global-route antenna repair, reads
+       0.4432 ns at worst and passes sign-off's slack, clocks and
+       electrical checks in a partial run; its views are committed, and
+       its recording run is next (runs/r36_candidate.rst).
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table

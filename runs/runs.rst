@@ -50,6 +50,9 @@ r30    07b8f7b   detailed route  stopped     -       -         -          -     
 r31    68f2aa0   sign-off        +0.370      0.00    +0.033    0          0         3.667       1.1 candidate passes
 r32    2587d67   final, views    -           -       -         0          0         3.667       repeats r31 exactly
 r33    07853e3   final           -0.15       -       -         0          0         3.668       a21oi_1 pin 0.485 ns
+r34    66ad524   detailed route  stopped     -       -         -          -         -           second repair costs setup
+r35    56edba1   final           -0.14       -       -         0          0         3.668       nand3_1 pin 0.485 ns
+r36    cc93e53   sign-off part   +0.360      0.00    +0.010    0          0         3.678       sizing at 0.34 ns, 0.443 ns
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29 and r31 is sign-off's, with
@@ -65,7 +68,14 @@ from its saved global-route database; it passed sign-off, and its views
 and runs/signoff.csv are the committed ones. r32 repeats r31's flow from
 an empty build folder, and r33 is r31's tree stage with the diode-driver
 sizing of 07853e3 (both in runs/r31_candidate.rst); r33's slack is the
-flow's final figure on the flow SDC, ahead of its sign-off. r18 ran global route onward at 8a0a045 and the stages
+flow's final figure on the flow SDC, ahead of its sign-off. r34 to r36
+are r31's tree stage with other global-route steps
+(runs/r36_candidate.rst): r34, a second repair_design (commit 66ad524,
+made in its clone on top of 07853e3 and not kept), was stopped in
+detailed routing once its setup loss was read; r35's slack is the flow's
+final figure; r36's is that of sign-off's slack check alone, in a
+partial run (parasitics, slack, clocks and electrical), and r36's views
+are the committed ones. r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
 reads. runs/signoff.csv holds r31's main figures as ``signoff run
 --record`` wrote them, and the check 'record' compares later runs with

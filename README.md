@@ -36,41 +36,45 @@ lock` passes in the project folder.
 Release 1.1, which recovers clock-tree power in the same outline, is in
 progress, and the flow on main is 1.1's. Release 1.0 is rebuilt from
 commit 63763db: a clean clone at that commit, an empty build folder and
-`make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
-commit are those of the fifth 1.1 candidate, r31 (runs/r31_candidate.rst),
-whose sign-off run with `--record` printed SIGNOFF PASS (30 passed) with
-every own check passing, and signoff/pending is empty. r32, the same
-flow from an empty build folder, wrote r31's final database and views
-byte for byte. The baseline of
-1.0 (runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27, r29
-and r31, each built from r23's placement, give at tt with the same
-workload windows:
+`make signoff NUM_CORES=12`. The views in this commit are those of the
+seventh 1.1 candidate, r36 (runs/r36_candidate.rst), and
+runs/signoff.csv is still that of r31 (runs/r31_candidate.rst), whose
+sign-off run with `--record` printed SIGNOFF PASS (30 passed) with every
+own check passing. r36's own recording run has not been made yet, so
+signoff/pending holds one row, for the record check. r32, r31's flow
+from an empty build folder, wrote r31's final database and views byte
+for byte. The baseline of 1.0 (runs/r23_power_baseline.rst) and the 1.1
+candidates r26, r27, r29, r31 and r36, each built from r23's placement,
+give at tt with the same workload windows:
 
-| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 |
-|---|---|---|---|---|---|---|
-| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW |
-| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW |
-| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW |
-| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns |
-| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns |
-| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns |
-| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS |
+| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 | r36 |
+|---|---|---|---|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW | 12.459 mW |
+| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW | 0.930 mW |
+| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW | 5.706, 0.845 mW |
+| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns | 6.326 ns |
+| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns | +0.360, +0.010 ns |
+| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns | 0.4432 ns |
+| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) |
 
-r31 meets both power targets in one build. r27 had failed sign-off's
+r31 met both power targets in one build first. r27 had failed sign-off's
 electrical check at the roots of the `hclk` and `clk_loop` trees, and r29
 the port-register window (`car_data_q[10]` 0.533 ns after the mean);
 r31 carries the fixes of both (0.461 ns). r31 misses the 0.475 ns slew
-target of 1.1's logic pins by 3.3 ps on one net, where antenna diodes
-added after the global-route repair load a `buf_4`. The fix, commit
-07853e3, sizes such drivers after the antenna repair. The sixth
-candidate r33 carries it and is routed, but on sign-off's extraction an
-`a21oi_1` net that no diode loads reads 0.4850 ns there (0.4533 ns in
-r31), so r33 misses the target too (runs/r31_candidate.rst); main
-carries the revert of 07853e3 (6132f49) until a candidate meets it, so that main's flow stays the one that built the
-committed views. The mean `clk` arrival stays near 6.35 ns against the
-4.5 ns aimed at, since the tree builder balances every subtree to the
-delay line's. The unit regions failed a fourth time
-(runs/r25_regions.rst).
+target of 1.1's logic pins by 3.3 ps on one net, and the candidates
+after it show why: the global-route repair leaves many pins just under
+its 0.36 ns target on the router's estimates, and sign-off's extraction
+reads some of them up to 1.39 times slower (r33 and r35 each cured one
+net and missed on another at 0.4850 ns). r36 sizes every driver of a net
+over 0.34 ns on the global routes after the antenna repair
+(flow/scripts/grt_slew_sizing.tcl, 2,557 cells) and meets every target
+measured so far: 0.4432 ns at worst, 12.459 mW and 0.930 mW, and a
+partial sign-off run whose slack, clocks and electrical checks pass
+(hold at ff +0.010 ns on the `car_data[10]` input path). Its full
+sign-off run with `--record`, and then the release build, are next.
+The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
+since the tree builder balances every subtree to the delay line's. The
+unit regions failed a fourth time (runs/r25_regions.rst).
 
 | Target | Limit | Measured (r23) |
 |---|---|---|
