@@ -1037,22 +1037,27 @@ In r29 the ``car_data_q`` registers behind ``u_igate_car`` spread from
 after the mean at sign-off; with the leaf moves r31 read 0.461 ns
 (runs/r31_candidate.rst).
 
-The following table gives the clock targets as met in the release run
-r18, on sign-off's extraction unless named otherwise.
+The following table gives the clock targets as met in r36, the 1.1
+candidate whose views are committed (runs/r36_candidate.rst), on
+sign-off's extraction in its partial sign-off run unless named
+otherwise, beside release 1.0's run r18.
 
-==============================  ==========================================  ======
-Target                          r18                                         Result
-==============================  ==========================================  ======
-Slew at clock pins, tt          141.5 ps at worst on 7,345 flop clock pins  Pass
-Slew at clock pins, ss          0.221 ns at worst (``make clock_report``,   Pass
-                                flow's SPEF)
-``clk`` port registers, ss      0.622 ns from the mean of 6.552 ns          Open
-                                (``fe_valid_q`` at 7.174 ns, 1 of 94)
-``clk`` port registers, tt, ff  0.384 ns, 0.291 ns                          Pass
-``hclk`` port registers         0.376 ns ss, 0.191 ns tt, 0.122 ns ff       Pass
-==============================  ==========================================  ======
+==============================  =============================  ==============================  ======
+Target                          r18 (1.0)                      r36                             Result
+==============================  =============================  ==============================  ======
+Slew at clock pins, tt          141.5 ps at worst on 7,345     120.3 ps at worst on 7,345      Pass
+                                flop clock pins                flop clock pins
+Slew at clock pins, ss          0.221 ns at worst (``make      0.182 ns at worst (``make       Pass
+                                clock_report``, flow's SPEF)   clock_report``, flow's SPEF)
+``clk`` port registers, ss      0.622 ns from the mean of      0.441 ns from the mean of       Pass
+                                6.552 ns (``fe_valid_q``)      6.188 ns (``car_data_q[10]``)
+``clk`` port registers, tt, ff  0.384 ns, 0.291 ns             0.222 ns, 0.129 ns              Pass
+``hclk`` port registers         0.376 ns ss, 0.191 ns tt,      0.140 ns ss, 0.066 ns tt,       Pass
+                                0.122 ns ff                    0.041 ns ff
+==============================  =============================  ==============================  ======
 
-The late ``fe_valid_q`` is open in signoff/pending.
+In r18 the late ``fe_valid_q`` was open; release 1.0 (r23) closed it at
+0.415 ns.
 
 A port register is a flop that captures an input port or drives an
 output port. The first flop of every scan chain takes ``scan_in`` and
@@ -1189,11 +1194,12 @@ to met4, and met5 carries nothing but the grid.
 The grid uses met1 rails, met4 straps in the standard-cell area and met5
 straps over the whole core, which are also the block's supply pins. The
 macros' met4 supply pins (vccd1 and vssd1) join the met5 straps. The
-release run r18 gives 45.26 mW at tt in total (sign-off), of which
-14.95 mW is the standard cells (8.51 mW clock, 2.04 mW sequential and
+release run r18 of 1.0 gave 45.26 mW at tt in total (sign-off), of which
+14.95 mW was the standard cells (8.51 mW clock, 2.04 mW sequential and
 4.40 mW combinational) and 30.31 mW the ten macros, 30 mW of it the
-estimate of 3 mW each. Its static drop is 0.015% (0.27 mV) on each net
-against the limit of 3%, resting on the same estimate.
+estimate of 3 mW each. Its static drop was 0.015% (0.27 mV) on each net
+against the limit of 3%, resting on the same estimate; r31, a 1.1
+candidate, gave 42.65 mW and the same drop (runs/r31_candidate.rst).
 
 16.1 Idle power
 ---------------
@@ -1219,27 +1225,37 @@ ungated flops of the power run and of ``gated_flops`` must be the same.
 The breakdown fails on any input that it cannot read or match, and the
 ratio keeps its own verdict.
 
-The following table gives the power of the release run r18 at tt.
+The following table gives the power at tt of release 1.0 (r23, the
+baseline of runs/r23_power_baseline.rst) and of r36, the 1.1 candidate
+whose views are committed (runs/r36_candidate.rst), from ``make
+idle_power`` with the same workload windows, each database read with its
+own netlist activity and routed SPEF.
 
-=============================  =========  ========
-Item                           Full load  Idle
-=============================  =========  ========
-Standard cells                 14.991 mW  1.879 mW
-Clock tree                     8.524 mW   1.793 mW
-Clock tree share               56.9%      95.4%
-Ungated trunk buffers (97)     1.769 mW   1.769 mW
-Buffers behind a gate (2,177)  6.506 mW   0.000 mW
-Clock gates (199)              0.250 mW   0.024 mW
-Clock nets, within the tree    3.612 mW   0.534 mW
-Flops                          2.038 mW   0.085 mW
-Combinational cells            4.429 mW   0.000 mW
-=============================  =========  ========
+=============================  ==========  ==========  ========  ========
+Item                           1.0 full    r36 full    1.0 idle  r36 idle
+=============================  ==========  ==========  ========  ========
+Standard cells                 15.195 mW   12.459 mW   1.879 mW  0.930 mW
+Clock tree                     8.545 mW    5.706 mW    1.793 mW  0.845 mW
+Clock tree share               56.2%       45.8%       95.4%     90.8%
+Ungated trunk buffers (clk)    1.605 mW    0.729 mW    1.605 mW  0.729 mW
+                               (83)        (70)
+Buffers behind a gate (clk)    6.525 mW    4.643 mW    0.000 mW  0.000 mW
+                               (2,165)     (1,454)
+Clock gates (clk)              0.247 mW    0.239 mW    0.020 mW  0.020 mW
+Clock nets, within the tree    3.600 mW    3.097 mW    0.533 mW  0.381 mW
+Flops                          2.039 mW    2.042 mW    0.085 mW  0.085 mW
+Combinational cells            4.610 mW    4.712 mW    0.000 mW  0.000 mW
+=============================  ==========  ==========  ========  ========
 
-In r18 idle standard-cell power was 12.53% of full load, and 99.56% of
-the flops (7,313 of 7,345) are behind a gate. In idle the ungated trunk
-of ``clk`` (83 buffers, 1.605 mW) takes 85% of the standard-cell power.
-The following table lists the 32 ungated flops of r18, which take 0.086
-mW in either window.
+In r36 idle standard-cell power is 7.47% of full load (1.0: 12.37%),
+and 99.56% of the flops (7,313 of 7,345) are behind a gate. The tree has
+1,743 cells against 1.0's 2,476 (``make clock_tree_power``), and in idle
+the ungated trunk of ``clk`` (70 buffers, 0.729 mW) still takes most of
+the standard-cell power: its latency buffers balance the port gates and
+the ungated registers to the gated subtrees (section 13.1).
+
+The following table lists the 32 ungated flops, which take 0.086 mW in
+either window in r18 and r36.
 
 ============================  =====  =====  ========================================
 Register group                Flops  Clock  Reason
