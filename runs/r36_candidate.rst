@@ -163,10 +163,22 @@ The hold slack of the port path fell by 23 ps: the input path from
 sizing step made the last of them, ``place52285``, a ``buf_4`` (a
 ``buf_2`` in r31), which shortens the path. The full sign-off run with ``--record`` has not been made on r36.
 
+Own checks
+----------
+
+``make -k own_checks NUM_CORES=4`` on r36 (16:10 to 16:46 UTC) printed
+``own checks PASS`` for assertions, scan_shift (8 chains of
+1035/1035/1035/1035/1035/1035/1036/99 flops), scan_capture (no flop or
+unloaded bit unknown, no SRAM port selected in test mode), xcheck,
+xcheck_final, cell_list (0 instances outside the reduced list),
+utilization (placed 50.56%), gated_flops (99.56%), idle_power and
+exception_reasons (23 exceptions).
+
 Power
 -----
 
-``make idle_power`` on r36's final database (15:49 to 16:07 UTC) and
+``make idle_power`` on r36's final database (15:49 to 16:07 UTC, and
+again in the own checks with the same figures) and
 ``make clock_tree_power``, as for r31:
 
 ==================================  =========  =========  ========  ========

@@ -70,7 +70,8 @@ over 0.34 ns on the global routes after the antenna repair
 (flow/scripts/grt_slew_sizing.tcl, 2,557 cells) and meets every target
 measured so far: 0.4432 ns at worst, 12.459 mW and 0.930 mW, and a
 partial sign-off run whose slack, clocks and electrical checks pass
-(hold at ff +0.010 ns on the `car_data[10]` input path). Its full
+(hold at ff +0.010 ns on the `car_data[10]` input path), and every own
+check passes on it (`make -k own_checks`). Its full
 sign-off run with `--record`, and then the release build, are next.
 The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
 since the tree builder balances every subtree to the delay line's. The
