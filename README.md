@@ -37,7 +37,7 @@ Release 1.1, which recovers clock-tree power in the same outline, is in
 progress, and the flow on main is 1.1's. Release 1.0 is rebuilt from
 commit 63763db: a clean clone at that commit, an empty build folder and
 `make signoff NUM_CORES=12`. The views in this commit are those of the
-seventh 1.1 candidate, r36 (runs/r36_candidate.rst), and
+1.1 candidate r36 (runs/r36_candidate.rst), and
 runs/signoff.csv is still that of r31 (runs/r31_candidate.rst), whose
 sign-off run with `--record` printed SIGNOFF PASS (30 passed) with every
 own check passing. r36's own recording run has not been made yet, so
