@@ -418,8 +418,11 @@ tests/cases/, and flow runs as in runs/.
        runs/r31_candidate.rst), and so does r35. r36, with the driver
        sizing at 0.34 ns after the global-route antenna repair, reads
        0.4432 ns at worst and passes sign-off's slack, clocks and
-       electrical checks in a partial run; its views are committed, and
-       its recording run is next (runs/r36_candidate.rst).
+       electrical checks in a partial run; its views and, from a
+       partial run with ``--record`` (17 checks pass), its figures in
+       runs/signoff.csv are committed (20501e9, 46460da;
+       runs/r36_candidate.rst). The release build r37 is a clean clone
+       of 46460da.
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table

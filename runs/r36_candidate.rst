@@ -161,7 +161,42 @@ Clock-pin slew  120.3 ps at tt (120.3)
 The hold slack of the port path fell by 23 ps: the input path from
 ``car_data[10]`` runs through three buffers to the register, and the
 sizing step made the last of them, ``place52285``, a ``buf_4`` (a
-``buf_2`` in r31), which shortens the path. The full sign-off run with ``--record`` has not been made on r36.
+``buf_2`` in r31), which shortens the path. The recording run below
+repeats these four checks with the same figures.
+
+Recording run
+-------------
+
+runs/signoff.csv holds the figures of r36 since commit 46460da. They
+come from ``signoff run signoff/hunter_sync.toml --only
+bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,corners,clocks,electrical,sdc,grid,macros,ir,antenna
+--record`` in r36's clone, the checks whose figures the file holds and
+those that their figures rest on; with ``--only``, ``--record`` renews
+the figures of the checks that run. The first such run (dc05eb5, ``-j
+12``, 17:05 to 17:23 UTC) passed all 17 checks and failed only record,
+on the pending row for the record check that named r31's figures; the
+row went out in the same commit as the file. The run again at 46460da
+(``-j 4``, 17:27 to 17:47 UTC) printed
+
+    SIGNOFF PARTIAL hunter_sync (not signed off): 17 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, drc, lvs, rebuilt, levels, goals, faults
+
+and left runs/signoff.csv as committed. The file against r31's:
+
+=====================  ==============  ==============
+Figure (runs/signoff)  r31             r36
+=====================  ==============  ==============
+setup_slack_ns         0.370019        0.36043
+hold_slack_ns          0.033325        0.010189
+power_mw               42.6512         42.7448
+cell_area_um2          749017          759022
+wire_length_um         3.3356e+06      3.33892e+06
+=====================  ==============  ==============
+
+The other 15 figures (bench windows and latencies, synthesized cells,
+die and core area, period, endpoints and exceptions) equal r31's. The
+checks that this run left out (the lock, function, logic, layout decks,
+rebuilt and faults groups) run in the release build's whole sign-off
+run, whose flow repeats r36's databases.
 
 Own checks
 ----------

@@ -75,9 +75,10 @@ made in its clone on top of 07853e3 and not kept), was stopped in
 detailed routing once its setup loss was read; r35's slack is the flow's
 final figure; r36's is that of sign-off's slack check alone, in a
 partial run (parasitics, slack, clocks and electrical), and r36's views
-are the committed ones. r18 ran global route onward at 8a0a045 and the stages
+and runs/signoff.csv are the committed ones (the latter from a partial
+run with ``--record``). r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
-reads. runs/signoff.csv holds r31's main figures as ``signoff run
+reads. runs/signoff.csv holds r36's main figures as ``signoff run
 --record`` wrote them, and the check 'record' compares later runs with
 it (r23's, release 1.0's, are in the file at commit 63763db). r23 rebuilt r22's databases byte for byte
 (runs/r23_release.rst).

@@ -36,12 +36,12 @@ lock` passes in the project folder.
 Release 1.1, which recovers clock-tree power in the same outline, is in
 progress, and the flow on main is 1.1's. Release 1.0 is rebuilt from
 commit 63763db: a clean clone at that commit, an empty build folder and
-`make signoff NUM_CORES=12`. The views in this commit are those of the
-1.1 candidate r36 (runs/r36_candidate.rst), and
-runs/signoff.csv is still that of r31 (runs/r31_candidate.rst), whose
-sign-off run with `--record` printed SIGNOFF PASS (30 passed) with every
-own check passing. r36's own recording run has not been made yet, so
-signoff/pending holds one row, for the record check. r32, r31's flow
+`make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
+commit are those of the 1.1 candidate r36 (runs/r36_candidate.rst). The
+figures came from `signoff run --only` with `--record` on the 17 checks
+that give them or that they rest on, which printed SIGNOFF PARTIAL (17
+passed) at commit 46460da. signoff/pending is empty. The release build
+r37, a clean clone of 46460da, is under way. r32, r31's flow
 from an empty build folder, wrote r31's final database and views byte
 for byte. The baseline of 1.0 (runs/r23_power_baseline.rst) and the 1.1
 candidates r26, r27, r29, r31 and r36, each built from r23's placement,
@@ -71,8 +71,8 @@ over 0.34 ns on the global routes after the antenna repair
 measured so far: 0.4432 ns at worst, 12.459 mW and 0.930 mW, and a
 partial sign-off run whose slack, clocks and electrical checks pass
 (hold at ff +0.010 ns on the `car_data[10]` input path), and every own
-check passes on it (`make -k own_checks`). Its full
-sign-off run with `--record`, and then the release build, are next.
+check passes on it (`make -k own_checks`). Its figures are
+recorded, and the release build runs the whole sign-off on it.
 The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
 since the tree builder balances every subtree to the delay line's. The
 unit regions failed a fourth time (runs/r25_regions.rst).
