@@ -421,8 +421,13 @@ tests/cases/, and flow runs as in runs/.
        electrical checks in a partial run; its views and, from a
        partial run with ``--record`` (17 checks pass), its figures in
        runs/signoff.csv are committed (20501e9, 46460da;
-       runs/r36_candidate.rst). The release build r37 is a clean clone
-       of 46460da.
+       runs/r36_candidate.rst). The release build r37, a clean clone
+       of 46460da beside the lock, repeated r36's final database,
+       netlists and views byte for byte, and its sign-off run with
+       ``--record`` printed SIGNOFF PASS (31 passed) and left
+       runs/signoff.csv unchanged; the release bars passed on r36's
+       identical database (runs/r37_release.rst). r37's own release
+       run is not yet run.
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table

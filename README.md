@@ -12,7 +12,8 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of the release build r23 (grey:
+The picture shows the routed design of r37, the release build of 1.1,
+made by `make image_final`'s scripts (grey:
 macros and unnamed logic; blue and cyan: front end; brown: delay line;
 orange: guard correlator; green: continual-pilot correlator; purple:
 scattered pilots; red: loops; pink: symbol timing; olive: registers).
@@ -33,29 +34,37 @@ that check's router for lack of memory (11.35 GB resident while two
 sign-off runs used the 47 GB). signoff/pending is empty, and `signoff
 lock` passes in the project folder.
 
-Release 1.1, which recovers clock-tree power in the same outline, is in
-progress, and the flow on main is 1.1's. Release 1.0 is rebuilt from
-commit 63763db: a clean clone at that commit, an empty build folder and
-`make signoff NUM_CORES=12`. The views and runs/signoff.csv in this
-commit are those of the 1.1 candidate r36 (runs/r36_candidate.rst). The
-figures came from `signoff run --only` with `--record` on the 17 checks
-that give them or that they rest on, which printed SIGNOFF PARTIAL (17
-passed) at commit 46460da. signoff/pending is empty. The release build
-r37, a clean clone of 46460da, is under way. r32, r31's flow
-from an empty build folder, wrote r31's final database and views byte
-for byte. The baseline of 1.0 (runs/r23_power_baseline.rst) and the 1.1
+Release 1.1, which recovers clock-tree power in the same outline, is
+built and waits for its release run. Its release build r37 is one clean
+clone of commit 46460da beside the project's lock, an empty build
+folder and `make signoff NUM_CORES=12` with nothing else on the command
+line (runs/r37_release.rst, 17:27 to 21:44 UTC on 2026-12-26). Its flow
+repeated the final database, netlists and views of the candidate r36
+byte for byte; its sign-off run with `--record` printed SIGNOFF PASS (31
+passed, the lock check among them; frozen, levels and record not
+applicable) and left runs/signoff.csv as committed; and every own check
+passed beside it. The release bars, `make signoff_release`, printed
+SIGNOFF PASS (31 passed) on r36's identical database. The release run on
+r37's own build folder, `make signoff_release NUM_CORES=12` alone on the
+machine, has not been run yet; until it prints SIGNOFF PASS, 1.0 stays
+the released version. The flow on main is 1.1's. Release 1.0 is rebuilt
+from commit 63763db: a clean clone at that commit, an empty build folder
+and `make signoff NUM_CORES=12`. signoff/pending is empty. r32, r31's
+flow from an empty build folder, wrote r31's final database and views
+byte for byte, and r37 did the same for r36. The baseline of 1.0 (runs/r23_power_baseline.rst) and the 1.1
 candidates r26, r27, r29, r31 and r36, each built from r23's placement,
-give at tt with the same workload windows:
+and the release build r37, built from an empty folder, give at tt with
+the same workload windows:
 
-| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 | r36 |
-|---|---|---|---|---|---|---|---|
-| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW | 12.459 mW |
-| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW | 0.930 mW |
-| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW | 5.706, 0.845 mW |
-| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns | 6.326 ns |
-| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns | +0.360, +0.010 ns |
-| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns | 0.4432 ns |
-| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) |
+| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 | r36 | r37 |
+|---|---|---|---|---|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW | 12.459 mW | 12.459 mW |
+| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW | 0.930 mW | 0.930 mW |
+| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW | 5.706, 0.845 mW | 5.706, 0.845 mW |
+| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns | 6.326 ns | 6.326 ns |
+| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns | +0.360, +0.010 ns | +0.360, +0.010 ns |
+| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns | 0.4432 ns | 0.4432 ns |
+| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) | PASS with `--record`; release run not yet run |
 
 r31 met both power targets in one build first. r27 had failed sign-off's
 electrical check at the roots of the `hclk` and `clk_loop` trees, and r29
@@ -72,7 +81,8 @@ measured so far: 0.4432 ns at worst, 12.459 mW and 0.930 mW, and a
 partial sign-off run whose slack, clocks and electrical checks pass
 (hold at ff +0.010 ns on the `car_data[10]` input path), and every own
 check passes on it (`make -k own_checks`). Its figures are
-recorded, and the release build runs the whole sign-off on it.
+recorded, and the release build r37 repeated it and passed the whole
+sign-off run.
 The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
 since the tree builder balances every subtree to the delay line's. The
 unit regions failed a fourth time (runs/r25_regions.rst).
