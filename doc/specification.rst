@@ -950,9 +950,9 @@ pins just under its target, and sign-off's extraction read some of those
 up to 1.39 times slower (r35, runs/r36_candidate.rst). After the antenna
 repair, every cell that drives a signal net with a pin over 0.34 ns on
 the global routes therefore takes the next larger drive of its family,
-for up to four rounds (flow/scripts/grt_slew_sizing.tcl); in r36 this
-resized 2,557 cells, and the worst logic pin read 0.4432 ns at ss on
-sign-off's extraction.
+for up to four rounds (flow/scripts/grt_slew_sizing.tcl); in r36, and
+in its release build r37, this resized 2,557 cells, and the worst logic
+pin read 0.4432 ns at ss on sign-off's extraction.
 
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the
@@ -1037,13 +1037,14 @@ In r29 the ``car_data_q`` registers behind ``u_igate_car`` spread from
 after the mean at sign-off; with the leaf moves r31 read 0.461 ns
 (runs/r31_candidate.rst).
 
-The following table gives the clock targets as met in r36, the 1.1
-candidate whose views are committed (runs/r36_candidate.rst), on
-sign-off's extraction in its partial sign-off run unless named
-otherwise, beside release 1.0's run r18.
+The following table gives the clock targets as met in r37, the release
+build of 1.1 (runs/r37_release.rst), on sign-off's extraction in its
+sign-off run with ``--record`` unless named otherwise, beside release
+1.0's run r18. r37's layout equals that of the candidate r36 byte for
+byte.
 
 ==============================  =============================  ==============================  ======
-Target                          r18 (1.0)                      r36                             Result
+Target                          r18 (1.0)                      r37                             Result
 ==============================  =============================  ==============================  ======
 Slew at clock pins, tt          141.5 ps at worst on 7,345     120.3 ps at worst on 7,345      Pass
                                 flop clock pins                flop clock pins
@@ -1226,13 +1227,13 @@ The breakdown fails on any input that it cannot read or match, and the
 ratio keeps its own verdict.
 
 The following table gives the power at tt of release 1.0 (r23, the
-baseline of runs/r23_power_baseline.rst) and of r36, the 1.1 candidate
-whose views are committed (runs/r36_candidate.rst), from ``make
+baseline of runs/r23_power_baseline.rst) and of r37, the release build
+of 1.1 (runs/r37_release.rst), from ``make
 idle_power`` with the same workload windows, each database read with its
 own netlist activity and routed SPEF.
 
 =============================  ==========  ==========  ========  ========
-Item                           1.0 full    r36 full    1.0 idle  r36 idle
+Item                           1.0 full    r37 full    1.0 idle  r37 idle
 =============================  ==========  ==========  ========  ========
 Standard cells                 15.195 mW   12.459 mW   1.879 mW  0.930 mW
 Clock tree                     8.545 mW    5.706 mW    1.793 mW  0.845 mW
@@ -1247,7 +1248,7 @@ Flops                          2.039 mW    2.042 mW    0.085 mW  0.085 mW
 Combinational cells            4.610 mW    4.712 mW    0.000 mW  0.000 mW
 =============================  ==========  ==========  ========  ========
 
-In r36 idle standard-cell power is 7.47% of full load (1.0: 12.37%),
+In r37 idle standard-cell power is 7.47% of full load (1.0: 12.37%),
 and 99.56% of the flops (7,313 of 7,345) are behind a gate. The tree has
 1,743 cells against 1.0's 2,476 (``make clock_tree_power``), and in idle
 the ungated trunk of ``clk`` (70 buffers, 0.729 mW) still takes most of
@@ -1255,7 +1256,7 @@ the standard-cell power: its latency buffers balance the port gates and
 the ungated registers to the gated subtrees (section 13.1).
 
 The following table lists the 32 ungated flops, which take 0.086 mW in
-either window in r18 and r36.
+either window in r18 and r37.
 
 ============================  =====  =====  ========================================
 Register group                Flops  Clock  Reason
