@@ -486,3 +486,46 @@ tests/cases/, and flow runs as in runs/.
        unit hierarchy kept, converges untimed but diverges in timed
        placement, and the flow stays without regions.
 
+
+Levers of release 1.1
+=====================
+
+The 1.1 plan judged four levers in order, each at the stage where it
+shows, on its own build folder. What each answered, with the run that
+answered it:
+
+1. **The tree's stages and cells.** Answered most of the saving. Cuts
+   every 600 um instead of 250 um, no dummy loads, balance stages on
+   ``clkbuf_4`` within 60 um, light tree buffers on ``clkbuf_8`` and
+   leaves of sixteen registers at most within 150 um on ``clkbuf_8``
+   took the tree from 2,476 to 1,743 cells and 23.3 to 19.0 stages
+   (runs/r24_tree_stage.rst, r24a to r24o). Routed, the tree draws 5.706
+   mW at full load and 0.845 mW idle in r37, against 8.545 and 1.793 mW
+   in 1.0 (runs/r37_release.rst, runs/r23_power_baseline.rst). Larger
+   clusters (r24h) saved cells but no power, and trunk buffers on
+   ``clkbuf_8`` (r24g) pushed the ``fft_data`` port registers to 0.466
+   ns from the mean, so both were dropped.
+2. **The ungated trunk.** Answered in part. The port valid flops and
+   their gates stay by their pins (R33). Moving the unit gates to the
+   earliest tap freed no trunk buffer and added 54 behind the gates
+   (r24c, dropped), and no other ungated group gained a gate. The trunk
+   fell from 83 buffers and 1.605 mW to 70 buffers and 0.729 mW (r37),
+   mostly through the balance stages on ``clkbuf_4`` (r24d: idle tree
+   estimate from 1.217 to 0.644 mW), and it still takes most of the idle
+   power; the 32 ungated flops are 1.0's.
+3. **Units in data-flow order.** Did not answer. The fourth region
+   attempt, with the unit hierarchy kept, converged untimed but diverged
+   in timed placement, since repair buffers join no region and were
+   pushed out of the units they serve (runs/r25_regions.rst). The flow
+   stays without regions, and 1.1 keeps r23's placement.
+4. **Data-path power.** Answered little. ``repair_timing
+   -recover_power`` on r26's database stopped with GRT-0029 on
+   global-route parasitics and, on placement parasitics, cut
+   combinational power at ss from 4.34 to 4.20 mW (runs/r26_candidate.rst);
+   it was not taken into the flow. The driver sizing that 1.1 needs for
+   its slew margin (r36) costs +0.091 mW at full load instead.
+
+The mean ``clk`` arrival of 4.5 ns aimed at is missed by every lever:
+6.326 ns in r37 (6.761 ns in 1.0), since the tree builder balances every
+subtree to the delay line's, which spans the macro band (r24b: 7.7 ns
+even unbalanced).
