@@ -411,8 +411,8 @@ tests/cases/, and flow runs as in runs/.
        runs/signoff.csv are committed (7897190, 1cf39f8;
        runs/r31_candidate.rst). r32, r31's flow from an empty build
        folder, repeated r23's placement and r31's final database,
-       netlists and views byte for byte. The release build is not yet
-       run, since r31 misses the 0.475 ns logic-pin slew of 1.1 on one
+       netlists and views byte for byte. r31 was not released, since it
+       misses the 0.475 ns logic-pin slew of 1.1 on one
        net (0.4783 ns); r33, with the diode-driver sizing of 07853e3,
        cures that net and misses on another (0.4850 ns,
        runs/r31_candidate.rst), and so does r35. r36, with the driver
