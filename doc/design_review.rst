@@ -426,8 +426,9 @@ tests/cases/, and flow runs as in runs/.
        netlists and views byte for byte, and its sign-off run with
        ``--record`` printed SIGNOFF PASS (31 passed) and left
        runs/signoff.csv unchanged; the release bars passed on r36's
-       identical database (runs/r37_release.rst). r37's own release
-       run is not yet run.
+       identical database; r37's own release run, alone on the
+       machine, printed SIGNOFF PASS with 32 checks passed, and r37 is
+       release 1.1 (runs/r37_release.rst).
    * - R32
      - The power breakdown in the specification was r18's, before the
        port-register taps of r20 and r21, and the ungated-group table

@@ -19,7 +19,8 @@ change only views, records, documents and signoff/pending.
 1. Course
 ---------
 
-The following table gives the course of the build (UTC, 2026-12-26).
+The following table gives the course of the build (UTC, 2026-12-26,
+the release run ending on 2026-12-27).
 
 =========================  ==============  ====================================
 Step                       Time            Notes
@@ -36,8 +37,8 @@ Fill, final report, GDS    to 19:49:40     5:35 for the final report
 Views                      to 19:50:46     ``make views``
 Sign-off with --record     19:50 to 21:44  beside the own checks
 Own checks                 19:50 to 20:47  ``make own_checks``
-Release run                not yet run     ``make signoff_release NUM_CORES=12``,
-                                           alone on the machine
+Release run                22:27 to 00:21  ``make signoff_release NUM_CORES=12``,
+                                           alone on the machine (to 2026-12-27)
 =========================  ==============  ====================================
 
 From 17:57 to 19:46 the release bars ran on r36's database at the lowest
@@ -193,8 +194,50 @@ that 1.1 holds logic pins to. The SRAM address pins, held by
 --------------
 
 The release run, ``make signoff_release NUM_CORES=12`` on r37's build
-folder in the same clone with nothing else on the machine, has not been
-run yet: it takes about 2.3 hours (r23's took 2:17), and it did not fit
-in the working session after the recording run ended at 21:44. Until it
-prints SIGNOFF PASS, 1.1 is not released; section 5 gives the release
-bars' verdict on r36's identical layout.
+folder in the same clone at 46460da, ran with nothing else on the
+machine from 22:27:11 on 2026-12-26 to 00:21:35 UTC on 2026-12-27
+(1:54). It printed::
+
+    SIGNOFF PASS hunter_sync: 32 passed; not applicable: frozen, levels
+
+The lock check ran and passed (3 of 3), as in the recording run, so 32
+checks passed where r23's release run counted 31. The following table
+gives the checks that the release run adds or that decide the release.
+
+=============  =====================  ==========================================
+Check          Items                  Figure
+=============  =====================  ==========================================
+lock           3 of 3                 0 of 90 locked files missing or changed,
+                                      no pending row off the locked list
+rebuilt        3 of 3                 LEF and both Liberty models equal views/
+record         22 of 22               each of the 20 figures within its
+                                      tolerance of runs/signoff.csv, none
+                                      unlisted or unmeasured
+slack          45 of 45               setup +0.360 ns, hold +0.010 ns
+power          4 of 4                 42.745 mW at tt
+routing        6 of 6                 0 router violations
+drc, lvs       3 of 3, 10 of 10       0 DRC markers; LVS passes
+faults         8 of 8                 every planted fault caught (3,171 s)
+=============  =====================  ==========================================
+
+Its figures line equals the recording run's (setup +0.36043 ns, hold
++0.010189 ns, 42.745 mW, cell area 7.5902e+05 um2, wire 3.3389e+06 um).
+r37 is release 1.1.
+
+8. SRAM margins on r37
+----------------------
+
+After the release run, ``make sram_slack`` and ``make sram_margin`` ran
+in r37's clone on its final database with the sign-off extraction of the
+recording run (00:22 to 00:24 UTC). ``make sram_margin`` printed::
+
+    PASS  sram_margin: 0 macro or tap paths below 0.000 ns, worst read 1.563 ns and input 2.302 ns setup at ss_100C_1v60, 0.130 ns hold at ff_n40C_1v95
+
+The read path of ``g_col[4].u_ram_lo`` would fail only if the macro's
+clock-to-``dout1`` delay grew 3.94 times (r23: 1.262 ns, 3.37 times),
+and the worst input, ``din0`` of ``g_col[0].u_ram_lo``, only if its
+setup time grew 23.35 times. ``make sram_slack`` gives the macro clock
+pins at 5.843 to 7.281 ns at ss and 2.081 to 2.598 ns at ff, and the
+capture registers at 5.759 to 6.720 ns at ss (r23: 6.545 to 7.898 ns
+and 6.249 to 7.306 ns at ss): the macros are clocked about 0.6 ns
+earlier at ss, with the rest of the tree.

@@ -53,7 +53,7 @@ r33    07853e3   final           -0.15       -       -         0          0     
 r34    66ad524   detailed route  stopped     -       -         -          -         -           second repair costs setup
 r35    56edba1   final           -0.14       -       -         0          0         3.668       nand3_1 pin 0.485 ns
 r36    cc93e53   sign-off part   +0.360      0.00    +0.010    0          0         3.678       sizing at 0.34 ns, 0.443 ns
-r37    46460da   sign-off        +0.360      0.00    +0.010    0          0         3.678       release build of 1.1
+r37    46460da   sign-off        +0.360      0.00    +0.010    0          0         3.678       release 1.1
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31 and r37 is sign-off's, with
@@ -84,7 +84,8 @@ reads. runs/signoff.csv holds r36's main figures as ``signoff run
 it (r23's, release 1.0's, are in the file at commit 63763db). r23 rebuilt r22's databases byte for byte
 (runs/r23_release.rst). r37 is the release build of 1.1, a clean clone
 of 46460da beside the project's lock: its flow repeated r36's final
-database, netlists and views byte for byte (runs/r37_release.rst).
+database, netlists and views byte for byte, and its release run
+printed SIGNOFF PASS with 32 checks passed (runs/r37_release.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.
