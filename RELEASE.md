@@ -1,5 +1,170 @@
 # Hunter-SYNC release notes
 
+## 1.1
+
+Release 1.1 of `hunter_sync` recovers clock-tree and placement power in
+1.0's outline, with the same pins, abstract pin layout, RTL, function
+and limits. It is the final database of the release build r37
+(runs/r37_release.rst): one clean clone of commit 46460da beside the
+project's lock, an empty build folder, `make signoff NUM_CORES=12` and
+no other setting. The flow ran from 17:27 to 19:50 UTC on 2026-12-26,
+and the sign-off run with `--record` and the own checks from 19:50 to
+21:44. The release run, `make signoff_release NUM_CORES=12` on the same
+build folder with nothing else running, ran from 22:27 UTC on 2026-12-26 to
+00:21 on 2026-12-27 and printed SIGNOFF PASS.
+
+The flow of r37 is that of the candidate r36 (runs/r36_candidate.rst),
+whose views and recorded figures commit 46460da holds. r37 repeated
+r36's databases and views byte for byte: every database from synthesis
+to 6_final.odb but 5_1_grt.odb (24 bytes shorter, its log equal), both
+netlists, the LEF and both Liberty models; the SPEF but for its date
+line; the GDS in content (KLayout's LayoutDiff).
+
+### Sign-off of r37
+
+The sign-off run of `make signoff` (signoff 1.6d, `--record`) printed
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: frozen, levels, record
+
+The clone lies beside the project's lock, so the lock check ran and
+passed (0 of 90 locked files missing or changed), where 1.0's clone had
+left it not applicable. The configuration freezes nothing, no macro is a
+hardened block, and a recording run writes its figures to
+runs/signoff.csv instead of comparing them: the file that it wrote
+equals the committed one. Every own check passed beside it (README).
+
+### Release run
+
+The release run on r37's own build, `make signoff_release
+NUM_CORES=12` run alone (22:27:11 to 00:21:35 UTC), printed
+
+    SIGNOFF PASS hunter_sync: 32 passed; not applicable: frozen, levels
+
+with lock 3 of 3, rebuilt 3 of 3 on the committed views, faults 8 of 8,
+routing 6 of 6, drc 3 of 3, lvs 10 of 10 and record 22 of 22 against
+runs/signoff.csv. Its figures line gives setup +0.360 ns, hold +0.010
+ns and 42.745 mW, as the recording run did. 1.0's release run counted
+31, with the lock check not applicable in its clone.
+
+### 1.0 against 1.1
+
+Every power figure is at tt (1.80 V, 25 C) from `make idle_power` and
+`make clock_tree_power`, on the same workload run and windows, each
+database read with its own netlist activity, SPEF and register-group
+table; 1.0's come from r23 with the scripts of 63763db
+(runs/r23_power_baseline.rst), 1.1's from r37 (runs/r37_release.rst).
+Slack, slew, skew and sign-off power are those of each build's sign-off
+run.
+
+| Item | Target | 1.0 (r23) | 1.1 (r37) |
+|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 12.459 mW |
+| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 0.930 mW |
+| Idle ratio | at most 15% | 12.37% | 7.47% |
+| Clock tree, full load and idle | none | 8.545, 1.793 mW | 5.706, 0.845 mW |
+| Ungated `clk` trunk | none | 83 buffers, 1.605 mW | 70 buffers, 0.729 mW |
+| Clock-tree cells (tree walk) | none | 2,476 | 1,743 |
+| Mean `clk` arrival at ss, flow SPEF | 4.5 ns aimed at | 6.761 ns (5.144 to 7.839) | 6.326 ns (5.023 to 7.301), missed |
+| Setup at ss, func and shift | at least +0.10 ns | +0.194, +0.408 ns | +0.360, +0.373 ns |
+| Hold at ff | positive | +0.050 ns | +0.010 ns |
+| Worst logic-pin slew at ss, sign-off's SPEF | at most 0.475 ns | 0.4685 ns | 0.4432 ns |
+| Clock-pin slew at tt | under 150 ps | 136.6 ps | 120.3 ps |
+| Port-register skew, `clk` | within 0.5 ns | 0.415 ns (`fe_valid_q`) | 0.441 ns (`car_data_q[10]`) |
+| Power at tt, sign-off (macros at the estimate) | none | 45.465 mW | 42.745 mW |
+| Cell area, wire length | none | 769,023 um2, 3.337 m | 759,022 um2, 3.339 m |
+| Flops behind a gate | at least 85% | 99.56% | 99.56% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 98.7%, 97.9% | 28 of 30, 18 of 20; 98.7%, 97.9% |
+
+1.0's cell area and wire length are those of runs/signoff.csv at
+63763db, 1.1's those at 46460da.
+
+What changed, each lever judged at its stage on its own build
+(doc/design_review.rst, "Levers of release 1.1"): cuts every 600 um
+instead of 250 um, no dummy loads, balance stages on `clkbuf_4`, light
+tree buffers and leaves of sixteen registers at most on `clkbuf_8`
+(the tree from 2,476 to 1,743 cells and 23.3 to 19.0 stages, r24); the
+port valid flops and their gates stay by their pins, and the ungated
+trunk fell to 70 buffers through the balance stages; and every driver
+of a net over 0.34 ns on the global routes is sized after the antenna
+repair (flow/scripts/grt_slew_sizing.tcl, r36), which brought the worst
+logic pin under 0.475 ns on sign-off's extraction for +0.091 mW. The
+placement, the unit clock gates and the data path's sizing are 1.0's:
+unit regions failed, moving the unit gates freed no trunk buffer, and
+`repair_timing -recover_power` was not taken into the flow.
+
+### Missed and known
+
+- The mean `clk` arrival of 4.5 ns aimed at is missed: 6.326 ns in 1.1
+  (best candidate r26, 6.295 ns). The tree builder balances every gated
+  subtree to the delay line's, whose SRAM port gates and capture
+  registers span the macro band; unbalanced, that subtree alone ends at
+  7.7 ns (r24b, runs/r24_tree_stage.rst).
+- Units in data-flow order (unit regions) failed a fourth time
+  (runs/r25_regions.rst); 1.1 keeps 1.0's placement.
+- Hold at ff is +0.010 ns, on the `car_data[10]` input path.
+- Mutants 2, 14, 106 and 109 survive, as in 1.0.
+- The global-route repair uses delay cells as wire buffers, its sizing
+  log stops at 1,000 messages, and grt_slew_sizing.tcl does not check
+  the count of nets that it parsed; none changed 1.1's result, and each
+  is left for a later release so as not to change the repeated flow.
+
+### Open
+
+signoff/pending is empty, so no row is open, 'tool:' or other.
+
+### What changed in the views
+
+The LEF differs from 1.0's only in its database hash line: size, pins
+(205 pin blocks), pin layout and obstructions are 1.0's. The Liberty
+models, compared by `python3 flow/scripts/lib_compare.py` (1.0 from
+63763db against 1.1), give:
+
+| Timing type | Arcs | ss: worst 1.0, 1.1, mean change | ff: worst 1.0, 1.1, mean change |
+|---|---|---|---|
+| clock insertion, late | 2 | 7.400, 6.548, -0.724 ns | 2.836, 2.474, -0.293 ns |
+| clock insertion, early | 2 | 1.509, 1.265, -0.330 ns | 0.583, 0.478, -0.134 ns |
+| setup before `clk` | 113 | 2.084, 2.237, +0.343 ns | 0.588, 0.666, +0.171 ns |
+| hold after `clk` | 118 | 5.158, 4.842, -0.345 ns | 1.975, 1.816, -0.176 ns |
+| clock to output | 72 | 10.008, 9.937, -0.197 ns | 3.713, 3.640, -0.108 ns |
+| setup and hold on the falling edge | 1 each | -1.423 to -1.180, 1.196 to 0.957 ns | -0.524 to -0.419, 0.496 to 0.393 ns |
+
+The block's clock arrives about 0.7 ns earlier at ss, so outputs come
+earlier and inputs are sampled earlier: an integrator's top sees input
+hold requirements fall (`hwdata[7]` from 1.179 to -0.339 ns at ss) and
+input setup requirements rise by about a third of a nanosecond at ss
+(`hwdata[7]` from -0.902 to 0.708 ns). A top that was closed on 1.0's
+views is to be timed again on 1.1's.
+
+### Views
+
+SHA-256 of the files that r37's `make views` wrote (the LEF and the two
+Liberty models are in views/ since commit 20501e9). The SPEF and the GDS
+carry the time of their making, so their hashes differ from build to
+build:
+
+| File | SHA-256 |
+|---|---|
+| hunter_sync.lef | be4c2757a90d15f9f93ff06805fe4f28813bd2b38065e2d3d7e3794ef667c30e |
+| hunter_sync_ss_100C_1v60.lib | f0f53c8321c7b23197d1a044d23b58aac168650c5815067c5313481cd4172042 |
+| hunter_sync_ff_n40C_1v95.lib | d4c35c8ea5320b7b1e6baf758f23da012604ea46756cb173c353f6c0fba21c9d |
+| hunter_sync.v | 6972a96c95a40f372ecf81dca18e53716d13a23a08b8193caff2e9a55bad5387 |
+| hunter_sync_pg.v | 524e5fdeac73d44ca55edd95f1a0321d70a018c41bad01a00cdd1ed2382f0f5c |
+| hunter_sync_func.sdc | 371157b17255312bd80d820a57ea6f53e9a373326276fd6e0252d196ad6986c1 |
+| hunter_sync_shift.sdc | 60b5597b5355b5915622ff7453c0e6ca8263f42de6561345334e8535e299c422 |
+| hunter_sync.spef | 43819a9f485d4fa4c1b499297aa6785a1bee2e462811162db38e5985870f67dc |
+| hunter_sync.gds | e6249cc53daccd02fb4ac11a84d21e63f1762537230ba99e6372ba29815f0748 |
+
+### Rebuilding
+
+1.1, from a clean clone of 46460da beside the lock, with `build` free or
+a link to an empty folder:
+
+    make signoff NUM_CORES=12            # flow to GDS, views, sign-off with --record and own checks
+    make signoff_release NUM_CORES=12    # release run, with nothing else on the machine
+
+1.0, from a clean clone of 63763db, as in the 1.0 section below
+(`make signoff NUM_CORES=12`, then `make signoff_release`).
+
 ## 1.0
 
 Release 1.0 of `hunter_sync` is the final database of the release build
