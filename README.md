@@ -20,39 +20,35 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The block is signed off and released as 1.0 (RELEASE.md). The release
-build is r23: one clean clone of commit 63763db, an empty build folder
-and `make signoff NUM_CORES=12` with nothing else on the command line
-(runs/r23_release.rst). Its sign-off run, with `--record`, printed
-SIGNOFF PASS (30 passed; lock, frozen, levels and record not
-applicable), and every own check passed beside it. The release run on
-the same build folder, `make signoff_release NUM_CORES=15` with nothing
-else running (11:34 to 13:51 UTC), printed SIGNOFF PASS (31 passed;
-lock, frozen and levels not applicable). A first release run, started
-beside the recording run, had failed routing alone: the kernel killed
-that check's router for lack of memory (11.35 GB resident while two
-sign-off runs used the 47 GB). signoff/pending is empty, and `signoff
-lock` passes in the project folder.
-
-Release 1.1, which recovers clock-tree power in the same outline, is
-built and waits for its release run. Its release build r37 is one clean
-clone of commit 46460da beside the project's lock, an empty build
-folder and `make signoff NUM_CORES=12` with nothing else on the command
-line (runs/r37_release.rst, 17:27 to 21:44 UTC on 2026-12-26). Its flow
+The block is signed off and released as 1.1 (RELEASE.md), which
+recovers clock-tree power in 1.0's outline with the same pins, RTL and
+limits. The release build is r37: one clean clone of commit 46460da
+beside the project's lock, an empty build folder and `make signoff
+NUM_CORES=12` with nothing else on the command line
+(runs/r37_release.rst, 17:27 to 21:44 UTC on 2026-12-26). Its flow
 repeated the final database, netlists and views of the candidate r36
 byte for byte; its sign-off run with `--record` printed SIGNOFF PASS (31
 passed, the lock check among them; frozen, levels and record not
 applicable) and left runs/signoff.csv as committed; and every own check
-passed beside it. The release bars, `make signoff_release`, printed
-SIGNOFF PASS (31 passed) on r36's identical database. The release run on
-r37's own build folder, `make signoff_release NUM_CORES=12` alone on the
-machine, has not been run yet; until it prints SIGNOFF PASS, 1.0 stays
-the released version. The flow on main is 1.1's. Release 1.0 is rebuilt
-from commit 63763db: a clean clone at that commit, an empty build folder
-and `make signoff NUM_CORES=12`. signoff/pending is empty. r32, r31's
-flow from an empty build folder, wrote r31's final database and views
-byte for byte, and r37 did the same for r36. The baseline of 1.0 (runs/r23_power_baseline.rst) and the 1.1
-candidates r26, r27, r29, r31 and r36, each built from r23's placement,
+passed beside it. The release run on the same build folder, `make
+signoff_release NUM_CORES=12` alone on the machine (22:27 on 2026-12-26 to
+00:21 UTC on 2026-12-27), printed SIGNOFF PASS (32 passed, lock and
+record among them; frozen and levels not applicable). signoff/pending
+is empty, and `signoff lock` passes in the project folder.
+
+Release 1.0 (r23, commit 63763db, runs/r23_release.rst) was signed off
+the same way, with the lock check not applicable in a clone away from
+the lock: its sign-off run with `--record` printed SIGNOFF PASS (30
+passed) and its release run, `make signoff_release NUM_CORES=15` alone,
+SIGNOFF PASS (31 passed). A first release run of 1.0, started beside the
+recording run, had failed routing alone: the kernel killed that check's
+router for lack of memory. 1.0 is rebuilt from a clean clone of commit
+63763db with an empty build folder: `make signoff NUM_CORES=12`, then
+`make signoff_release` alone on the machine. The flow on main is 1.1's.
+
+r32, r31's flow from an empty build folder, wrote r31's final database
+and views byte for byte, and r37 did the same for r36. The baseline of
+1.0 (runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27, r29, r31 and r36, each built from r23's placement,
 and the release build r37, built from an empty folder, give at tt with
 the same workload windows:
 
@@ -64,7 +60,7 @@ the same workload windows:
 | Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns | 6.326 ns | 6.326 ns |
 | Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns | +0.360, +0.010 ns | +0.360, +0.010 ns |
 | Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns | 0.4432 ns | 0.4432 ns |
-| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) | PASS with `--record`; release run not yet run |
+| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) | PASS with `--record`; release run PASS |
 
 r31 met both power targets in one build first. r27 had failed sign-off's
 electrical check at the roots of the `hclk` and `clk_loop` trees, and r29
@@ -87,38 +83,41 @@ The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
 since the tree builder balances every subtree to the delay line's. The
 unit regions failed a fourth time (runs/r25_regions.rst).
 
-| Target | Limit | Measured (r23) |
-|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 |
-| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) |
-| Pilot latency | at most 26 cycles | 18 |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) |
-| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
-| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) |
-| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) |
-| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) |
-| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) |
-| Cells outside the reduced list | 0 | 0 |
-| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift |
-| Scan capture | no unknown, no SRAM access in test mode | none |
-| Control outputs after reset | never unknown | known from reset on, both netlists |
-| Clock slew at tt | at most 150 ps | 136.6 ps |
-| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) |
-| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns |
-| Capacitance | Liberty's limits | within every limit |
-| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) |
-| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) |
-| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db |
-| CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) |
+| Target | Limit | 1.0 (r23) | 1.1 (r37) |
+|---|---|---|---|
+| Throughput | 9.0 cycles a sample | 9.000 | 9.000 |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) |
+| Pilot latency | at most 26 cycles | 18 | 18 |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12, 98.7% lines, 97.9% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) | +0.360 ns (func), +0.373 ns (shift) |
+| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) | +0.010 ns (func and shift) |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) |
+| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) | 42.74 mW (12.44 mW cells, 30.31 mW macros at the estimate) |
+| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) | 7.47% (0.930 of 12.459 mW, tt) |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | 99.56% (7,313 of 7,345) |
+| Cells outside the reduced list | 0 | 0 | 0 |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed | fixed; 45.12% at start, 50.56% placed |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift |
+| Scan capture | no unknown, no SRAM access in test mode | none | none |
+| Control outputs after reset | never unknown | known from reset on, both netlists | known from reset on, both netlists |
+| Clock slew at tt | at most 150 ps | 136.6 ps | 120.3 ps |
+| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) | 0.441 ns (`car_data_q[10]`, ss) |
+| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns | no pin over; worst logic pin 0.4432 ns |
+| Capacitance | Liberty's limits | within every limit | within every limit |
+| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | 64,962 logic cells (66,907 with buffers and ties) |
+| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) | 1.563 ns; the macro may be 3.94 times slower (`make sram_margin`) |
+| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db | 1,049 s, `.ci/run` on a clean clone of 3394aed |
+| CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) |
 
-Every figure in the table but the last two comes from r23: sign-off's
-run of `make signoff` and the own checks beside it, `make sram_margin`
-on its database, and the worst slew pin from sign-off's ss parasitics
-read into OpenSTA (runs/r23_release.rst).
+Every figure in the table but the last two comes from each release
+build: sign-off's run of `make signoff` and the own checks beside it,
+`make sram_margin` on its database, and the worst slew pin from
+sign-off's ss parasitics read into OpenSTA (r23: runs/r23_release.rst;
+r37: runs/r37_release.rst). The CI times are those of `.ci/run` on a
+clean clone with an empty HOME. The RTL, bench and cases of 1.1 are
+1.0's, and r37's bench figures equal r23's.
 
 Figures on paths through the SRAM and its power rest on the macro's
 typical-only view and the 3 mW estimate, so they are estimates; the SDCs
@@ -126,12 +125,14 @@ put a guard band of 0.5 ns (setup) and 0.2 ns (hold) on the macro's
 checks. The units do not follow the planned data-flow order in the logic
 band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
-(runs/r12, the third failed attempt). Known weaknesses: mutants 2, 14,
-106 and 109 survive r23's sign-off run (`make mutants` lists them).
+(runs/r12, the third failed attempt); the fourth, with the unit
+hierarchy kept, converged untimed and diverged in timed placement
+(runs/r25_regions.rst). Known weaknesses: mutants 2, 14,
+106 and 109 survive the sign-off runs of r23 and r37 (`make mutants` lists them).
 Mutant 14 is equivalent, and the other three show only after about 256
 tracking spans or after a register write whose result the specification
 leaves undefined (specification 17.1). The bench's runs took 210 s in
-r23, against the 40 s that keeps sign-off's gate-level and mutant runs
+r23 and 202 s in r37, against the 40 s that keeps sign-off's gate-level and mutant runs
 short.
 
 ## Layout of the repository
