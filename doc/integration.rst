@@ -20,30 +20,32 @@ and ``hclk`` for the AHB-Lite port, and one supply domain (VDD and VSS).
 Ports and registers are defined in doc/interface.rst and the function in
 doc/specification.rst.
 
-The release build r23 built the block from a clean clone of commit
-63763db with an empty build folder (``make signoff NUM_CORES=12``,
-runs/r23_release.rst); it is release 1.0. Its sign-off run (signoff
-1.6d, ``--record``) printed SIGNOFF PASS, and its release run (``make
-signoff_release NUM_CORES=15``, run alone on the same build folder)
-printed SIGNOFF PASS with 31 checks passed. A first release run, started
-beside the recording run, had failed only its routing check, whose
-router the kernel killed for lack of memory.
-Setup passes with 0.194 ns at ss in the functional mode (0.408 ns in
-shift), and hold with 0.050 ns at ff in both modes. Clocks and
-electrical pass at every corner. Each own check of ``make own_checks``
-passed on r23. Every measured figure below is r23's and names the
-command or report that gave it.
+The release build r37 built the block from a clean clone of commit
+46460da beside the project's lock with an empty build folder (``make
+signoff NUM_CORES=12``, runs/r37_release.rst); it is release 1.1, which
+has 1.0's outline, pins, pin layout, RTL and function with a smaller
+clock tree. Its sign-off run (signoff 1.6d, ``--record``) printed
+SIGNOFF PASS with 31 checks passed, and its release run (``make
+signoff_release NUM_CORES=12``, run alone on the same build folder)
+printed SIGNOFF PASS with 32 checks passed, the lock check among them. Setup passes with
+0.360 ns at ss in the functional mode (0.373 ns in shift), and hold
+with 0.010 ns at ff in both modes. Clocks and electrical pass at every
+corner. Each own check of ``make own_checks`` passed on r37. Every
+measured figure below is r37's and names the command or report that
+gave it. Release 1.0 is r23 (commit 63763db, runs/r23_release.rst); the
+timing of its views differs from 1.1's as RELEASE.md gives, so a chip
+closed on 1.0's views is to be timed again on 1.1's.
 
 1.1 Views
 ---------
 
 ``make views`` builds the views from the final database of a release
-run into build/views. The views below are r23's, built from its
+run into build/views. The views below are r37's, built from its
 6_final database. views/ keeps a copy of the LEF and both Liberty
 models, which ``make views_update`` refreshes. Those were committed in
-47e2ad1 from the build before r23 (r22, commit e226b8c, the same flow),
-and r23's are equal to them byte for byte. The following table lists
-the views.
+20501e9 from the candidate build before r37 (r36, commit cc93e53, the
+same flow), and r37's are equal to them byte for byte. The following
+table lists the views.
 
 =============  ==========================================================
 View           Contents
@@ -68,24 +70,23 @@ extracts each corner itself (maximum RC at ss, minimum RC at ff), and
 every sign-off figure below uses its own extraction. Figures marked as
 the flow's come from 6_final.spef.
 
-The LEF of r23 holds 203 signal pins (25 west, 69 east and 109 north)
-and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt). The
-following table gives the SHA-256 of each file that ``make views`` wrote
-for r23, as listed in build/views/SHA256SUMS and computed again with
-``sha256sum``.
+The LEF of r37 holds 203 signal pins (25 west, 69 east and 109 north)
+and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt), as 1.0's
+did. The following table gives the SHA-256 of each file that ``make
+views`` wrote for r37, as listed in build/views/SHA256SUMS.
 
 ==================================  ================================================================
-File                                SHA-256, r23
+File                                SHA-256, r37
 ==================================  ================================================================
-``hunter_sync.lef``                 da65f8d25456c3dfb781acad9c5067a50226b811737d062e754592a37d09dd47
-``hunter_sync_ss_100C_1v60.lib``    cd2bbeadf9721cd3e85d55cb615dd990cea5e380f068c4ec40aea8c8f99fee16
-``hunter_sync_ff_n40C_1v95.lib``    c66286fc97a7bc7475f81d02f4047b7258a028b8f85a861b13f73ea45c21d511
-``hunter_sync.v``                   673a790189f5614c71952b26cf41fe84ac84457be34e021f3dfa4e1ccef0ce9a
-``hunter_sync_pg.v``                5bfb4be80a87d1d0691fe8e2e9bd61a3739d9caf281847e7c27cc5b46114136e
-``hunter_sync.spef``                cb9e8d5005ece9aeb1983974a6f538102421800987ee94ad336783020589c764
+``hunter_sync.lef``                 be4c2757a90d15f9f93ff06805fe4f28813bd2b38065e2d3d7e3794ef667c30e
+``hunter_sync_ss_100C_1v60.lib``    f0f53c8321c7b23197d1a044d23b58aac168650c5815067c5313481cd4172042
+``hunter_sync_ff_n40C_1v95.lib``    d4c35c8ea5320b7b1e6baf758f23da012604ea46756cb173c353f6c0fba21c9d
+``hunter_sync.v``                   6972a96c95a40f372ecf81dca18e53716d13a23a08b8193caff2e9a55bad5387
+``hunter_sync_pg.v``                524e5fdeac73d44ca55edd95f1a0321d70a018c41bad01a00cdd1ed2382f0f5c
+``hunter_sync.spef``                43819a9f485d4fa4c1b499297aa6785a1bee2e462811162db38e5985870f67dc
 ``hunter_sync_func.sdc``            371157b17255312bd80d820a57ea6f53e9a373326276fd6e0252d196ad6986c1
 ``hunter_sync_shift.sdc``           60b5597b5355b5915622ff7453c0e6ca8263f42de6561345334e8535e299c422
-``hunter_sync.gds``                 77e4ae5f4f93d730b9d7579660191aa7670f36202b4bc1eb47353029df9ca23d
+``hunter_sync.gds``                 e6249cc53daccd02fb4ac11a84d21e63f1762537230ba99e6372ba29815f0748
 ``hunter_sync_lef.rpt``             09953926a4799ff7efeeee78deed4ba01c8c77adac5f1de272bfdfdf4ea361a9
 ==================================  ================================================================
 
@@ -97,7 +98,7 @@ Both Liberty views are in the functional mode, with ``test_mode`` and
 SDCs take their clock reference (section 2) from the
 sign-off installation (``source /opt/signoff/sdc.tcl``), so a chip flow
 without that file must supply the mean port-register arrival of each
-clock itself. In r23's sign-off, DRC and LVS treated the
+clock itself. In r37's sign-off, DRC and LVS treated the
 macro as the kit's black box and did not check inside it.
 
 2. Pins
@@ -200,11 +201,11 @@ and nets (10% on the macros).
 
 The block presents the following clock arrivals at its sinks, all in
 the functional mode. The port-register figures come from the clocks
-check of r23's sign-off run. The flop ranges come from the sign-off
+check of r37's sign-off run. The flop ranges come from the sign-off
 timing tables of the same run (timing/func/ss_100C_1v60/sta.tsv), and
 the macro clock pins from ``make sram_slack``, both with sign-off's
 extraction. The last two rows come from ``make clock_report
-PATH_STAGE=6_final.odb`` on r23's final database with the flow's
+PATH_STAGE=6_final.odb`` on r37's final database with the flow's
 extraction, latest over ss and ff, and count the macro clock pins among
 the ``clk`` sinks. The spread of the port registers is the largest
 distance of one of them from their mean.
@@ -212,31 +213,33 @@ distance of one of them from their mean.
 ================================  =================================  ======================
 Sinks                             Arrival from the clock pin         Run and source
 ================================  =================================  ======================
-clk port registers (94), ss       mean 6.560 ns, latest 6.976 ns     r23 sign-off, clocks
-clk port registers, tt and ff     mean 3.608 ns tt, 2.398 ns ff      r23 sign-off, clocks
-clk port registers, spread        0.415 ns ss, 0.272 tt, 0.219 ff    r23 sign-off, clocks
-hclk port registers (90), ss      mean 1.930 ns, earliest 1.556 ns   r23 sign-off, clocks
-hclk port registers, tt and ff    mean 1.061 ns tt, 0.711 ns ff      r23 sign-off, clocks
-hclk port registers, spread       0.374 ns ss, 0.189 tt, 0.122 ff    r23 sign-off, clocks
-clk flops (7,246), ss             4.992 to 7.594 ns                  r23 sign-off, sta.tsv
-clk macro clock pins, ss          6.545 to 7.898 ns                  r23 sram_slack
-hclk flops (99), ss               1.555 to 2.074 ns                  r23 sign-off, sta.tsv
-clk, all sinks (7,266)            5.144 to 7.839 ns                  r23 clock_report
-hclk, all sinks (99)              1.620 to 2.154 ns                  r23 clock_report
+clk port registers (94), ss       mean 6.188 ns, latest 6.628 ns     r37 sign-off, clocks
+clk port registers, tt and ff     mean 3.360 ns tt, 2.206 ns ff      r37 sign-off, clocks
+clk port registers, spread        0.441 ns ss, 0.222 tt, 0.129 ff    r37 sign-off, clocks
+hclk port registers (90), ss      mean 1.680 ns, earliest 1.539 ns   r37 sign-off, clocks
+hclk port registers, tt and ff    mean 0.913 ns tt, 0.602 ns ff      r37 sign-off, clocks
+hclk port registers, spread       0.140 ns ss, 0.066 tt, 0.041 ff    r37 sign-off, clocks
+clk flops (7,246), ss             4.917 to 7.125 ns                  r37 sign-off, sta.tsv
+clk macro clock pins, ss          5.843 to 7.281 ns                  r37 sram_slack
+hclk flops (99), ss               1.494 to 1.769 ns                  r37 sign-off, sta.tsv
+clk, all sinks (7,266)            5.023 to 7.301 ns                  r37 clock_report
+hclk, all sinks (99)              1.595 to 1.825 ns                  r37 clock_report
 ================================  =================================  ======================
 
 Because the budgets count from the mean port-register arrival, the
-chip's tree must reach the block's ``clk`` pin that much earlier (6.560
-ns at ss in r23) than the chip flops that drive or capture the ``clk``
-ports, and the ``hclk`` pin 1.930 ns earlier than those of the ``hclk``
-ports. The latest ``clk`` port register is ``fe_valid_q``, 0.415
-ns after the mean at ss, inside the specification's 0.5 ns. The earliest
-``hclk`` port register (``_117923_``) is 0.374 ns before its mean. The latest ``clk`` sinks at ss are the macro clock pins,
-and the latest flop is ``u_delay_line.current_gn_q[26]``. The flow's
-extraction puts the latest ``clk`` sink at
-``u_delay_line.current_g_q[14]`` instead. Its figures are given for
-comparison with the flow's own reports, and the sign-off figures are the
-ones that the budgets assume.
+chip's tree must reach the block's ``clk`` pin that much earlier (6.188
+ns at ss in r37, 6.560 ns in 1.0) than the chip flops that drive or
+capture the ``clk`` ports, and the ``hclk`` pin 1.680 ns earlier (1.930
+ns in 1.0) than those of the ``hclk`` ports. The latest ``clk`` port
+register is ``car_data_q[10]``, 0.441 ns after the mean at ss, inside
+the specification's 0.5 ns. The earliest ``hclk`` port register
+(``_117923_``) is 0.140 ns before its mean. The latest ``clk`` sinks
+at ss are the macro clock pins (up to 7.281 ns), and the latest flop is
+``u_reg_file.g_entry[45].entry_q[6]`` (7.125 ns). The flow's
+extraction puts the latest ``clk`` sink at that flop (7.301 ns) instead
+of a macro clock pin. Its figures are given for comparison with the
+flow's own reports, and the sign-off figures are the ones that the
+budgets assume.
 
 4. Resets
 =========
@@ -294,15 +297,16 @@ Each pitch holds one VDD and one VSS strap. The rails connect to met4
 and met4 to met5. Each macro has its own grid with a 2.0 um halo, which
 connects the macro's met4 supply pins to the met5 straps above it.
 
-The power figure is 45.46 mW at tt over the full-load window of the
+The power figure is 42.74 mW at tt over the full-load window of the
 workload, and the static drop 0.015% (0.274 mV on VDD, 0.27 mV on VSS)
-against the specification's limit of 3% on each net (r23 sign-off,
+against the specification's limit of 3% on each net (r37 sign-off,
 power and ir checks). The ten macros take 30.31 mW of it, of which 30 mW
 is the 3 mW estimate for each macro (section 8), and the static drop
-rests on the same estimate. The standard cells take 15.16 mW in the
-sign-off figure (clock 8.54, sequential 2.04 and combinational
-4.59 mW). r23's ``make idle_power``, which reads the flow's extraction,
-gives 15.194 mW at full load and 1.879 mW in idle at tt (12.37%).
+rests on the same estimate. The standard cells take 12.44 mW in the
+sign-off figure (clock 5.71, sequential 2.04 and combinational
+4.69 mW; 1.0: 15.16 mW). r37's ``make idle_power``, which reads the
+flow's extraction, gives 12.459 mW at full load and 0.930 mW in idle at
+tt (7.47%; 1.0: 15.194 and 1.879 mW).
 
 5.3 Routing over the block
 --------------------------
@@ -332,7 +336,7 @@ offsets and writes to read-only registers end OKAY.
 
 While ``hresetn`` is low the master must drive ``htrans`` IDLE. The
 slave holds ``hreadyout`` high and ``hresp`` low from the fall of
-``hresetn``, before any ``hclk`` edge. In r23's ``make xcheck`` and
+``hresetn``, before any ``hclk`` edge. In r37's ``make xcheck`` and
 ``make xcheck_final`` both outputs were known 2 ns after the reset fell
 and held their reset values 4 ns after it, ahead of the first ``hclk``
 edge, on the synthesized and the final netlist. A transfer may
@@ -371,7 +375,7 @@ last enabled status bit, it is low within four ``hclk`` cycles.
 
 Full scan runs on eight chains, seven on ``clk`` and one on ``hclk``,
 and no chain crosses a clock domain. The SRAM macros are in no chain.
-The following table gives the chains of r23 (``make scan_shift`` on the
+The following table gives the chains of r37 (``make scan_shift`` on the
 final netlist, passed). The lengths follow from the 7,246 core and 99
 fabric flops and the split of flow/scripts/scan_stitch.tcl, in which the
 last core chain takes the remainder.
@@ -394,18 +398,18 @@ cycle. Chain 7 takes ``scan_in[7]`` on the falling edge of ``hclk``, so
 that input has half a tester cycle less than the other scan inputs. In
 ``test_mode`` both chip selects of every macro are held high and each
 macro wrapper returns its own write data, so shift and capture never
-access a macro and capture loads only known values. r23 shows no
+access a macro and capture loads only known values. r37 shows no
 unknown scan flop, no unknown unloaded bit and no selected SRAM port in
 test mode over two patterns (``make scan_capture``).
 
 In the shift mode the path from ``scan_in[7]`` to its falling-edge
-flop has 1.721 ns of setup slack at ss (r23 sign-off,
+flop has 1.828 ns of setup slack at ss (r37 sign-off,
 timing/shift/ss_100C_1v60/sta.tsv). Because ``scan_in`` has no function
 in the functional mode, the functional SDC does not time setup from it.
 The flow's SDC leaves the test controls free and times the same path
 against the functional 8.0 ns budget, and there it is the worst setup
-path of the block at -0.267 ns (``make path_classes
-PATH_STAGE=6_final.odb`` on r23, slow corner, flow's extraction). The
+path of the block at -0.062 ns (``make path_classes
+PATH_STAGE=6_final.odb`` on r37, slow corner, flow's extraction). The
 functional budget of ``scan_in[7]`` in section 2 is therefore not met at
 that flop.
 
@@ -422,8 +426,8 @@ The kit provides the SRAM macro with a typical Liberty view only
 (``TT_1p8V_25C``), and the flow uses it at ss and at ff. Its tables stop
 at 0.04 ns of input slew, while the SDCs allow 0.5 ns on every pin, so
 figures on paths through the macros are estimates. The following table
-gives what the SDCs add for them and what r23 measured. ``make
-sram_slack`` and ``make sram_margin`` ran on r23's final database with
+gives what the SDCs add for them and what r37 measured. ``make
+sram_slack`` and ``make sram_margin`` ran on r37's final database with
 sign-off's extraction, ``make path_classes`` with the flow's, and the
 input slew is taken from sign-off's max_slew.rpt of each corner.
 
@@ -436,17 +440,17 @@ Setup check at the macro         0.5 ns guard band on the clock's        SDCs
                                  0.36 ns, 0.86 ns in all
 Hold check at the macro          0.2 ns guard band on the clock's        SDCs
                                  0.05 ns, 0.25 ns in all
-Input slew at the macro          up to 0.071 ns at ss (``addr1[8]`` of   r23 sign-off
-                                 ``g_col[1].u_ram_hi``), 0.044 ns at tt
-Half-cycle read path             1.262 ns slack at ss                    r23 sram_slack
+Input slew at the macro          up to 0.071 ns at ss (``addr1[7]`` of   r37 sign-off
+                                 ``g_col[3].u_ram_hi``), 0.044 ns at tt
+Half-cycle read path             1.563 ns slack at ss                    r37 sram_slack
                                  (``g_col[4].u_ram_lo``)
-Read path, flow's extraction     1.263 ns slack at ss                    r23 path_classes
-Macro clock, capture registers   6.545 to 7.898 ns, 6.249 to 7.306 ns    r23 sram_slack
+Read path, flow's extraction     1.564 ns slack at ss                    r37 path_classes
+Macro clock, capture registers   5.843 to 7.281 ns, 5.759 to 6.720 ns    r37 sram_slack
                                  at ss
-Worst input setup, ss            1.802 ns (``addr1[2]`` of               r23 sram_slack
+Worst input setup, ss            2.302 ns (``din0[14]`` of               r37 sram_slack
                                  ``g_col[0].u_ram_lo``)
-Worst input hold, ff             0.131 ns (``din0[4]`` of                r23 sram_slack
-                                 ``g_col[4].u_ram_hi``)
+Worst input hold, ff             0.130 ns (``din0[24]`` of               r37 sram_slack
+                                 ``g_col[3].u_ram_hi``)
 Power of each macro              3 mW                                    Specification
                                                                          section 16
 ===============================  ======================================  ==================
@@ -456,32 +460,36 @@ is why the guard band is added as clock uncertainty on the macro's clock
 pins.
 
 Every SRAM input is driven by a ``buf_12`` beside the pin (520 inserted
-in r23's tree stage, 4_1_cts.log). The input slew still exceeds the
+in r37's tree stage, 4_1_cts.log). The input slew still exceeds the
 view's 0.04 ns table at ss and tt, so the guard band stays. The read
 path would fail only if the macro's clock-to-``dout1`` delay grew to
-3.37 times its derated value, and the worst input only if the macro's
-setup time grew 18.5 times (r23, ``make sram_margin``).
+3.94 times its derated value, and the worst input only if the macro's
+setup time grew 23.35 times (r37, ``make sram_margin``).
 
 9. Open items
 =============
 
-The following table lists every item still open after r23. No check of
-r23's recording run or of its release run alone failed, and signoff/pending
-holds no entry. The items come from the README and the specification.
+The following table lists every item still open after r37. No check of
+r37's recording run or of its release run failed, and signoff/pending
+holds no entry. The items come from the README, RELEASE.md and the
+specification.
 
 ====================================  ==================================================  ===================
 Item                                  Figure                                              Run
 ====================================  ==================================================  ===================
-Unit placement order                  Units off the planned data-flow order. With         r12
+Unit placement order                  Units off the planned data-flow order. With         r12, r25
                                       regions only registers join them and the wire
-                                      length doubles.
-Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r23 sign-off
+                                      length doubles (r12); with the hierarchy kept,
+                                      timed placement diverges (r25).
+Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r37 sign-off
                                       passes with 28 of 30 and 18 of 20 caught.
-Bench run time                        210 s for the bench's runs, against the 40 s that   r23 sign-off
+Bench run time                        202 s for the bench's runs, against the 40 s that   r37 sign-off
                                       keeps gate-level and mutant runs short
-Slew margin on one reset net          17 ``RESET_B`` pins at 0.4685 ns at ss, 6.3%        r23 reading
-                                      inside the 0.5 ns limit (section 5 of
-                                      runs/r23_release.rst gives the reading)
+Hold margin at ff                     0.010 ns on the ``car_data[10]`` input path, in     r37 sign-off
+                                      both modes
+Mean ``clk`` arrival                  6.326 ns at ss on the flow's extraction, against    r37 clock_tree_power
+                                      the 4.5 ns that 1.1 aimed at; the tree builder
+                                      balances every subtree to the delay line's
 ====================================  ==================================================  ===================
 
 r18 left ``fe_valid_q`` 0.622 ns after the mean ``clk`` arrival, 17 pins
@@ -489,10 +497,13 @@ over 0.5 ns (worst 0.577 ns) and one SRAM output over its capacitance
 limit. The flow therefore moves a port register that is late through
 wire-cut stages alone to an earlier tap of the tree in the tree stage,
 repairs at global routing to 0.36 ns and 15% below each capacitance
-limit, and adds channel buffers on nets routed around an SRAM. On r23
-the worst port register is 0.415 ns from the mean, and no pin exceeds
-its slew or capacitance limit at any corner (sign-off, clocks and
-electrical).
+limit, and adds channel buffers on nets routed around an SRAM. Since
+1.1 it also sizes every driver of a net over 0.34 ns on the global
+routes after the antenna repair (flow/scripts/grt_slew_sizing.tcl). On
+r37 the worst port register is 0.441 ns from the mean, the worst logic
+pin reads 0.4432 ns at ss on sign-off's extraction (OpenSTA, section 6
+of runs/r37_release.rst), and no pin exceeds its slew or capacitance
+limit at any corner (sign-off, clocks and electrical).
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
 was tried on a copy of r18's final database. Its detailed route first
