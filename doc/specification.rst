@@ -3,9 +3,9 @@
 .. Hunter-SYNC block specification
 .. ======================================================================
 
-=====================================
+=======================================
 Hunter-SYNC guard-interval synchronizer
-=====================================
+=======================================
 
 1. Design
 =========
@@ -693,23 +693,24 @@ SDCs' guard band of 0.5 ns. The target fails on any slack below
 ``SRAM_MARGIN_MIN_SLACK`` (0 ns by default) and on any corner, pin group
 or path that it cannot read.
 
-The following table gives the worst paths of the release run r18 at ss
-(sign-off's maximum-RC extraction). ``dout0`` has no loads, and
-``web0`` and ``wmask0`` are tied, so they have no paths.
+The following table gives the worst paths of r37, the release build of
+1.1, at ss (``make sram_margin`` on sign-off's maximum-RC extraction of
+its recording run). ``dout0`` has no loads, and ``web0`` and ``wmask0``
+are tied, so they have no paths.
 
 ================================  ========  ========  ========  ======
 Path, worst macro                 Slack     Delay     Limit     Factor
 ================================  ========  ========  ========  ======
-Read, ``g_col[4].u_ram_lo``       1.311 ns  0.532 ns  1.843 ns  3.47
-``din0``, ``g_col[4].u_ram_lo``   2.887 ns  0.103 ns  2.990 ns  29.0
-``addr1``, ``g_col[0].u_ram_lo``  2.928 ns  0.103 ns  3.031 ns  29.4
-``addr0``, ``g_col[0].u_ram_lo``  3.901 ns  0.103 ns  4.004 ns  38.9
-``csb1``, ``g_col[0].u_ram_lo``   6.612 ns  0.103 ns  6.715 ns  65.2
-``csb0``, ``g_col[4].u_ram_lo``   6.830 ns  0.103 ns  6.933 ns  67.3
+Read, ``g_col[4].u_ram_lo``       1.563 ns  0.531 ns  2.094 ns  3.94
+``din0``, ``g_col[0].u_ram_lo``   2.302 ns  0.103 ns  2.405 ns  23.35
+``addr1``, ``g_col[0].u_ram_lo``  2.323 ns  0.103 ns  2.426 ns  23.55
+``addr0``, ``g_col[0].u_ram_lo``  3.435 ns  0.103 ns  3.538 ns  34.35
+``csb0``, ``g_col[1].u_ram_lo``   5.773 ns  0.103 ns  5.876 ns  57.05
+``csb1``, ``g_col[0].u_ram_lo``   6.066 ns  0.103 ns  6.169 ns  59.90
 ================================  ========  ========  ========  ======
 
-After the capture the N, GN and G stages keep 7.546, 7.543 and 7.550 ns
-at ss. The worst hold slack into a macro pin at ff is 0.145 ns
+After the capture the N, GN and G stages keep 6.513, 6.463 and 6.493 ns
+at ss. The worst hold slack into a macro pin at ff is 0.130 ns
 (``din0`` of ``g_col[3].u_ram_hi``, against a hold time of -0.056 ns),
 and a read's hold would fail only if its arc fell below zero.
 
@@ -1038,27 +1039,28 @@ after the mean at sign-off; with the leaf moves r31 read 0.461 ns
 (runs/r31_candidate.rst).
 
 The following table gives the clock targets as met in r37, the release
-build of 1.1 (runs/r37_release.rst), on sign-off's extraction in its
-sign-off run with ``--record`` unless named otherwise, beside release
-1.0's run r18. r37's layout equals that of the candidate r36 byte for
-byte.
+build of 1.1 (runs/r37_release.rst), beside r23, the release build of
+1.0 (runs/r23_release.rst), each on sign-off's extraction in its
+sign-off run with ``--record`` unless named otherwise. r37's layout
+equals that of the candidate r36 byte for byte.
 
 ==============================  =============================  ==============================  ======
-Target                          r18 (1.0)                      r37                             Result
+Target                          r23 (1.0)                      r37 (1.1)                       Result
 ==============================  =============================  ==============================  ======
-Slew at clock pins, tt          141.5 ps at worst on 7,345     120.3 ps at worst on 7,345      Pass
+Slew at clock pins, tt          136.6 ps at worst on 7,345     120.3 ps at worst on 7,345      Pass
                                 flop clock pins                flop clock pins
-Slew at clock pins, ss          0.221 ns at worst (``make      0.182 ns at worst (``make       Pass
+Slew at clock pins, ss          0.212 ns at worst (``make      0.182 ns at worst (``make       Pass
                                 clock_report``, flow's SPEF)   clock_report``, flow's SPEF)
-``clk`` port registers, ss      0.622 ns from the mean of      0.441 ns from the mean of       Pass
-                                6.552 ns (``fe_valid_q``)      6.188 ns (``car_data_q[10]``)
-``clk`` port registers, tt, ff  0.384 ns, 0.291 ns             0.222 ns, 0.129 ns              Pass
-``hclk`` port registers         0.376 ns ss, 0.191 ns tt,      0.140 ns ss, 0.066 ns tt,       Pass
+``clk`` port registers, ss      0.415 ns from the mean of      0.441 ns from the mean of       Pass
+                                6.560 ns (``fe_valid_q``)      6.188 ns (``car_data_q[10]``)
+``clk`` port registers, tt, ff  0.272 ns, 0.219 ns             0.222 ns, 0.129 ns              Pass
+``hclk`` port registers         0.374 ns ss, 0.189 ns tt,      0.140 ns ss, 0.066 ns tt,       Pass
                                 0.122 ns ff                    0.041 ns ff
 ==============================  =============================  ==============================  ======
 
-In r18 the late ``fe_valid_q`` was open; release 1.0 (r23) closed it at
-0.415 ns.
+In r18, a build before 1.0, ``fe_valid_q`` was 0.622 ns from the mean
+at ss and the target was open; with the tree stage's tap move above,
+1.0 (r23) closed it at 0.415 ns.
 
 A port register is a flop that captures an input port or drives an
 output port. The first flop of every scan chain takes ``scan_in`` and
@@ -1074,13 +1076,13 @@ The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
 end of the delay line's subtree, reached from the unit gate through the
 wire cuts, so a macro's clock comes later than its capture register's.
-In the release run r18 the macro clock pins arrived at 6.557 to 7.946
-ns at ss and the capture registers at 6.261 to 7.311 ns, and the
-half-cycle read path kept 1.311 ns (``make sram_slack`` with sign-off's
-extraction). Every SRAM input pin is driven by a ``buf_12`` placed
-beside it (sram_pins.tcl, 520 in r18), the sharpest edge of the reduced
-list (44 to 51 ps at ss into 12 fF). In r18 the SRAM input slew at ss
-was at most 0.072 ns (sign-off). Each driver's output net is held
+In r37 the macro clock pins arrived at 5.843 to 7.281 ns at ss and the
+capture registers at 5.759 to 6.720 ns, and the half-cycle read path
+kept 1.563 ns (``make sram_slack`` with sign-off's extraction; 1.0's
+r23: 6.545 to 7.898 ns, 1.262 ns). Every SRAM input pin is driven by a
+``buf_12`` placed beside it (sram_pins.tcl, 520 in r37), the sharpest
+edge of the reduced list (44 to 51 ps at ss into 12 fF). In r37 the
+SRAM input slew at ss was at most 0.071 ns (sign-off, max_slew.rpt). Each driver's output net is held
 through timing repair, so that repair neither removes the driver nor
 buffers behind it, and is released before antenna repair, which must
 be able to add a diode on it. The kit's
