@@ -2,9 +2,9 @@
 
 ## 1.1
 
-Release 1.1 of `hunter_sync` recovers clock-tree and placement power in
-1.0's outline, with the same pins, abstract pin layout, RTL, function
-and limits. It is the final database of the release build r37
+Release 1.1 of `hunter_sync` recovers clock-tree power in 1.0's
+outline, with the same pins, abstract pin layout, RTL, function, limits
+and placement. It is the final database of the release build r37
 (runs/r37_release.rst): one clean clone of commit 46460da beside the
 project's lock, an empty build folder, `make signoff NUM_CORES=12` and
 no other setting. The flow ran from 17:27 to 19:50 UTC on 2026-12-26,
