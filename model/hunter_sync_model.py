@@ -29,7 +29,8 @@ LATENCY = {
     "pilot_to_step":        18,   # last scattered pilot to step_q
 
     "span_to_nco_step":     20,   # z_valid of span end to nco_step port
-    "span_to_window":       24,   # z_valid of span end to W
+    "span_to_window":       24,   # z_valid of span end to W at lock
+    "span_to_window_track": 29,   # z_valid of span end to W in track
     "span_to_state":        16,   # z_valid of span end to acq_state
     "kmax_to_cp_found":     10,   # car_valid of KMAX to cp_found
     "cp_found_to_nco_step":  4,   # cp_found to nco_step port
@@ -519,10 +520,13 @@ class LoopFilters:
         self.nco_lock = self.nco_step
         return self.nco_step
 
-    def track_span(self, theta, timing_error, cfg):
+    # Reading: the timing error is taken modulo N + G the short way round
+    def track_span(self, theta, peak_difference, cfg):
         out_f = self.frequency.update(theta, cfg.kp_f, cfg.ki_f)
         self.nco_step = (self.nco_lock + ((out_f >> 8) << (6 - cfg.nmode))) & MASK32
-        out_t = self.timing.update(sat(timing_error, 16), cfg.kp_t, cfg.ki_t)
+        half = cfg.span // 2
+        timing_error = (peak_difference + half) % cfg.span - half
+        out_t = self.timing.update(timing_error, cfg.kp_t, cfg.ki_t)
         self.window_offset = out_t >> 16
         return self.nco_step, self.window_offset
 
@@ -546,7 +550,7 @@ ADDRESS = {
 
 CONFIG_RESET = {
     0x004: 0x00000000, 0x00C: 0x00000001, 0x010: 0x00000100,
-    0x014: 0x000006A8, 0x018: 0x07FF0403, 0x01C: 0x08060806,
+    0x014: 0x000006A8, 0x018: 0x07FF0403, 0x01C: 0x00066206,
     0x020: 0x00001112, 0x024: 0x00000100, 0x028: 0x00000000,
     0x034: 0x00000000,
 }
@@ -627,8 +631,8 @@ class HunterSync:
         self.latency = dict(LATENCY)
         if latency:
             self.latency.update(latency)
-        for name in ("span_to_nco_step", "span_to_window", "span_to_state",
-                     "kmax_to_phase_valid"):
+        for name in ("span_to_nco_step", "span_to_window", "span_to_window_track",
+                     "span_to_state", "kmax_to_phase_valid"):
             assert self.latency[name] < self.latency["race_margin"]
         assert (self.latency["kmax_to_cp_found"] + self.latency["cp_found_to_nco_step"]
                 < self.latency["race_margin"])
@@ -667,6 +671,8 @@ class HunterSync:
         self.step_q = ONE_STEP
         self.window = 0
         self.window_on = False
+        self.start_late = False
+        self.start_suppressed = False
         self.int_offset = 0
         self.gi_angle = 0
         self.sp_error = 0
@@ -792,8 +798,14 @@ class HunterSync:
     def output(self, output):
         position = self.output_count % self.cfg.span
         self.output_count += 1
-        if self.window_on and position == self.window:
+        if self.start_late:
             output.start = 1
+            self.start_late = False
+        elif self.window_on and position == self.window:
+            if self.start_suppressed:
+                self.start_suppressed = False
+            else:
+                output.start = 1
         self.outputs.append(output)
         if output.start:
             self.log.append(("symbol_start", output.cycle, self.state, output.input))
@@ -839,11 +851,22 @@ class HunterSync:
             self.log.append(("lock", z_cycle + latency["span_to_state"], report.peak_position,
                              report.angle, self.window_lock))
         elif self.filters_run():
+            previous = self.loops.window_offset
             step, offset = self.loops.track_span(report.angle,
                                                  report.peak_position - self.peak_lock, cfg)
             self.schedule_set(z_cycle + latency["span_to_nco_step"], "nco_step_port", step)
-            self.schedule_set(z_cycle + latency["span_to_window"], "window",
-                              (self.window_lock + offset) % cfg.span)
+            if offset != previous:
+                self.push(z_cycle + latency["span_to_window_track"], SET, self.move_window,
+                          (self.window_lock + offset) % cfg.span, offset > previous)
+
+    # Reading: a W that moves across the next sample to be decided keeps one start a window
+    def move_window(self, window, upward):
+        following = self.output_count % self.cfg.span
+        if upward and self.window < following <= window:
+            self.start_suppressed = True
+        elif not upward and window < following <= self.window:
+            self.start_late = True
+        self.window = window
 
     def carrier(self, index, data):
         cfg = self.cfg
