@@ -491,6 +491,7 @@ module hunter_sync #(
   logic [2:0]  acq_state;
   logic [15:0] win_offset;
   logic [15:0] window;
+  logic [15:0] span_length;
   logic [7:0]  int_offset;
   logic [15:0] gi_angle;
   logic [15:0] sp_error;
@@ -510,6 +511,7 @@ module hunter_sync #(
     .lock_event        (lock_event),
     .cfg_freeze        (cfg_freeze),
     .cfg_nmode         (cfg_nmode),
+    .span_length       (span_length),
     .cfg_kp_f          (cfg_kp_f),
     .cfg_ki_f          (cfg_ki_f),
     .cfg_kp_r          (cfg_kp_r),
@@ -557,6 +559,7 @@ module hunter_sync #(
     .lock_event       (lock_event),
     .corr_event       (corr_event),
     .window           (window),
+    .span_length      (span_length),
     .ev_lock          (ev_lock),
     .ev_int_found     (ev_int_found),
     .cp_run           (cp_run),

@@ -28,6 +28,7 @@ module loop_filters (
   // configuration
   input  logic               cfg_freeze,
   input  logic [2:0]         cfg_nmode,
+  input  logic [15:0]        span_length,
   input  logic [3:0]         cfg_kp_f,
   input  logic [3:0]         cfg_ki_f,
   input  logic [3:0]         cfg_kp_r,
@@ -182,15 +183,19 @@ module loop_filters (
   logic               rate_update;
   logic               integer_update;
   logic               gclk_timing;
-  logic signed [16:0] timing_difference;
+  logic signed [17:0] timing_difference;
+  logic signed [18:0] timing_double;
+  logic signed [18:0] span_signed;
   logic signed [15:0] timing_error_q;
 
   assign track_span     = span_valid_q & (acq_state_q == STATE_TRACK) & ~cfg_freeze;
   assign rate_update    = sp_valid_q & (acq_state_q == STATE_TRACK) & ~cfg_freeze;
   assign integer_update = cp_valid_q & (acq_state_q == STATE_INTEGER);
 
-  // Timing error, clamped to 16 bits
-  assign timing_difference = $signed({1'b0, span_peak_q}) - $signed({1'b0, peak_lock_q});
+  // Timing error, modulo N + G the short way round
+  assign timing_difference = $signed({2'b0, span_peak_q}) - $signed({2'b0, peak_lock_q});
+  assign timing_double     = {timing_difference, 1'b0};
+  assign span_signed       = $signed({3'b0, span_length});
 
   hs_clock_gate u_lgate_timing (
     .clk_in  (clk),
@@ -200,10 +205,10 @@ module loop_filters (
   );
 
   always_ff @(posedge gclk_timing) begin
-    if (timing_difference > 17'sd32767) begin
-      timing_error_q <= 16'sh7FFF;
-    end else if (timing_difference < -17'sd32768) begin
-      timing_error_q <= -16'sh8000;
+    if (timing_double >= span_signed) begin
+      timing_error_q <= 16'(timing_difference - span_signed[17:0]);
+    end else if (timing_double < -span_signed) begin
+      timing_error_q <= 16'(timing_difference + span_signed[17:0]);
     end else begin
       timing_error_q <= timing_difference[15:0];
     end

@@ -145,9 +145,6 @@ module reg_file (
     .clk_out (gclk_config)
   );
 
-  // The documented GAINS reset word 0x08060806 sets bit 27, which holds no
-  // field. Only the bits inside the fields are reset, so GAINS reads back
-  // 0x00060806.
   always_ff @(posedge gclk_config or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable     <= 1'b0;
@@ -160,8 +157,8 @@ module reg_file (
       cfg_seed       <= 11'h7FF;
       cfg_kp_f       <= 4'd6;
       cfg_ki_f       <= 4'd0;
-      cfg_kp_r       <= 4'd8;
-      cfg_ki_r       <= 4'd0;
+      cfg_kp_r       <= 4'd2;
+      cfg_ki_r       <= 4'd6;
       cfg_kp_t       <= 4'd6;
       cfg_ki_t       <= 4'd0;
       cfg_gi_spans   <= 4'd2;

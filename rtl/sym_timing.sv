@@ -44,6 +44,7 @@ module sym_timing (
   output logic        lock_event,
   output logic        corr_event,
   output logic [15:0] window,
+  output logic [15:0] span_length,
   output logic        ev_lock,
   output logic        ev_int_found,
   output logic        cp_run,
@@ -102,10 +103,27 @@ module sym_timing (
   logic [15:0]                     window_q;
   logic                            locked_q;
   logic                            window_hit;
+  logic                            window_match;
+  logic                            start_late;
+  logic                            start_late_q;
+  logic                            start_skip;
+  logic                            start_skip_q;
+  logic                            window_moved_q;
+  logic                            window_up_q;
+  logic [15:0]                     window_previous_q;
   logic [16:0]                     position_next;
 
+  // A tracking update moves W while the first samples of a span are being
+  // decided. One that takes W below the next sample from at or above it
+  // starts the window with that sample, and one that takes W above it from
+  // below gives no second start in the span.
+  assign start_late    = window_moved_q & ~window_up_q & (window_q < position_q)
+                       & (position_q <= window_previous_q);
+  assign start_skip    = window_moved_q & window_up_q & (window_previous_q < position_q)
+                       & (position_q <= window_q);
+  assign window_match  = (position_q == window_q) & ~start_skip & ~start_skip_q;
   assign count_clear   = restart_delay_q[SAMPLE_RESTART_DELAY-1];
-  assign window_hit    = locked_q & (position_q == window_q) & ~count_clear;
+  assign window_hit    = locked_q & (window_match | start_late | start_late_q) & ~count_clear;
   assign position_next = {1'b0, position_q} + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,27 +337,35 @@ module sym_timing (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reduce_active_q <= 1'b0;
-      reduce_lock_q   <= 1'b0;
-      reduce_step_q   <= STEP_FOLD;
-      window_q        <= '0;
-      window_lock_q   <= '0;
-      offset_used_q   <= '0;
-      locked_q        <= 1'b0;
+      reduce_active_q   <= 1'b0;
+      reduce_lock_q     <= 1'b0;
+      reduce_step_q     <= STEP_FOLD;
+      window_q          <= '0;
+      window_lock_q     <= '0;
+      offset_used_q     <= '0;
+      locked_q          <= 1'b0;
+      window_moved_q    <= 1'b0;
+      window_up_q       <= 1'b0;
+      window_previous_q <= '0;
     end else if (restart || !cfg_enable) begin
-      reduce_active_q <= 1'b0;
-      reduce_lock_q   <= 1'b0;
-      reduce_step_q   <= STEP_FOLD;
-      window_q        <= '0;
-      window_lock_q   <= '0;
-      offset_used_q   <= '0;
-      locked_q        <= 1'b0;
+      reduce_active_q   <= 1'b0;
+      reduce_lock_q     <= 1'b0;
+      reduce_step_q     <= STEP_FOLD;
+      window_q          <= '0;
+      window_lock_q     <= '0;
+      offset_used_q     <= '0;
+      locked_q          <= 1'b0;
+      window_moved_q    <= 1'b0;
+      window_up_q       <= 1'b0;
+      window_previous_q <= '0;
     end else if (reduce_start) begin
       reduce_active_q <= 1'b1;
       reduce_lock_q   <= lock_now;
       reduce_step_q   <= STEP_FOLD;
+      window_moved_q  <= 1'b0;
       if (!lock_now) begin
         offset_used_q <= offset_q;
+        window_up_q   <= $signed(offset_q) > $signed(offset_used_q);
       end
     end else if (reduce_active_q) begin
       if (reduce_step_q == STEP_FOLD) begin
@@ -347,17 +373,36 @@ module sym_timing (
       end else if (reduce_step_q != 4'd0) begin
         reduce_step_q <= reduce_step_q - 4'd1;
       end else begin
-        reduce_active_q <= 1'b0;
-        window_q        <= (remainder_trial >= 0) ? remainder_trial[15:0] : remainder_q[15:0];
+        reduce_active_q   <= 1'b0;
+        window_q          <= (remainder_trial >= 0) ? remainder_trial[15:0] : remainder_q[15:0];
+        window_moved_q    <= ~reduce_lock_q;
+        window_previous_q <= window_q;
         if (reduce_lock_q) begin
           window_lock_q <= (remainder_trial >= 0) ? remainder_trial[15:0] : remainder_q[15:0];
           locked_q      <= 1'b1;
         end
       end
+    end else begin
+      window_moved_q <= 1'b0;
     end
   end
 
-  assign window = window_q;
+  // Late and skipped starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_late_q <= 1'b0;
+      start_skip_q <= 1'b0;
+    end else if (restart || !cfg_enable) begin
+      start_late_q <= 1'b0;
+      start_skip_q <= 1'b0;
+    end else begin
+      start_late_q <= (start_late_q | start_late) & ~z_valid;
+      start_skip_q <= (start_skip_q | start_skip) & ~(z_valid & (position_q == window_q));
+    end
+  end
+
+  assign window      = window_q;
+  assign span_length = span_length_q;
 
   // ----------------------------------------------------------------------
   // Restart acknowledge and busy
@@ -376,7 +421,7 @@ module sym_timing (
       restart_ack <= restart;
       busy_q      <= (state_next != state_q) | z_valid | fft_valid | fft_symbol_start
                    | span_valid | span_valid_q | cp_found | sp_phase_valid
-                   | reduce_active_q | (|restart_delay_q) | restart | restart_ack
+                   | reduce_active_q | window_moved_q | (|restart_delay_q) | restart | restart_ack
                    | lock_event | corr_event | ev_int_found;
     end
   end
