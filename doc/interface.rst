@@ -52,7 +52,8 @@ symbols.
 -----------------
 
 Carriers arrive one symbol at a time, ascending from index 0 to KMAX with
-no gap, at most one per cycle (section 6.1 of the specification).
+no gap, at most one per cycle. The next index 0 must come at least eight
+cycles after the KMAX carrier (section 6.1 of the specification).
 
 2. Registers
 ============
@@ -71,11 +72,12 @@ Offset  Name         Access  Reset        Fields
 0x010   GUARD        RW      0x00000100   [13:0] G
 0x014   KMAX         RW      0x000006A8   [14:0] KMAX
 0x018   PILOT        RW      0x07FF0403   [4:0] DX, [12:8] DY, [26:16] PRBS_SEED
-0x01C   GAINS        RW      0x00060806   [3:0] KP_F, [7:4] KI_F, [11:8] KP_R,
+0x01C   GAINS        RW      0x00066206   [3:0] KP_F, [7:4] KI_F, [11:8] KP_R,
                                           [15:12] KI_R, [19:16] KP_T,
                                           [23:20] KI_T
-0x020   ACQ          RW      0x00001112   [3:0] GI_SPANS, [7:4] CP_SYMBOLS,
-                                          [11:8] DISCARD, [15:12] BACKOFF
+0x020   ACQ          RW      0x00001112   [3:0] GI_SPANS, [7:4] CP_SYMBOLS
+                                          (0 acts as 1 in both), [11:8]
+                                          DISCARD, [15:12] BACKOFF
 0x024   QUANT        RW      0x00000100   [10:0] TQ
 0x028   CP_COUNT     RW      0x00000000   [6:0] CP_COUNT (0 to 64)
 0x030   STATUS       RO/W1C  0x00000000   [2:0] STATE (RO), [8] LOCK,
@@ -136,7 +138,11 @@ Pilot table written while the correlator runs      The correlator reads either v
                                                    never unknown. Write the table while
                                                    the state is Idle or Search.
 Port 0 and port 1 of one macro                     Never on one row in one cycle, by the
-                                                   delay-line schedule.
+                                                   delay-line schedule, for NMODE 0 to 5
+                                                   and G of 8 to 8,192. With the
+                                                   undefined NMODE 6 and G of 15 both
+                                                   ports can address one row in one
+                                                   cycle.
 Port 1 of one macro in consecutive cycles          Never, by the schedule.
 NMODE or G written mid-symbol                      The write raises the restart command.
                                                    Every unit restarts with the new value
@@ -261,13 +267,13 @@ The specified 61 ns (five ``clk`` periods) leaves 21 ns, one more
 4. Interrupt
 ============
 
-``irq`` is the OR of STATUS[12:8] and IRQ_EN[12:8], registered in a core
-flop, synchronized into the fabric domain and registered again, so it
-never dips while one enabled bit is cleared and another is set. After the
-write that clears the last enabled bit completes (``hreadyout`` high in
-its data phase), ``irq`` is low by that same ``hclk`` edge in simulation
-and at most four ``hclk`` cycles later in the worst case of synchronizer
-resolution. The handler therefore reads a register back before it
+``irq`` is high while a bit of STATUS[12:8] is set whose enable in
+IRQ_EN[12:8] is set. It is registered in a core flop, synchronized into
+the fabric domain and registered again, so it never dips while one
+enabled bit is cleared and another is set. After the write that clears
+the last enabled bit completes (``hreadyout`` high in its data phase),
+``irq`` is low by that same ``hclk`` edge in simulation and at most four
+``hclk`` cycles later in the worst case of synchronizer resolution. The handler therefore reads a register back before it
 returns.
 
 5. Output stream

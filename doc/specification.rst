@@ -88,7 +88,7 @@ Unit                   Function
 ``hs_clock_gate``      Wrapper of ``sky130_fd_sc_hd__sdlclkp``
 ``hs_sync``            Two-flop synchronizer
 ``hs_reset_sync``      Reset synchronizer with test bypass
-``vec_cordic``         Vectoring CORDIC shared by the two angle estimators
+``vec_cordic``         Vectoring CORDIC, one in each angle estimator
 =====================  ====================================================
 
 3. Frequency correction
@@ -305,7 +305,17 @@ per cycle. Each pilot unit keeps the index that it expects next. An index
 0 always starts a new symbol. Any other index that differs from the
 expected one, or an index above KMAX, sets the unit's order error status
 bit, and the unit drops the symbol: it ignores carriers until the next
-index 0 and makes no result for that symbol.
+index 0 and makes no result for that symbol. The continual-pilot unit
+checks the order in every state, so the rest of a symbol cut by a
+restart sets ``CP_ORDER``. The scattered-pilot unit checks it in the
+pilot phase and track states.
+
+The next index 0 must come at least eight cycles after the KMAX carrier.
+Otherwise the next symbol can start before the pilot phase detection,
+six cycles after KMAX, and loses its timing error when the detection
+sets the phase. Two last pilots within six cycles would also meet in the
+estimator's CORDIC, where the earlier timing error would be lost. An FFT
+returns a symbol only every N + G samples, so this excludes no stream.
 
 6.2 Continual-pilot correlator
 ------------------------------
@@ -316,7 +326,8 @@ the last C carriers. The continual-pilot table holds ``CP_COUNT``
 ascending positions k_0, k_1 and so on. When the carrier of index
 ``k_j + H`` has entered the window, every accumulator d (d = -H to H)
 adds the power of carrier ``k_j + d``, and j advances. The accumulators
-are 16-bit unsigned and are cleared at index 0.
+are 16-bit unsigned. They and the window are cleared at index 0, so for
+a position below H the carriers before carrier 0 read zero power.
 
 When the carrier of index KMAX arrives, the symbol is complete: if it had
 no order error, the argmax over d is taken (the lowest d wins a tie) and
@@ -344,8 +355,11 @@ For each scattered pilot except the first of the symbol::
 z is cleared at index 0. The last pilot of the symbol is the pilot k with
 ``k + DX * DY > KMAX``. When it has been added, the timing error of the
 symbol is the CORDIC angle of ``(zI >>> 8, zQ >>> 8)`` (taken as 20-bit)
-and goes to the sampling-rate loop. The scattered-pilot unit runs in the
-pilot phase and track states, using the expected phase of the symbol.
+and goes to the sampling-rate loop. A symbol with one scattered pilot
+gives no timing error. The scattered-pilot unit runs in the pilot phase
+and track states, using the expected phase of the symbol. The expected
+phase is 0 at restart and steps by one, modulo DY, at every index 0 in
+every state, and a detection sets it as section 6.4 gives.
 
 Before the timing error is formed, the phase that the detector of
 section 6.4 finds in the carriers up to and including the last pilot is
@@ -353,15 +367,18 @@ compared with the expected phase that selected the pilots. When they
 differ, the symbol gives no timing error (no ``sp_err_valid``), so the
 sampling-rate filter, its integrator and ``SP_ERROR`` are left unchanged.
 This happens at a T2 frame boundary, where the frame length need not be a
-multiple of DY and the phase restarts at 0.
+multiple of DY and the phase restarts at 0. Because this check guards
+what reaches the loop, whether a symbol that begins before the state is
+track gives a timing error is left open.
 
 6.4 Pilot phase detector
 ------------------------
 
 For every carrier with ``k mod DX = 0``, the detector adds
-``|cI| + |cQ|`` to the bin ``(k / DX) mod DY`` (16 bins of 24 bits,
-cleared at index 0). At KMAX of a symbol without order error, the bin
-with the largest sum (the lowest bin wins a tie) is the detected phase.
+``|cI| + |cQ|`` to the bin ``(k / DX) mod DY`` (16 bins of 24 bits that
+saturate at 2^24 - 1, cleared at index 0). At KMAX of a symbol without
+order error, the bin with the largest sum (the lowest bin wins a tie) is
+the detected phase.
 In the pilot phase state the detected phase sets the expected phase of
 the next symbol (detected + 1, modulo DY) and acquisition moves to track.
 In track the expected phase steps by one per symbol. When the detected
@@ -369,7 +386,9 @@ phase differs from the expected phase in two consecutive symbols, the
 expected phase for the next symbol is reloaded from the second detection
 and the status bit for a phase reload is set. The check of section 6.3
 uses the bins up to the last pilot and does not change this rule, which
-uses the bins at KMAX.
+uses the bins at KMAX. A symbol dropped for an order error makes no
+detection and leaves the count of mismatching detections as it was, and
+the expected phase steps over it.
 
 7. Loops
 ========
@@ -384,7 +403,9 @@ Each loop is a PI filter with gains as shifts. For error e (signed
     out   = sat((e <<< 8 >>> KP) + integ, 32)
 
 The integrator is cleared by reset and restart. When ``FREEZE`` is set,
-updates are skipped and outputs hold.
+the three PI filters skip their updates and their outputs hold. The
+corrections at lock and at the integer result, the state changes,
+``GI_ANGLE`` and ``SP_ERROR`` go on.
 
 7.2 Frequency loop
 ------------------
@@ -405,9 +426,18 @@ In track, the timing error of each symbol goes to the rate PI filter, and
 7.4 Timing loop
 ---------------
 
-In track, each span end gives ``e = u_peak - U_LOCK`` (u_peak at fractional
-lock is ``U_LOCK``), clamped to 16 bits, to the timing PI filter, and the
-FFT window start is ``W = (W_LOCK + (out_t >>> 16)) mod (N + G)``.
+In track, each span end gives the timing PI filter the error of u_peak
+against ``U_LOCK`` (u_peak at fractional lock), taken modulo N + G the
+short way round::
+
+    H = floor((N + G) / 2)
+    e = ((u_peak - U_LOCK + H) mod (N + G)) - H
+
+e lies in -H to N + G - 1 - H and always fits 16 bits. A span can start
+anywhere in the symbol, since the cycle in which ENABLE or a restart
+lands sets it, so a peak near the span edge can move across it. The rule
+keeps e continuous there. The FFT window start is
+``W = (W_LOCK + (out_t >>> 16)) mod (N + G)``.
 
 8. Symbol timing and acquisition
 ================================
@@ -416,7 +446,20 @@ FFT window start is ``W = (W_LOCK + (out_t >>> 16)) mod (N + G)``.
 section 5.4. At fractional lock it sets the window start
 ``W_LOCK = (u_peak + G + 1 - BACKOFF) mod (N + G)``. From then on,
 ``fft_symbol_start`` is asserted with the corrected sample whose u equals
-W. ``fft_mode`` is NMODE.
+W. ``fft_mode`` is NMODE. BACKOFF places the window at lock only. In
+track the sampling-rate loop moves the window to the start of the symbol
+body, over some 30 to 50 spans.
+
+In track W changes 29 cycles after a span's last sample, while the first
+samples of the next span are being decided. Let p be the u of the next
+sample to be decided when W changes. A change that moves W down (a
+smaller window offset) from p or above to below p gives the start with
+sample p. A change that moves W up from below p to p or above gives no
+second start in that span, whose start was given at the old W. Each
+window thus gets exactly one start, and consecutive starts lie N + G
+plus the change of W apart, except that a window moved below p starts
+at p. A change that wraps W modulo N + G (across 0) keeps the plain
+rule.
 
 The acquisition states, reported in the status register, are:
 
@@ -430,12 +473,18 @@ Code     State              Leaves when
 4        Track              Restart, or ENABLE cleared
 =======  =================  ==============================================
 
-A restart written while ENABLE is clear clears the units but leaves the
-state in Idle. Setting ENABLE acts as a restart and enters search.
+No sample is taken or output while ENABLE is clear. An integer result
+or a timing error already under way when ENABLE is cleared may still
+update ``INT_OFFSET``, ``NCO_STEP``, ``SP_ERROR`` and ``RATE_STEP``. A
+restart written while ENABLE is clear clears the units but leaves the
+state in Idle. Setting ENABLE restarts every unit and enters search.
 
 After each correction of the NCO step the pilot units ignore the next
 ``DISCARD`` symbols (counted at index 0), because those symbols were
-already inside the FFT.
+already inside the FFT. The first symbol counted is the one whose index
+0 reaches the port 15 or more cycles after the last sample (``z_valid``)
+of the span that gave fractional lock, or 10 or more cycles after the
+KMAX carrier that gave the integer result.
 
 9. Commands
 ===========
@@ -447,7 +496,9 @@ while ``fe_valid`` is low is not lost. A restart clears the NCO phase and
 step, the Farrow taps, position and step, the sums and counters of every
 unit, the loop integrators and the reported values INT_OFFSET, GI_ANGLE
 and SP_ERROR, and enters search. STATUS keeps its bits. The macros are not
-cleared.
+cleared. Each sample in flight at a restart is output or dropped whole.
+A restart and a clear of ENABLE both clear W, and ``WINDOW`` reads 0
+until the next lock.
 
 10. Latency and pipeline
 ========================
@@ -516,7 +567,8 @@ Acquisition step visible on ``nco_step`` (T)           10      First counted ``z
 Last sample of a span (``z_valid``)                    14      Span result
 Last sample of a span                                  16      Acquisition state
 Last sample of a span                                  20      NCO step
-Last sample of a span                                  24      Window start W
+Last sample of a span                                  24      Window start W at lock
+Last sample of a span                                  29      Window start W in track
 Carrier of index KMAX                                  10      Integer result
 Integer result                                         4       NCO step
 Carrier of index KMAX                                  6       Pilot phase detection
@@ -555,9 +607,12 @@ Update                       Event                   Cycles  Derivation
 Span result                  Last sample of a span   14      Section 10.3
 ``GI_ANGLE``                 Last sample of a span   15      Span result 14, 1
 Acquisition state (lock)     Last sample of a span   16      Span result 14, 2
+Acquisition state (integer)  Carrier of index KMAX   11      Integer result 10, 1
+Acquisition state (track)    Carrier of index KMAX   7       Pilot phase detection 6, 1
 NCO step (lock, track)       Last sample of a span   20      Span result 14, 6
 Window start W (lock)        Last sample of a span   24      Span result 14, 10
 Window start W (track)       New window offset       10      Offset register 1, reduction 9
+Window start W (track)       Last sample of a span   29      New window offset 19, 10
 Integer result               Carrier of index KMAX   10      Port register 1, section 10.3
 ``INT_OFFSET``               Carrier of index KMAX   12      Integer result 10, 2
 NCO step (integer)           Carrier of index KMAX   14      Integer result 10, 4
@@ -574,13 +629,15 @@ Farrow step register         Last scattered pilot    18      ``R`` 17, step regi
 Events on ``car_valid`` are counted at the port, so those figures
 include the port register. A new window offset is the cycle in which the
 loops present a changed W offset to ``sym_timing``; the window start then
-follows after the reduction of section 8. The testbench holds every
-figure of this table as a constant in tb/hunter_sync_update_checks.sv and
+follows after the reduction of section 8. The testbench holds the
+figures of this table as constants in tb/hunter_sync_update_checks.sv and
 checks that each update comes exactly that many cycles after its event
 (``make assertions``, which binds the checks into the design). The
+acquisition state at the integer result and at the detection and W in
+track counted from the span end are not among those constants. The
 figures of ``GI_ANGLE``, ``INT_OFFSET``, ``SP_ERROR``, the timing error
-and the tracking window start are not in section 10.3 and were read from
-the RTL with that check.
+and the acquisition state at the integer result and at the detection
+are not in section 10.3.
 
 11. Clocks, resets and crossings
 ================================
@@ -1369,9 +1426,10 @@ of a dropped symbol after ``CP_ORDER`` is cleared).
 17.2 Update latency checks
 --------------------------
 
-Each figure of section 10.4 is shown failing its own check on a mutant
-that makes that update one cycle late, and the NCO step figure of 20
-cycles on one mutant for the lock and one for the tracking update. ``make latency_mutants``
+Each figure of section 10.4 that the testbench holds is shown failing
+its own check on a mutant that makes that update one cycle late, and the
+NCO step figure of 20 cycles on one mutant for the lock and one for the
+tracking update. ``make latency_mutants``
 (tests/assertions/latency_mutants.py) copies rtl/ for each mutant, adds
 one register stage, and runs the build of ``make assertions`` with the
 workload run (run 1). A mutant counts as caught only when the check of
