@@ -96,11 +96,18 @@ set resets [get_ports {rst_n hresetn}]
 set_input_delay {*}$clk_outside  0.0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
 
-# Resets assert asynchronously and release through hs_reset_sync, and the
-# raw rst_n is synchronized into hclk by hs_sync: bound them within a core
-# period.
+# Resets assert asynchronously and release through hs_reset_sync. The
+# bound replaces the port budget on what the reset ports reach directly:
+# the flops and bypass muxes of both synchronizers, the clear of
+# u_ahb_slave.early_q by hresetn, and the clear of u_reg_bridge.ready_q by
+# rst_n, which crosses into hclk at u_reg_bridge.u_sync_ready.
+# In shift mode the bypass muxes carry both ports to every flop's reset
+# pin, and the bound covers those paths as well.
 set_max_delay 12.0 -ignore_clock_latency -from $resets
-# Reset assertion has no hold relation to either clock.
+# Reset assertion has no hold relation to either clock. This also drops
+# the removal check at early_q, which is safe because the master drives
+# IDLE while hresetn is low, so early_q loads its reset value at the
+# release edge either way.
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------

@@ -112,7 +112,7 @@ reason = "core reset released through its own synchronizer; the fabric learns of
 scheme = "other"
 from   = ["hresetn"]
 to     = ["u_ahb_slave.early_q"]
-reason = "the early-transfer flag is cleared by hresetn itself, which an AHB-Lite master releases synchronously to hclk; its recovery is timed from the port against hclk in func"
+reason = "the early-transfer flag is cleared by hresetn itself, which an AHB-Lite master releases synchronously to hclk; the 12 ns reset bound from the port replaces its recovery check and its removal is not checked, which is safe because the master drives IDLE in reset, so the flag loads its reset value at the release edge"
 
 [[crossing]]
 scheme = "reset"
