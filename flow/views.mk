@@ -11,18 +11,27 @@ VIEWS_SRAM_LIB  ?= $(FLOW_SRAM_LIB)
 VIEWS_SDC_FUNC  ?= $(PROJECT_DIR)/constraints/hunter_sync_func.sdc
 VIEWS_SDC_SHIFT ?= $(PROJECT_DIR)/constraints/hunter_sync_shift.sdc
 VIEWS_CORNERS   ?= ss_100C_1v60 ff_n40C_1v95
+VIEWS_EXTRACT   ?= $(PROJECT_DIR)/build/signoff/views_extract
 VIEWS_COMMITTED := $(PROJECT_DIR)/views
 VIEWS_LOGS       = $(VIEWS_OUT)/logs
 
 .PHONY: views views_update
 
 # The flow's results are read but never remade here, so FLOW_BUILD may
-# point at a read-only run. Each corner gets its own openroad session.
-# A warning in any session stops the target, because a SPEF that does
-# not match the database only warns.
+# point at a read-only run. Each timing model is written on sign-off's
+# extraction of its own corner (maximum RC at ss, minimum RC at ff), which
+# sign-off makes from the final database that its configuration names.
+# Each corner gets its own openroad session. A warning in any session
+# stops the target, because a SPEF that does not match the database only
+# warns.
 views:
 	@for file in $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEWS_SRAM_LIB) $(VIEWS_SDC_FUNC) $(VIEWS_SDC_SHIFT); do \
 	  test -s $$file || { echo "error: $$file is missing (make final first)"; exit 1; }; \
+	done
+	env -u FLOW_BUILD -u NUM_CORES -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  signoff run $(SIGNOFF_CFG) --only parasitics --out $(VIEWS_EXTRACT)
+	@for corner in $(VIEWS_CORNERS); do \
+	  test -s $(VIEWS_EXTRACT)/parasitics/$$corner.spef || { echo "error: no sign-off extraction for $$corner"; exit 1; }; \
 	done
 	mkdir -p $(VIEWS_LOGS)
 	cd $(VIEWS_OUT) && rm -f hunter_sync* SHA256SUMS
@@ -32,7 +41,8 @@ views:
 	  $(FLOW_OPENROAD) -no_init -threads 1 -exit $(FLOW_SCRIPTS)/abstract_view.tcl > $(VIEWS_LOGS)/abstract.log 2>&1 & \
 	jobs="$$! abstract"; \
 	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_ODB_SHA=$$database_sha VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_SDC_FUNC) \
+	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_ODB_SHA=$$database_sha VIEWS_SPEF=$(VIEWS_EXTRACT)/parasitics/$$corner.spef \
+	    VIEWS_SPEF_SHA=$$(sha256sum $(VIEWS_EXTRACT)/parasitics/$$corner.spef | cut -c1-64) VIEWS_SDC=$(VIEWS_SDC_FUNC) \
 	    VIEWS_CELL_LIB=$(CELL_LIB_KIT)/sky130_fd_sc_hd__$$corner.lib VIEWS_SRAM_LIB=$(VIEWS_SRAM_LIB) \
 	    VIEWS_LIB=$(VIEWS_OUT)/hunter_sync_$$corner.lib \
 	    $(FLOW_OPENROAD) -no_init -threads 1 -exit $(FLOW_SCRIPTS)/timing_view.tcl > $(VIEWS_LOGS)/timing_$$corner.log 2>&1 & \
