@@ -304,10 +304,11 @@ module sp_estimator (
   // ----------------------------------------------------------------------
   // Pilot products
   // ----------------------------------------------------------------------
-  // One pair of multipliers serves both components: the cycle of the
-  // pilot forms aI*bI and aQ*bQ, the next cycle aQ*bI and aI*(-bQ) from
-  // the held pilot. Pilots that make a product must therefore be at
-  // least two carriers apart (DX * DY >= 2).
+  // Every pilot is multiplied in the cycle after its own, from the hold
+  // register, against the previous pilot. The previous pilot register is
+  // loaded in that same cycle, so a pilot in the next cycle already finds
+  // its predecessor there. Two multiplier pairs form all four terms at
+  // once, which takes pilots in every cycle.
   logic               gclk_hold;
   logic signed [11:0] hold_i_q;
   logic signed [11:0] hold_q_q;
@@ -342,7 +343,7 @@ module sp_estimator (
     end
   end
 
-  // Previous pilot, taken from the hold register after its second cycle
+  // Previous pilot, taken from the hold register in the product cycle
   logic               gclk_previous;
   logic signed [11:0] previous_i_q;
   logic signed [11:0] previous_q_q;
@@ -372,56 +373,53 @@ module sp_estimator (
 
   // Partial products on the halves of the previous pilot
   logic               gclk_partial;
-  logic signed [11:0] factor_1;
-  logic signed [11:0] factor_2;
-  logic signed [12:0] factor_2_previous;
-  logic signed [17:0] partial_1_high_q;
-  logic signed [18:0] partial_1_low_q;
-  logic signed [18:0] partial_2_high_q;
-  logic signed [18:0] partial_2_low_q;
+  logic signed [17:0] partial_i_1_high_q;
+  logic signed [18:0] partial_i_1_low_q;
+  logic signed [17:0] partial_i_2_high_q;
+  logic signed [18:0] partial_i_2_low_q;
+  logic signed [17:0] partial_q_1_high_q;
+  logic signed [18:0] partial_q_1_low_q;
+  logic signed [18:0] partial_q_2_high_q;
+  logic signed [18:0] partial_q_2_low_q;
   logic               partial_valid_q;
-  logic               partial_quadrature_q;
   logic               partial_sign_q;
   logic               partial_first_q;
   logic               partial_last_q;
-  logic               partial_next;
-
-  assign factor_1          = second_q ? hold_q_q : in_i_q;
-  assign factor_2          = second_q ? hold_i_q : in_q_q;
-  assign factor_2_previous = second_q ? previous_q_negated_q : 13'(previous_q_q);
-  assign partial_next      = second_q ? second_product_q : has_product;
 
   hs_clock_gate u_lgate_partial (
     .clk_in  (clk),
-    .enable  (in_valid_q | second_q),
+    .enable  (second_product_q),
     .scan_en (scan_en),
     .clk_out (gclk_partial)
   );
 
   always_ff @(posedge gclk_partial) begin
-    partial_1_high_q     <= factor_1 * $signed(previous_i_q[11:6]);
-    partial_1_low_q      <= factor_1 * $signed({1'b0, previous_i_q[5:0]});
-    partial_2_high_q     <= factor_2 * $signed(factor_2_previous[12:6]);
-    partial_2_low_q      <= factor_2 * $signed({1'b0, factor_2_previous[5:0]});
-    partial_quadrature_q <= second_q;
-    partial_sign_q       <= (second_q ? hold_sign_q : reference_sign) ^ previous_sign_q;
-    partial_first_q      <= second_q ? hold_first_q : first_product;
-    partial_last_q       <= second_q & hold_last_q;
+    partial_i_1_high_q <= hold_i_q * $signed(previous_i_q[11:6]);
+    partial_i_1_low_q  <= hold_i_q * $signed({1'b0, previous_i_q[5:0]});
+    partial_i_2_high_q <= hold_q_q * $signed(previous_q_q[11:6]);
+    partial_i_2_low_q  <= hold_q_q * $signed({1'b0, previous_q_q[5:0]});
+    partial_q_1_high_q <= hold_q_q * $signed(previous_i_q[11:6]);
+    partial_q_1_low_q  <= hold_q_q * $signed({1'b0, previous_i_q[5:0]});
+    partial_q_2_high_q <= hold_i_q * $signed(previous_q_negated_q[12:6]);
+    partial_q_2_low_q  <= hold_i_q * $signed({1'b0, previous_q_negated_q[5:0]});
+    partial_sign_q     <= hold_sign_q ^ previous_sign_q;
+    partial_first_q    <= hold_first_q;
+    partial_last_q     <= hold_last_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid_q <= 1'b0;
     end else begin
-      partial_valid_q <= partial_next & ~restart;
+      partial_valid_q <= second_product_q & ~restart;
     end
   end
 
-  // Product sum
+  // Product sums
   logic               gclk_product;
-  logic signed [24:0] product_q;
-  logic               product_in_phase_q;
-  logic               product_quadrature_q;
+  logic signed [24:0] product_i_q;
+  logic signed [24:0] product_q_q;
+  logic               product_valid_q;
   logic               product_sign_q;
   logic               product_first_q;
   logic               product_last_q;
@@ -434,8 +432,10 @@ module sp_estimator (
   );
 
   always_ff @(posedge gclk_product) begin
-    product_q       <= (25'(partial_1_high_q) <<< 6) + 25'(partial_1_low_q)
-                     + (25'(partial_2_high_q) <<< 6) + 25'(partial_2_low_q);
+    product_i_q     <= (25'(partial_i_1_high_q) <<< 6) + 25'(partial_i_1_low_q)
+                     + (25'(partial_i_2_high_q) <<< 6) + 25'(partial_i_2_low_q);
+    product_q_q     <= (25'(partial_q_1_high_q) <<< 6) + 25'(partial_q_1_low_q)
+                     + (25'(partial_q_2_high_q) <<< 6) + 25'(partial_q_2_low_q);
     product_sign_q  <= partial_sign_q;
     product_first_q <= partial_first_q;
     product_last_q  <= partial_last_q;
@@ -443,11 +443,9 @@ module sp_estimator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_in_phase_q   <= 1'b0;
-      product_quadrature_q <= 1'b0;
+      product_valid_q <= 1'b0;
     end else begin
-      product_in_phase_q   <= partial_valid_q & ~partial_quadrature_q & ~restart;
-      product_quadrature_q <= partial_valid_q & partial_quadrature_q & ~restart;
+      product_valid_q <= partial_valid_q & ~restart;
     end
   end
 
@@ -457,49 +455,37 @@ module sp_estimator (
   // rnd(+-p, 10) is added as (p or ~p) >>> 10 plus a carry in: p[9] for
   // +p, and ~p[9] | (p[8:0] == 0) for -p. The first product of a symbol
   // replaces the sum, which stands for the clear at index 0.
-  logic               gclk_sum_i;
-  logic               gclk_sum_q;
+  function automatic logic signed [27:0] sum_step(input logic signed [27:0] sum,
+                                                  input logic [24:0] product,
+                                                  input logic negate,
+                                                  input logic first);
+    logic signed [14:0] high;
+    logic               carry;
+    high  = negate ? ~product[24:10] : product[24:10];
+    carry = negate ? (~product[9] | (product[8:0] == '0)) : product[9];
+    return (first ? 28'sd0 : sum) + 28'(high) + 28'(carry);
+  endfunction
+
+  logic               gclk_sum;
   logic signed [27:0] sum_i_q;
   logic signed [27:0] sum_q_q;
-  logic signed [14:0] product_high;
-  logic               product_carry;
-  logic signed [27:0] sum_base;
-  logic signed [27:0] sum_next;
   logic               cordic_start_q;
   logic               phase_agree_q;
 
-  assign product_high  = product_sign_q ? ~product_q[24:10] : product_q[24:10];
-  assign product_carry = product_sign_q ? (~product_q[9] | (product_q[8:0] == '0)) : product_q[9];
-  assign sum_base      = product_first_q ? 28'sd0 : (product_quadrature_q ? sum_q_q : sum_i_q);
-  assign sum_next      = sum_base + 28'(product_high) + 28'(product_carry);
-
-  hs_clock_gate u_lgate_sum_i (
+  hs_clock_gate u_lgate_sum (
     .clk_in  (clk),
-    .enable  (product_in_phase_q),
+    .enable  (product_valid_q),
     .scan_en (scan_en),
-    .clk_out (gclk_sum_i)
+    .clk_out (gclk_sum)
   );
 
-  hs_clock_gate u_lgate_sum_q (
-    .clk_in  (clk),
-    .enable  (product_quadrature_q),
-    .scan_en (scan_en),
-    .clk_out (gclk_sum_q)
-  );
-
-  always_ff @(posedge gclk_sum_i or negedge rst_n) begin
+  always_ff @(posedge gclk_sum or negedge rst_n) begin
     if (!rst_n) begin
       sum_i_q <= '0;
-    end else begin
-      sum_i_q <= sum_next;
-    end
-  end
-
-  always_ff @(posedge gclk_sum_q or negedge rst_n) begin
-    if (!rst_n) begin
       sum_q_q <= '0;
     end else begin
-      sum_q_q <= sum_next;
+      sum_i_q <= sum_step(sum_i_q, product_i_q, product_sign_q, product_first_q);
+      sum_q_q <= sum_step(sum_q_q, product_q_q, product_sign_q, product_first_q);
     end
   end
 
@@ -509,7 +495,7 @@ module sp_estimator (
     if (!rst_n) begin
       cordic_start_q <= 1'b0;
     end else begin
-      cordic_start_q <= product_quadrature_q & product_last_q & phase_agree_q & ~restart;
+      cordic_start_q <= product_valid_q & product_last_q & phase_agree_q & ~restart;
     end
   end
 
@@ -744,7 +730,7 @@ module sp_estimator (
     end else begin
       restart_ack <= restart;
       busy        <= car_valid | corr_event | in_valid_q | second_q | partial_valid_q
-                   | product_in_phase_q | product_quadrature_q | cordic_start_q
+                   | product_valid_q | cordic_start_q
                    | cordic_busy | sp_err_valid | bin_valid_q | complete_1_q
                    | peak_valid_q | complete_2_q | decide_q | sp_phase_valid
                    | ev_phase_reload | ev_sp_order | restart | restart_ack;
