@@ -304,11 +304,11 @@ module sp_estimator (
   // ----------------------------------------------------------------------
   // Pilot products
   // ----------------------------------------------------------------------
-  // Every pilot is multiplied in the cycle after its own, from the hold
-  // register, against the previous pilot. The previous pilot register is
-  // loaded in that same cycle, so a pilot in the next cycle already finds
-  // its predecessor there. Two multiplier pairs form all four terms at
-  // once, which takes pilots in every cycle.
+  // Each pilot is multiplied by the previous one in the cycle after its
+  // own, from the hold register. The previous pilot is loaded in that same
+  // cycle, so a pilot in the next cycle finds its predecessor in place.
+  // Two multiplier pairs form all four terms at once, so pilots may come
+  // in every cycle.
   logic               gclk_hold;
   logic signed [11:0] hold_i_q;
   logic signed [11:0] hold_q_q;
