@@ -156,66 +156,67 @@ module cp_correlator #(
   // ----------------------------------------------------------------------
   // Pilot position prefetch
   // ----------------------------------------------------------------------
-  // The current and the next trigger index (k_j + H) are held, and the
-  // entry after them is read as soon as one slot frees. A read lands two
-  // cycles after it is issued, so pilots two or more carriers apart keep
-  // up with a carrier in every cycle.
-  logic                  gclk_table;
-  logic [15:0]           current_target_q;
-  logic [15:0]           next_target_q;
-  logic [15:0]           read_target;
-  logic                  current_valid_q;
-  logic                  next_valid_q;
-  logic                  fetch_issued_q;
-  logic                  fetch_landed_q;
-  logic [6:0]            read_pointer_q;
-  logic [6:0]            read_limit;
-  logic                  trigger;
-  logic                  current_after_pop;
-  logic                  load_current;
-  logic                  load_next;
-  logic [2:0]            slots_used;
-  logic                  fetch_issue;
+  // Trigger indices (k_j + H) wait in a queue of three slots. A read is
+  // issued in every cycle that leaves a slot free, reads in flight counting
+  // as taken. The entry read for a freed slot is usable three cycles after
+  // the trigger (index register, table read register, slot), so three
+  // slots keep up with a trigger in every cycle, pilots one carrier apart
+  // included.
+  localparam int SLOTS = 3;
+
+  logic             gclk_table;
+  logic [15:0]      target_q [SLOTS];
+  logic [SLOTS-1:0] target_valid_q;
+  logic [SLOTS-1:0] valid_after_pop;
+  logic [SLOTS-1:0] load_slot;
+  logic [15:0]      read_target;
+  logic [1:0]       slots_taken_q;
+  logic             fetch_issued_q;
+  logic             fetch_landed_q;
+  logic [6:0]       read_pointer_q;
+  logic [6:0]       read_limit;
+  logic             trigger;
+  logic             fetch_issue;
 
   assign read_limit  = (cfg_cp_count > 7'(TABLE_SIZE)) ? 7'(TABLE_SIZE) : cfg_cp_count;
   assign read_target = 16'(cp_rd_data) + 16'(HALF);
 
-  assign trigger = carrier_take & current_valid_q & ({1'b0, in_index_q} == current_target_q);
+  assign trigger = carrier_take & target_valid_q[0] & ({1'b0, in_index_q} == target_q[0]);
 
-  assign current_after_pop = trigger ? next_valid_q : current_valid_q;
-  assign load_current      = fetch_landed_q & ~current_after_pop;
-  assign load_next         = fetch_landed_q & current_after_pop;
+  // Pop the head, then fill the first free slot
+  assign valid_after_pop = trigger ? (target_valid_q >> 1) : target_valid_q;
+  assign load_slot       = {SLOTS{fetch_landed_q}} & ~valid_after_pop
+                         & {valid_after_pop[SLOTS-2:0], 1'b1};
 
-  assign slots_used  = 3'(current_valid_q) + 3'(next_valid_q) + 3'(fetch_issued_q)
-                     + 3'(fetch_landed_q) - 3'(trigger);
-  assign fetch_issue = ~symbol_start & (slots_used < 3'd2) & (read_pointer_q < read_limit);
+  assign fetch_issue = ~symbol_start & ((slots_taken_q != 2'(SLOTS)) | trigger)
+                     & (read_pointer_q < read_limit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid_q <= 1'b0;
-      next_valid_q    <= 1'b0;
-      fetch_issued_q  <= 1'b0;
-      fetch_landed_q  <= 1'b0;
-      read_pointer_q  <= '0;
-      cp_rd_index     <= '0;
+      target_valid_q <= '0;
+      slots_taken_q  <= '0;
+      fetch_issued_q <= 1'b0;
+      fetch_landed_q <= 1'b0;
+      read_pointer_q <= '0;
+      cp_rd_index    <= '0;
     end else if (restart) begin
-      current_valid_q <= 1'b0;
-      next_valid_q    <= 1'b0;
-      fetch_issued_q  <= 1'b0;
-      fetch_landed_q  <= 1'b0;
-      read_pointer_q  <= '0;
+      target_valid_q <= '0;
+      slots_taken_q  <= '0;
+      fetch_issued_q <= 1'b0;
+      fetch_landed_q <= 1'b0;
+      read_pointer_q <= '0;
     end else if (symbol_start) begin
-      current_valid_q <= 1'b0;
-      next_valid_q    <= 1'b0;
-      fetch_issued_q  <= read_limit != '0;
-      fetch_landed_q  <= 1'b0;
-      read_pointer_q  <= (read_limit != '0) ? 7'd1 : 7'd0;
-      cp_rd_index     <= '0;
+      target_valid_q <= '0;
+      slots_taken_q  <= 2'(read_limit != '0);
+      fetch_issued_q <= read_limit != '0;
+      fetch_landed_q <= 1'b0;
+      read_pointer_q <= (read_limit != '0) ? 7'd1 : 7'd0;
+      cp_rd_index    <= '0;
     end else begin
-      current_valid_q <= current_after_pop | fetch_landed_q;
-      next_valid_q    <= (next_valid_q & ~trigger) | load_next;
-      fetch_issued_q  <= fetch_issue;
-      fetch_landed_q  <= fetch_issued_q;
+      target_valid_q <= valid_after_pop | load_slot;
+      slots_taken_q  <= slots_taken_q + 2'(fetch_issue) - 2'(trigger);
+      fetch_issued_q <= fetch_issue;
+      fetch_landed_q <= fetch_issued_q;
       if (fetch_issue) begin
         read_pointer_q <= read_pointer_q + 7'd1;
         cp_rd_index    <= read_pointer_q[5:0];
@@ -231,13 +232,15 @@ module cp_correlator #(
   );
 
   always_ff @(posedge gclk_table) begin
-    if (load_current) begin
-      current_target_q <= read_target;
-    end else if (trigger) begin
-      current_target_q <= next_target_q;
+    for (int slot = 0; slot < SLOTS - 1; slot++) begin
+      if (load_slot[slot]) begin
+        target_q[slot] <= read_target;
+      end else if (trigger) begin
+        target_q[slot] <= target_q[slot + 1];
+      end
     end
-    if (load_next) begin
-      next_target_q <= read_target;
+    if (load_slot[SLOTS-1]) begin
+      target_q[SLOTS-1] <= read_target;
     end
   end
 
