@@ -164,19 +164,19 @@ module cp_correlator #(
   // included.
   localparam int SLOTS = 3;
 
-  logic             gclk_table;
-  logic [15:0]      target_q [SLOTS];
-  logic [SLOTS-1:0] target_valid_q;
-  logic [SLOTS-1:0] valid_after_pop;
-  logic [SLOTS-1:0] load_slot;
-  logic [15:0]      read_target;
-  logic [1:0]       slots_taken_q;
-  logic             fetch_issued_q;
-  logic             fetch_landed_q;
-  logic [6:0]       read_pointer_q;
-  logic [6:0]       read_limit;
-  logic             trigger;
-  logic             fetch_issue;
+  logic                   gclk_table;
+  logic [SLOTS-1:0][15:0] target_q;
+  logic [SLOTS-1:0]       target_valid_q;
+  logic [SLOTS-1:0]       valid_after_pop;
+  logic [SLOTS-1:0]       load_slot;
+  logic [15:0]            read_target;
+  logic [1:0]             slots_taken_q;
+  logic                   fetch_issued_q;
+  logic                   fetch_landed_q;
+  logic [6:0]             read_pointer_q;
+  logic [6:0]             read_limit;
+  logic                   trigger;
+  logic                   fetch_issue;
 
   assign read_limit  = (cfg_cp_count > 7'(TABLE_SIZE)) ? 7'(TABLE_SIZE) : cfg_cp_count;
   assign read_target = 16'(cp_rd_data) + 16'(HALF);
