@@ -10,7 +10,7 @@ import os
 import shutil
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -68,6 +68,8 @@ class Stream:
     fixed_delta: float = None
     stop: tuple = ("timing_error", 1, 2000)
     level: float = LEVEL
+    carrier_scale: dict = field(default_factory=dict)
+    other_scale: float = 1.0
 
     @property
     def n(self):
@@ -81,6 +83,9 @@ class Case:
     gains: dict
     acq: dict
     tq: int = 400
+    ctrl: int = 1
+    reset_registers: bool = False
+    pre_reads: tuple = ()
     bracket: tuple = None
     bracket_bias: float = 0.0
     anomalies: dict = field(default_factory=dict)
@@ -112,11 +117,12 @@ def stream_registers(stream, case):
         hs.ADDRESS["GUARD"]: stream.guard,
         hs.ADDRESS["KMAX"]: stream.kmax,
         hs.ADDRESS["PILOT"]: stream.dx | stream.dy << 8 | stream.seed << 16,
-        hs.ADDRESS["GAINS"]: gains_word(**case.gains),
+        hs.ADDRESS["GAINS"]: None if case.gains is None else gains_word(**case.gains),
         hs.ADDRESS["ACQ"]: acq_word(**case.acq),
-        hs.ADDRESS["QUANT"]: case.tq,
+        hs.ADDRESS["QUANT"]: None if case.reset_registers else case.tq,
         hs.ADDRESS["CP_COUNT"]: len(stream.continual),
     }
+    words = {address: value for address, value in words.items() if value is not None}
     for j, position in enumerate(stream.continual):
         words[hs.ADDRESS["CP_TABLE"] + 4 * j] = position
     return words
@@ -135,6 +141,9 @@ class Waveform:
         rng = np.random.default_rng(seed)
         signs = 1.0 - 2.0 * np.array(hs.prbs_bits(stream.seed, kmax + 1))
         carriers = np.arange(kmax + 1)
+        scale = np.full(kmax + 1, stream.other_scale)
+        for k, value in stream.carrier_scale.items():
+            scale[k] = value
 
         # Symbols in transmit time
         self.starts = []
@@ -153,6 +162,7 @@ class Waveform:
             spectrum[pilots] = PILOT_BOOST * signs[pilots]
             continual = np.array(stream.continual, dtype=int)
             spectrum[continual] = PILOT_BOOST * signs[continual]
+            spectrum *= scale
             self.starts.append(t)
             self.phases.append(phase)
             self.spectra.append(spectrum)
@@ -398,7 +408,11 @@ def build_model(case, stream, cp_candidates, latency):
     model = hs.HunterSync(cp_candidates, latency)
     ops = [(2, hs.ADDRESS["ID"], hs.ID_VALUE, 0xFFFFFFFF)]
     configure(model, stream_registers(stream, case), ops)
-    configure(model, {hs.ADDRESS["IRQ_EN"]: 0x1F00, hs.ADDRESS["CTRL"]: 1}, ops)
+    for name in case.pre_reads:
+        ops.append((2, hs.ADDRESS[name], model.read(hs.ADDRESS[name]), 0xFFFFFFFF))
+    if not case.reset_registers:
+        configure(model, {hs.ADDRESS["IRQ_EN"]: 0x1F00}, ops)
+    configure(model, {hs.ADDRESS["CTRL"]: case.ctrl}, ops)
     ops.append((3, 0, 32, 0))
     return model, ops
 
@@ -950,6 +964,21 @@ def make_cases(cp_candidates):
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
         window_delay={(hs.TRACK, 0): SLOT * 1500},
         seed=113))
+
+    # Four table positions one apart. Only the carriers at 32 (offset -10
+    # from the first position), 49 to 52 (offset 7) carry power, and the
+    # weak one at 49 makes 7 win over 8. The input stops at the integer
+    # result, so the outputs do not depend on it.
+    cases.append(Case(
+        name="adjacent_pilots",
+        streams=[Stream(nmode=0, guard=64, kmax=87, continual=(42, 43, 44, 45),
+                        carrier_scale={25: PILOT_BOOST, 42: 1.0 / PILOT_BOOST,
+                                       43: 1.0, 44: 1.0, 45: 1.0},
+                        other_scale=0.0, offset_carriers=7, offset_fraction=0.26,
+                        start_offset=300, symbols=8, stop=("cp_found", 1, 0))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=2),
+        seed=114))
     return cases
 
 
@@ -1062,6 +1091,14 @@ def check(case, result, cp_candidates):
         peak = deepest_peak(case, result)
         if peak < 4 * 512 * 8 + stream.guard:
             raise RuntimeError(f"{name}: last span peak at sample {peak}")
+    if name == "adjacent_pilots":
+        if info["int_found"][:1] != [stream.offset_carriers]:
+            raise RuntimeError(f"{name}: integer offset {info['int_found']}")
+        # the first two positions alone must give another offset
+        pair = replace(case, streams=[replace(stream, continual=stream.continual[:2])])
+        sums = integer_sums(pair, result, cp_candidates)
+        if max(sums, key=lambda d: (sums[d], -d)) == stream.offset_carriers:
+            raise RuntimeError(f"{name}: the first two positions alone find the offset")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
