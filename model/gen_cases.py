@@ -979,6 +979,18 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
         acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=2),
         seed=114))
+
+    # Every carrier is a scattered pilot, one a cycle. FREEZE holds the
+    # loops, so only SP_ERROR shows the pilot products.
+    cases.append(Case(
+        name="dense_pilots",
+        streams=[Stream(nmode=0, guard=64, kmax=84, dx=1, dy=1, continual=(37,),
+                        carrier_scale={37: 1.6}, offset_carriers=-3, offset_fraction=0.34,
+                        fixed_delta=-4.0, start_offset=300, symbols=8,
+                        stop=("timing_error", 1, 200))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        ctrl=3, seed=115))
     return cases
 
 
@@ -1099,6 +1111,11 @@ def check(case, result, cp_candidates):
         sums = integer_sums(pair, result, cp_candidates)
         if max(sums, key=lambda d: (sums[d], -d)) == stream.offset_carriers:
             raise RuntimeError(f"{name}: the first two positions alone find the offset")
+    if name == "dense_pilots":
+        errors = [entry[2] for entry in result["model"].log if entry[0] == "timing_error"]
+        # 0.01 to 0.06 radians a carrier
+        if not errors or not all(100 <= abs(e) <= 630 for e in errors):
+            raise RuntimeError(f"{name}: timing errors {errors}")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
