@@ -991,6 +991,16 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
         ctrl=3, seed=115))
+
+    # GAINS and QUANT keep their reset values
+    cases.append(Case(
+        name="reset_gains",
+        streams=[Stream(nmode=0, guard=512, kmax=852, continual=random_continual(29, 852, 40, 3),
+                        offset_carriers=5, offset_fraction=-0.22, start_offset=700,
+                        symbols=12, stop=("timing_error", 4, 2000))],
+        gains=None,
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=3),
+        reset_registers=True, pre_reads=("GAINS",), seed=116))
     return cases
 
 
@@ -1116,6 +1126,10 @@ def check(case, result, cp_candidates):
         # 0.01 to 0.06 radians a carrier
         if not errors or not all(100 <= abs(e) <= 630 for e in errors):
             raise RuntimeError(f"{name}: timing errors {errors}")
+    if name == "reset_gains":
+        steps = [entry[3] - hs.ONE_STEP for entry in result["model"].log if entry[0] == "timing_error"]
+        if len(steps) < 4 or not all(0 < step < 2000 for step in steps):
+            raise RuntimeError(f"{name}: rate steps {steps} from 2^24")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
