@@ -741,6 +741,13 @@ def deepest_peak(case, result):
     return max(k * span + peak for k, peak in enumerate(peaks))
 
 
+def span_differences(case, result):
+    """u_peak - U_LOCK of each track span, before the timing error takes it modulo N + G."""
+    log = result["model"].log
+    lock = next(entry[2] for entry in log if entry[0] == "lock")
+    return [entry[3] - lock for entry in log if entry[0] == "span" and entry[2] == hs.TRACK]
+
+
 def summary(case, result):
     model = result["model"]
     log = model.log
@@ -1001,6 +1008,17 @@ def make_cases(cp_candidates):
         gains=None,
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=3),
         reset_registers=True, pre_reads=("GAINS",), seed=116))
+
+    # Symbols end at the span edge: the peak is at u = 0 at lock and at
+    # u = N + G - 1, one sample earlier, in the first track span.
+    cases.append(Case(
+        name="span_edge",
+        streams=[Stream(nmode=0, guard=64, kmax=852, continual=random_continual(31, 852, 40, 3),
+                        offset_carriers=-6, offset_fraction=0.29, snr_db=20.0,
+                        start_offset=1087, symbols=8, stop=("span", 3, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=6, ki_t=0),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        seed=127))
     return cases
 
 
@@ -1130,6 +1148,10 @@ def check(case, result, cp_candidates):
         steps = [entry[3] - hs.ONE_STEP for entry in result["model"].log if entry[0] == "timing_error"]
         if len(steps) < 4 or not all(0 < step < 2000 for step in steps):
             raise RuntimeError(f"{name}: rate steps {steps} from 2^24")
+    if name == "span_edge":
+        differences = span_differences(case, result)
+        if not any(abs(d) > (stream.n + stream.guard) // 2 for d in differences):
+            raise RuntimeError(f"{name}: track peaks {differences} from the peak at lock")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
