@@ -811,6 +811,33 @@ def lost_updates_change_outputs(case, result, cp_candidates, updates):
             != [(o.cycle, o.word()) for o in model.outputs])
 
 
+def window_crossings(case, result, cp_candidates):
+    """Reruns the model and lists the track moves of W across the next
+    sample to be decided: (late or suppressed, cycle, old W, new W, sample)."""
+    model = result["model"]
+    carriers = sorted(result["planner"].carriers)
+    found = []
+
+    def make_model():
+        other, ops = build_model(case, case.streams[0], cp_candidates, model.latency)
+        move_window = other.move_window
+
+        def move_and_record(window, upward):
+            following = other.output_count % other.cfg.span
+            if upward and other.window < following <= window:
+                found.append(("suppressed", other.now, other.window, window, following))
+            elif not upward and window < following <= other.window:
+                found.append(("late", other.now, other.window, window, following))
+            move_window(window, upward)
+
+        other.move_window = move_and_record
+        return other, ops
+
+    found.clear()
+    run_with_retries(case, make_model, result["waveforms"], model.latency, carriers=carriers)
+    return found
+
+
 def idle_updates(result):
     """Rate-loop updates that reach the Farrow step 30 cycles or more after the last input."""
     cycles = np.array(sorted(c for w in result["waveforms"] for c, _ in w.samples))
@@ -1019,6 +1046,17 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=6, ki_t=0),
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
         seed=127))
+
+    # W is 2 after lock, and the sample decided next when W moves is u = 2.
+    # The first track span moves W down to 1 and the second back up to 2.
+    cases.append(Case(
+        name="window_move",
+        streams=[Stream(nmode=0, guard=32, kmax=852, continual=random_continual(37, 852, 40, 3),
+                        offset_carriers=4, offset_fraction=0.17, start_offset=29, symbols=20,
+                        stop=("span", 4, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=2, ki_t=0),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=0),
+        seed=148))
     return cases
 
 
@@ -1152,6 +1190,10 @@ def check(case, result, cp_candidates):
         differences = span_differences(case, result)
         if not any(abs(d) > (stream.n + stream.guard) // 2 for d in differences):
             raise RuntimeError(f"{name}: track peaks {differences} from the peak at lock")
+    if name == "window_move":
+        kinds = [kind for kind, *_ in window_crossings(case, result, cp_candidates)]
+        if "late" not in kinds or "suppressed" not in kinds:
+            raise RuntimeError(f"{name}: window crossings {kinds}")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
