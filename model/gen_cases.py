@@ -833,7 +833,6 @@ def window_crossings(case, result, cp_candidates):
         other.move_window = move_and_record
         return other, ops
 
-    found.clear()
     run_with_retries(case, make_model, result["waveforms"], model.latency, carriers=carriers)
     return found
 
