@@ -10,7 +10,7 @@ import os
 import shutil
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
@@ -68,6 +68,8 @@ class Stream:
     fixed_delta: float = None
     stop: tuple = ("timing_error", 1, 2000)
     level: float = LEVEL
+    carrier_scale: dict = field(default_factory=dict)
+    other_scale: float = 1.0
 
     @property
     def n(self):
@@ -81,6 +83,9 @@ class Case:
     gains: dict
     acq: dict
     tq: int = 400
+    ctrl: int = 1
+    reset_registers: bool = False
+    pre_reads: tuple = ()
     bracket: tuple = None
     bracket_bias: float = 0.0
     anomalies: dict = field(default_factory=dict)
@@ -112,11 +117,12 @@ def stream_registers(stream, case):
         hs.ADDRESS["GUARD"]: stream.guard,
         hs.ADDRESS["KMAX"]: stream.kmax,
         hs.ADDRESS["PILOT"]: stream.dx | stream.dy << 8 | stream.seed << 16,
-        hs.ADDRESS["GAINS"]: gains_word(**case.gains),
+        hs.ADDRESS["GAINS"]: None if case.gains is None else gains_word(**case.gains),
         hs.ADDRESS["ACQ"]: acq_word(**case.acq),
-        hs.ADDRESS["QUANT"]: case.tq,
+        hs.ADDRESS["QUANT"]: None if case.reset_registers else case.tq,
         hs.ADDRESS["CP_COUNT"]: len(stream.continual),
     }
+    words = {address: value for address, value in words.items() if value is not None}
     for j, position in enumerate(stream.continual):
         words[hs.ADDRESS["CP_TABLE"] + 4 * j] = position
     return words
@@ -135,6 +141,9 @@ class Waveform:
         rng = np.random.default_rng(seed)
         signs = 1.0 - 2.0 * np.array(hs.prbs_bits(stream.seed, kmax + 1))
         carriers = np.arange(kmax + 1)
+        scale = np.full(kmax + 1, stream.other_scale)
+        for k, value in stream.carrier_scale.items():
+            scale[k] = value
 
         # Symbols in transmit time
         self.starts = []
@@ -153,6 +162,7 @@ class Waveform:
             spectrum[pilots] = PILOT_BOOST * signs[pilots]
             continual = np.array(stream.continual, dtype=int)
             spectrum[continual] = PILOT_BOOST * signs[continual]
+            spectrum *= scale
             self.starts.append(t)
             self.phases.append(phase)
             self.spectra.append(spectrum)
@@ -398,7 +408,11 @@ def build_model(case, stream, cp_candidates, latency):
     model = hs.HunterSync(cp_candidates, latency)
     ops = [(2, hs.ADDRESS["ID"], hs.ID_VALUE, 0xFFFFFFFF)]
     configure(model, stream_registers(stream, case), ops)
-    configure(model, {hs.ADDRESS["IRQ_EN"]: 0x1F00, hs.ADDRESS["CTRL"]: 1}, ops)
+    for name in case.pre_reads:
+        ops.append((2, hs.ADDRESS[name], model.read(hs.ADDRESS[name]), 0xFFFFFFFF))
+    if not case.reset_registers:
+        configure(model, {hs.ADDRESS["IRQ_EN"]: 0x1F00}, ops)
+    configure(model, {hs.ADDRESS["CTRL"]: case.ctrl}, ops)
     ops.append((3, 0, 32, 0))
     return model, ops
 
@@ -727,6 +741,13 @@ def deepest_peak(case, result):
     return max(k * span + peak for k, peak in enumerate(peaks))
 
 
+def span_differences(case, result):
+    """u_peak - U_LOCK of each track span, before the timing error takes it modulo N + G."""
+    log = result["model"].log
+    lock = next(entry[2] for entry in log if entry[0] == "lock")
+    return [entry[3] - lock for entry in log if entry[0] == "span" and entry[2] == hs.TRACK]
+
+
 def summary(case, result):
     model = result["model"]
     log = model.log
@@ -788,6 +809,32 @@ def lost_updates_change_outputs(case, result, cp_candidates, updates):
                                       carriers=carriers)
     return ([(o.cycle, o.word()) for o in other.outputs]
             != [(o.cycle, o.word()) for o in model.outputs])
+
+
+def window_crossings(case, result, cp_candidates):
+    """Reruns the model and lists the track moves of W across the next
+    sample to be decided: (late or suppressed, cycle, old W, new W, sample)."""
+    model = result["model"]
+    carriers = sorted(result["planner"].carriers)
+    found = []
+
+    def make_model():
+        other, ops = build_model(case, case.streams[0], cp_candidates, model.latency)
+        move_window = other.move_window
+
+        def move_and_record(window, upward):
+            following = other.output_count % other.cfg.span
+            if upward and other.window < following <= window:
+                found.append(("suppressed", other.now, other.window, window, following))
+            elif not upward and window < following <= other.window:
+                found.append(("late", other.now, other.window, window, following))
+            move_window(window, upward)
+
+        other.move_window = move_and_record
+        return other, ops
+
+    run_with_retries(case, make_model, result["waveforms"], model.latency, carriers=carriers)
+    return found
 
 
 def idle_updates(result):
@@ -950,6 +997,65 @@ def make_cases(cp_candidates):
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=2),
         window_delay={(hs.TRACK, 0): SLOT * 1500},
         seed=113))
+
+    # Four table positions one apart. Only the carriers at 32 (offset -10
+    # from the first position), 49 to 52 (offset 7) carry power, and the
+    # weak one at 49 makes 7 win over 8. The input stops at the integer
+    # result, so the outputs do not depend on it.
+    cases.append(Case(
+        name="adjacent_pilots",
+        streams=[Stream(nmode=0, guard=64, kmax=87, continual=(42, 43, 44, 45),
+                        carrier_scale={25: PILOT_BOOST, 42: 1.0 / PILOT_BOOST,
+                                       43: 1.0, 44: 1.0, 45: 1.0},
+                        other_scale=0.0, offset_carriers=7, offset_fraction=0.26,
+                        start_offset=300, symbols=8, stop=("cp_found", 1, 0))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=2),
+        seed=114))
+
+    # Every carrier is a scattered pilot, one a cycle. FREEZE holds the
+    # loops, so only SP_ERROR shows the pilot products.
+    cases.append(Case(
+        name="dense_pilots",
+        streams=[Stream(nmode=0, guard=64, kmax=84, dx=1, dy=1, continual=(37,),
+                        carrier_scale={37: 1.6}, offset_carriers=-3, offset_fraction=0.34,
+                        fixed_delta=-4.0, start_offset=300, symbols=8,
+                        stop=("timing_error", 1, 200))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        ctrl=3, seed=115))
+
+    # GAINS and QUANT keep their reset values
+    cases.append(Case(
+        name="reset_gains",
+        streams=[Stream(nmode=0, guard=512, kmax=852, continual=random_continual(29, 852, 40, 3),
+                        offset_carriers=5, offset_fraction=-0.22, start_offset=700,
+                        symbols=12, stop=("timing_error", 4, 2000))],
+        gains=None,
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=3),
+        reset_registers=True, pre_reads=("GAINS",), seed=116))
+
+    # Symbols end at the span edge: the peak is at u = 0 at lock and at
+    # u = N + G - 1, one sample earlier, in the first track span.
+    cases.append(Case(
+        name="span_edge",
+        streams=[Stream(nmode=0, guard=64, kmax=852, continual=random_continual(31, 852, 40, 3),
+                        offset_carriers=-6, offset_fraction=0.29, snr_db=20.0,
+                        start_offset=1087, symbols=8, stop=("span", 3, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=6, ki_t=0),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        seed=127))
+
+    # W is 2 after lock, and the sample decided next when W moves is u = 2.
+    # The first track span moves W down to 1 and the second back up to 2.
+    cases.append(Case(
+        name="window_move",
+        streams=[Stream(nmode=0, guard=32, kmax=852, continual=random_continual(37, 852, 40, 3),
+                        offset_carriers=4, offset_fraction=0.17, start_offset=29, symbols=20,
+                        stop=("span", 4, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=2, ki_t=0),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=0),
+        seed=148))
     return cases
 
 
@@ -1062,6 +1168,31 @@ def check(case, result, cp_candidates):
         peak = deepest_peak(case, result)
         if peak < 4 * 512 * 8 + stream.guard:
             raise RuntimeError(f"{name}: last span peak at sample {peak}")
+    if name == "adjacent_pilots":
+        if info["int_found"][:1] != [stream.offset_carriers]:
+            raise RuntimeError(f"{name}: integer offset {info['int_found']}")
+        # the first two positions alone must give another offset
+        pair = replace(case, streams=[replace(stream, continual=stream.continual[:2])])
+        sums = integer_sums(pair, result, cp_candidates)
+        if max(sums, key=lambda d: (sums[d], -d)) == stream.offset_carriers:
+            raise RuntimeError(f"{name}: the first two positions alone find the offset")
+    if name == "dense_pilots":
+        errors = [entry[2] for entry in result["model"].log if entry[0] == "timing_error"]
+        # 0.01 to 0.06 radians a carrier
+        if not errors or not all(100 <= abs(e) <= 630 for e in errors):
+            raise RuntimeError(f"{name}: timing errors {errors}")
+    if name == "reset_gains":
+        steps = [entry[3] - hs.ONE_STEP for entry in result["model"].log if entry[0] == "timing_error"]
+        if len(steps) < 4 or not all(0 < step < 2000 for step in steps):
+            raise RuntimeError(f"{name}: rate steps {steps} from 2^24")
+    if name == "span_edge":
+        differences = span_differences(case, result)
+        if not any(abs(d) > (stream.n + stream.guard) // 2 for d in differences):
+            raise RuntimeError(f"{name}: track peaks {differences} from the peak at lock")
+    if name == "window_move":
+        kinds = [kind for kind, *_ in window_crossings(case, result, cp_candidates)]
+        if "late" not in kinds or "suppressed" not in kinds:
+            raise RuntimeError(f"{name}: window crossings {kinds}")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
