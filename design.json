@@ -64,7 +64,7 @@
       "+test=case +case=dvbt_2k,window_move +seed=2 +watch +correction=dvbt_2k",
       "+test=case +case=isdbt_mode1 +seed=3 +watch +correction=isdbt_mode1",
       "+test=case +case=t2_32k,dl_8k,reset_gains +seed=4",
-      "+test=case +case=t2_frame,dense_pilots +seed=5 +watch +mismatch=t2_frame +correction=t2_frame",
+      "+test=case +case=t2_frame,dense_pilots,product_ties +seed=5 +watch +mismatch=t2_frame +correction=t2_frame",
       "+test=case +case=short_guard,span_edge +seed=6 +watch +correction=short_guard",
       "+test=case +case=carrier_order,adjacent_pilots +seed=8 +watch +correction=carrier_order",
       "+test=case +case=restart_idle,full_scale,integer_blank,gap_update +seed=9 +watch +correction=full_scale +gap_pilot=integer_blank,gap_update",

@@ -70,6 +70,9 @@ class Stream:
     level: float = LEVEL
     carrier_scale: dict = field(default_factory=dict)
     other_scale: float = 1.0
+    # Carrier components on 64 j + 16, so that every product of two
+    # carriers is an odd multiple of 512: a rounding tie
+    tie_grid: bool = False
 
     @property
     def n(self):
@@ -252,6 +255,8 @@ class Waveform:
         values = values * rotation * CARRIER_LEVEL
         values += CARRIER_NOISE * (rng.standard_normal(kmax + 1)
                                    + 1j * rng.standard_normal(kmax + 1))
+        if stream.tie_grid:
+            values = 64.0 * np.rint((values - 16.0 - 16.0j) / 64.0) + 16.0 + 16.0j
         i_values = np.clip(np.rint(values.real), -2047, 2047).astype(int)
         q_values = np.clip(np.rint(values.imag), -2047, 2047).astype(int)
         return [hs.pack(int(a), int(b)) for a, b in zip(i_values, q_values)]
@@ -733,6 +738,40 @@ def integer_sums(case, result, cp_candidates):
     return sums
 
 
+def tie_errors(case, result):
+    """(timing error, timing error with the ties of negated products rounded
+    down) of each timing error in a case whose carriers are all pilots."""
+    stream = case.streams[0]
+    signs = hs.prbs_bits(stream.seed, stream.kmax + 1)
+    carriers = sorted(result["planner"].carriers)
+    found = []
+    for entry in result["model"].log:
+        if entry[0] != "timing_error":
+            continue
+        end = next(i for i, c in enumerate(carriers) if c[0] == entry[1])
+        start = max(i for i in range(end + 1) if carriers[i][1] == 0)
+        z_i = [0, 0]
+        z_q = 0
+        previous = None
+        for _, index, word in carriers[start:end + 1]:
+            c_i, c_q = hs.unpack(word)
+            a_i, a_q = (-c_i, -c_q) if signs[index] else (c_i, c_q)
+            if previous is not None:
+                b_i, b_q = previous
+                product = a_i * b_i + a_q * b_q
+                rounded = hs.rnd(product, 10)
+                tie = product % 1024 == 512 and signs[index] != signs[index - 1]
+                z_i[0] = hs.wrap(z_i[0] + rounded, 28)
+                z_i[1] = hs.wrap(z_i[1] + rounded - int(tie), 28)
+                z_q = hs.wrap(z_q + hs.rnd(a_q * b_i - a_i * b_q, 10), 28)
+            previous = (a_i, a_q)
+        errors = tuple(hs.vec_cordic(z >> 8, z_q >> 8) for z in z_i)
+        if errors[0] != entry[2]:
+            raise RuntimeError(f"{case.name}: timing error {entry[2]}, replayed {errors[0]}")
+        found.append(errors)
+    return found
+
+
 def deepest_peak(case, result):
     """Highest corrected-sample number of a span peak in a case without restart."""
     stream = case.streams[0]
@@ -1056,6 +1095,20 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=2, ki_t=0),
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=0),
         seed=148))
+
+    # Every carrier is a scattered pilot on the tie grid, so every product
+    # is a rounding tie and about half of them are negated. FREEZE holds
+    # the loops, so SP_ERROR shows the rounding.
+    cases.append(Case(
+        name="product_ties",
+        streams=[Stream(nmode=0, guard=64, kmax=852, dx=1, dy=1, continual=(37,),
+                        carrier_scale={37: 1.6}, other_scale=0.25, tie_grid=True,
+                        offset_carriers=-3, offset_fraction=0.34, fixed_delta=-96.0,
+                        start_offset=300, symbols=8, stop=("timing_error", 1, 200))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        ctrl=3, seed=149))
+
     return cases
 
 
@@ -1180,6 +1233,11 @@ def check(case, result, cp_candidates):
         errors = [entry[2] for entry in result["model"].log if entry[0] == "timing_error"]
         # 0.01 to 0.06 radians a carrier
         if not errors or not all(100 <= abs(e) <= 630 for e in errors):
+            raise RuntimeError(f"{name}: timing errors {errors}")
+    if name == "product_ties":
+        # ties rounded away from zero must move the last error
+        errors = tie_errors(case, result)
+        if not errors or errors[-1][0] == errors[-1][1]:
             raise RuntimeError(f"{name}: timing errors {errors}")
     if name == "reset_gains":
         steps = [entry[3] - hs.ONE_STEP for entry in result["model"].log if entry[0] == "timing_error"]
