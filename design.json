@@ -66,7 +66,7 @@
       "+test=case +case=t2_32k,dl_8k,reset_gains +seed=4",
       "+test=case +case=t2_frame,dense_pilots,product_ties +seed=5 +watch +mismatch=t2_frame +correction=t2_frame",
       "+test=case +case=short_guard,span_edge +seed=6 +watch +correction=short_guard",
-      "+test=case +case=carrier_order,adjacent_pilots +seed=8 +watch +correction=carrier_order",
+      "+test=case +case=carrier_order,adjacent_pilots,weak_pilots +seed=8 +watch +correction=carrier_order",
       "+test=case +case=restart_idle,full_scale,integer_blank,gap_update +seed=9 +watch +correction=full_scale +gap_pilot=integer_blank,gap_update",
       "+test=ahb,command,irq +seed=10",
       "+test=resets +seed=11",

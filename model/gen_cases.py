@@ -772,6 +772,24 @@ def tie_errors(case, result):
     return found
 
 
+def phase_bins(case, result):
+    """Bin sums and carrier counts of the symbol that gave the pilot phase."""
+    stream = case.streams[0]
+    found = next(entry[1] for entry in result["model"].log if entry[0] == "phase_valid")
+    kmax_cycle = found - 1 - hs.LATENCY["kmax_to_phase_valid"]
+    carriers = sorted(result["planner"].carriers)
+    end = next(i for i, c in enumerate(carriers) if c[0] == kmax_cycle and c[1] == stream.kmax)
+    start = max(i for i in range(end + 1) if carriers[i][1] == 0)
+    sums = [0] * stream.dy
+    counts = [0] * stream.dy
+    for _, index, word in carriers[start:end + 1]:
+        if index % stream.dx == 0:
+            c_i, c_q = hs.unpack(word)
+            sums[(index // stream.dx) % stream.dy] += abs(c_i) + abs(c_q)
+            counts[(index // stream.dx) % stream.dy] += 1
+    return sums, counts
+
+
 def deepest_peak(case, result):
     """Highest corrected-sample number of a span peak in a case without restart."""
     stream = case.streams[0]
@@ -1109,6 +1127,20 @@ def make_cases(cp_candidates):
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
         ctrl=3, seed=149))
 
+    # Scattered pilots a little above the data carriers, so that the pilot
+    # bin of the pilot phase symbol wins by less than 4096 over bin 0,
+    # which holds one carrier more. The continual pilots keep their level
+    # for the integer search.
+    continual = random_continual(41, 852, 24, 3)
+    cases.append(Case(
+        name="weak_pilots",
+        streams=[Stream(nmode=0, guard=64, kmax=852, continual=continual,
+                        carrier_scale={k: 1.0 for k in continual}, other_scale=0.04,
+                        offset_carriers=2, offset_fraction=0.19, start_offset=1500,
+                        symbols=11, stop=("timing_error", 2, 2000))],
+        gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
+        acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
+        ctrl=3, seed=150))
     return cases
 
 
@@ -1239,6 +1271,14 @@ def check(case, result, cp_candidates):
         errors = tie_errors(case, result)
         if not errors or errors[-1][0] == errors[-1][1]:
             raise RuntimeError(f"{name}: timing errors {errors}")
+    if name == "weak_pilots":
+        # bin 0 holds one carrier more (KMAX), so 4096 more on every
+        # magnitude moves the decision
+        sums, counts = phase_bins(case, result)
+        detected = sums.index(max(sums))
+        raised = [total + 4096 * count for total, count in zip(sums, counts)]
+        if detected == 0 or raised.index(max(raised)) == detected:
+            raise RuntimeError(f"{name}: bins {sums} of {counts} carriers")
     if name == "reset_gains":
         steps = [entry[3] - hs.ONE_STEP for entry in result["model"].log if entry[0] == "timing_error"]
         if len(steps) < 4 or not all(0 < step < 2000 for step in steps):
