@@ -50,7 +50,7 @@ FLOOR_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,floorplan_plan.tcl scan_replace.t
                   macro_check.tcl clock_gate_place.tcl post_tapcell.tcl pdn.tcl supply_check.tcl)
 PLACE_SCRIPTS  := $(addprefix $(FLOW_SCRIPTS)/,post_gp_skip_io.tcl scan_stitch.tcl netlist_trace.tcl io_constraints.tcl floorplan_plan.tcl)
 
-.PHONY: macro_views synth floorplan place resize detail_place cts grt route final eco floorplan_check flow_clean path_classes clock_report cells_by_unit
+.PHONY: macro_views synth floorplan place resize detail_place cts grt route final clock_eco eco floorplan_check flow_clean path_classes clock_report cells_by_unit
 
 # ----------------------------------------------------------------------
 # Macro views
@@ -170,6 +170,53 @@ $(FLOW_RESULTS)/6_eco.done: $(FLOW_RESULTS)/6_final.gds $(FLOW_SCRIPTS)/eco.tcl
 	  ECO_MAX_SLEW_NS=$(ECO_MAX_SLEW_NS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_WIRE_UM=$(ECO_CLOCK_WIRE_UM)
 	$(FLOW_ORFS) do-6_final.sdc do-6_report
 	$(FLOW_ORFS) do-gds
+	touch $@
+
+# ----------------------------------------------------------------------
+# Clock stages on the routed database
+# ----------------------------------------------------------------------
+# Port registers more than CLOCK_ECO_EARLY_NS before the clk mean at ss,
+# and register clock pins over CLOCK_ECO_SLEW_NS at tt, each read on
+# sign-off's extraction of the final layout, get a clock stage of their
+# own. The round writes the fill stage's database again, and the flow's
+# final report, SPEF and GDS follow from it. With no target it leaves
+# the database as it is. It is not part of make signoff: on a copy of
+# r39's database its detailed route kept four shorts beside the new
+# stages through two reroutes of their nets, and the tree stage now
+# gives early port registers their stages and splits long leaves
+# further (clock_balance.tcl).
+CLOCK_ECO_EXTRACT  := build/signoff/clock_eco_extract
+CLOCK_ECO_TARGETS  := $(FLOW_REPORTS)/clock_eco_targets.txt
+CLOCK_ECO_EARLY_NS ?= 0.40
+CLOCK_ECO_SLEW_NS  ?= 0.145
+CLOCK_ECO_AIM_NS   ?= 0.25
+CLOCK_ECO_STAGE_NS ?= 0.20
+
+clock_eco: $(FLOW_RESULTS)/6_clock_eco.done
+
+$(FLOW_RESULTS)/6_clock_eco.done: $(FLOW_RESULTS)/6_final.gds $(FLOW_SCRIPTS)/clock_eco.tcl \
+    $(FLOW_SCRIPTS)/clock_eco_targets.tcl $(FLOW_SCRIPTS)/port_clock.tcl
+	env -u FLOW_BUILD -u NUM_CORES -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  signoff run $(SIGNOFF_CFG) --only parasitics --out $(CLOCK_ECO_EXTRACT)
+	rm -f $(CLOCK_ECO_TARGETS)
+	for target in early:ss_100C_1v60 slew:tt_025C_1v80; do \
+	  CLOCK_ECO_ROLE=$${target%%:*} CLOCK_ECO_CELL_LIB=$(CELL_LIB_KIT)/sky130_fd_sc_hd__$${target##*:}.lib \
+	  CLOCK_ECO_SRAM_LIB=$(FLOW_SRAM_LIB) CLOCK_ECO_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  CLOCK_ECO_SPEF=$(abspath $(CLOCK_ECO_EXTRACT))/parasitics/$${target##*:}.spef \
+	  CLOCK_ECO_SDC=$(PROJECT_DIR)/constraints/hunter_sync_func.sdc CLOCK_ECO_TARGETS=$(CLOCK_ECO_TARGETS) \
+	  CLOCK_ECO_EARLY_NS=$(CLOCK_ECO_EARLY_NS) CLOCK_ECO_SLEW_NS=$(CLOCK_ECO_SLEW_NS) \
+	  $(FLOW_OPENROAD) -no_init -threads 1 -exit $(FLOW_SCRIPTS)/clock_eco_targets.tcl \
+	    > $(FLOW_LOGS)/6_0_clock_eco_$${target%%:*}.log 2>&1 || exit 1; \
+	  tail -n 1 $(FLOW_LOGS)/6_0_clock_eco_$${target%%:*}.log; \
+	done
+	touch $(CLOCK_ECO_TARGETS)
+	if [ -s $(CLOCK_ECO_TARGETS) ]; then \
+	  $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_eco.tcl RUN_LOG_NAME_STEM=6_0_clock_eco \
+	    CLOCK_ECO_TARGETS=$(CLOCK_ECO_TARGETS) CLOCK_ECO_AIM_NS=$(CLOCK_ECO_AIM_NS) \
+	    CLOCK_ECO_STAGE_NS=$(CLOCK_ECO_STAGE_NS) && \
+	  $(FLOW_ORFS) do-6_final.sdc do-6_report && \
+	  $(FLOW_ORFS) do-gds; \
+	fi
 	touch $@
 
 # ----------------------------------------------------------------------
