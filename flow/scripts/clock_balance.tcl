@@ -42,23 +42,20 @@ proc balance_centre {iterms} {
 # reached 186 ps at tt after routing. Each leaf whose sinks span more
 # than HS_LEAF_SPAN_UM is split in two along its longer side, and the
 # second half gets a copy of the leaf's driver on the same input net, so
-# both halves keep the leaf's latency.
-set leaf_span [expr {$::env(HS_LEAF_SPAN_UM) * $balance_dbu}]
-set leaf_splits 0
-foreach inst [$balance_block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12}} {
-    continue
-  }
+# both halves keep the leaf's latency. A half that still spans more is
+# split again, down to a single sink: in r39 one half of a leaf cut kept
+# three registers over 700 um, and the far one read 153.7 ps at tt.
+# Returns the copy, or nothing where the leaf stays whole.
+proc balance_split {block dbu inst minimum span name} {
   set output [$inst findITerm X]
   set input  [$inst findITerm A]
   if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
-    continue
+    return ""
   }
   set net [$output getNet]
   set loads [balance_clock_loads $net]
-  if {[llength $loads] < 4} {
-    continue
+  if {[llength $loads] < $minimum} {
+    return ""
   }
   set xs {}
   set ys {}
@@ -69,8 +66,8 @@ foreach inst [$balance_block getInsts] {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $leaf_span} {
-    continue
+  if {$width + $height <= $span} {
+    return ""
   }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
@@ -85,9 +82,8 @@ foreach inst [$balance_block getInsts] {
   set first [lrange $sorted 0 [expr {$half - 1}]]
   set second [lrange $sorted $half end]
 
-  set name  "clkleaf_split_${leaf_splits}"
-  set copy  [odb::dbInst_create $balance_block [$inst getMaster] $name]
-  set split_net [odb::dbNet_create $balance_block "${name}_net"]
+  set copy  [odb::dbInst_create $block [$inst getMaster] $name]
+  set split_net [odb::dbNet_create $block "${name}_net"]
   $split_net setSigType CLOCK
   [$copy findITerm A] connect [$input getNet]
   [$copy findITerm X] connect $split_net
@@ -101,8 +97,30 @@ foreach inst [$balance_block getInsts] {
   lassign [balance_centre $first] x y
   $inst setLocation $x $y
   puts [format "Clock leaf [$net getName]: %d sinks over %.0f um, %d moved to $name" \
-    [llength $loads] [expr {($width + $height) / double($balance_dbu)}] [llength $second]]
-  incr leaf_splits
+    [llength $loads] [expr {($width + $height) / double($dbu)}] [llength $second]]
+  return $copy
+}
+
+set leaf_span [expr {$::env(HS_LEAF_SPAN_UM) * $balance_dbu}]
+set leaf_splits 0
+set candidates {}
+foreach inst [$balance_block getInsts] {
+  if {[[$inst getMaster] getName] in {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12}} {
+    lappend candidates $inst
+  }
+}
+set minimum 4
+for {set split_round 0} {$split_round < 4 && [llength $candidates] > 0} {incr split_round} {
+  set halves {}
+  foreach inst $candidates {
+    set copy [balance_split $balance_block $balance_dbu $inst $minimum $leaf_span "clkleaf_split_${leaf_splits}"]
+    if {$copy ne ""} {
+      lappend halves $inst $copy
+      incr leaf_splits
+    }
+  }
+  set candidates $halves
+  set minimum 2
 }
 puts "Clock leaves split: $leaf_splits"
 estimate_parasitics -placement
@@ -395,4 +413,48 @@ set mean [port_clock_mean $clock_pins]
 set outside [balance_outside $port_clock_pins $mean]
 puts [format "Port registers after %d leaf moves behind port gates: %d outside the window, mean %.3f ns" \
   $skip_moves $outside $mean]
+balance_spread $port_clock_pins $mean
+
+# ----------------------------------------------------------------------
+# Early port registers
+# ----------------------------------------------------------------------
+# fft_valid and fft_symbol_start sit on the sample unit's clock itself,
+# while the other output registers sit behind the unit's output gate. In
+# r39 they read -0.47 ns here and -0.54 ns at sign-off, past the 0.5 ns
+# window. Each port register earlier than HS_PORT_EARLY_NS before the
+# mean gets HS_PAD_CELL stages beside it on its own clock pin, one at a
+# time, until it is within half that of the mean or has three.
+set early_stages 0
+foreach pin $port_clock_pins {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set mean [port_clock_mean $clock_pins]
+    set offset [expr {[balance_arrival $pin] - $mean}]
+    if {($stage == 0 && $offset >= -$::env(HS_PORT_EARLY_NS))
+        || ($stage > 0 && $offset >= -$::env(HS_PORT_EARLY_NS) / 2.0)} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    set buffer [odb::dbInst_create $balance_block [[ord::get_db] findMaster $::env(HS_PAD_CELL)] "clkearly_${early_stages}"]
+    set output [odb::dbNet_create $balance_block "clkearly_${early_stages}_net"]
+    $output setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    lassign [$register getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    utl::info FLW 977 [format "%s: %+.3f ns from the clk mean, stage clkearly_%d added, now %+.3f ns" \
+      $name $offset $early_stages [expr {[balance_arrival $pin] - [port_clock_mean $clock_pins]}]]
+    incr early_stages
+  }
+}
+set mean [port_clock_mean $clock_pins]
+set outside [balance_outside $port_clock_pins $mean]
+puts [format "Port registers after %d stages at early registers: %d outside the window, mean %.3f ns" \
+  $early_stages $outside $mean]
 balance_spread $port_clock_pins $mean

@@ -24,6 +24,7 @@
 #   latency buffer     delaybuf_<i>_<net> (the tree builder's balance)
 #   leaf split         clkleaf_split_<i> (clock_balance.tcl)
 #   port chain         portclk*, eco_portclk* (port_clock.tcl)
+#   early port stage   clkearly_<i> (clock_balance.tcl)
 #   wire cut           any other buffer on a clock net: repair_clock_nets
 #                      (wire*, max_length*) and clkcross_* (macro_crossing.tcl)
 #   dummy load         a cell whose output drives nothing (clkload*)
@@ -108,6 +109,7 @@ proc role_of {inst master loaded} {
   if {[regexp {^delaybuf_\d+_} $name]} { return "latency buffer" }
   if {[regexp {^clkleaf_split_} $name]} { return "leaf split" }
   if {[regexp {^(eco_)?portclk} $name]} { return "port chain" }
+  if {[regexp {^clkearly_} $name]} { return "early port stage" }
   if {[is_inverter $master]} { return "inverter" }
   return "wire cut"
 }
