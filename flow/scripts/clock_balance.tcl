@@ -109,10 +109,29 @@ foreach inst [$balance_block getInsts] {
     lappend candidates $inst
   }
 }
+
+# Halves that hold a port register are not split again: the port-register
+# steps below balance those leaves, and in the first try further splits
+# left car_index_q 0.48 ns late on estimates.
+set split_ports [dict create]
+foreach name [port_clock_registers] {
+  dict set split_ports $name 1
+}
 set minimum 4
 for {set split_round 0} {$split_round < 4 && [llength $candidates] > 0} {incr split_round} {
   set halves {}
   foreach inst $candidates {
+    if {$split_round > 0} {
+      set port_leaf 0
+      foreach iterm [balance_clock_loads [[$inst findITerm X] getNet]] {
+        if {[dict exists $split_ports [string map {\\ ""} [[$iterm getInst] getName]]]} {
+          set port_leaf 1
+        }
+      }
+      if {$port_leaf} {
+        continue
+      }
+    }
     set copy [balance_split $balance_block $balance_dbu $inst $minimum $leaf_span "clkleaf_split_${leaf_splits}"]
     if {$copy ne ""} {
       lappend halves $inst $copy
