@@ -1355,7 +1355,19 @@ blanks, and the input stops before the last pilot of the first track
 symbol, so the Farrow step register takes that update while ``fe_valid``
 is low. In gap_update the last pilot of a track symbol falls in a P1 gap
 and the input resumes, so the outputs after the gap depend on the
-updated step. An assertion in rtl/hunter_sync.sv compares the step
+updated step. Seven cases hold rules that only particular inputs reach.
+In span_edge the symbols end at the span edge, so the timing error of
+section 7.4 is taken the short way round. In window_move a tracking
+update moves W below the next sample to be decided and a later one moves
+it back above it (section 8). In dense_pilots and product_ties every
+carrier is a scattered pilot (DX 1, DY 1), and in product_ties every
+negated pilot product is a rounding tie (section 6.3). In
+adjacent_pilots four continual-pilot positions lie one carrier apart
+(section 6.2), and in weak_pilots the pilot bin wins the phase detection
+of section 6.4 by less than one full-scale carrier. In reset_gains the
+loops track with GAINS at its reset value.
+
+An assertion in rtl/hunter_sync.sv compares the step
 register with ``R`` in every cycle, and ``make assertions`` runs the
 whole bench with the RTL's assertions on.
 doc/design_review.rst maps each review finding to its test or run.
