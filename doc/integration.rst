@@ -41,9 +41,14 @@ closed on 1.0's views is to be timed again on 1.1's.
 
 ``make views`` builds the views from the final database of a release
 run into build/views. The views below are r37's, built from its
-6_final database. views/ keeps a copy of the LEF and both Liberty
-models, which ``make views_update`` refreshes. Those were committed in
-20501e9 from the candidate build before r37 (r36, commit cc93e53, the
+6_final database on the flow's one nominal extraction. Later commits
+write each timing model on sign-off's extraction of its own corner
+(maximum RC at ss, minimum RC at ff), and views/ in the repository then
+holds the LEF and Liberty models of the candidate r41
+(runs/r39_candidate.rst), which are not released. At commit 46460da,
+views/ kept a copy of 1.1's LEF and both Liberty models, which ``make
+views_update`` refreshes. Those were committed in 20501e9 from the
+candidate build before r37 (r36, commit cc93e53, the
 same flow), and r37's are equal to them byte for byte. The following
 table lists the views.
 
@@ -53,8 +58,8 @@ View           Contents
 LEF            Abstract of the die with the signal pins of section 2, the
                VDD and VSS straps of section 5 as pins, and obstructions
                on the wells, li1 and met1 to met4
-Liberty, ss    Functional mode at ss, 1.60 V, 100 C, maximum RC
-Liberty, ff    Functional mode at ff, 1.95 V, -40 C, minimum RC
+Liberty, ss    Functional mode at ss, 1.60 V, 100 C, nominal RC (1.1)
+Liberty, ff    Functional mode at ff, 1.95 V, -40 C, nominal RC (1.1)
 Netlists       Gate-level Verilog of the final database, with the scan
                chains and the ten macros as instances, without and with
                supply connections

@@ -1051,7 +1051,11 @@ Other skew                      no target, covered by setup and hold repair
 
 After the tree, flow/scripts/clock_balance.tcl splits every clock leaf
 whose sinks span more than 300 um (``HS_LEAF_SPAN_UM``) and gives the
-second half a copy of the leaf's driver. It then moves the branch of
+second half a copy of the leaf's driver. A half that still spans more
+is split again, down to single sinks, unless it holds a port register,
+whose leaves the steps below balance. In r39, split once, a leaf kept
+three registers over 700 um, and the far one read 153.7 ps at tt
+(runs/r39_candidate.rst). It then moves the branch of
 each late port register above the nearest delay buffer on its path, one
 stage a round, until the register lies within 0.25 ns of the mean at ss
 on estimated wires (``HS_PORT_SKEW_NS``). A move that would take another
@@ -1094,6 +1098,15 @@ In r29 the ``car_data_q`` registers behind ``u_igate_car`` spread from
 -0.033 to +0.433 ns on estimates, and ``car_data_q[10]`` read 0.533 ns
 after the mean at sign-off; with the leaf moves r31 read 0.461 ns
 (runs/r31_candidate.rst).
+
+``fft_valid`` and ``fft_symbol_start`` are the only port registers on
+the sample unit's clock itself, ahead of the output gate that the other
+output registers sit behind, so they arrive early. A port register more
+than 0.4 ns before the mean gets ``clkbuf_4`` stages beside it on its
+own clock pin, one at a time, until it lies within 0.2 ns of the mean.
+In r39, without the stages, both read over 0.5 ns (0.541 ns at worst) before the mean at
+sign-off; in r41's tree stage each took two stages, from -0.47 to
+-0.03 ns on estimates.
 
 The following table gives the clock targets as met in r37, the release
 build of 1.1 (runs/r37_release.rst), beside r23, the release build of

@@ -20,9 +20,31 @@ scattered pilots; red: loops; pink: symbol timing; olive: registers).
 
 ## Status
 
-The block is signed off and released as 1.1 (RELEASE.md), which
-recovers clock-tree power in 1.0's outline with the same pins, RTL and
-limits. The release build is r37: one clean clone of commit 46460da
+The released block is 1.1 (below). Main carries five RTL repairs made
+since: the timing error of specification 7.4 is taken modulo N + G the
+short way round, a W that moves across the next sample keeps one window
+start a window (section 8), pilots in consecutive cycles keep their
+in-phase products (6.3), continual-pilot positions one apart are each
+counted (6.2), and GAINS resets to 0x00066206 (interface 2). Each has a
+case in tests/cases that failed on 1.1's RTL (runs/r39_candidate.rst).
+The timing views are now written on sign-off's extraction of their own
+corner, and the reset exceptions' reasons name their endpoints.
+
+The first layout of these repairs, r39 (a clean clone of 7019d96 beside
+the lock, `make signoff NUM_CORES=12`), passed 29 sign-off checks and
+failed two. Clocks failed on two output registers 0.541 ns before the
+`clk` mean at ss (limit 0.5 ns) and one clock pin at 153.7 ps at tt
+(limit 150 ps), and faults failed because two fault patches no longer
+applied to the rewritten SDC reasons. The patches are written again and
+the faults check passes on r39's build (8 of 8). The tree stage now
+gives early port registers clock stages of their own and splits long
+leaves further. r41 ran it from r39's placement; the results are in
+runs/r39_candidate.rst. A clean build of main beside the lock has not
+been run since, so main is not signed off, and signoff/pending lists
+what stays open.
+
+Release 1.1 (RELEASE.md) recovers clock-tree power in 1.0's outline
+with the same pins, RTL and limits. The release build is r37: one clean clone of commit 46460da
 beside the project's lock, an empty build folder and `make signoff
 NUM_CORES=12` with nothing else on the command line
 (runs/r37_release.rst, 17:27 to 21:44 UTC on 2026-12-26). Its flow
@@ -33,8 +55,8 @@ applicable) and left runs/signoff.csv as committed; and every own check
 passed beside it. The release run on the same build folder, `make
 signoff_release NUM_CORES=12` alone on the machine (22:27 on 2026-12-26 to
 00:21 UTC on 2026-12-27), printed SIGNOFF PASS (32 passed, lock and
-record among them; frozen and levels not applicable). signoff/pending
-is empty, and `signoff lock` passes in the project folder.
+record among them; frozen and levels not applicable), with
+signoff/pending empty.
 
 Release 1.0 (r23, commit 63763db, runs/r23_release.rst) was signed off
 the same way, with the lock check not applicable in a clone away from
@@ -44,7 +66,8 @@ SIGNOFF PASS (31 passed). A first release run of 1.0, started beside the
 recording run, had failed routing alone: the kernel killed that check's
 router for lack of memory. 1.0 is rebuilt from a clean clone of commit
 63763db with an empty build folder: `make signoff NUM_CORES=12`, then
-`make signoff_release` alone on the machine. The flow on main is 1.1's.
+`make signoff_release` alone on the machine. 1.1 is rebuilt the same
+way from commit 46460da.
 
 r32, r31's flow from an empty build folder, wrote r31's final database
 and views byte for byte, and r37 did the same for r36. The baseline of
@@ -191,8 +214,9 @@ in 1,505 s (25.1 minutes).
 | `make synth`, `floorplan`, `place`, `resize`, `detail_place`, `cts`, `grt`, `route`, `final` | Flow stages, each from the stage before; `final` ends with 6_final.odb, its SPEF and the GDS |
 | `make signoff` | Rebuilds to GDS, writes the views, runs the sign-off command with `--record` and every check of the project's own |
 | `make signoff_release` | The sign-off command with `--release` on the same build, in build/signoff/release; run it with nothing else on the machine, since beside the recording run its routing check ran out of memory (r23's first release run) |
-| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff`, and not needed for r23) |
-| `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff, netlists with and without supply pins, SPEF, SDCs and GDS |
+| `make clock_eco` | Clock stages on the routed database for early port registers and slow clock pins, read on sign-off's extraction (not part of `make signoff` or CI, and needed by no build; on a copy of r39's database at commit 8e00644 its detailed route left four shorts) |
+| `make eco` | One repair round on the routed database against sign-off's extraction, then the final report and GDS again (not part of `make signoff` or CI, and needed by no release build; it last ran on copies of r18's database with the script of commit 0957b43) |
+| `make views` | Hand-off views of the final database in build/views: abstract LEF, Liberty at ss and ff (each timed on sign-off's extraction of its corner, which `signoff run --only parasitics` writes to build/signoff/views_extract), netlists with and without supply pins, the flow's SPEF, SDCs and GDS |
 | `make views_update` | `make views`, then copies the LEF and the two Liberty models into views/ |
 | `make early` | Sign-off's early check on the global placement |
 | `make floorplan_check` | Floorplan and scan targets on the latest database |
