@@ -54,9 +54,12 @@ r34    66ad524   detailed route  stopped     -       -         -          -     
 r35    56edba1   final           -0.14       -       -         0          0         3.668       nand3_1 pin 0.485 ns
 r36    cc93e53   sign-off part   +0.360      0.00    +0.010    0          0         3.678       sizing at 0.34 ns, 0.443 ns
 r37    46460da   sign-off        +0.360      0.00    +0.010    0          0         3.678       release 1.1
+r39    7019d96   sign-off        +0.256      0.00    +0.060    0          0         3.720       RTL repairs; clocks fail
+r40    5303a48   clock tree      stopped     -       -         -          -         -           port leaves split late
+r41    01bbcb0   sign-off part   +0.242      0.00    +0.055    0          0         3.721       tree stage fixes clocks
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31 and r37 is sign-off's, with
+Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31, r37 and r39 is sign-off's, with
 extracted parasitics at every corner (r26: its slack check alone). r24
 is a set of tree stages on r23's placement, with the worst of them in
 the table (runs/r24_tree_stage.rst), and its rows r24l to r24o are
@@ -86,6 +89,14 @@ it (r23's, release 1.0's, are in the file at commit 63763db). r23 rebuilt r22's 
 of 46460da beside the project's lock: its flow repeated r36's final
 database, netlists and views byte for byte, and its release run
 printed SIGNOFF PASS with 32 checks passed (runs/r37_release.rst).
+r39 is the first layout of the RTL repairs after 1.1, a clean clone of
+7019d96 beside the lock (runs/r39_candidate.rst); its sign-off failed
+the clocks and faults checks. r38 (fb7d24d, the same RTL before its
+cases) was stopped in global placement and has no record of its own.
+r40 and r41 ran the tree stage onward from r39's placement with a new
+tree stage; r41's slack is that of a partial sign-off run (parasitics,
+slack, clocks, electrical, routing, antenna, power and IR), and its
+views are the committed ones (runs/r39_candidate.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.

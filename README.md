@@ -38,10 +38,16 @@ failed two. Clocks failed on two output registers 0.541 ns before the
 applied to the rewritten SDC reasons. The patches are written again and
 the faults check passes on r39's build (8 of 8). The tree stage now
 gives early port registers clock stages of their own and splits long
-leaves further. r41 ran it from r39's placement; the results are in
-runs/r39_candidate.rst. A clean build of main beside the lock has not
-been run since, so main is not signed off, and signoff/pending lists
-what stays open.
+leaves further. r41 ran the flow from that stage on r39's placement,
+and a partial sign-off run on it passed clocks (port skew 0.219 ns,
+clock-pin slew 141.8 ps at tt) beside slack (+0.242 ns setup, +0.055 ns
+hold), electrical, routing, antenna, power and IR
+(runs/r39_candidate.rst). views/ holds r41's LEF and Liberty models. A
+clean build of main beside the lock has not been run since, so main is
+not signed off, and signoff/pending lists what stays open. On r39, 1.1's
+power targets are missed: 13.396 mW at full load and 1.126 mW idle
+(`make idle_power`), against 12.5 and 0.95 mW, with a clock tree of 22.5
+stages against 1.1's 19.0.
 
 Release 1.1 (RELEASE.md) recovers clock-tree power in 1.0's outline
 with the same pins, RTL and limits. The release build is r37: one clean clone of commit 46460da
