@@ -23,7 +23,8 @@ VIEWS_LOGS       = $(VIEWS_OUT)/logs
 # sign-off makes from the final database that its configuration names.
 # Each corner gets its own openroad session. A warning in any session
 # stops the target, because a SPEF that does not match the database only
-# warns.
+# warns. The SPEF's hash in each model's header leaves out its *DATE
+# line, so that a rebuild of the same database writes the same model.
 views:
 	@for file in $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_GDS) $(VIEWS_SRAM_LIB) $(VIEWS_SDC_FUNC) $(VIEWS_SDC_SHIFT); do \
 	  test -s $$file || { echo "error: $$file is missing (make final first)"; exit 1; }; \
@@ -42,7 +43,7 @@ views:
 	jobs="$$! abstract"; \
 	for corner in $(VIEWS_CORNERS); do \
 	  VIEWS_ODB=$(VIEWS_ODB) VIEWS_ODB_SHA=$$database_sha VIEWS_SPEF=$(VIEWS_EXTRACT)/parasitics/$$corner.spef \
-	    VIEWS_SPEF_SHA=$$(sha256sum $(VIEWS_EXTRACT)/parasitics/$$corner.spef | cut -c1-64) VIEWS_SDC=$(VIEWS_SDC_FUNC) \
+	    VIEWS_SPEF_SHA=$$(grep -v '^\*DATE ' $(VIEWS_EXTRACT)/parasitics/$$corner.spef | sha256sum | cut -c1-64) VIEWS_SDC=$(VIEWS_SDC_FUNC) \
 	    VIEWS_CELL_LIB=$(CELL_LIB_KIT)/sky130_fd_sc_hd__$$corner.lib VIEWS_SRAM_LIB=$(VIEWS_SRAM_LIB) \
 	    VIEWS_LIB=$(VIEWS_OUT)/hunter_sync_$$corner.lib \
 	    $(FLOW_OPENROAD) -no_init -threads 1 -exit $(FLOW_SCRIPTS)/timing_view.tcl > $(VIEWS_LOGS)/timing_$$corner.log 2>&1 & \
