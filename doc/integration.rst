@@ -20,37 +20,64 @@ and ``hclk`` for the AHB-Lite port, and one supply domain (VDD and VSS).
 Ports and registers are defined in doc/interface.rst and the function in
 doc/specification.rst.
 
-The release build r37 built the block from a clean clone of commit
-46460da beside the project's lock with an empty build folder (``make
-signoff NUM_CORES=12``, runs/r37_release.rst); it is release 1.1, which
-has 1.0's outline, pins, pin layout, RTL and function with a smaller
-clock tree. Its sign-off run (signoff 1.6d, ``--record``) printed
-SIGNOFF PASS with 31 checks passed, and its release run (``make
-signoff_release NUM_CORES=12``, run alone on the same build folder)
-printed SIGNOFF PASS with 32 checks passed, the lock check among them. Setup passes with
-0.360 ns at ss in the functional mode (0.373 ns in shift), and hold
-with 0.010 ns at ff in both modes. Clocks and electrical pass at every
-corner. Each own check of ``make own_checks`` passed on r37. Every
-measured figure below is r37's and names the command or report that
-gave it. Release 1.0 is r23 (commit 63763db, runs/r23_release.rst); the
-timing of its views differs from 1.1's as RELEASE.md gives, so a chip
-closed on 1.0's views is to be timed again on 1.1's.
+The release build r42 built the block from a clean clone of the project
+beside its lock, with ``build`` linked to an empty folder (``make
+signoff NUM_CORES=12``, runs/r42_release.rst). Its flow ran at commit
+998173e, and its sign-off run and own checks at commit 1269ed2, which
+changes no flow input. r42 is release 1.2, which keeps 1.1's outline,
+pins, pin layout, floorplan and limits and repairs five faults of 1.1's
+function. The timing loop's error is taken modulo N + G the short way
+round (specification section 7.4), a W that moves across the next sample
+gives one window start a window (section 8), pilots in consecutive
+cycles keep their in-phase products (section 6.3), continual-pilot
+positions one apart are each counted (section 6.2), and GAINS resets to
+0x00066206 (doc/interface.rst section 2). The tree stage also splits
+long leaf halves again and gives early port registers clock stages of
+their own (specification section 13).
+
+r42's sign-off run (signoff 1.6d, ``--record``) printed SIGNOFF PASS
+with 31 checks passed, and its release run (``make signoff_release
+NUM_CORES=12``, alone on the same build folder) printed SIGNOFF PASS
+with RELEASE_COUNT checks passed. Setup passes with 0.242 ns at ss in the
+functional mode (1.1: 0.360 ns) and 0.625 ns in shift (1.1: 0.373 ns),
+and hold with 0.055 ns at ff in both modes (1.1: 0.010 ns). Clocks and
+electrical pass at every corner. Each own check of ``make own_checks``
+passed on r42. Every measured figure below is r42's and names the
+command or report that gave it. Release 1.1 is r37 (commit 46460da,
+runs/r37_release.rst), and its figures are marked as 1.1's.
+
+1.2's clock arrives later than 1.1's, and its models are written on
+sign-off's extraction, so a chip closed on 1.1's views is to be timed
+again on 1.2's. The following table gives the main changes of the
+Liberty models (``python3 flow/scripts/lib_compare.py``, 1.1's models
+of 46460da against r42's).
+
+=======================  ====  ===========================  ===========================
+Timing type              Arcs  ss: worst 1.1, 1.2, mean     ff: worst 1.1, 1.2, mean
+                               change (ns)                  change (ns)
+=======================  ====  ===========================  ===========================
+Clock insertion, late    2     6.548, 7.964, +0.730         2.474, 2.866, +0.197
+Setup before ``clk``     113   2.237, 1.962, -0.777         0.666, 0.553, -0.238
+Hold after ``clk``       118   4.842, 5.926, +0.791         1.816, 2.111, +0.243
+Clock to output          72    9.937, 11.243, +0.642        3.640, 3.934, +0.146
+=======================  ====  ===========================  ===========================
+
+Inputs are therefore sampled later and outputs leave later. At ss the
+hold requirement of ``fe_valid`` rises from 3.084 to 5.153 ns, and
+``fft_data[23]`` leaves 11.243 ns after ``clk`` instead of 8.450 ns.
 
 1.1 Views
 ---------
 
-``make views`` builds the views from the final database of a release
-run into build/views. The views below are r37's, built from its
-6_final database on the flow's one nominal extraction. Later commits
-write each timing model on sign-off's extraction of its own corner
-(maximum RC at ss, minimum RC at ff), and views/ in the repository then
-holds the LEF and Liberty models of the candidate r41
-(runs/r39_candidate.rst), which are not released. At commit 46460da,
-views/ kept a copy of 1.1's LEF and both Liberty models, which ``make
-views_update`` refreshes. Those were committed in 20501e9 from the
-candidate build before r37 (r36, commit cc93e53, the
-same flow), and r37's are equal to them byte for byte. The following
-table lists the views.
+``make views`` builds the views from the final database of a release run
+into build/views. Each Liberty model is written on sign-off's extraction
+of its own corner (maximum RC at ss, minimum RC at ff), in an OpenROAD
+session of its own and without the SDC's driving cells, so that the
+chip's own drivers apply (flow/views.mk). 1.1's models were written on
+the flow's nominal extraction. views/ holds r42's LEF and both Liberty
+models, equal byte for byte to those that r42's ``make views`` wrote,
+and r42's rebuilt check compared them with build/views. ``make
+views_update`` refreshes them. The following table lists the views.
 
 =============  ==========================================================
 View           Contents
@@ -58,40 +85,42 @@ View           Contents
 LEF            Abstract of the die with the signal pins of section 2, the
                VDD and VSS straps of section 5 as pins, and obstructions
                on the wells, li1 and met1 to met4
-Liberty, ss    Functional mode at ss, 1.60 V, 100 C, nominal RC (1.1)
-Liberty, ff    Functional mode at ff, 1.95 V, -40 C, nominal RC (1.1)
+Liberty, ss    Functional mode at ss, 1.60 V, 100 C, on sign-off's
+               maximum RC extraction
+Liberty, ff    Functional mode at ff, 1.95 V, -40 C, on sign-off's
+               minimum RC extraction
 Netlists       Gate-level Verilog of the final database, with the scan
                chains and the ten macros as instances, without and with
                supply connections
 SPEF           Parasitics of the final routing from the flow's own
-               extraction (6_final.spef), one set for every corner
+               nominal extraction (6_final.spef), one set for every corner
 SDC            constraints/hunter_sync_func.sdc and hunter_sync_shift.sdc
 GDS            Final layout, with the kit's SRAM layout merged in by the
                flow (``ADDITIONAL_GDS`` in flow/config.mk)
 =============  ==========================================================
 
 The SPEF view is not the extraction that sign-off times with. Sign-off
-extracts each corner itself (maximum RC at ss, minimum RC at ff), and
-every sign-off figure below uses its own extraction. Figures marked as
-the flow's come from 6_final.spef.
+extracts each corner itself, and the Liberty models and every sign-off
+figure below use that extraction. Figures marked as the flow's come from
+6_final.spef.
 
-The LEF of r37 holds 203 signal pins (25 west, 69 east and 109 north)
-and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt), as 1.0's
+The LEF of r42 holds 203 signal pins (25 west, 69 east and 109 north)
+and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt), as 1.1's
 did. The following table gives the SHA-256 of each file that ``make
-views`` wrote for r37, as listed in build/views/SHA256SUMS.
+views`` wrote for r42, as listed in build/views/SHA256SUMS.
 
 ==================================  ================================================================
-File                                SHA-256, r37
+File                                SHA-256, r42
 ==================================  ================================================================
-``hunter_sync.lef``                 be4c2757a90d15f9f93ff06805fe4f28813bd2b38065e2d3d7e3794ef667c30e
-``hunter_sync_ss_100C_1v60.lib``    f0f53c8321c7b23197d1a044d23b58aac168650c5815067c5313481cd4172042
-``hunter_sync_ff_n40C_1v95.lib``    d4c35c8ea5320b7b1e6baf758f23da012604ea46756cb173c353f6c0fba21c9d
-``hunter_sync.v``                   6972a96c95a40f372ecf81dca18e53716d13a23a08b8193caff2e9a55bad5387
-``hunter_sync_pg.v``                524e5fdeac73d44ca55edd95f1a0321d70a018c41bad01a00cdd1ed2382f0f5c
-``hunter_sync.spef``                43819a9f485d4fa4c1b499297aa6785a1bee2e462811162db38e5985870f67dc
-``hunter_sync_func.sdc``            371157b17255312bd80d820a57ea6f53e9a373326276fd6e0252d196ad6986c1
-``hunter_sync_shift.sdc``           60b5597b5355b5915622ff7453c0e6ca8263f42de6561345334e8535e299c422
-``hunter_sync.gds``                 e6249cc53daccd02fb4ac11a84d21e63f1762537230ba99e6372ba29815f0748
+``hunter_sync.lef``                 2a357dbde6471edd8eb8389c45c381cbc7a8d6c7e0cdc41fea4b859d1c72f280
+``hunter_sync_ss_100C_1v60.lib``    1ed61ff93b61001bedeb8ddb2c44419d94c43510d7fc5ad5e4359d1d722d3569
+``hunter_sync_ff_n40C_1v95.lib``    a492579cd6aaa637b21f22e574039dfbab6b4d4b81e9dcba751bb636354a07ff
+``hunter_sync.v``                   7ceba7f1be521acd92a800243cc0278b699ae59d0957f0eb2726117b21d25ec2
+``hunter_sync_pg.v``                1badffb0f44a2f776d6daf5428327a4f67b6e5acb500c0a731f7944f5c412169
+``hunter_sync.spef``                39c7862a5900d30496dfee72b2b41b31eea8938739da2f78d2253f2d6d3fbc94
+``hunter_sync_func.sdc``            31275040f079048d6823c451e32f0cca23ac424a354c738d610946d33aaf2d4e
+``hunter_sync_shift.sdc``           e6de7a340af295d351d517b043332667836bea80e767f47cb742f96383ea3294
+``hunter_sync.gds``                 9cb7b673a731d7ebb1a98b44ca6682363f8449cebd45afc52311ed71a5b9c1a6
 ``hunter_sync_lef.rpt``             09953926a4799ff7efeeee78deed4ba01c8c77adac5f1de272bfdfdf4ea361a9
 ==================================  ================================================================
 
@@ -103,7 +132,7 @@ Both Liberty views are in the functional mode, with ``test_mode`` and
 SDCs take their clock reference (section 2) from the
 sign-off installation (``source /opt/signoff/sdc.tcl``), so a chip flow
 without that file must supply the mean port-register arrival of each
-clock itself. In r37's sign-off, DRC and LVS treated the
+clock itself. In r42's sign-off, DRC and LVS treated the
 macro as the kit's black box and did not check inside it.
 
 2. Pins
@@ -206,11 +235,11 @@ and nets (10% on the macros).
 
 The block presents the following clock arrivals at its sinks, all in
 the functional mode. The port-register figures come from the clocks
-check of r37's sign-off run. The flop ranges come from the sign-off
+check of r42's sign-off run. The flop ranges come from the sign-off
 timing tables of the same run (timing/func/ss_100C_1v60/sta.tsv), and
 the macro clock pins from ``make sram_slack``, both with sign-off's
 extraction. The last two rows come from ``make clock_report
-PATH_STAGE=6_final.odb`` on r37's final database with the flow's
+PATH_STAGE=6_final.odb`` on r42's final database with the flow's
 extraction, latest over ss and ff, and count the macro clock pins among
 the ``clk`` sinks. The spread of the port registers is the largest
 distance of one of them from their mean.
@@ -218,32 +247,31 @@ distance of one of them from their mean.
 ================================  =================================  ======================
 Sinks                             Arrival from the clock pin         Run and source
 ================================  =================================  ======================
-clk port registers (94), ss       mean 6.188 ns, latest 6.628 ns     r37 sign-off, clocks
-clk port registers, tt and ff     mean 3.360 ns tt, 2.206 ns ff      r37 sign-off, clocks
-clk port registers, spread        0.441 ns ss, 0.222 tt, 0.129 ff    r37 sign-off, clocks
-hclk port registers (90), ss      mean 1.680 ns, earliest 1.539 ns   r37 sign-off, clocks
-hclk port registers, tt and ff    mean 0.913 ns tt, 0.602 ns ff      r37 sign-off, clocks
-hclk port registers, spread       0.140 ns ss, 0.066 tt, 0.041 ff    r37 sign-off, clocks
-clk flops (7,246), ss             4.917 to 7.125 ns                  r37 sign-off, sta.tsv
-clk macro clock pins, ss          5.843 to 7.281 ns                  r37 sram_slack
-hclk flops (99), ss               1.494 to 1.769 ns                  r37 sign-off, sta.tsv
-clk, all sinks (7,266)            5.023 to 7.301 ns                  r37 clock_report
-hclk, all sinks (99)              1.595 to 1.825 ns                  r37 clock_report
+clk port registers (94), ss       mean 7.231 ns, latest 7.450 ns     r42 sign-off, clocks
+clk port registers, tt and ff     mean 3.933 ns tt, 2.575 ns ff      r42 sign-off, clocks
+clk port registers, spread        0.219 ns ss, 0.129 tt, 0.077 ff    r42 sign-off, clocks
+hclk port registers (90), ss      mean 1.800 ns, earliest 1.571 ns   r42 sign-off, clocks
+hclk port registers, tt and ff    mean 0.977 ns tt, 0.637 ns ff      r42 sign-off, clocks
+hclk port registers, spread       0.229 ns ss, 0.114 tt, 0.072 ff    r42 sign-off, clocks
+clk flops (7,382), ss             5.919 to 8.336 ns                  r42 sign-off, sta.tsv
+clk macro clock pins, ss          6.415 to 7.545 ns                  r42 sram_slack
+hclk flops (99), ss               1.501 to 1.897 ns                  r42 sign-off, sta.tsv
+clk, all sinks (7,402)            6.061 to 8.561 ns                  r42 clock_report
+hclk, all sinks (99)              1.631 to 1.955 ns                  r42 clock_report
 ================================  =================================  ======================
 
 Because the budgets count from the mean port-register arrival, the
-chip's tree must reach the block's ``clk`` pin that much earlier (6.188
-ns at ss in r37, 6.560 ns in 1.0) than the chip flops that drive or
-capture the ``clk`` ports, and the ``hclk`` pin 1.680 ns earlier (1.930
-ns in 1.0) than those of the ``hclk`` ports. The latest ``clk`` port
-register is ``car_data_q[10]``, 0.441 ns after the mean at ss, inside
-the specification's 0.5 ns. The earliest ``hclk`` port register
-(``_117923_``) is 0.140 ns before its mean. The latest ``clk`` sinks
-at ss are the macro clock pins (up to 7.281 ns), and the latest flop is
-``u_reg_file.g_entry[45].entry_q[6]`` (7.125 ns). The flow's
-extraction puts the latest ``clk`` sink at that flop (7.301 ns) instead
-of a macro clock pin. Its figures are given for comparison with the
-flow's own reports, and the sign-off figures are the ones that the
+chip's tree must reach the block's ``clk`` pin that much earlier (7.231
+ns at ss in r42, against 6.188 ns in 1.1) than the chip flops that drive
+or capture the ``clk`` ports, and the ``hclk`` pin 1.800 ns earlier
+(1.680 ns in 1.1) than those of the ``hclk`` ports. The latest ``clk``
+port register is ``car_index_q[1]``, 0.219 ns after the mean at ss,
+inside the specification's 0.5 ns. The earliest ``hclk`` port register
+(``u_ahb_slave.hresp``) is 0.229 ns before its mean. The latest ``clk``
+sink at ss is the flop ``u_sp_estimator.partial_first_q`` (8.336 ns),
+and the macro clock pins end at 7.545 ns. The flow's extraction puts the
+same flop latest, at 8.561 ns. Its figures are given for comparison with
+the flow's own reports, and the sign-off figures are the ones that the
 budgets assume.
 
 4. Resets
@@ -302,16 +330,16 @@ Each pitch holds one VDD and one VSS strap. The rails connect to met4
 and met4 to met5. Each macro has its own grid with a 2.0 um halo, which
 connects the macro's met4 supply pins to the met5 straps above it.
 
-The power figure is 42.74 mW at tt over the full-load window of the
+The power figure is 43.75 mW at tt over the full-load window of the
 workload, and the static drop 0.015% (0.274 mV on VDD, 0.27 mV on VSS)
-against the specification's limit of 3% on each net (r37 sign-off,
+against the specification's limit of 3% on each net (r42 sign-off,
 power and ir checks). The ten macros take 30.31 mW of it, of which 30 mW
 is the 3 mW estimate for each macro (section 8), and the static drop
-rests on the same estimate. The standard cells take 12.44 mW in the
-sign-off figure (clock 5.71, sequential 2.04 and combinational
-4.69 mW; 1.0: 15.16 mW). r37's ``make idle_power``, which reads the
-flow's extraction, gives 12.459 mW at full load and 0.930 mW in idle at
-tt (7.47%; 1.0: 15.194 and 1.879 mW).
+rests on the same estimate. The standard cells take 13.44 mW in the
+sign-off figure (clock 6.44, sequential 2.07 and combinational
+4.94 mW), more than 1.1's 12.44 mW. r42's ``make idle_power``, which
+reads the flow's extraction, gives 13.474 mW at full load and 1.133 mW
+in idle at tt (8.41%), against 1.1's 12.459 and 0.930 mW (7.47%).
 
 5.3 Routing over the block
 --------------------------
@@ -341,7 +369,7 @@ offsets and writes to read-only registers end OKAY.
 
 While ``hresetn`` is low the master must drive ``htrans`` IDLE. The
 slave holds ``hreadyout`` high and ``hresp`` low from the fall of
-``hresetn``, before any ``hclk`` edge. In r37's ``make xcheck`` and
+``hresetn``, before any ``hclk`` edge. In r42's ``make xcheck`` and
 ``make xcheck_final`` both outputs were known 2 ns after the reset fell
 and held their reset values 4 ns after it, ahead of the first ``hclk``
 edge, on the synthesized and the final netlist. A transfer may
@@ -380,43 +408,44 @@ last enabled status bit, it is low within four ``hclk`` cycles.
 
 Full scan runs on eight chains, seven on ``clk`` and one on ``hclk``,
 and no chain crosses a clock domain. The SRAM macros are in no chain.
-The following table gives the chains of r37 (``make scan_shift`` on the
-final netlist, passed). The lengths follow from the 7,246 core and 99
-fabric flops and the split of flow/scripts/scan_stitch.tcl, in which the
-last core chain takes the remainder.
+The following table gives the chains of r42 (``make scan_shift`` on the
+final netlist, passed). The lengths follow from the 7,382 core and 99
+fabric flops and the split of flow/scripts/scan_stitch.tcl, which
+spreads the core flops evenly over the seven ``clk`` chains.
 
-=====  =====  =====  ==============================  ==============================
-Chain  Clock  Flops  First flop                      Last flop
-=====  =====  =====  ==============================  ==============================
-0 - 5  clk    1,035  Port register of ``car_data``   Port register of ``fft_data``
-                     (``car_data_q[0]``, ``[10]``    (``fft_data[0]``, ``[10]`` to
-                     to ``[14]``)                    ``[14]``)
-6      clk    1,036  ``car_data_q[15]``              ``fft_data[15]``
-7      hclk   99     ``u_fabric_reset.stage2_q``     ``u_ahb_slave.acc_wdata[1]``,
-                     (falling edge of ``hclk``)      no synchronizer's first stage
-=====  =====  =====  ==============================  ==============================
+==========  =====  =====  ==============================  ==============================
+Chain       Clock  Flops  First flop                      Last flop
+==========  =====  =====  ==============================  ==============================
+0, 2, 4     clk    1,054  Port register of ``car_data``   Port register of ``fft_data``
+                          (``car_data_q[0]``, ``[11]``,   (``fft_data[0]``, ``[11]``,
+                          ``[13]``)                       ``[13]``)
+1, 3, 5, 6  clk    1,055  ``car_data_q[10]``, ``[12]``,   ``fft_data[10]``, ``[12]``,
+                          ``[14]``, ``[15]``              ``[14]``, ``[15]``
+7           hclk   99     ``u_fabric_reset.stage2_q``     ``u_ahb_slave.acc_wdata[11]``,
+                          (falling edge of ``hclk``)      no synchronizer's first stage
+==========  =====  =====  ==============================  ==============================
 
 The tester holds ``test_mode`` at 1 throughout. For shift it sets
 ``scan_en`` to 1 and runs both clocks at 25 MHz, so one load takes
-1,036 cycles (41.44 us). For capture it sets ``scan_en`` to 0 for one
+1,055 cycles (42.20 us). For capture it sets ``scan_en`` to 0 for one
 cycle. Chain 7 takes ``scan_in[7]`` on the falling edge of ``hclk``, so
 that input has half a tester cycle less than the other scan inputs. In
 ``test_mode`` both chip selects of every macro are held high and each
 macro wrapper returns its own write data, so shift and capture never
-access a macro and capture loads only known values. r37 shows no
+access a macro and capture loads only known values. r42 shows no
 unknown scan flop, no unknown unloaded bit and no selected SRAM port in
 test mode over two patterns (``make scan_capture``).
 
-In the shift mode the path from ``scan_in[7]`` to its falling-edge
-flop has 1.828 ns of setup slack at ss (r37 sign-off,
+In the shift mode the path from ``scan_in[7]`` to its falling-edge flop
+has 1.759 ns of setup slack at ss (r42 sign-off,
 timing/shift/ss_100C_1v60/sta.tsv). Because ``scan_in`` has no function
 in the functional mode, the functional SDC does not time setup from it.
 The flow's SDC leaves the test controls free and times the same path
 against the functional 8.0 ns budget, and there it is the worst setup
-path of the block at -0.062 ns (``make path_classes
-PATH_STAGE=6_final.odb`` on r37, slow corner, flow's extraction). The
-functional budget of ``scan_in[7]`` in section 2 is therefore not met at
-that flop.
+path of the block at -0.226 ns (1.1: -0.062 ns), from ``make
+path_classes PATH_STAGE=6_final.odb`` on r42 at the slow corner with the
+flow's extraction. The functional budget of ``scan_in[7]`` in section 2
+is therefore not met at that flop.
 
 In the functional mode ``test_mode`` and ``scan_en`` must be 0.
 ``scan_in`` then has no function, and ``scan_out`` shows the last flop
@@ -431,8 +460,8 @@ The kit provides the SRAM macro with a typical Liberty view only
 (``TT_1p8V_25C``), and the flow uses it at ss and at ff. Its tables stop
 at 0.04 ns of input slew, while the SDCs allow 0.5 ns on every pin, so
 figures on paths through the macros are estimates. The following table
-gives what the SDCs add for them and what r37 measured. ``make
-sram_slack`` and ``make sram_margin`` ran on r37's final database with
+gives what the SDCs add for them and what r42 measured. ``make
+sram_slack`` and ``make sram_margin`` ran on r42's final database with
 sign-off's extraction, ``make path_classes`` with the flow's, and the
 input slew is taken from sign-off's max_slew.rpt of each corner.
 
@@ -445,17 +474,17 @@ Setup check at the macro         0.5 ns guard band on the clock's        SDCs
                                  0.36 ns, 0.86 ns in all
 Hold check at the macro          0.2 ns guard band on the clock's        SDCs
                                  0.05 ns, 0.25 ns in all
-Input slew at the macro          up to 0.071 ns at ss (``addr1[7]`` of   r37 sign-off
-                                 ``g_col[3].u_ram_hi``), 0.044 ns at tt
-Half-cycle read path             1.563 ns slack at ss                    r37 sram_slack
+Input slew at the macro          up to 0.068 ns at ss (``addr0[0]`` of   r42 sign-off
+                                 ``g_col[4].u_ram_hi``), 0.042 ns at tt
+Half-cycle read path             2.385 ns slack at ss                    r42 sram_slack
                                  (``g_col[4].u_ram_lo``)
-Read path, flow's extraction     1.564 ns slack at ss                    r37 path_classes
-Macro clock, capture registers   5.843 to 7.281 ns, 5.759 to 6.720 ns    r37 sram_slack
+Read path, flow's extraction     2.380 ns slack at ss                    r42 path_classes
+Macro clock, capture registers   6.415 to 7.545 ns, 6.378 to 7.744 ns    r42 sram_slack
                                  at ss
-Worst input setup, ss            2.302 ns (``din0[14]`` of               r37 sram_slack
+Worst input setup, ss            1.571 ns (``din0[27]`` of               r42 sram_slack
                                  ``g_col[0].u_ram_lo``)
-Worst input hold, ff             0.130 ns (``din0[24]`` of               r37 sram_slack
-                                 ``g_col[3].u_ram_hi``)
+Worst input hold, ff             0.090 ns (``din0[15]`` of               r42 sram_slack
+                                 ``g_col[4].u_ram_hi``)
 Power of each macro              3 mW                                    Specification
                                                                          section 16
 ===============================  ======================================  ==================
@@ -465,19 +494,22 @@ is why the guard band is added as clock uncertainty on the macro's clock
 pins.
 
 Every SRAM input is driven by a ``buf_12`` beside the pin (520 inserted
-in r37's tree stage, 4_1_cts.log). The input slew still exceeds the
+in r42's tree stage, 4_1_cts.log). The input slew still exceeds the
 view's 0.04 ns table at ss and tt, so the guard band stays. The read
 path would fail only if the macro's clock-to-``dout1`` delay grew to
-3.94 times its derated value, and the worst input only if the macro's
-setup time grew 23.35 times (r37, ``make sram_margin``).
+6.25 times its derated value, and the worst input only if the macro's
+setup time grew 16.25 times (r42, ``make sram_margin``). The input
+margins are smaller than 1.1's (2.302 ns setup at ss, 0.130 ns hold at
+ff and 23.35 times), and the read path's is larger (1.563 ns, 3.94
+times).
 
 9. Open items
 =============
 
-The following table lists every item still open after r37. No check of
-r37's recording run or of its release run failed, and signoff/pending
-holds no entry. The items come from the README, RELEASE.md and the
-specification.
+The following table lists every item still open after r42. No check of
+r42's recording run failed, and signoff/pending holds no entry. The
+items come from the README, RELEASE.md, the specification and the run
+records.
 
 ====================================  ==================================================  ===================
 Item                                  Figure                                              Run
@@ -486,15 +518,21 @@ Unit placement order                  Units off the planned data-flow order. Wit
                                       regions only registers join them and the wire
                                       length doubles (r12); with the hierarchy kept,
                                       timed placement diverges (r25).
-Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r37 sign-off
+Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r42 sign-off
                                       passes with 28 of 30 and 18 of 20 caught.
-Bench run time                        202 s for the bench's runs, against the 40 s that   r37 sign-off
+Bench run time                        99 s for the bench's runs, against the 40 s that    r42 sign-off
                                       keeps gate-level and mutant runs short
-Hold margin at ff                     0.010 ns on the ``car_data[10]`` input path, in     r37 sign-off
+Hold margin at ff                     0.055 ns on the ``car_data[15]`` input path, in     r42 sign-off
                                       both modes
-Mean ``clk`` arrival                  6.326 ns at ss on the flow's extraction, against    r37 clock_tree_power
-                                      the 4.5 ns that 1.1 aimed at; the tree builder
-                                      balances every subtree to the delay line's
+Mean ``clk`` arrival                  7.409 ns at ss on the flow's extraction (1.1:       r42 clock_tree_power
+                                      6.326 ns), against the 4.5 ns that 1.1 aimed at.
+                                      The tree builder balances every subtree to the
+                                      delay line's.
+Tree depth                            22.5 stages to a ``clk`` register on average and    r42 clock_tree_power
+                                      1,833 tree cells (1.1: 19.0 stages, 1,743 cells)
+Power targets of 1.1                  13.474 mW at full load and 1.133 mW idle            r42 idle_power
+                                      standard-cell power, against 1.1's targets of
+                                      12.5 and 0.95 mW
 ====================================  ==================================================  ===================
 
 r18 left ``fe_valid_q`` 0.622 ns after the mean ``clk`` arrival, 17 pins
@@ -505,13 +543,20 @@ repairs at global routing to 0.36 ns and 15% below each capacitance
 limit, and adds channel buffers on nets routed around an SRAM. Since
 1.1 it also sizes every driver of a net over 0.34 ns on the global
 routes after the antenna repair (flow/scripts/grt_slew_sizing.tcl). On
-r37 the worst port register is 0.441 ns from the mean, the worst logic
-pin reads 0.4432 ns at ss on sign-off's extraction (OpenSTA, section 6
-of runs/r37_release.rst), and no pin exceeds its slew or capacitance
-limit at any corner (sign-off, clocks and electrical).
+r42 the worst port register is 0.219 ns from the mean, and no pin
+exceeds its slew or capacitance limit at any corner (sign-off, clocks
+and electrical). The worst logic pin was not read on r42. On 1.1's r37
+it read 0.4432 ns at ss on sign-off's extraction (OpenSTA, section 6 of
+runs/r37_release.rst).
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
 was tried on a copy of r18's final database. Its detailed route first
 stopped on two ``RESET_B`` pins without an access point (DRT-1231), and
 after those nets were routed again it ended with 185 to 192 violations.
-The round is therefore not part of ``make signoff``.
+The clock repair round (``make clock_eco``, flow/scripts/clock_eco.tcl,
+commit 8e00644) gives early port registers and slow clock pins stages
+of their own on the routed database. On a copy of r39's build folder its
+detailed route kept four shorts on met2 and met3 between the rerouted
+clock nets and three signal nets, through two reroutes of those nets
+(runs/r39_candidate.rst, section 7). Neither round is therefore part of
+``make signoff``.
