@@ -750,26 +750,34 @@ SDCs' guard band of 0.5 ns. The target fails on any slack below
 ``SRAM_MARGIN_MIN_SLACK`` (0 ns by default) and on any corner, pin group
 or path that it cannot read.
 
-The following table gives the worst paths of r37, the release build of
-1.1, at ss (``make sram_margin`` on sign-off's maximum-RC extraction of
-its recording run). ``dout0`` has no loads, and ``web0`` and ``wmask0``
-are tied, so they have no paths.
+The following table gives the worst paths of r42, the release build of
+1.2 (runs/r42_release.rst), at ss (``make sram_margin`` on sign-off's
+maximum-RC extraction of its recording run). ``dout0`` has no loads, and
+``web0`` and ``wmask0`` are tied, so they have no paths.
 
 ================================  ========  ========  ========  ======
 Path, worst macro                 Slack     Delay     Limit     Factor
 ================================  ========  ========  ========  ======
-Read, ``g_col[4].u_ram_lo``       1.563 ns  0.531 ns  2.094 ns  3.94
-``din0``, ``g_col[0].u_ram_lo``   2.302 ns  0.103 ns  2.405 ns  23.35
-``addr1``, ``g_col[0].u_ram_lo``  2.323 ns  0.103 ns  2.426 ns  23.55
-``addr0``, ``g_col[0].u_ram_lo``  3.435 ns  0.103 ns  3.538 ns  34.35
-``csb0``, ``g_col[1].u_ram_lo``   5.773 ns  0.103 ns  5.876 ns  57.05
-``csb1``, ``g_col[0].u_ram_lo``   6.066 ns  0.103 ns  6.169 ns  59.90
+Read, ``g_col[4].u_ram_lo``       2.385 ns  0.454 ns  2.839 ns  6.25
+``din0``, ``g_col[0].u_ram_lo``   1.571 ns  0.103 ns  1.674 ns  16.25
+``addr1``, ``g_col[4].u_ram_lo``  1.859 ns  0.103 ns  1.962 ns  19.05
+``addr0``, ``g_col[0].u_ram_lo``  2.993 ns  0.103 ns  3.096 ns  30.06
+``csb1``, ``g_col[0].u_ram_hi``   5.789 ns  0.103 ns  5.892 ns  57.21
+``csb0``, ``g_col[2].u_ram_lo``   5.856 ns  0.103 ns  5.959 ns  57.85
 ================================  ========  ========  ========  ======
 
-After the capture the N, GN and G stages keep 6.513, 6.463 and 6.493 ns
-at ss. The worst hold slack into a macro pin at ff is 0.130 ns
-(``din0`` of ``g_col[3].u_ram_hi``, against a hold time of -0.056 ns),
+After the capture the N, GN and G stages keep 6.184, 6.164 and 6.149 ns
+at ss. The worst hold slack into a macro pin at ff is 0.090 ns
+(``din0`` of ``g_col[4].u_ram_hi``, against a hold time of -0.056 ns),
 and a read's hold would fail only if its arc fell below zero.
+
+Against 1.1 (r37, runs/r37_release.rst) the read has 0.822 ns more
+slack than r37's 1.563 ns (a factor of 3.94), but the worst input, the
+stages after the capture and the hold are worse in 1.2. The worst input
+has 0.731 ns less slack than r37's 2.302 ns (``din0``), the stages after
+the capture have 0.30 to 0.34 ns less than r37's 6.513, 6.463 and
+6.493 ns, and the worst hold into a macro pin has 0.040 ns less than
+r37's 0.130 ns.
 
 12. Size
 ========
@@ -1008,9 +1016,13 @@ pins just under its target, and sign-off's extraction read some of those
 up to 1.39 times slower (r35, runs/r36_candidate.rst). After the antenna
 repair, every cell that drives a signal net with a pin over 0.34 ns on
 the global routes therefore takes the next larger drive of its family,
-for up to four rounds (flow/scripts/grt_slew_sizing.tcl); in r36, and
-in its release build r37, this resized 2,557 cells, and the worst logic
-pin read 0.4432 ns at ss on sign-off's extraction.
+for up to four rounds (flow/scripts/grt_slew_sizing.tcl). In r42, the
+release build of 1.2, this resized 2,905 cells (5_1_grt.log), and
+sign-off's electrical check found no pin over its slew limit at ss. That
+check names only the pins nearest their limits, two SRAM address pins,
+so the worst logic pin slew of r42 was not read. In 1.1 (r36, and its
+release build r37) the step resized 2,557 cells, and the worst logic pin
+read 0.4432 ns at ss on sign-off's extraction.
 
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the
@@ -1104,29 +1116,40 @@ the sample unit's clock itself, ahead of the output gate that the other
 output registers sit behind, so they arrive early. A port register more
 than 0.4 ns before the mean gets ``clkbuf_4`` stages beside it on its
 own clock pin, one at a time, until it lies within 0.2 ns of the mean.
-In r39, without the stages, both read over 0.5 ns (0.541 ns at worst) before the mean at
-sign-off; in r41's tree stage each took two stages, from -0.47 to
--0.03 ns on estimates.
+In r39, without the stages, both read over 0.5 ns (0.541 ns at worst)
+before the mean at sign-off; in r41's tree stage each took two stages,
+from -0.47 to -0.03 ns on estimates. The tree stage of r42 added the same
+four stages (4_1_cts.log), and at sign-off no ``clk`` port register lay
+more than 0.219 ns from the mean at ss.
 
-The following table gives the clock targets as met in r37, the release
-build of 1.1 (runs/r37_release.rst), beside r23, the release build of
-1.0 (runs/r23_release.rst), each on sign-off's extraction in its
-sign-off run with ``--record`` unless named otherwise. r37's layout
-equals that of the candidate r36 byte for byte.
+The following table gives the clock targets as met in r42, the release
+build of 1.2 (runs/r42_release.rst), beside r23 and r37, the release
+builds of 1.0 and 1.1 (runs/r23_release.rst, runs/r37_release.rst), each
+from the clocks check of its sign-off run with ``--record``. The slew at
+ss is from ``make clock_report`` on the flow's SPEF. r42's final
+database equals that of the candidate r41 byte for byte.
 
-==============================  =============================  ==============================  ======
-Target                          r23 (1.0)                      r37 (1.1)                       Result
-==============================  =============================  ==============================  ======
-Slew at clock pins, tt          136.6 ps at worst on 7,345     120.3 ps at worst on 7,345      Pass
-                                flop clock pins                flop clock pins
-Slew at clock pins, ss          0.212 ns at worst (``make      0.182 ns at worst (``make       Pass
-                                clock_report``, flow's SPEF)   clock_report``, flow's SPEF)
-``clk`` port registers, ss      0.415 ns from the mean of      0.441 ns from the mean of       Pass
-                                6.560 ns (``fe_valid_q``)      6.188 ns (``car_data_q[10]``)
-``clk`` port registers, tt, ff  0.272 ns, 0.219 ns             0.222 ns, 0.129 ns              Pass
-``hclk`` port registers         0.374 ns ss, 0.189 ns tt,      0.140 ns ss, 0.066 ns tt,       Pass
-                                0.122 ns ff                    0.041 ns ff
-==============================  =============================  ==============================  ======
+==============================  ==================  ==================  ==================  ======
+Target                          r23 (1.0)           r37 (1.1)           r42 (1.2)           Result
+==============================  ==================  ==================  ==================  ======
+Slew at clock pins, tt          136.6 ps            120.3 ps            141.8 ps            Pass
+Flop clock pins                 7,345               7,345               7,481
+Slew at clock pins, ss          0.212 ns            0.182 ns            0.223 ns            Pass
+``clk`` port registers, ss      0.415 ns            0.441 ns            0.219 ns            Pass
+Worst ``clk`` port register     ``fe_valid_q``      ``car_data_q[10]``  ``car_index_q[1]``
+Mean ``clk`` arrival, ss        6.560 ns            6.188 ns            7.231 ns
+``clk`` port registers, tt      0.272 ns            0.222 ns            0.129 ns            Pass
+``clk`` port registers, ff      0.219 ns            0.129 ns            0.077 ns            Pass
+``hclk`` port registers, ss     0.374 ns            0.140 ns            0.229 ns            Pass
+``hclk`` port registers, tt     0.189 ns            0.066 ns            0.114 ns            Pass
+``hclk`` port registers, ff     0.122 ns            0.041 ns            0.072 ns            Pass
+==============================  ==================  ==================  ==================  ======
+
+1.2 is worse than 1.1 in the clock-pin slew at both corners and in the
+``hclk`` port registers, and its tree is deeper. In r42 ``clk`` reaches
+the 7,382 register clock pins through 22.5 stages on average and at a
+mean of 7.409 ns at ss on the flow's SPEF, against 19.0 stages and
+6.326 ns in r37 (``make clock_tree_power``).
 
 In r18, a build before 1.0, ``fe_valid_q`` was 0.622 ns from the mean
 at ss and the target was open; with the tree stage's tap move above,
@@ -1146,13 +1169,15 @@ The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
 end of the delay line's subtree, reached from the unit gate through the
 wire cuts, so a macro's clock comes later than its capture register's.
-In r37 the macro clock pins arrived at 5.843 to 7.281 ns at ss and the
-capture registers at 5.759 to 6.720 ns, and the half-cycle read path
-kept 1.563 ns (``make sram_slack`` with sign-off's extraction; 1.0's
-r23: 6.545 to 7.898 ns, 1.262 ns). Every SRAM input pin is driven by a
-``buf_12`` placed beside it (sram_pins.tcl, 520 in r37), the sharpest
-edge of the reduced list (44 to 51 ps at ss into 12 fF). In r37 the
-SRAM input slew at ss was at most 0.071 ns (sign-off, max_slew.rpt). Each driver's output net is held
+In r42 the macro clock pins arrived at 6.415 to 7.545 ns at ss and the
+capture registers at 6.378 to 7.744 ns, and the half-cycle read path
+kept 2.385 ns (``make sram_slack`` with sign-off's extraction; 1.1's
+r37: 5.843 to 7.281 ns, 5.759 to 6.720 ns and 1.563 ns; 1.0's r23:
+6.545 to 7.898 ns and 1.262 ns). Every SRAM input pin is driven by a
+``buf_12`` placed beside it (sram_pins.tcl, 520 in r42, 4_1_cts.log),
+the sharpest edge of the reduced list (44 to 51 ps at ss into 12 fF).
+In r42 the SRAM input slew at ss was at most 0.068 ns, against r37's
+0.071 ns (sign-off, max_slew.rpt). Each driver's output net is held
 through timing repair, so that repair neither removes the driver nor
 buffers behind it, and is released before antenna repair, which must
 be able to add a diode on it. The kit's
@@ -1171,12 +1196,14 @@ gates are withdrawn and no lockup latch is available, and no chain ends
 on a synchronizer's first stage. In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz.
 
-The netlist of the port-register and reset changes has 7,246 core flops
-in chains of 1,035 or 1,036 and 99 fabric flops in chain 7 (stitched in
-the integration run r13). A shift therefore takes 1,036 cycles, against
-919 for eight equal chains of the same 7,345 flops, so test time is about
-13% longer than with balanced chains. The release run r10 had 7,180 core
-and 98 fabric flops.
+The final netlist of r42, the release build of 1.2, has 7,382 core
+flops in chains of 1,054 or 1,055 and 99 fabric flops in chain 7 (``make
+scan_shift``), 7,481 in all. A shift therefore takes 1,055 cycles,
+against 936 for eight equal chains of the same flops, so test time is
+about 13% longer than with balanced chains. It is also 19 cycles (1.8%)
+longer than in 1.1, whose release build r37 had 7,246 core flops in
+chains of 1,035 or 1,036 and 99 fabric flops. The release run r10 had
+7,180 core and 98 fabric flops.
 
 The SRAM macros are not in the chains. While ``test_mode`` is 1, both
 chip selects of every macro are held high (``csb0`` and ``csb1``), so
@@ -1273,6 +1300,9 @@ release run r18 of 1.0 gave 45.26 mW at tt in total (sign-off), of which
 estimate of 3 mW each. Its static drop was 0.015% (0.27 mV) on each net
 against the limit of 3%, resting on the same estimate; r31, a 1.1
 candidate, gave 42.65 mW and the same drop (runs/r31_candidate.rst).
+r42, the release build of 1.2, gave 43.75 mW, of which 13.44 mW was the
+standard cells and 30.31 mW the macros, and the same drop (sign-off's
+power and ir checks, runs/r42_release.rst).
 
 16.1 Idle power
 ---------------
@@ -1298,37 +1328,41 @@ ungated flops of the power run and of ``gated_flops`` must be the same.
 The breakdown fails on any input that it cannot read or match, and the
 ratio keeps its own verdict.
 
-The following table gives the power at tt of release 1.0 (r23, the
-baseline of runs/r23_power_baseline.rst) and of r37, the release build
-of 1.1 (runs/r37_release.rst), from ``make
+The following table gives the power at tt of the release builds of 1.0
+(r23, the baseline of runs/r23_power_baseline.rst), 1.1 (r37,
+runs/r37_release.rst) and 1.2 (r42, runs/r42_release.rst), from ``make
 idle_power`` with the same workload windows, each database read with its
-own netlist activity and routed SPEF.
+own netlist activity and routed SPEF. Cell counts are in brackets.
 
-=============================  ==========  ==========  ========  ========
-Item                           1.0 full    r37 full    1.0 idle  r37 idle
-=============================  ==========  ==========  ========  ========
-Standard cells                 15.195 mW   12.459 mW   1.879 mW  0.930 mW
-Clock tree                     8.545 mW    5.706 mW    1.793 mW  0.845 mW
-Clock tree share               56.2%       45.8%       95.4%     90.8%
-Ungated trunk buffers (clk)    1.605 mW    0.729 mW    1.605 mW  0.729 mW
-                               (83)        (70)
-Buffers behind a gate (clk)    6.525 mW    4.643 mW    0.000 mW  0.000 mW
-                               (2,165)     (1,454)
-Clock gates (clk)              0.247 mW    0.239 mW    0.020 mW  0.020 mW
-Clock nets, within the tree    3.600 mW    3.097 mW    0.533 mW  0.381 mW
-Flops                          2.039 mW    2.042 mW    0.085 mW  0.085 mW
-Combinational cells            4.610 mW    4.712 mW    0.000 mW  0.000 mW
-=============================  ==========  ==========  ========  ========
+=============================  =========  =========  =========  ========  ========  ========
+Item                           1.0 full   r37 full   r42 full   1.0 idle  r37 idle  r42 idle
+=============================  =========  =========  =========  ========  ========  ========
+Standard cells                 15.195 mW  12.459 mW  13.474 mW  1.879 mW  0.930 mW  1.133 mW
+Clock tree                     8.545 mW   5.706 mW   6.436 mW   1.793 mW  0.845 mW  1.048 mW
+Clock tree share               56.2%      45.8%      47.8%      95.4%     90.8%     92.4%
+Ungated trunk buffers (clk)    1.605 mW   0.729 mW   0.937 mW   1.605 mW  0.729 mW  0.937 mW
+                               (83)       (70)       (81)
+Buffers behind a gate (clk)    6.525 mW   4.643 mW   5.170 mW   0.000 mW  0.000 mW  0.000 mW
+                               (2,165)    (1,454)    (1,534)
+Clock gates (clk)              0.247 mW   0.239 mW   0.239 mW   0.020 mW  0.020 mW  0.020 mW
+Clock nets, within the tree    3.600 mW   3.097 mW   3.507 mW   0.533 mW  0.381 mW  0.492 mW
+Flops                          2.039 mW   2.042 mW   2.074 mW   0.085 mW  0.085 mW  0.085 mW
+Combinational cells            4.610 mW   4.712 mW   4.963 mW   0.000 mW  0.000 mW  0.000 mW
+=============================  =========  =========  =========  ========  ========  ========
 
-In r37 idle standard-cell power is 7.47% of full load (1.0: 12.37%),
-and 99.56% of the flops (7,313 of 7,345) are behind a gate. The tree has
-1,743 cells against 1.0's 2,476 (``make clock_tree_power``), and in idle
-the ungated trunk of ``clk`` (70 buffers, 0.729 mW) still takes most of
-the standard-cell power: its latency buffers balance the port gates and
-the ungated registers to the gated subtrees (section 13.1).
+In r42 idle standard-cell power is 8.41% of full load (1.1: 7.47%, 1.0:
+12.37%), and 99.57% of the flops (7,449 of 7,481) are behind a gate
+(``make gated_flops``). 1.2 takes more standard-cell power than 1.1,
+1.015 mW (8.1%) more at full load and 0.203 mW (21.8%) more in idle. Its
+tree has 1,833 cells against 1.1's 1,743 and 1.0's 2,476 (``make
+clock_tree_power``), and in idle the ungated trunk of ``clk`` (81
+buffers, 0.937 mW) still takes most of the standard-cell power: its
+latency buffers balance the port gates and the ungated registers to the
+gated subtrees (section 13.1).
 
-The following table lists the 32 ungated flops, which take 0.086 mW in
-either window in r18 and r37.
+The following table lists the 32 ungated flops, which take 0.087 mW at
+full load and 0.085 mW idle in r42 (0.086 mW in either window in r18
+and r37).
 
 ============================  =====  =====  ========================================
 Register group                Flops  Clock  Reason
@@ -1389,8 +1423,10 @@ doc/design_review.rst maps each review finding to its test or run.
 ----------------------
 
 The mutant draw of sign-off (seed 0, ``make mutants``) catches 28 of 30
-mutants and 18 of 20 in control logic in the mutant run of commit
-f0e01ff. The four survivors are given in the following table.
+mutants and 18 of 20 in control logic in the mutants check of r42, the
+release build of 1.2 (sign-off run at commit 1269ed2). Two further
+mutants of the whole draw and one of the control draw were proved
+equivalent. The four survivors are given in the following table.
 
 ======  ====================  ==========================================  ==========================
 Mutant  File                  Change                                      Outcome
@@ -1440,13 +1476,17 @@ index 0, so the value changes only if ``PILOT`` (DY) is written in that
 gap of a few cycles. This specification gives no result for a change
 of DY during acquisition.
 
-The mutant run also catches three mutants that earlier runs left: a
+The mutant run also catches five mutants that earlier runs left: a
 lost reset of the east transfer valid (mutant 12, caught by the
 held-clock reset with the sample in the output register), the
 write-data gate of the AHB slave open outside CHECK (mutant 33, caught
-by a fabric reset just after the core has caught a write request) and
-the continual-pilot drop flag never set (mutant 110, caught by carriers
-of a dropped symbol after ``CP_ORDER`` is cleared).
+by a fabric reset just after the core has caught a write request), the
+continual-pilot drop flag never set (mutant 110, caught by carriers of a
+dropped symbol after ``CP_ORDER`` is cleared), and the two that r39 left
+in rtl/sp_estimator.sv. These are bit 4 of the in-phase pilot product
+(mutant 24, caught by the bench run with product_ties) and bit 12 of the
+carrier magnitude of the phase bins (mutant 34, caught by the bench run
+with weak_pilots).
 
 17.2 Update latency checks
 --------------------------
