@@ -38,7 +38,7 @@ their own (specification section 13).
 r42's sign-off run (signoff 1.6d, ``--record``) printed SIGNOFF PASS
 with 31 checks passed, and its release run (``make signoff_release
 NUM_CORES=12``, alone on the same build folder) printed SIGNOFF PASS
-with RELEASE_COUNT checks passed. Setup passes with 0.242 ns at ss in the
+with 32 checks passed, the lock and record checks among them. Setup passes with 0.242 ns at ss in the
 functional mode (1.1: 0.360 ns) and 0.625 ns in shift (1.1: 0.373 ns),
 and hold with 0.055 ns at ff in both modes (1.1: 0.010 ns). Clocks and
 electrical pass at every corner. Each own check of ``make own_checks``
@@ -533,6 +533,9 @@ Tree depth                            22.5 stages to a ``clk`` register on avera
 Power targets of 1.1                  13.474 mW at full load and 1.133 mW idle            r42 idle_power
                                       standard-cell power, against 1.1's targets of
                                       12.5 and 0.95 mW
+Clock net slew at ss                  0.4956 ns on ``clknet_3_6_0_clk_gi_regs``, a        r42 OpenSTA
+                                      ``clkbuf_8`` with five ``clkbuf_16`` loads, 4.4 ps
+                                      inside the 0.5 ns limit
 ====================================  ==================================================  ===================
 
 r18 left ``fe_valid_q`` 0.622 ns after the mean ``clk`` arrival, 17 pins
@@ -545,9 +548,12 @@ limit, and adds channel buffers on nets routed around an SRAM. Since
 routes after the antenna repair (flow/scripts/grt_slew_sizing.tcl). On
 r42 the worst port register is 0.219 ns from the mean, and no pin
 exceeds its slew or capacitance limit at any corner (sign-off, clocks
-and electrical). The worst logic pin was not read on r42. On 1.1's r37
-it read 0.4432 ns at ss on sign-off's extraction (OpenSTA, section 6 of
-runs/r37_release.rst).
+and electrical). On sign-off's extraction at ss the worst logic pin
+reads 0.4300 ns (the D pin of ``u_loop_filters.sp_error_q[15]``; 1.1:
+0.4432 ns), and the ``clk`` tree net ``clknet_3_6_0_clk_gi_regs``, a
+``clkbuf_8`` that drives five ``clkbuf_16`` of the tree stage, reads
+0.4956 ns, 4.4 ps inside the limit (OpenSTA, section 6 of
+runs/r42_release.rst).
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
 was tried on a copy of r18's final database. Its detailed route first

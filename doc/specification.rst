@@ -1007,8 +1007,8 @@ channel. Data nets get the same treatment before and after global
 routing at 600 um, and global-route repair also bounds every data net at
 500 um.
 
-Data slew is held below sign-off's 0.5 ns at ss with a margin: release
-1.1 holds every logic pin to 0.475 ns on sign-off's extraction (the SRAM
+Data slew is held below sign-off's 0.5 ns at ss with a margin: every
+logic pin is held to 0.475 ns on sign-off's extraction (the SRAM
 address and mask pins have their own rule). Global-route repair aims at
 0.36 ns on the router's estimates and 15% below each capacitance limit.
 It judges the nets that it buffers on placement estimates and leaves many
@@ -1018,11 +1018,12 @@ repair, every cell that drives a signal net with a pin over 0.34 ns on
 the global routes therefore takes the next larger drive of its family,
 for up to four rounds (flow/scripts/grt_slew_sizing.tcl). In r42, the
 release build of 1.2, this resized 2,905 cells (5_1_grt.log), and
-sign-off's electrical check found no pin over its slew limit at ss. That
-check names only the pins nearest their limits, two SRAM address pins,
-so the worst logic pin slew of r42 was not read. In 1.1 (r36, and its
-release build r37) the step resized 2,557 cells, and the worst logic pin
-read 0.4432 ns at ss on sign-off's extraction.
+the worst logic pin read 0.4300 ns at ss on sign-off's extraction
+(OpenSTA, runs/r42_release.rst, section 6; 1.1's r37: 2,557 cells and
+0.4432 ns). Clock nets are not sized by this step. In r42 the ``clk``
+tree net ``clknet_3_6_0_clk_gi_regs``, a ``clkbuf_8`` that drives four
+leaf-split buffers and one wire cut, all ``clkbuf_16``, reads 0.4956 ns
+at ss, 4.4 ps inside sign-off's limit.
 
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the

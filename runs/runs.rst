@@ -57,9 +57,10 @@ r37    46460da   sign-off        +0.360      0.00    +0.010    0          0     
 r39    7019d96   sign-off        +0.256      0.00    +0.060    0          0         3.720       RTL repairs; clocks fail
 r40    5303a48   clock tree      stopped     -       -         -          -         -           port leaves split late
 r41    01bbcb0   sign-off part   +0.242      0.00    +0.055    0          0         3.721       tree stage fixes clocks
+r42    998173e   sign-off        +0.242      0.00    +0.055    0          0         3.721       release 1.2
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
-Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31, r37 and r39 is sign-off's, with
+Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31, r37, r39 and r42 is sign-off's, with
 extracted parasitics at every corner (r26: its slack check alone). r24
 is a set of tree stages on r23's placement, with the worst of them in
 the table (runs/r24_tree_stage.rst), and its rows r24l to r24o are
@@ -82,9 +83,10 @@ partial run (parasitics, slack, clocks and electrical), and r36's views
 and runs/signoff.csv are the committed ones (the latter from a partial
 run with ``--record``). r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
-reads. runs/signoff.csv holds r36's main figures as ``signoff run
+reads. runs/signoff.csv holds r42's main figures as ``signoff run
 --record`` wrote them, and the check 'record' compares later runs with
-it (r23's, release 1.0's, are in the file at commit 63763db). r23 rebuilt r22's databases byte for byte
+it (r23's, release 1.0's, are in the file at commit 63763db, and r36's,
+which r37 repeated, at 46460da). r23 rebuilt r22's databases byte for byte
 (runs/r23_release.rst). r37 is the release build of 1.1, a clean clone
 of 46460da beside the project's lock: its flow repeated r36's final
 database, netlists and views byte for byte, and its release run
@@ -95,8 +97,12 @@ the clocks and faults checks. r38 (fb7d24d, the same RTL before its
 cases) was stopped in global placement and has no record of its own.
 r40 and r41 ran the tree stage onward from r39's placement with a new
 tree stage; r41's slack is that of a partial sign-off run (parasitics,
-slack, clocks, electrical, routing, antenna, power and IR), and its
-views are the committed ones (runs/r39_candidate.rst).
+slack, clocks, electrical, routing, antenna, power and IR)
+(runs/r39_candidate.rst). r42 is the release build of 1.2, a clean
+clone of main beside the lock with the flow of 998173e: its flow
+repeated r41's final database and netlists byte for byte, its
+recording run printed SIGNOFF PASS with 31 checks passed, and its
+views and runs/signoff.csv are the committed ones (runs/r42_release.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.

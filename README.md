@@ -12,141 +12,89 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of r37, the release build of 1.1,
-made by `make image_final`'s scripts (grey:
-macros and unnamed logic; blue and cyan: front end; brown: delay line;
-orange: guard correlator; green: continual-pilot correlator; purple:
-scattered pilots; red: loops; pink: symbol timing; olive: registers).
+The picture shows the routed design of r42, the release build of 1.2,
+made by `make image_final` (grey: macros and unnamed logic; blue and
+cyan: front end; brown: delay line; orange: guard correlator; green:
+continual-pilot correlator; purple: scattered pilots; red: loops; pink:
+symbol timing; olive: registers).
 
 ## Status
 
-The released block is 1.1 (below). Main carries five RTL repairs made
-since: the timing error of specification 7.4 is taken modulo N + G the
-short way round, a W that moves across the next sample keeps one window
-start a window (section 8), pilots in consecutive cycles keep their
-in-phase products (6.3), continual-pilot positions one apart are each
-counted (6.2), and GAINS resets to 0x00066206 (interface 2). Each has a
-case in tests/cases that failed on 1.1's RTL (runs/r39_candidate.rst).
-The timing views are now written on sign-off's extraction of their own
-corner, and the reset exceptions' reasons name their endpoints.
+The released block is 1.2 (RELEASE.md). Its release build is r42
+(runs/r42_release.rst): one clean clone of main beside the project's
+lock, an empty build folder and `make signoff NUM_CORES=12` with nothing
+else on the command line. The flow ran at commit 998173e (17:25 to
+18:32 UTC on 2026-12-27) and repeated the final database and netlists
+of the candidate r41 byte for byte. The sign-off run with `--record`
+(at 1269ed2, whose changes since 998173e touch no flow input) printed
+SIGNOFF PASS (31 passed; frozen, levels and record not applicable), and
+every own check passed beside it. The release run on the same build
+folder, `make signoff_release NUM_CORES=12` alone on the machine (19:52
+to 20:44 UTC), printed SIGNOFF PASS (32 passed, lock and record among
+them; frozen and levels not applicable), with signoff/pending empty.
 
-The first layout of these repairs, r39 (a clean clone of 7019d96 beside
-the lock, `make signoff NUM_CORES=12`), passed 29 sign-off checks and
-failed two. Clocks failed on two output registers 0.541 ns before the
-`clk` mean at ss (limit 0.5 ns) and one clock pin at 153.7 ps at tt
-(limit 150 ps), and faults failed because two fault patches no longer
-applied to the rewritten SDC reasons. The patches are written again and
-the faults check passes on r39's build (8 of 8). The tree stage now
-gives early port registers clock stages of their own and splits long
-leaves further. r41 ran the flow from that stage on r39's placement,
-and a partial sign-off run on it passed clocks (port skew 0.219 ns,
-clock-pin slew 141.8 ps at tt) beside slack (+0.242 ns setup, +0.055 ns
-hold), electrical, routing, antenna, power and IR
-(runs/r39_candidate.rst). views/ holds r41's LEF and Liberty models. A
-clean build of main beside the lock has not been run since, so main is
-not signed off, and signoff/pending lists what stays open. On r39, 1.1's
-power targets are missed: 13.396 mW at full load and 1.126 mW idle
-(`make idle_power`), against 12.5 and 0.95 mW, with a clock tree of 22.5
-stages against 1.1's 19.0.
+Release 1.2 mends five faults of 1.1's RTL. The span timing error of
+specification 7.4 is taken modulo N + G the short way round, a W that
+moves across the next sample keeps one window start a window (section
+8), pilots in consecutive cycles keep their in-phase products (6.3),
+continual-pilot positions one apart are each counted (6.2), and GAINS
+resets to 0x00066206 (interface 2). Each repair has a case in
+tests/cases that failed on 1.1's RTL (runs/r39_candidate.rst). The
+timing views are written on sign-off's extraction of their own corner,
+and the reset exceptions' reasons name their endpoints. The tree stage
+splits long leaves again and gives early port registers clock stages of
+their own, without which the first layout of the repairs (r39) failed
+the clocks check.
 
-Release 1.1 (RELEASE.md) recovers clock-tree power in 1.0's outline
-with the same pins, RTL and limits. The release build is r37: one clean clone of commit 46460da
-beside the project's lock, an empty build folder and `make signoff
-NUM_CORES=12` with nothing else on the command line
-(runs/r37_release.rst, 17:27 to 21:44 UTC on 2026-12-26). Its flow
-repeated the final database, netlists and views of the candidate r36
-byte for byte; its sign-off run with `--record` printed SIGNOFF PASS (31
-passed, the lock check among them; frozen, levels and record not
-applicable) and left runs/signoff.csv as committed; and every own check
-passed beside it. The release run on the same build folder, `make
-signoff_release NUM_CORES=12` alone on the machine (22:27 on 2026-12-26 to
-00:21 UTC on 2026-12-27), printed SIGNOFF PASS (32 passed, lock and
-record among them; frozen and levels not applicable), with
-signoff/pending empty.
+Release 1.2 misses two targets of release 1.1 that no check holds:
+standard-cell power at tt is 13.474 mW at full load and 1.133 mW in
+idle (`make idle_power` on r42), against 12.5 and 0.95 mW. Its tree has
+22.5 stages on average against 19.0, and the mean `clk` arrival at ss
+is 7.409 ns on the flow's extraction (1.1: 6.326 ns), so the block's
+timing views changed (RELEASE.md). The RTL repairs add 136 flops and
+3,201 synthesized cells.
 
-Release 1.0 (r23, commit 63763db, runs/r23_release.rst) was signed off
-the same way, with the lock check not applicable in a clone away from
-the lock: its sign-off run with `--record` printed SIGNOFF PASS (30
-passed) and its release run, `make signoff_release NUM_CORES=15` alone,
-SIGNOFF PASS (31 passed). A first release run of 1.0, started beside the
-recording run, had failed routing alone: the kernel killed that check's
-router for lack of memory. 1.0 is rebuilt from a clean clone of commit
-63763db with an empty build folder: `make signoff NUM_CORES=12`, then
-`make signoff_release` alone on the machine. 1.1 is rebuilt the same
-way from commit 46460da.
+Release 1.1 (r37, commit 46460da, runs/r37_release.rst) recovered
+clock-tree power in 1.0's outline, and release 1.0 (r23, commit
+63763db, runs/r23_release.rst) was the first release. Each is rebuilt
+from a clean clone of its commit with an empty build folder: `make
+signoff NUM_CORES=12`, then `make signoff_release` alone on the machine
+(RELEASE.md).
 
-r32, r31's flow from an empty build folder, wrote r31's final database
-and views byte for byte, and r37 did the same for r36. The baseline of
-1.0 (runs/r23_power_baseline.rst) and the 1.1 candidates r26, r27, r29, r31 and r36, each built from r23's placement,
-and the release build r37, built from an empty folder, give at tt with
-the same workload windows:
-
-| Item | Target | r23 (1.0) | r26 | r27 | r29 | r31 | r36 | r37 |
-|---|---|---|---|---|---|---|---|---|
-| Full-load standard-cell power | at most 12.5 mW | 15.195 mW | 13.109 mW | 12.603 mW | 12.398 mW | 12.368 mW | 12.459 mW | 12.459 mW |
-| Idle standard-cell power | at most 0.95 mW | 1.879 mW | 1.064 mW | 0.948 mW | 0.976 mW | 0.935 mW | 0.930 mW | 0.930 mW |
-| Clock tree, full load and idle | none | 8.545, 1.793 mW | 6.456, 0.978 mW | 5.946, 0.862 mW | 5.745, 0.890 mW | 5.711, 0.849 mW | 5.706, 0.845 mW | 5.706, 0.845 mW |
-| Mean `clk` arrival at ss (flow SPEF) | 4.5 ns aimed at | 6.761 ns | 6.295 ns | 6.408 ns | 6.360 ns | 6.345 ns | 6.326 ns | 6.326 ns |
-| Setup and hold (sign-off's slack check) | +0.10 ns, positive | +0.194, +0.050 ns | +0.363, +0.076 ns | +0.351, +0.051 ns | +0.325, +0.045 ns | +0.370, +0.033 ns | +0.360, +0.010 ns | +0.360, +0.010 ns |
-| Worst logic pin slew at ss (sign-off's SPEF) | at most 0.475 ns | 0.4685 ns | not read | not read | not read | 0.4783 ns | 0.4432 ns | 0.4432 ns |
-| Sign-off | SIGNOFF PASS | PASS | electrical failed (rest not run) | electrical failed | clocks failed | PASS | slack, clocks, electrical pass (rest not run) | PASS with `--record`; release run PASS |
-
-r31 met both power targets in one build first. r27 had failed sign-off's
-electrical check at the roots of the `hclk` and `clk_loop` trees, and r29
-the port-register window (`car_data_q[10]` 0.533 ns after the mean);
-r31 carries the fixes of both (0.461 ns). r31 misses the 0.475 ns slew
-target of 1.1's logic pins by 3.3 ps on one net, and the candidates
-after it show why: the global-route repair leaves many pins just under
-its 0.36 ns target on the router's estimates, and sign-off's extraction
-reads some of them up to 1.39 times slower (r33 and r35 each cured one
-net and missed on another at 0.4850 ns). r36 sizes every driver of a net
-over 0.34 ns on the global routes after the antenna repair
-(flow/scripts/grt_slew_sizing.tcl, 2,557 cells) and meets every target
-measured so far: 0.4432 ns at worst, 12.459 mW and 0.930 mW, and a
-partial sign-off run whose slack, clocks and electrical checks pass
-(hold at ff +0.010 ns on the `car_data[10]` input path), and every own
-check passes on it (`make -k own_checks`). Its figures are
-recorded, and the release build r37 repeated it and passed the whole
-sign-off run.
-The mean `clk` arrival stays near 6.33 ns against the 4.5 ns aimed at,
-since the tree builder balances every subtree to the delay line's. The
-unit regions failed a fourth time (runs/r25_regions.rst).
-
-| Target | Limit | 1.0 (r23) | 1.1 (r37) |
-|---|---|---|---|
-| Throughput | 9.0 cycles a sample | 9.000 | 9.000 |
-| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) |
-| Pilot latency | at most 26 cycles | 18 | 18 |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12, 98.7% lines, 97.9% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) | +0.360 ns (func), +0.373 ns (shift) |
-| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) | +0.010 ns (func and shift) |
-| Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
-| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) |
-| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) | 42.74 mW (12.44 mW cells, 30.31 mW macros at the estimate) |
-| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) | 7.47% (0.930 of 12.459 mW, tt) |
-| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | 99.56% (7,313 of 7,345) |
-| Cells outside the reduced list | 0 | 0 | 0 |
-| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed | fixed; 45.12% at start, 50.56% placed |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift |
-| Scan capture | no unknown, no SRAM access in test mode | none | none |
-| Control outputs after reset | never unknown | known from reset on, both netlists | known from reset on, both netlists |
-| Clock slew at tt | at most 150 ps | 136.6 ps | 120.3 ps |
-| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) | 0.441 ns (`car_data_q[10]`, ss) |
-| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns | no pin over; worst logic pin 0.4432 ns |
-| Capacitance | Liberty's limits | within every limit | within every limit |
-| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | 64,962 logic cells (66,907 with buffers and ties) |
-| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) | 1.563 ns; the macro may be 3.94 times slower (`make sram_margin`) |
-| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db | 1,049 s, `.ci/run` on a clean clone of 3394aed |
-| CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) |
+| Target | Limit | 1.0 (r23) | 1.1 (r37) | 1.2 (r42) |
+|---|---|---|---|---|
+| Throughput | 9.0 cycles a sample | 9.000 | 9.000 | 9.000 |
+| Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) |
+| Pilot latency | at most 26 cycles | 18 | 18 | 18 |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12 runs (16 of 16 items), 98.9% lines, 98.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) | +0.360 ns (func), +0.373 ns (shift) | +0.242 ns (func), +0.625 ns (shift) |
+| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) | +0.010 ns (func and shift) | +0.055 ns (func and shift) |
+| Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
+| Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) |
+| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) | 42.74 mW (12.44 mW cells, 30.31 mW macros at the estimate) | 43.75 mW (13.44 mW cells, 30.31 mW macros at the estimate) |
+| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) | 7.47% (0.930 of 12.459 mW, tt) | 8.41% (1.133 of 13.474 mW, tt) |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | 99.56% (7,313 of 7,345) | 99.57% (7,449 of 7,481) |
+| Cells outside the reduced list | 0 | 0 | 0 | 0 |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed | fixed; 45.12% at start, 50.56% placed | fixed; 45.38% at start, 51.15% placed |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 3 x 1,054 and 4 x 1,055 on clk, 99 on hclk, all shift |
+| Scan capture | no unknown, no SRAM access in test mode | none | none | none |
+| Control outputs after reset | never unknown | known from reset on, both netlists | known from reset on, both netlists | known from reset on, both netlists |
+| Clock slew at tt | at most 150 ps | 136.6 ps | 120.3 ps | 141.8 ps |
+| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) | 0.441 ns (`car_data_q[10]`, ss) | 0.219 ns (`car_index_q[1]`, ss) |
+| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns | no pin over; worst logic pin 0.4432 ns | no pin over; worst logic pin 0.4300 ns, worst clock net 0.4956 ns |
+| Capacitance | Liberty's limits | within every limit | within every limit | within every limit |
+| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | 64,962 logic cells (66,907 with buffers and ties) | 70,108 with buffers and ties |
+| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) | 1.563 ns; the macro may be 3.94 times slower (`make sram_margin`) | 2.385 ns; the macro may be 6.25 times slower (`make sram_margin`) |
+| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db | 1,049 s, `.ci/run` on a clean clone of 3394aed | 528 s, `.ci/run` on a clean clone of 998173e |
+| CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) |
 
 Every figure in the table but the last two comes from each release
 build: sign-off's run of `make signoff` and the own checks beside it,
-`make sram_margin` on its database, and the worst slew pin from
+`make sram_margin` on its database, and the worst slew pins from
 sign-off's ss parasitics read into OpenSTA (r23: runs/r23_release.rst;
-r37: runs/r37_release.rst). The CI times are those of `.ci/run` on a
-clean clone with an empty HOME. The RTL, bench and cases of 1.1 are
-1.0's, and r37's bench figures equal r23's.
+r37: runs/r37_release.rst; r42: runs/r42_release.rst). The CI times are
+those of `.ci/run` on a clean clone with an empty HOME.
 
 Figures on paths through the SRAM and its power rest on the macro's
 typical-only view and the 3 mW estimate, so they are estimates; the SDCs
@@ -156,13 +104,30 @@ band: unit regions converge once the channel blockages are lifted, but
 with flat synthesis only registers join them and the wire length doubles
 (runs/r12, the third failed attempt); the fourth, with the unit
 hierarchy kept, converged untimed and diverged in timed placement
-(runs/r25_regions.rst). Known weaknesses: mutants 2, 14,
-106 and 109 survive the sign-off runs of r23 and r37 (`make mutants` lists them).
-Mutant 14 is equivalent, and the other three show only after about 256
-tracking spans or after a register write whose result the specification
-leaves undefined (specification 17.1). The bench's runs took 210 s in
-r23 and 202 s in r37, against the 40 s that keeps sign-off's gate-level and mutant runs
-short.
+(runs/r25_regions.rst).
+
+Known weaknesses:
+
+- Mutants 2, 14, 106 and 109 survive the sign-off runs of r23, r37 and
+  r42 (`make mutants` lists them). Mutant 14 is equivalent, and the
+  other three show only after about 256 tracking spans or after a
+  register write whose result the specification leaves undefined
+  (specification 17.1).
+- The bench's runs took 210 s in r23, 202 s in r37 and 99 s in r42,
+  against the 40 s that keeps sign-off's gate-level and mutant runs
+  short.
+- Hold at ff is +0.055 ns, on the `car_data[15]` input path.
+- The `clk` tree net `clknet_3_6_0_clk_gi_regs` behind the guard
+  correlator's unit gate, a `clkbuf_8` that drives four leaf-split
+  buffers of the tree stage and one wire cut (all `clkbuf_16`), reads
+  0.4956 ns at ss on sign-off's extraction, 4.4 ps inside the 0.5 ns
+  limit (runs/r42_release.rst, section 6).
+- On the flow's SDC, which leaves the test controls free, the scan input
+  of `u_fabric_reset.stage2_q` misses the functional budget by 0.226 ns
+  (1.1: 0.062 ns); sign-off times it in the shift mode, where it has
+  +1.759 ns.
+- `make clock_eco`, the clock ECO on the routed database, left four
+  shorts on a copy of r39 and is not part of any build.
 
 ## Layout of the repository
 

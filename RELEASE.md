@@ -1,5 +1,172 @@
 # Hunter-SYNC release notes
 
+## 1.2
+
+Release 1.2 of `hunter_sync` mends five faults of 1.1's RTL, writes its
+timing views on sign-off's extraction of each corner, and keeps 1.1's
+outline, pins, pin layout, floorplan and limits. It is the final
+database of the release build r42 (runs/r42_release.rst): one clean
+clone of main beside the project's lock, an empty build folder, `make
+signoff NUM_CORES=12` and no other setting. The flow ran at commit
+998173e from 17:25 to 18:32 UTC on 2026-12-27, and the sign-off run with
+`--record` and the own checks at 1269ed2 from 19:01 to 19:51. The
+release run, `make signoff_release NUM_CORES=12` on the same build
+folder at 890e6af with nothing else running, ran from 19:52 to 20:44
+and printed SIGNOFF PASS. The
+commits after 998173e change signoff/pending, the SPEF hash in the
+Liberty models' header, views/, runs/signoff.csv, documents and records,
+and no flow input.
+
+### What changed
+
+| Item | 1.1 | 1.2 | Where |
+|---|---|---|---|
+| Span timing error | `u_peak - U_LOCK`, clamped to 16 bits | modulo N + G the short way round | specification 7.4, `loop_filters.sv` |
+| Window start when W moves across the next sample | lost (W down) or doubled (W up) | one start a window | specification 8, `sym_timing.sv` |
+| Scattered pilots in consecutive cycles | in-phase product of the second lost | all four products of every pilot | specification 6.3, `sp_estimator.sv` |
+| Continual-pilot positions one apart | rest of the symbol skipped | each position counted (three-slot queue) | specification 6.2, `cp_correlator.sv` |
+| GAINS reset | 0x00060806 (KP_R 8, KI_R 0) | 0x00066206 (KP_R 2, KI_R 6) | interface 2, `reg_file.sv` |
+| Timing views | flow's nominal extraction at both corners | sign-off's maximum RC at ss, minimum RC at ff, one session a corner | `flow/views.mk` |
+| Reset-exception reasons | name a synchronizer that no longer exists | name `early_q` and `u_sync_ready`, and why the unchecked removal at `early_q` is safe | constraints/ |
+| Tree stage | one leaf split | long leaf halves split again; early port registers get `clkbuf_4` stages | specification 13 |
+
+A system that programs GAINS keeps its own gains. One that relied on
+the reset value gets a sampling-rate loop that tracks. Each RTL repair
+has its own case in tests/cases, which failed on 1.1's RTL and passes
+on 1.2's (runs/r39_candidate.rst, section 1).
+
+### Sign-off of r42
+
+The sign-off run of `make signoff` (signoff 1.6d, `--record`) printed
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: frozen, levels, record
+
+The lock check ran and passed (0 of 90 locked files missing or
+changed), signoff/pending was empty, and the run wrote runs/signoff.csv.
+Every own check passed beside it (runs/r42_release.rst, section 5).
+
+### Release run
+
+The release run on r42's own build, `make signoff_release
+NUM_CORES=12` run alone (19:52:09 to 20:43:31 UTC), printed
+
+    SIGNOFF PASS hunter_sync: 32 passed; not applicable: frozen, levels
+
+with lock 3 of 3, rebuilt 3 of 3 on the committed views, faults 8 of 8,
+routing 6 of 6, drc 3 of 3, lvs 10 of 10 and record 22 of 22 against
+runs/signoff.csv. Its figures line gives setup +0.242 ns, hold +0.055
+ns and 43.749 mW, as the recording run did.
+
+### 1.1 against 1.2
+
+Every power figure is at tt (1.80 V, 25 C) from `make idle_power` and
+`make clock_tree_power` on the same workload windows; slack, slew, skew
+and sign-off power are those of each build's sign-off run, and the worst
+pin slews are OpenSTA readings on sign-off's ss extraction
+(runs/r37_release.rst, runs/r42_release.rst).
+
+| Item | Target | 1.1 (r37) | 1.2 (r42) |
+|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW (1.1's) | 12.459 mW | 13.474 mW, missed |
+| Idle standard-cell power | at most 0.95 mW (1.1's) | 0.930 mW | 1.133 mW, missed |
+| Idle ratio | at most 15% | 7.47% | 8.41% |
+| Clock tree, full load and idle | none | 5.706, 0.845 mW | 6.436, 1.048 mW |
+| Ungated `clk` trunk | none | 70 buffers, 0.729 mW | 81 buffers, 0.937 mW |
+| Clock-tree cells (tree walk) | none | 1,743 | 1,833 |
+| Stages to a `clk` register | none | 19.0 | 22.5 |
+| Mean `clk` arrival at ss, flow SPEF | 4.5 ns aimed at | 6.326 ns (5.023 to 7.301) | 7.409 ns (6.061 to 8.561), missed |
+| Setup at ss, func and shift | at least +0.10 ns | +0.360, +0.373 ns | +0.242, +0.625 ns |
+| Hold at ff | positive | +0.010 ns | +0.055 ns |
+| Worst logic-pin slew at ss | at most 0.475 ns (1.1's) | 0.4432 ns | 0.4300 ns |
+| Clock-pin slew at tt | under 150 ps | 120.3 ps | 141.8 ps |
+| Port-register skew, `clk` | within 0.5 ns | 0.441 ns (`car_data_q[10]`) | 0.219 ns (`car_index_q[1]`) |
+| Power at tt, sign-off (macros at the estimate) | none | 42.745 mW | 43.749 mW |
+| Cell area, wire length | none | 759,022 um2, 3.339 m | 802,028 um2, 3.545 m |
+| Flops, synthesized cells | at most 76,000 cells | 7,345, 66,907 | 7,481, 70,108 |
+| Flops behind a gate | at least 85% | 99.56% | 99.57% |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 98.7%, 97.9% | 28 of 30, 18 of 20; 98.9%, 98.1% |
+
+The RTL repairs add 136 flops and 3,201 synthesized cells. The tree is
+3.5 stages deeper on average than 1.1's and takes 0.73 mW more at full
+load and 0.20 mW more in idle. No check holds 1.1's power targets, and
+1.2 does not meet them.
+
+### Missed and known
+
+- 1.1's power targets are missed (above).
+- The mean `clk` arrival of 4.5 ns aimed at is missed: 7.409 ns.
+- The `clk` tree net `clknet_3_6_0_clk_gi_regs`, a `clkbuf_8` that
+  drives four leaf-split buffers and one wire cut, all `clkbuf_16`,
+  reads 0.4956 ns at ss, 4.4 ps inside the limit.
+- Hold at ff is +0.055 ns, on the `car_data[15]` input path.
+- On the flow's SDC the scan input of `u_fabric_reset.stage2_q` misses
+  the functional budget by 0.226 ns; sign-off times it in the shift
+  mode (+1.759 ns at ss).
+- Mutants 2, 14, 106 and 109 survive, as in 1.0 and 1.1.
+- Units in data-flow order (unit regions) failed four times; 1.2 keeps
+  1.0's placement method.
+- `make clock_eco` (commit 8e00644) and `make eco` (last run with the
+  script of commit 0957b43) are not part of the build: on copies of routed databases their detailed
+  routes left shorts or violations.
+
+### Open
+
+signoff/pending is empty, so no row is open, 'tool:' or other.
+
+### What changed in the views
+
+The LEF keeps 1.1's size, pins (hunter_sync_lef.rpt has 1.1's hash) and
+pin layout; its obstructions follow the new layout. The Liberty models,
+compared by `python3 flow/scripts/lib_compare.py` (1.1 from 46460da
+against 1.2), give:
+
+| Timing type | Arcs | ss: worst 1.1, 1.2, mean change | ff: worst 1.1, 1.2, mean change |
+|---|---|---|---|
+| clock insertion, late | 2 | 6.548, 7.964, +0.730 ns | 2.474, 2.866, +0.197 ns |
+| clock insertion, early | 2 | 1.265, 1.223, +0.564 ns | 0.478, 0.452, +0.180 ns |
+| setup before `clk` | 113 | 2.237, 1.962, -0.777 ns | 0.666, 0.553, -0.238 ns |
+| hold after `clk` | 118 | 4.842, 5.926, +0.791 ns | 1.816, 2.111, +0.243 ns |
+| clock to output | 72 | 9.937, 11.243, +0.642 ns | 3.640, 3.934, +0.146 ns |
+| setup and hold on the falling edge | 1 each | -1.180 to -1.346, 0.957 to 0.913 ns | -0.419 to -0.481, 0.393 to 0.367 ns |
+
+The block's clock arrives later, in part from the deeper tree and in
+part from sign-off's maximum-RC extraction at ss against 1.1's nominal
+one, so outputs come later and inputs need more hold: at ss the hold
+requirement of `fe_valid` rises from 3.084 to 5.153 ns and
+`fft_data[23]` leaves 11.243 ns after `clk` instead of 8.450 ns. A top
+that was closed on 1.1's views is to be timed again on 1.2's.
+
+### Views
+
+SHA-256 of the files that r42's `make views` wrote (the LEF and the two
+Liberty models are in views/ since commit 1269ed2). The header of each
+Liberty model gives the SHA-256 of sign-off's SPEF of its corner
+without its `*DATE` line, so a rebuild of the same database writes the
+same model. The SPEF and the GDS carry the time of their making and are
+left out:
+
+| File | SHA-256 |
+|---|---|
+| hunter_sync.lef | 2a357dbde6471edd8eb8389c45c381cbc7a8d6c7e0cdc41fea4b859d1c72f280 |
+| hunter_sync_ss_100C_1v60.lib | 1ed61ff93b61001bedeb8ddb2c44419d94c43510d7fc5ad5e4359d1d722d3569 |
+| hunter_sync_ff_n40C_1v95.lib | a492579cd6aaa637b21f22e574039dfbab6b4d4b81e9dcba751bb636354a07ff |
+| hunter_sync.v | 7ceba7f1be521acd92a800243cc0278b699ae59d0957f0eb2726117b21d25ec2 |
+| hunter_sync_pg.v | 1badffb0f44a2f776d6daf5428327a4f67b6e5acb500c0a731f7944f5c412169 |
+| hunter_sync_func.sdc | 31275040f079048d6823c451e32f0cca23ac424a354c738d610946d33aaf2d4e |
+| hunter_sync_shift.sdc | e6de7a340af295d351d517b043332667836bea80e767f47cb742f96383ea3294 |
+
+### Rebuilding
+
+1.2, from a clean clone of 890e6af (or of any later commit that changes
+no flow input) beside the lock, with `build` free or a link to an empty
+folder:
+
+    make signoff NUM_CORES=12            # flow to GDS, views, sign-off with --record and own checks
+    make signoff_release NUM_CORES=12    # release run, with nothing else on the machine
+
+1.1, from a clean clone of 46460da, and 1.0, from a clean clone of
+63763db, as in their sections below.
+
 ## 1.1
 
 Release 1.1 of `hunter_sync` recovers clock-tree power in 1.0's
