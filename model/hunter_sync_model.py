@@ -859,12 +859,19 @@ class HunterSync:
                 self.push(z_cycle + latency["span_to_window_track"], SET, self.move_window,
                           (self.window_lock + offset) % cfg.span, offset > previous)
 
-    # Reading: a W that moves across the next sample to be decided keeps one start a window
+    # Reading: a change of W is judged on the window's next start still to
+    # come, with the offset unwrapped. That start lies at W if W is at or
+    # above the next sample to be decided (p), else at W + N + G. Moved by
+    # the change, it starts at p if it lies before p, and gives no start in
+    # this span if it lies at N + G or beyond; else the plain match stands.
     def move_window(self, window, upward):
         following = self.output_count % self.cfg.span
-        if upward and self.window < following <= window:
+        previous = self.window
+        wrap = window < previous if upward else previous < window
+        if upward and following <= window and (previous < following or wrap):
             self.start_suppressed = True
-        elif not upward and window < following <= self.window:
+        elif not upward and ((window < following and (following <= previous or wrap))
+                             or (following <= previous and wrap)):
             self.start_late = True
         self.window = window
 

@@ -104,6 +104,7 @@ module sym_timing (
   logic                            locked_q;
   logic                            window_hit;
   logic                            window_match;
+  logic                            window_wrap;
   logic                            start_late;
   logic                            start_late_q;
   logic                            start_skip;
@@ -114,13 +115,25 @@ module sym_timing (
   logic [16:0]                     position_next;
 
   // A tracking update moves W while the first samples of a span are being
-  // decided. One that takes W below the next sample from at or above it
-  // starts the window with that sample, and one that takes W above it from
-  // below gives no second start in the span.
-  assign start_late    = window_moved_q & ~window_up_q & (window_q < position_q)
-                       & (position_q <= window_previous_q);
-  assign start_skip    = window_moved_q & window_up_q & (window_previous_q < position_q)
-                       & (position_q <= window_q);
+  // decided, with p (position_q) the next sample to be decided. The change
+  // is judged on the window's next start still to come, with the offset
+  // unwrapped: that start lies at the old W if W is at or above p, else at
+  // W + N + G in the next span. A move down wraps (crosses 0) when the new
+  // W lies above the old one, and a move up when it lies below.
+  // - start_late: the moved start lies below p, and the window starts with
+  //   sample p: a plain move down from at or above p to below p, a wrap
+  //   down from at or above p, or a wrap down from below p to below p.
+  // - start_skip: the moved start lies at N + G or beyond, so the span gets
+  //   no start and a new W at or above p is skipped once: a plain move up
+  //   from below p, or a wrap up from at or above p.
+  // Every other move keeps the plain match at the new W.
+  assign window_wrap   = window_up_q ? (window_q < window_previous_q)
+                                     : (window_previous_q < window_q);
+  assign start_late    = window_moved_q & ~window_up_q
+                       & (((window_q < position_q) & ((position_q <= window_previous_q) | window_wrap))
+                          | ((position_q <= window_previous_q) & window_wrap));
+  assign start_skip    = window_moved_q & window_up_q & (position_q <= window_q)
+                       & ((window_previous_q < position_q) | window_wrap);
   assign window_match  = (position_q == window_q) & ~start_skip & ~start_skip_q;
   assign count_clear   = restart_delay_q[SAMPLE_RESTART_DELAY-1];
   assign window_hit    = locked_q & (window_match | start_late | start_late_q) & ~count_clear;
