@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=case +case=workload +seed=1",
-      "+test=case +case=dvbt_2k,window_move +seed=2 +watch +correction=dvbt_2k",
+      "+test=case +case=dvbt_2k,window_move,window_wrap_pause,window_wrap_stream +seed=2 +watch +correction=dvbt_2k",
       "+test=case +case=isdbt_mode1 +seed=3 +watch +correction=isdbt_mode1",
       "+test=case +case=t2_32k,dl_8k,reset_gains +seed=4",
       "+test=case +case=t2_frame,dense_pilots,product_ties +seed=5 +watch +mismatch=t2_frame +correction=t2_frame",
