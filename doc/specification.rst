@@ -203,8 +203,10 @@ writes, one whole word when lane 7 of a packing register is filled. Port 1
 serves three taps that read the samples at delays N, G and N + G. Each
 tap prefetches its next word at least eight samples ahead, so port 1
 makes at most three reads every eight samples. The G tap takes its
-samples from a 24-sample history register when G is below 24, so ports 0
-and 1 never address one word in the same cycle. Port 1 of one macro is
+samples from a 24-sample history register when G is below 24, so for
+NMODE 0 to 5 with G of 8 to 8,192 (the defined settings) ports 0 and 1
+never address one word in the same cycle; with the undefined NMODE 6 and
+G of 15 both ports can address one word in one cycle. Port 1 of one macro is
 never read in two consecutive cycles, because the kit's model drives its
 read data unknown after every rising edge of its clock. Each port of each
 macro has its own clock gate, open only in the cycle of its access.
