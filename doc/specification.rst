@@ -454,14 +454,17 @@ body, over some 30 to 50 spans.
 
 In track W changes 29 cycles after a span's last sample, while the first
 samples of the next span are being decided. Let p be the u of the next
-sample to be decided when W changes. A change that moves W down (a
-smaller window offset) from p or above to below p gives the start with
-sample p. A change that moves W up from below p to p or above gives no
-second start in that span, whose start was given at the old W. Each
-window thus gets exactly one start, and consecutive starts lie N + G
-plus the change of W apart, except that a window moved below p starts
-at p. A change that wraps W modulo N + G (across 0) keeps the plain
-rule.
+sample to be decided when W changes, and d the change of the window
+offset. The change is judged on the window's next start still to come,
+with the offset unwrapped: that start lies at the old W if W is at or
+above p (its start in this span has not been given), else at
+W + N + G. The change moves it by d. If it then lies at p or later, the
+window starts there, which is in the next span, at the new W with no
+start in this span, if it lies at N + G or beyond. If it lies before p,
+the window starts with sample p. The rule holds whether or not W wraps
+modulo N + G (moves across 0). Each window thus gets exactly one start,
+and consecutive starts lie N + G plus the change of W apart, except that
+a window moved below p starts at p.
 
 The acquisition states, reported in the status register, are:
 
