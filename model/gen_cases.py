@@ -36,6 +36,7 @@ POST_WAIT = 400
 IDLE_TAIL = 20000
 MID_SETTLE = 600
 MID_RESUME = 4000
+PAUSE_RUNS = 40
 
 DVBT_2K_CONTINUAL = (
     0, 48, 54, 87, 141, 156, 192, 201, 255, 279, 282, 333, 432, 450, 483,
@@ -73,6 +74,8 @@ class Stream:
     # Carrier components on 64 j + 16, so that every product of two
     # carriers is an odd multiple of 512: a rounding tie
     tie_grid: bool = False
+    # Cycles that fe_valid stays low after the input that completes a span
+    span_pause: int = 0
 
     @property
     def n(self):
@@ -226,10 +229,19 @@ class Waveform:
 
         self.offset_carriers = offset * n
         self.times = times
-        self.cycles = cycle_base + SLOT * slots
+        self.slot_cycles = cycle_base + SLOT * slots
+        self.cycles = self.slot_cycles
         self.samples = [(int(c), hs.pack(int(a), int(b)))
                         for c, a, b in zip(self.cycles, i_values, q_values)]
         self.input_base = input_base
+
+    def pause_after(self, inputs):
+        """Holds fe_valid low for span_pause cycles after each listed input."""
+        delay = np.zeros(len(self.samples), dtype=int)
+        for index in inputs:
+            delay[index + 1:] += self.stream.span_pause
+        self.cycles = self.slot_cycles[:len(self.samples)] + delay
+        self.samples = [(int(c), word) for c, (_, word) in zip(self.cycles, self.samples)]
 
     def truncate(self, stop_cycle):
         keep = int(np.searchsorted(self.cycles, stop_cycle, side="right"))
@@ -457,6 +469,23 @@ def run_with_retries(case, make_model, waveforms, latency, mid_ops=(), carriers=
     raise RuntimeError(f"{case.name}: races not resolved")
 
 
+def run_with_pauses(case, make_model, waveform, latency):
+    """Run the model, pausing the input after the input that completes each
+    span. A pause moves later decisions, so the runs repeat until the inputs
+    that complete a span stay the same."""
+    span = waveform.stream.n + waveform.stream.guard
+    inputs = set()
+    for _ in range(PAUSE_RUNS):
+        waveform.pause_after(inputs)
+        model, planner, pre_ops, ops = run_with_retries(case, make_model, [waveform], latency)
+        completing = {output.input for count, output in enumerate(model.outputs)
+                      if count % span == span - 1}
+        if completing == inputs:
+            return model, planner, pre_ops, ops
+        inputs = completing
+    raise RuntimeError(f"{case.name}: span pauses not settled")
+
+
 def single_stream(case, cp_candidates, latency):
     stream = case.streams[0]
     waveform = Waveform(stream, [case.seed, 1])
@@ -464,14 +493,21 @@ def single_stream(case, cp_candidates, latency):
     def make_model():
         return build_model(case, stream, cp_candidates, latency)
 
-    model, planner, _, _ = run_with_retries(case, make_model, [waveform], latency)
+    def run():
+        if stream.span_pause:
+            return run_with_pauses(case, make_model, waveform, latency)
+        return run_with_retries(case, make_model, [waveform], latency)
+
+    model, planner, _, _ = run()
     waveform.truncate(stop_cycle(model.log, stream.stop))
-    model, planner, pre_ops, _ = run_with_retries(case, make_model, [waveform], latency)
+    model, planner, pre_ops, _ = run()
     return dict(model=model, planner=planner, pre_ops=pre_ops, mid_ops=[], waveforms=[waveform])
 
 
 def two_streams(case, cp_candidates, latency):
     first, second = case.streams
+    if first.span_pause or second.span_pause:
+        raise RuntimeError(f"{case.name}: span pauses need a single stream")
     waveform = Waveform(first, [case.seed, 1])
 
     def make_first():
@@ -869,8 +905,10 @@ def lost_updates_change_outputs(case, result, cp_candidates, updates):
 
 
 def window_crossings(case, result, cp_candidates):
-    """Reruns the model and lists the track moves of W across the next
-    sample to be decided: (late or suppressed, cycle, old W, new W, sample)."""
+    """Reruns the model and lists the track moves of W, each judged on the
+    window's next start with the offset unwrapped: (late, skipped or plain,
+    cycle, old W, new W, p, wrapped). A skipped move takes that start to
+    N + G or beyond while the new W is still to come in the span."""
     model = result["model"]
     carriers = sorted(result["planner"].carriers)
     found = []
@@ -880,11 +918,19 @@ def window_crossings(case, result, cp_candidates):
         move_window = other.move_window
 
         def move_and_record(window, upward):
-            following = other.output_count % other.cfg.span
-            if upward and other.window < following <= window:
-                found.append(("suppressed", other.now, other.window, window, following))
-            elif not upward and window < following <= other.window:
-                found.append(("late", other.now, other.window, window, following))
+            span = other.cfg.span
+            following = other.output_count % span
+            previous = other.window
+            change = (window - previous) % span if upward else -((previous - window) % span)
+            wrapped = window < previous if upward else previous < window
+            start = (previous if previous >= following else previous + span) + change
+            if start < following:
+                kind = "late"
+            elif start >= span and window >= following:
+                kind = "skipped"
+            else:
+                kind = "plain"
+            found.append((kind, other.now, previous, window, following, wrapped))
             move_window(window, upward)
 
         other.move_window = move_and_record
@@ -1289,7 +1335,7 @@ def check(case, result, cp_candidates):
             raise RuntimeError(f"{name}: track peaks {differences} from the peak at lock")
     if name == "window_move":
         kinds = [kind for kind, *_ in window_crossings(case, result, cp_candidates)]
-        if "late" not in kinds or "suppressed" not in kinds:
+        if "late" not in kinds or "skipped" not in kinds:
             raise RuntimeError(f"{name}: window crossings {kinds}")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
