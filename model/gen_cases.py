@@ -940,6 +940,31 @@ def window_crossings(case, result, cp_candidates):
     return found
 
 
+def starts_without_wrap(case, result, cp_candidates):
+    """Reruns the model with the window rule that leaves out the moves
+    across 0, and returns fft_symbol_start of every output."""
+    model = result["model"]
+    carriers = sorted(result["planner"].carriers)
+
+    def make_model():
+        other, ops = build_model(case, case.streams[0], cp_candidates, model.latency)
+
+        def move_without_wrap(window, upward):
+            following = other.output_count % other.cfg.span
+            if upward and other.window < following <= window:
+                other.start_suppressed = True
+            elif not upward and window < following <= other.window:
+                other.start_late = True
+            other.window = window
+
+        other.move_window = move_without_wrap
+        return other, ops
+
+    other, _, _, _ = run_with_retries(case, make_model, result["waveforms"], model.latency,
+                                      carriers=carriers)
+    return [o.start for o in other.outputs]
+
+
 def idle_updates(result):
     """Rate-loop updates that reach the Farrow step 30 cycles or more after the last input."""
     cycles = np.array(sorted(c for w in result["waveforms"] for c, _ in w.samples))
@@ -1187,6 +1212,32 @@ def make_cases(cp_candidates):
         gains=dict(kp_f=3, ki_f=7, kp_r=2, ki_r=6, kp_t=6, ki_t=4),
         acq=dict(gi_spans=2, cp_symbols=1, discard=0, backoff=1),
         ctrl=3, seed=150))
+
+    # fe_valid pauses after the input that completes each span, so W
+    # changes before the first sample of the next span is decided (p = 0).
+    # W is 1 after lock, and the stray span peaks of an eight-sample guard
+    # move it to 0, down to 1,031 and back up to 0.
+    cases.append(Case(
+        name="window_wrap_pause",
+        streams=[Stream(nmode=0, guard=8, kmax=852, continual=random_continual(43, 852, 24, 3),
+                        offset_carriers=3, offset_fraction=0.21, rate_ppm=20.0, start_offset=5,
+                        symbols=14, span_pause=50, stop=("span", 8, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=0, ki_t=3),
+        acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=1),
+        seed=151))
+
+    # The first span holds correlation terms only from u = N on, so lock
+    # takes a peak about half a span from the symbol ends. The timing error
+    # then flips between about +527 and -527, and W jumps across 0 by four
+    # to six samples while p is 2.
+    cases.append(Case(
+        name="window_wrap_stream",
+        streams=[Stream(nmode=0, guard=30, kmax=852, continual=random_continual(47, 852, 24, 3),
+                        offset_carriers=-2, offset_fraction=0.14, rate_ppm=20.0, start_offset=552,
+                        symbols=12, stop=("span", 7, 1500))],
+        gains=dict(kp_f=6, ki_f=0, kp_r=2, ki_r=6, kp_t=0, ki_t=1),
+        acq=dict(gi_spans=1, cp_symbols=1, discard=0, backoff=7),
+        seed=171))
     return cases
 
 
@@ -1337,6 +1388,19 @@ def check(case, result, cp_candidates):
         kinds = [kind for kind, *_ in window_crossings(case, result, cp_candidates)]
         if "late" not in kinds or "skipped" not in kinds:
             raise RuntimeError(f"{name}: window crossings {kinds}")
+    if name in ("window_wrap_pause", "window_wrap_stream"):
+        moves = window_crossings(case, result, cp_candidates)
+        wraps = [(kind, "up" if window < previous else "down", following)
+                 for kind, _, previous, window, following, wrapped in moves if wrapped]
+        if name == "window_wrap_pause":
+            found = ("late", "down", 0) in wraps and ("skipped", "up", 0) in wraps
+        else:
+            found = any(kind != "plain" and following > 0 for kind, _, following in wraps)
+        if not found:
+            raise RuntimeError(f"{name}: wrapping moves {wraps}")
+        starts = [o.start for o in result["model"].outputs]
+        if starts_without_wrap(case, result, cp_candidates) == starts:
+            raise RuntimeError(f"{name}: the rule without wrap gives the same window starts")
     if name == "carrier_order":
         status = info["registers"]["STATUS"]
         if not status & hs.STATUS_CP_ORDER or not status & hs.STATUS_SP_ORDER:
