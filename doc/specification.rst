@@ -1408,11 +1408,17 @@ blanks, and the input stops before the last pilot of the first track
 symbol, so the Farrow step register takes that update while ``fe_valid``
 is low. In gap_update the last pilot of a track symbol falls in a P1 gap
 and the input resumes, so the outputs after the gap depend on the
-updated step. Seven cases hold rules that only particular inputs reach.
+updated step. Nine cases hold rules that only particular inputs reach.
 In span_edge the symbols end at the span edge, so the timing error of
 section 7.4 is taken the short way round. In window_move a tracking
 update moves W below the next sample to be decided and a later one moves
-it back above it (section 8). In dense_pilots and product_ties every
+it back above it (section 8). In window_wrap_pause ``fe_valid`` pauses
+for 50 cycles after the input that completes each span, so W changes
+before the span's first sample is decided (p = 0), and W moves across 0
+downwards with a late start and upwards with a skipped match. In
+window_wrap_stream the input comes every nine cycles without a pause,
+and W moves across 0 in both directions by four to six samples while p is
+2, with a late start and skipped matches. In dense_pilots and product_ties every
 carrier is a scattered pilot (DX 1, DY 1), and in product_ties every
 negated pilot product is a rounding tie (section 6.3). In
 adjacent_pilots four continual-pilot positions lie one carrier apart
