@@ -142,6 +142,56 @@ for {set split_round 0} {$split_round < 4 && [llength $candidates] > 0} {incr sp
   set minimum 2
 }
 puts "Clock leaves split: $leaf_splits"
+
+# Light tree buffers after the splits
+# A split copy joins its leaf's input net, so a light tree buffer above
+# it can end up driving more loads, over a wider net, than HS_LIGHT_LOADS
+# and HS_LIGHT_NET_UM allow. Each such buffer gets its clkbuf_16 back: in
+# r43 clkbuf_3_6_0_clk_gi_regs, a clkbuf_8 driving five split copies and
+# a wire cut over 667 um, read 0.5098 ns at ss on sign-off's extraction.
+if {[info exists ::env(HS_LIGHT_CELL)] && $::env(HS_LIGHT_CELL) ne ""} {
+  set light_master16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set light_restored 0
+  foreach inst [$balance_block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(HS_LIGHT_CELL)} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    set leaf 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {([$master isSequential] && ![string match *dlclkp* [$master getName]])
+          || [string match sky130_sram_* [$master getName]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      continue
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$loads > $::env(HS_LIGHT_LOADS) || $extent > $::env(HS_LIGHT_NET_UM) * $balance_dbu} {
+      puts [format "Light tree buffer %s: %d loads over %.0f um, clkbuf_16 again" \
+        [$inst getName] $loads [expr {$extent / double($balance_dbu)}]]
+      $inst swapMaster $light_master16
+      incr light_restored
+    }
+  }
+  utl::info FLW 991 "$light_restored light tree buffers given clkbuf_16 again after the leaf splits"
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
