@@ -411,10 +411,13 @@ balance_spread $port_clock_pins $mean
 # +0.533 ns on r29. A leaf whose registers are still late here takes its
 # input from the net above its parent buffer instead, skipping that one
 # stage, where every port register below it stays inside the window and
-# the net above stays within HS_CLOCK_WIRE_UM.
+# the net above stays within HS_CLOCK_WIRE_UM. A leaf that already hangs
+# on the gate's output moves the gate's clock input the same way: in r43
+# the output registers behind u_lgate_output kept +0.835 ns here with
+# every leaf on the gate, and sign-off read fft_data[7] at +0.733 ns.
 set skip_moves 0
 set skip_dbu [[ord::get_db_block] getDbUnitsPerMicron]
-for {set skip_round 0} {$skip_round < 4} {incr skip_round} {
+for {set skip_round 0} {$skip_round < 6} {incr skip_round} {
   set mean [port_clock_mean $clock_pins]
   set late_limit  [expr {$mean + $::env(HS_PORT_SKEW_NS)}]
   set early_limit [expr {$mean - $::env(HS_PORT_EARLY_NS)}]
@@ -436,6 +439,10 @@ for {set skip_round 0} {$skip_round < 4} {incr skip_round} {
     # Leaf input and the parent buffer that drives it
     lassign [lindex $skip_path 1] skip_load skip_driver
     set skip_parent [$skip_driver getInst]
+    if {[port_clock_is_gate $skip_parent] && [llength $skip_path] >= 4} {
+      lassign [lindex $skip_path 2] skip_load skip_driver
+      set skip_parent [$skip_driver getInst]
+    }
     if {![regexp {__(clk)?buf_\d+$} [[$skip_parent getMaster] getName]]} {
       continue
     }
