@@ -58,6 +58,7 @@ r39    7019d96   sign-off        +0.256      0.00    +0.060    0          0     
 r40    5303a48   clock tree      stopped     -       -         -          -         -           port leaves split late
 r41    01bbcb0   sign-off part   +0.242      0.00    +0.055    0          0         3.721       tree stage fixes clocks
 r42    998173e   sign-off        +0.242      0.00    +0.055    0          0         3.721       release 1.2
+r43    03c505a   sign-off        +0.110      0.00    +0.052    0          0         3.717       tree: slew, port skew
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31, r37, r39 and r42 is sign-off's, with
@@ -103,6 +104,9 @@ clone of main beside the lock with the flow of 998173e: its flow
 repeated r41's final database and netlists byte for byte, its
 recording run printed SIGNOFF PASS with 31 checks passed, and its
 views and runs/signoff.csv are the committed ones (runs/r42_release.rst).
+r43 is the first layout of the window-start repair, a clean clone of
+03c505a beside the lock; its sign-off failed the clocks and electrical
+checks on two faults of the tree stage (runs/r43_candidate.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.
