@@ -100,8 +100,10 @@ File                                SHA-256, r42
 ==================================  ================================================================
 
 The SPEF and GDS carry the time of their making and are left out.
-hunter_sync_lef.rpt has the hash of 1.1's, so pins and supply shapes
-are 1.1's.
+hunter_sync_lef.rpt has the hash of 1.1's, so pin names, sides and
+counts and the supply shapes are 1.1's. The report does not give pin
+positions: 193 of the 203 signal pins lie elsewhere along their edge
+than in 1.1's LEF.
 
 4. Sign-off with --record
 -------------------------
