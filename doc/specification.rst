@@ -755,34 +755,38 @@ SDCs' guard band of 0.5 ns. The target fails on any slack below
 ``SRAM_MARGIN_MIN_SLACK`` (0 ns by default) and on any corner, pin group
 or path that it cannot read.
 
-The following table gives the worst paths of r42, the release build of
-1.2 (runs/r42_release.rst), at ss (``make sram_margin`` on sign-off's
-maximum-RC extraction of its recording run). ``dout0`` has no loads, and
-``web0`` and ``wmask0`` are tied, so they have no paths.
+The following table gives the worst paths of r44, the release build of
+1.3, at ss (``make sram_margin`` on sign-off's maximum-RC extraction of
+its recording run). ``dout0`` has no loads, and ``web0`` and ``wmask0``
+are tied, so they have no paths.
 
 ================================  ========  ========  ========  ======
 Path, worst macro                 Slack     Delay     Limit     Factor
 ================================  ========  ========  ========  ======
-Read, ``g_col[4].u_ram_lo``       2.385 ns  0.454 ns  2.839 ns  6.25
-``din0``, ``g_col[0].u_ram_lo``   1.571 ns  0.103 ns  1.674 ns  16.25
-``addr1``, ``g_col[4].u_ram_lo``  1.859 ns  0.103 ns  1.962 ns  19.05
-``addr0``, ``g_col[0].u_ram_lo``  2.993 ns  0.103 ns  3.096 ns  30.06
-``csb1``, ``g_col[0].u_ram_hi``   5.789 ns  0.103 ns  5.892 ns  57.21
-``csb0``, ``g_col[2].u_ram_lo``   5.856 ns  0.103 ns  5.959 ns  57.85
+Read, ``g_col[4].u_ram_hi``       1.288 ns  0.434 ns  1.722 ns  3.96
+``din0``, ``g_col[0].u_ram_lo``   0.295 ns  0.103 ns  0.398 ns  3.87
+``addr1``, ``g_col[0].u_ram_lo``  1.245 ns  0.103 ns  1.348 ns  13.09
+``addr0``, ``g_col[0].u_ram_lo``  1.293 ns  0.103 ns  1.396 ns  13.55
+``csb1``, ``g_col[0].u_ram_hi``   6.702 ns  0.103 ns  6.805 ns  66.07
+``csb0``, ``g_col[3].u_ram_lo``   7.047 ns  0.103 ns  7.150 ns  69.42
 ================================  ========  ========  ========  ======
 
-After the capture the N, GN and G stages keep 6.184, 6.164 and 6.149 ns
-at ss. The worst hold slack into a macro pin at ff is 0.090 ns
-(``din0`` of ``g_col[4].u_ram_hi``, against a hold time of -0.056 ns),
+After the capture the N, GN and G stages keep 5.680, 5.673 and 4.427 ns
+at ss. The worst hold slack into a macro pin at ff is 0.193 ns
+(``din0`` of ``g_col[2].u_ram_hi``, against a hold time of -0.056 ns),
 and a read's hold would fail only if its arc fell below zero.
 
-Against 1.1 (r37, runs/r37_release.rst) the read has 0.822 ns more
-slack than r37's 1.563 ns (a factor of 3.94), but the worst input, the
-stages after the capture and the hold are worse in 1.2. The worst input
-has 0.731 ns less slack than r37's 2.302 ns (``din0``), the stages after
-the capture have 0.30 to 0.34 ns less than r37's 6.513, 6.463 and
-6.493 ns, and the worst hold into a macro pin has 0.040 ns less than
-r37's 0.130 ns.
+Against 1.2 (r42, runs/r42_release.rst, section 8), 1.3 has less setup
+slack on the read, on the data and address inputs and after the
+capture, and more on the chip selects and in hold. The read has
+1.097 ns less than r42's 2.385 ns (a factor of 6.25). The worst input,
+``din0`` of ``g_col[0].u_ram_lo`` in both builds, has 1.276 ns less
+than r42's 1.571 ns (a factor of 16.25), and the worst address input
+0.614 ns less than r42's 1.859 ns (``addr1``). The stages after the
+capture have 0.50, 0.49 and 1.72 ns less than r42's 6.184, 6.164 and
+6.149 ns. The chip selects keep 0.91 and 1.19 ns more than r42's 5.789
+and 5.856 ns (``csb1``, ``csb0``), and the worst hold into a macro pin
+has 0.103 ns more than r42's 0.090 ns.
 
 12. Size
 ========
