@@ -1025,14 +1025,15 @@ pins just under its target, and sign-off's extraction read some of those
 up to 1.39 times slower (r35, runs/r36_candidate.rst). After the antenna
 repair, every cell that drives a signal net with a pin over 0.34 ns on
 the global routes therefore takes the next larger drive of its family,
-for up to four rounds (flow/scripts/grt_slew_sizing.tcl). In r42, the
-release build of 1.2, this resized 2,905 cells (5_1_grt.log), and
-the worst logic pin read 0.4300 ns at ss on sign-off's extraction
-(OpenSTA, runs/r42_release.rst, section 6; 1.1's r37: 2,557 cells and
-0.4432 ns). Clock nets are not sized by this step. In r42 the ``clk``
-tree net ``clknet_3_6_0_clk_gi_regs``, a ``clkbuf_8`` that drives four
-leaf-split buffers and one wire cut, all ``clkbuf_16``, reads 0.4956 ns
-at ss, 4.4 ps inside sign-off's limit.
+for up to four rounds (flow/scripts/grt_slew_sizing.tcl). In r44, the
+release build of 1.3, this resized 2,774 cells (5_1_grt.log), and the
+worst logic pin, the input of the data channel buffer
+``datacross_6258130``, read 0.4496 ns at ss on sign-off's extraction
+(OpenSTA's max-slew report with the functional SDC; 1.2's r42: 2,905
+cells and 0.4300 ns). Clock nets are not sized by this step. The worst
+clock pins of r44 are the sixteen loads of the ``clkbuf_16``
+``clkbuf_0_u_reg_file.gclk_config``, at 0.4100 to 0.4115 ns at ss,
+88.5 ps inside sign-off's limit.
 
 Each of the twenty SRAM port gates (``u_lgate_wr`` and ``u_lgate_rd`` in
 ``hs_sram``) is placed by script 12 um outside its macro, level with the
@@ -1053,7 +1054,8 @@ Balance buffers                 ``clkbuf_4`` within 60 um of their load,
                                 else ``clkbuf_16``
 Wire cuts                       ``buf_12``, ``clkbuf_16``
 Light tree buffers              ``clkbuf_8`` where six buffer or gate inputs
-                                at most lie within 400 um
+                                at most lie within 400 um, judged again
+                                after the leaf splits
 Light leaf buffers              ``clkbuf_8`` where sixteen registers at most
                                 lie within 150 um and their clock slew stays
                                 under 0.175 ns at ss on estimates
@@ -1077,12 +1079,26 @@ second half a copy of the leaf's driver. A half that still spans more
 is split again, down to single sinks, unless it holds a port register,
 whose leaves the steps below balance. In r39, split once, a leaf kept
 three registers over 700 um, and the far one read 153.7 ps at tt
-(runs/r39_candidate.rst). It then moves the branch of
-each late port register above the nearest delay buffer on its path, one
-stage a round, until the register lies within 0.25 ns of the mean at ss
-on estimated wires (``HS_PORT_SKEW_NS``). A move that would take another
-port register more than 0.4 ns early (``HS_PORT_EARLY_NS``) is not
-made. In the release run r18 it split 15 leaves and moved 4 branches,
+(runs/r39_candidate.rst).
+
+Each copy joins its leaf's input net, so a light tree buffer above the
+leaf can be left driving more than six loads or a net that spans more
+than 400 um (``HS_LIGHT_LOADS``, ``HS_LIGHT_NET_UM``). After the splits
+every such buffer therefore gets its ``clkbuf_16`` back. In r43, the
+first layout of 1.3's RTL, which lacked this step,
+``clkbuf_3_6_0_clk_gi_regs`` stayed a ``clkbuf_8`` with five split
+copies and a wire cut on its net over 667 um, and all seven pins of the
+net read over sign-off's 0.5 ns at ss, up to 0.5098 ns
+(runs/r43_candidate.rst). In r44 nine light tree buffers went back to
+``clkbuf_16``, that one among them with six loads over 658 um (FLW-0991
+in 4_1_cts.log), and no pin of its net reaches 0.40 ns at ss on
+sign-off's extraction.
+
+The script then moves the branch of each late port register above the
+nearest delay buffer on its path, one stage a round, until the register
+lies within 0.25 ns of the mean at ss on estimated wires
+(``HS_PORT_SKEW_NS``). A move that would take another port register more
+than 0.4 ns early (``HS_PORT_EARLY_NS``) is not made. In the release run r18 it split 15 leaves and moved 4 branches,
 and ``fe_valid_q`` stayed 0.509 ns after the mean of 7.214 ns on
 estimated wires (4_1_cts.log), since no delay buffer lay on its path:
 it was late through four wire-cut stages alone.
@@ -1121,45 +1137,63 @@ In r29 the ``car_data_q`` registers behind ``u_igate_car`` spread from
 after the mean at sign-off; with the leaf moves r31 read 0.461 ns
 (runs/r31_candidate.rst).
 
+A leaf that already hangs on the port gate's output has no buffer
+between it and the gate, so the gate's own clock input moves above the
+gate's parent buffer instead, under the same window and wire rules. The
+leaf and gate moves together take up to six rounds. In r43 every leaf
+behind ``u_lgate_output`` hung on the gate, its 27 output registers
+stayed 0.835 ns late on estimates, and sign-off read ``fft_data[7]``
+0.733 ns after the mean at ss (runs/r43_candidate.rst). In r44 the
+tree stage made eleven moves behind port gates, three of them by
+``u_lgate_output`` itself, up to the net above ``clkbuf_0_clk_sym``.
+The output registers, up to 1.092 ns late before these moves, ended at
+most 0.206 ns early on estimates (FLW-0990 lines in 4_1_cts.log).
+
 ``fft_valid`` and ``fft_symbol_start`` are the only port registers on
 the sample unit's clock itself, ahead of the output gate that the other
-output registers sit behind, so they arrive early. A port register more
-than 0.4 ns before the mean gets ``clkbuf_4`` stages beside it on its
-own clock pin, one at a time, until it lies within 0.2 ns of the mean.
+output registers sit behind, so they can arrive early. A port register
+more than 0.4 ns before the mean gets ``clkbuf_4`` stages beside it on
+its own clock pin, one at a time, until it lies within 0.2 ns of the
+mean.
 In r39, without the stages, both read over 0.5 ns (0.541 ns at worst)
 before the mean at sign-off; in r41's tree stage each took two stages,
-from -0.47 to -0.03 ns on estimates. The tree stage of r42 added the same
-four stages (4_1_cts.log), and at sign-off no ``clk`` port register lay
-more than 0.219 ns from the mean at ss.
+from -0.47 to -0.03 ns on estimates. In r44 the two lay 0.139 and
+0.098 ns before the mean on estimates when the balance began, and after
+the moves above no port register lay more than 0.206 ns early, so the
+tree stage added no stage (4_1_cts.log has no FLW-0977 line). At
+sign-off ``fft_valid`` and ``fft_symbol_start`` read 0.212 and 0.164 ns
+before the mean at ss, and the ``clk`` port registers of r44 spread from
+0.247 ns before it (``fft_data[21]``) to 0.377 ns after it
+(``car_data_q[18]``, sign-off, sta.tsv of the functional mode).
 
-The following table gives the clock targets as met in r42, the release
-build of 1.2 (runs/r42_release.rst), beside r23 and r37, the release
-builds of 1.0 and 1.1 (runs/r23_release.rst, runs/r37_release.rst), each
-from the clocks check of its sign-off run with ``--record``. The slew at
-ss is from ``make clock_report`` on the flow's SPEF. r42's final
-database equals that of the candidate r41 byte for byte.
+The following table gives the clock targets as met in r44, the release
+build of 1.3, beside r42, the release build of 1.2
+(runs/r42_release.rst), each from the clocks check of its sign-off run
+with ``--record``. The slew at ss is from ``make clock_report`` on the
+flow's SPEF.
 
-==============================  ==================  ==================  ==================  ======
-Target                          r23 (1.0)           r37 (1.1)           r42 (1.2)           Result
-==============================  ==================  ==================  ==================  ======
-Slew at clock pins, tt          136.6 ps            120.3 ps            141.8 ps            Pass
-Flop clock pins                 7,345               7,345               7,481
-Slew at clock pins, ss          0.212 ns            0.182 ns            0.223 ns            Pass
-``clk`` port registers, ss      0.415 ns            0.441 ns            0.219 ns            Pass
-Worst ``clk`` port register     ``fe_valid_q``      ``car_data_q[10]``  ``car_index_q[1]``
-Mean ``clk`` arrival, ss        6.560 ns            6.188 ns            7.231 ns
-``clk`` port registers, tt      0.272 ns            0.222 ns            0.129 ns            Pass
-``clk`` port registers, ff      0.219 ns            0.129 ns            0.077 ns            Pass
-``hclk`` port registers, ss     0.374 ns            0.140 ns            0.229 ns            Pass
-``hclk`` port registers, tt     0.189 ns            0.066 ns            0.114 ns            Pass
-``hclk`` port registers, ff     0.122 ns            0.041 ns            0.072 ns            Pass
-==============================  ==================  ==================  ==================  ======
+==============================  ==================  ==================  ======
+Target                          r42 (1.2)           r44 (1.3)           Result
+==============================  ==================  ==================  ======
+Slew at clock pins, tt          141.8 ps            149.2 ps            Pass
+Flop clock pins                 7,481               7,481
+Slew at clock pins, ss          0.223 ns            0.222 ns            Pass
+``clk`` port registers, ss      0.219 ns            0.377 ns            Pass
+Worst ``clk`` port register     ``car_index_q[1]``  ``car_data_q[18]``
+Mean ``clk`` arrival, ss        7.231 ns            6.493 ns
+``clk`` port registers, tt      0.129 ns            0.185 ns            Pass
+``clk`` port registers, ff      0.077 ns            0.109 ns            Pass
+``hclk`` port registers, ss     0.229 ns            0.175 ns            Pass
+``hclk`` port registers, tt     0.114 ns            0.084 ns            Pass
+``hclk`` port registers, ff     0.072 ns            0.052 ns            Pass
+==============================  ==================  ==================  ======
 
-1.2 is worse than 1.1 in the clock-pin slew at both corners and in the
-``hclk`` port registers, and its tree is deeper. In r42 ``clk`` reaches
-the 7,382 register clock pins through 22.5 stages on average and at a
-mean of 7.409 ns at ss on the flow's SPEF, against 19.0 stages and
-6.326 ns in r37 (``make clock_tree_power``).
+1.3 is worse than 1.2 in the ``clk`` port registers at every corner and
+in the clock-pin slew at tt, which lies 0.8 ps inside its limit, and
+better in the ``hclk`` port registers. Its tree is shallower. In r44
+``clk`` reaches the 7,382 register clock pins through 20.2 stages on
+average and at a mean of 6.638 ns at ss on the flow's SPEF, against
+22.5 stages and 7.409 ns in r42 (``make clock_tree_power``).
 
 In r18, a build before 1.0, ``fe_valid_q`` was 0.622 ns from the mean
 at ss and the target was open; with the tree stage's tap move above,
@@ -1178,16 +1212,15 @@ of the port registers.
 The macros' read data leaves on the falling edge and the column capture
 registers take it on the next rising edge. The port gates sit at the
 end of the delay line's subtree, reached from the unit gate through the
-wire cuts, so a macro's clock comes later than its capture register's.
-In r42 the macro clock pins arrived at 6.415 to 7.545 ns at ss and the
-capture registers at 6.378 to 7.744 ns, and the half-cycle read path
-kept 2.385 ns (``make sram_slack`` with sign-off's extraction; 1.1's
-r37: 5.843 to 7.281 ns, 5.759 to 6.720 ns and 1.563 ns; 1.0's r23:
-6.545 to 7.898 ns and 1.262 ns). Every SRAM input pin is driven by a
-``buf_12`` placed beside it (sram_pins.tcl, 520 in r42, 4_1_cts.log),
-the sharpest edge of the reduced list (44 to 51 ps at ss into 12 fF).
-In r42 the SRAM input slew at ss was at most 0.068 ns, against r37's
-0.071 ns (sign-off, max_slew.rpt). Each driver's output net is held
+wire cuts. In r44 the macro clock pins arrived at 5.606 to 8.029 ns at
+ss and the capture registers at 5.575 to 5.963 ns, and the half-cycle
+read path kept 1.288 ns (``make sram_slack`` with sign-off's
+extraction; 1.2's r42: 6.415 to 7.545 ns, 6.378 to 7.744 ns and
+2.385 ns). Every SRAM input pin is driven by a ``buf_12`` placed beside
+it (sram_pins.tcl, 520 in r44, 4_1_cts.log), the sharpest edge of the
+reduced list (44 to 51 ps at ss into 12 fF). In r44 the SRAM input slew
+at ss was at most 0.070 ns, against r42's 0.068 ns (sign-off,
+max_slew.rpt). Each driver's output net is held
 through timing repair, so that repair neither removes the driver nor
 buffers behind it, and is released before antenna repair, which must
 be able to add a diode on it. The kit's
