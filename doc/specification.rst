@@ -1239,14 +1239,13 @@ gates are withdrawn and no lockup latch is available, and no chain ends
 on a synchronizer's first stage. In the shift mode ``test_mode`` and
 ``scan_en`` are 1 and both clocks run at 25 MHz.
 
-The final netlist of r42, the release build of 1.2, has 7,382 core
+The final netlist of r44, the release build of 1.3, has 7,382 core
 flops in chains of 1,054 or 1,055 and 99 fabric flops in chain 7 (``make
 scan_shift``), 7,481 in all. A shift therefore takes 1,055 cycles,
 against 936 for eight equal chains of the same flops, so test time is
-about 13% longer than with balanced chains. It is also 19 cycles (1.8%)
-longer than in 1.1, whose release build r37 had 7,246 core flops in
-chains of 1,035 or 1,036 and 99 fabric flops. The release run r10 had
-7,180 core and 98 fabric flops.
+about 13% longer than with balanced chains. The chains and the shift
+are those of 1.2, whose release build r42 had the same counts. The
+release run r10 had 7,180 core and 98 fabric flops.
 
 The SRAM macros are not in the chains. While ``test_mode`` is 1, both
 chip selects of every macro are held high (``csb0`` and ``csb1``), so
@@ -1343,9 +1342,9 @@ release run r18 of 1.0 gave 45.26 mW at tt in total (sign-off), of which
 estimate of 3 mW each. Its static drop was 0.015% (0.27 mV) on each net
 against the limit of 3%, resting on the same estimate; r31, a 1.1
 candidate, gave 42.65 mW and the same drop (runs/r31_candidate.rst).
-r42, the release build of 1.2, gave 43.75 mW, of which 13.44 mW was the
+r44, the release build of 1.3, gave 43.20 mW, of which 12.89 mW was the
 standard cells and 30.31 mW the macros, and the same drop (sign-off's
-power and ir checks, runs/r42_release.rst).
+power and ir checks; 1.2's r42: 43.75 and 13.44 mW).
 
 16.1 Idle power
 ---------------
@@ -1371,41 +1370,39 @@ ungated flops of the power run and of ``gated_flops`` must be the same.
 The breakdown fails on any input that it cannot read or match, and the
 ratio keeps its own verdict.
 
-The following table gives the power at tt of the release builds of 1.0
-(r23, the baseline of runs/r23_power_baseline.rst), 1.1 (r37,
-runs/r37_release.rst) and 1.2 (r42, runs/r42_release.rst), from ``make
-idle_power`` with the same workload windows, each database read with its
-own netlist activity and routed SPEF. Cell counts are in brackets.
+The following table gives the power at tt of r44, the release build of
+1.3, beside r42, the release build of 1.2 (runs/r42_release.rst), from
+``make idle_power`` with the same workload windows, each database read
+with its own netlist activity and routed SPEF. Cell counts are in
+brackets.
 
-=============================  =========  =========  =========  ========  ========  ========
-Item                           1.0 full   r37 full   r42 full   1.0 idle  r37 idle  r42 idle
-=============================  =========  =========  =========  ========  ========  ========
-Standard cells                 15.195 mW  12.459 mW  13.474 mW  1.879 mW  0.930 mW  1.133 mW
-Clock tree                     8.545 mW   5.706 mW   6.436 mW   1.793 mW  0.845 mW  1.048 mW
-Clock tree share               56.2%      45.8%      47.8%      95.4%     90.8%     92.4%
-Ungated trunk buffers (clk)    1.605 mW   0.729 mW   0.937 mW   1.605 mW  0.729 mW  0.937 mW
-                               (83)       (70)       (81)
-Buffers behind a gate (clk)    6.525 mW   4.643 mW   5.170 mW   0.000 mW  0.000 mW  0.000 mW
-                               (2,165)    (1,454)    (1,534)
-Clock gates (clk)              0.247 mW   0.239 mW   0.239 mW   0.020 mW  0.020 mW  0.020 mW
-Clock nets, within the tree    3.600 mW   3.097 mW   3.507 mW   0.533 mW  0.381 mW  0.492 mW
-Flops                          2.039 mW   2.042 mW   2.074 mW   0.085 mW  0.085 mW  0.085 mW
-Combinational cells            4.610 mW   4.712 mW   4.963 mW   0.000 mW  0.000 mW  0.000 mW
-=============================  =========  =========  =========  ========  ========  ========
+=============================  =========  =========  ========  ========
+Item                           r42 full   r44 full   r42 idle  r44 idle
+=============================  =========  =========  ========  ========
+Standard cells                 13.474 mW  12.908 mW  1.133 mW  0.938 mW
+Clock tree                     6.436 mW   5.907 mW   1.048 mW  0.852 mW
+Clock tree share               47.8%      45.8%      92.4%     90.9%
+Ungated trunk buffers (clk)    0.937 mW   0.741 mW   0.937 mW  0.741 mW
+                               (81)       (70)
+Buffers behind a gate (clk)    5.170 mW   4.830 mW   0.000 mW  0.000 mW
+                               (1,534)    (1,496)
+Clock gates (clk)              0.239 mW   0.246 mW   0.020 mW  0.020 mW
+Clock nets, within the tree    3.507 mW   3.099 mW   0.492 mW  0.382 mW
+Flops                          2.074 mW   2.075 mW   0.085 mW  0.085 mW
+Combinational cells            4.963 mW   4.925 mW   0.000 mW  0.000 mW
+=============================  =========  =========  ========  ========
 
-In r42 idle standard-cell power is 8.41% of full load (1.1: 7.47%, 1.0:
-12.37%), and 99.57% of the flops (7,449 of 7,481) are behind a gate
-(``make gated_flops``). 1.2 takes more standard-cell power than 1.1,
-1.015 mW (8.1%) more at full load and 0.203 mW (21.8%) more in idle. Its
-tree has 1,833 cells against 1.1's 1,743 and 1.0's 2,476 (``make
-clock_tree_power``), and in idle the ungated trunk of ``clk`` (81
-buffers, 0.937 mW) still takes most of the standard-cell power: its
-latency buffers balance the port gates and the ungated registers to the
-gated subtrees (section 13.1).
+In r44 idle standard-cell power is 7.27% of full load (1.2: 8.41%), and
+99.57% of the flops (7,449 of 7,481) are behind a gate (``make
+gated_flops``). 1.3 takes less standard-cell power than 1.2, 0.566 mW
+(4.2%) less at full load and 0.195 mW (17.2%) less in idle. Its tree
+has 1,784 cells against 1.2's 1,833 (``make clock_tree_power``), and in
+idle the ungated trunk of ``clk`` (70 buffers, 0.741 mW) still takes
+most of the standard-cell power: its latency buffers balance the port
+gates and the ungated registers to the gated subtrees (section 13.1).
 
-The following table lists the 32 ungated flops, which take 0.087 mW at
-full load and 0.085 mW idle in r42 (0.086 mW in either window in r18
-and r37).
+The following table lists the 32 ungated flops, which take 0.086 mW at
+full load and 0.085 mW idle in r44 (0.087 and 0.085 mW in r42).
 
 ============================  =====  =====  ========================================
 Register group                Flops  Clock  Reason
@@ -1472,10 +1469,10 @@ doc/design_review.rst maps each review finding to its test or run.
 ----------------------
 
 The mutant draw of sign-off (seed 0, ``make mutants``) catches 28 of 30
-mutants and 18 of 20 in control logic in the mutants check of r42, the
-release build of 1.2 (sign-off run at commit 1269ed2). Two further
-mutants of the whole draw and one of the control draw were proved
-equivalent. The four survivors are given in the following table.
+mutants and 18 of 20 in control logic in the mutants check of r44, the
+release build of 1.3 (sign-off run at commit 15b4e3b), as in 1.2's
+r42. Two further mutants of the whole draw and one of the control draw
+were proved equivalent. The four survivors are given in the following table.
 
 ======  ====================  ==========================================  ==========================
 Mutant  File                  Change                                      Outcome
