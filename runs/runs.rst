@@ -59,6 +59,7 @@ r40    5303a48   clock tree      stopped     -       -         -          -     
 r41    01bbcb0   sign-off part   +0.242      0.00    +0.055    0          0         3.721       tree stage fixes clocks
 r42    998173e   sign-off        +0.242      0.00    +0.055    0          0         3.721       release 1.2
 r43    03c505a   sign-off        +0.110      0.00    +0.052    0          0         3.717       tree: slew, port skew
+r44    d024536   sign-off        +0.025      0.00    +0.055    0          0         3.716       release 1.3
 =====  ========  ==============  ==========  ======  ========  =========  ========  ==========  ======================
 
 Slack of r10, r15, r18, r19, r21, r22, r23, r26, r27, r29, r31, r37, r39 and r42 is sign-off's, with
@@ -84,7 +85,7 @@ partial run (parasitics, slack, clocks and electrical), and r36's views
 and runs/signoff.csv are the committed ones (the latter from a partial
 run with ``--record``). r18 ran global route onward at 8a0a045 and the stages
 before at 46c8622, which differs only in a script that global route
-reads. runs/signoff.csv holds r42's main figures as ``signoff run
+reads. runs/signoff.csv holds r44's main figures as ``signoff run
 --record`` wrote them, and the check 'record' compares later runs with
 it (r23's, release 1.0's, are in the file at commit 63763db, and r36's,
 which r37 repeated, at 46460da). r23 rebuilt r22's databases byte for byte
@@ -106,7 +107,12 @@ recording run printed SIGNOFF PASS with 31 checks passed, and its
 views and runs/signoff.csv are the committed ones (runs/r42_release.rst).
 r43 is the first layout of the window-start repair, a clean clone of
 03c505a beside the lock; its sign-off failed the clocks and electrical
-checks on two faults of the tree stage (runs/r43_candidate.rst).
+checks on two faults of the tree stage (runs/r43_candidate.rst). r44
+is the release build of 1.3, a clean clone beside the lock made at
+c4a0947 and brought to d024536 before its tree stage: its synthesis and
+placement repeated r43's byte for byte, its recording run printed
+SIGNOFF PASS with 31 checks passed, and its views and runs/signoff.csv
+are the committed ones (runs/r44_release.rst).
 r02 and r04 ran on the flow of commit 5df5ad5 before it was committed
 (the same scripts without the unit regions). Each run has a record
 beside this file.
