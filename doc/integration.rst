@@ -20,51 +20,61 @@ and ``hclk`` for the AHB-Lite port, and one supply domain (VDD and VSS).
 Ports and registers are defined in doc/interface.rst and the function in
 doc/specification.rst.
 
-The release build r42 built the block from a clean clone of the project
-beside its lock, with ``build`` linked to an empty folder (``make
-signoff NUM_CORES=12``, runs/r42_release.rst). Its flow ran at commit
-998173e, and its sign-off run and own checks at commit 1269ed2, which
-changes no flow input. r42 is release 1.2, which keeps 1.1's outline,
-pins, pin layout, floorplan and limits and repairs five faults of 1.1's
-function. The timing loop's error is taken modulo N + G the short way
-round (specification section 7.4), a W that moves across the next sample
-gives one window start a window (section 8), pilots in consecutive
-cycles keep their in-phase products (section 6.3), continual-pilot
-positions one apart are each counted (section 6.2), and GAINS resets to
-0x00066206 (doc/interface.rst section 2). The tree stage also splits
-long leaf halves again and gives early port registers clock stages of
-their own (specification section 13).
+The release build r44 built the block from a clean clone of the project
+beside its lock, with ``build`` linked to an empty folder
+(runs/r44_release.rst). ``make final NUM_CORES=12`` ran from 23:41:03
+UTC on 2026-12-27 to 00:50:56 on 2026-12-28, and ``make views`` to
+00:54:34. The flow started at commit c4a0947, and the clone was brought
+to d024536 during global placement, before the tree stage. The two
+commits differ only in flow/scripts/clock_balance.tcl, which the tree
+stage reads first. ``make signoff NUM_CORES=12`` ran the sign-off
+command beside the own checks at commit 15b4e3b, which adds r44's views
+and changes no flow input, from 00:54:41 to 01:48:30. r44 is release
+1.3, which keeps 1.2's outline, pin names and sides, floorplan and
+limits. It mends the FFT window start where a tracking change of W
+moves it across 0 (specification section 8). The tree stage also gives
+a light tree buffer its ``clkbuf_16`` back when the leaf splits leave
+its net with more than six loads or spanning more than 400 um, and
+moves the clock input of a port gate above the gate's parent buffer
+when the port registers behind the gate are still late
+(flow/scripts/clock_balance.tcl).
+Nothing else in the RTL, the constraints or the flow differs from 1.2,
+but the new synthesis gives a new layout, so every measured figure
+below differs from 1.2's.
 
-r42's sign-off run (signoff 1.6d, ``--record``) printed SIGNOFF PASS
+r44's sign-off run (signoff 1.6d, ``--record``) printed SIGNOFF PASS
 with 31 checks passed, and its release run (``make signoff_release
 NUM_CORES=12``, alone on the same build folder) printed SIGNOFF PASS
-with 32 checks passed, the lock and record checks among them. Setup passes with 0.242 ns at ss in the
-functional mode (1.1: 0.360 ns) and 0.625 ns in shift (1.1: 0.373 ns),
-and hold with 0.055 ns at ff in both modes (1.1: 0.010 ns). Clocks and
-electrical pass at every corner. Each own check of ``make own_checks``
-passed on r42. Every measured figure below is r42's and names the
-command or report that gave it. Release 1.1 is r37 (commit 46460da,
-runs/r37_release.rst), and its figures are marked as 1.1's.
+with RELEASE_COUNT checks passed, the lock and record checks among
+them. Setup passes with 0.025 ns at ss in the functional mode (1.2:
+0.242 ns) and 0.486 ns in shift (1.2: 0.625 ns), and hold with 0.055 ns
+at ff in both modes, as in 1.2. Clocks and electrical pass at every
+corner. Each own check of ``make own_checks`` passed on r44. Every
+measured figure below is r44's and names the command or report that
+gave it. Release 1.2 is r42 (commit 71dffae, runs/r42_release.rst), and
+its figures are marked as 1.2's. Release 1.1 is r37 (commit 46460da,
+runs/r37_release.rst), and the few figures kept from it are marked as
+1.1's.
 
-1.2's clock arrives later than 1.1's, and its models are written on
-sign-off's extraction, so a chip closed on 1.1's views is to be timed
-again on 1.2's. The following table gives the main changes of the
-Liberty models (``python3 flow/scripts/lib_compare.py``, 1.1's models
-of 46460da against r42's).
+1.3's clock arrives earlier than 1.2's, so a chip closed on 1.2's views
+is to be timed again on 1.3's. The following table gives the main
+changes of the Liberty models (``python3 flow/scripts/lib_compare.py``,
+1.2's models of 71dffae against r44's).
 
 =======================  ====  ===========================  ===========================
-Timing type              Arcs  ss: worst 1.1, 1.2, mean     ff: worst 1.1, 1.2, mean
+Timing type              Arcs  ss: worst 1.2, 1.3, mean     ff: worst 1.2, 1.3, mean
                                change (ns)                  change (ns)
 =======================  ====  ===========================  ===========================
-Clock insertion, late    2     6.548, 7.964, +0.730         2.474, 2.866, +0.197
-Setup before ``clk``     113   2.237, 1.962, -0.777         0.666, 0.553, -0.238
-Hold after ``clk``       118   4.842, 5.926, +0.791         1.816, 2.111, +0.243
-Clock to output          72    9.937, 11.243, +0.642        3.640, 3.934, +0.146
+Clock insertion, late    2     7.964, 7.529, -0.226         2.866, 2.658, -0.110
+Setup before ``clk``     113   1.962, 3.349, +0.725         0.553, 0.977, +0.258
+Hold after ``clk``       118   5.926, 5.263, -0.673         2.111, 1.860, -0.242
+Clock to output          72    11.243, 9.496, -0.651        3.934, 3.286, -0.235
 =======================  ====  ===========================  ===========================
 
-Inputs are therefore sampled later and outputs leave later. At ss the
-hold requirement of ``fe_valid`` rises from 3.084 to 5.153 ns, and
-``fft_data[23]`` leaves 11.243 ns after ``clk`` instead of 8.450 ns.
+Inputs therefore need more setup and less hold, and outputs leave
+earlier. At ss the hold requirement of ``car_data[12]`` falls from 5.815
+to 3.833 ns, and ``fft_data[23]`` leaves 8.175 ns after ``clk`` instead
+of 11.243 ns.
 
 1.1 Views
 ---------
@@ -73,11 +83,11 @@ hold requirement of ``fe_valid`` rises from 3.084 to 5.153 ns, and
 into build/views. Each Liberty model is written on sign-off's extraction
 of its own corner (maximum RC at ss, minimum RC at ff), in an OpenROAD
 session of its own and without the SDC's driving cells, so that the
-chip's own drivers apply (flow/views.mk). 1.1's models were written on
-the flow's nominal extraction. views/ holds r42's LEF and both Liberty
-models, equal byte for byte to those that r42's ``make views`` wrote,
-and r42's rebuilt check compared them with build/views. ``make
-views_update`` refreshes them. The following table lists the views.
+chip's own drivers apply (flow/views.mk). views/ holds r44's LEF and
+both Liberty models, committed in 15b4e3b and equal byte for byte to
+those that r44's ``make views`` wrote, and r44's rebuilt check compared
+them with build/views. ``make views_update`` refreshes them. The
+following table lists the views.
 
 =============  ==========================================================
 View           Contents
@@ -104,23 +114,26 @@ extracts each corner itself, and the Liberty models and every sign-off
 figure below use that extraction. Figures marked as the flow's come from
 6_final.spef.
 
-The LEF of r42 holds 203 signal pins (25 west, 69 east and 109 north)
-and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt), as 1.1's
-did. The following table gives the SHA-256 of each file that ``make
-views`` wrote for r42, as listed in build/views/SHA256SUMS.
+The LEF of r44 holds 203 signal pins (25 west, 69 east and 109 north)
+and 69 VDD and 70 VSS rectangles on met5 (hunter_sync_lef.rpt), with
+1.2's pin names, sides, counts and supply rectangles. 191 of the 203
+signal pins lie elsewhere along their edge than in 1.2, which the pin
+report does not show, so a chip top must take the pin positions from
+r44's LEF. The following table gives the SHA-256 of each file that
+``make views`` wrote for r44, as listed in build/views/SHA256SUMS.
 
 ==================================  ================================================================
-File                                SHA-256, r42
+File                                SHA-256, r44
 ==================================  ================================================================
-``hunter_sync.lef``                 2a357dbde6471edd8eb8389c45c381cbc7a8d6c7e0cdc41fea4b859d1c72f280
-``hunter_sync_ss_100C_1v60.lib``    1ed61ff93b61001bedeb8ddb2c44419d94c43510d7fc5ad5e4359d1d722d3569
-``hunter_sync_ff_n40C_1v95.lib``    a492579cd6aaa637b21f22e574039dfbab6b4d4b81e9dcba751bb636354a07ff
-``hunter_sync.v``                   7ceba7f1be521acd92a800243cc0278b699ae59d0957f0eb2726117b21d25ec2
-``hunter_sync_pg.v``                1badffb0f44a2f776d6daf5428327a4f67b6e5acb500c0a731f7944f5c412169
-``hunter_sync.spef``                39c7862a5900d30496dfee72b2b41b31eea8938739da2f78d2253f2d6d3fbc94
+``hunter_sync.lef``                 02bfb27c5acd3779391e1eafffc176c03bd12528a3f058e0c504d158b6c7c071
+``hunter_sync_ss_100C_1v60.lib``    1ee1464212a7c0d8a1c5440254750844e90b1d21f6a2c8e0b616eeab51002ec9
+``hunter_sync_ff_n40C_1v95.lib``    367c9e245ed4bfd5261824cc6309d698da432048ded48635714cd0eed944b5ed
+``hunter_sync.v``                   cb22f8483beeab64d8591bda78476dfe632a3ff41d11677f79a5755d30b2ed2c
+``hunter_sync_pg.v``                72fb83af919e122441c7f901bcc6310748556e11242469804c614fbbd26ceb8e
+``hunter_sync.spef``                751d3e049ac7679d39235f5c232a9d27f8a878f892dbab5cd7b99d803fcc6bda
 ``hunter_sync_func.sdc``            31275040f079048d6823c451e32f0cca23ac424a354c738d610946d33aaf2d4e
 ``hunter_sync_shift.sdc``           e6de7a340af295d351d517b043332667836bea80e767f47cb742f96383ea3294
-``hunter_sync.gds``                 9cb7b673a731d7ebb1a98b44ca6682363f8449cebd45afc52311ed71a5b9c1a6
+``hunter_sync.gds``                 9ad9a1c908af894b16c67340f7dced89844bd58a96b4e86824406a4e7b54420c
 ``hunter_sync_lef.rpt``             09953926a4799ff7efeeee78deed4ba01c8c77adac5f1de272bfdfdf4ea361a9
 ==================================  ================================================================
 
@@ -132,7 +145,7 @@ Both Liberty views are in the functional mode, with ``test_mode`` and
 SDCs take their clock reference (section 2) from the
 sign-off installation (``source /opt/signoff/sdc.tcl``), so a chip flow
 without that file must supply the mean port-register arrival of each
-clock itself. In r42's sign-off, DRC and LVS treated the
+clock itself. In r44's sign-off, DRC and LVS treated the
 macro as the kit's black box and did not check inside it.
 
 2. Pins
@@ -235,11 +248,11 @@ and nets (10% on the macros).
 
 The block presents the following clock arrivals at its sinks, all in
 the functional mode. The port-register figures come from the clocks
-check of r42's sign-off run. The flop ranges come from the sign-off
+check of r44's sign-off run. The flop ranges come from the sign-off
 timing tables of the same run (timing/func/ss_100C_1v60/sta.tsv), and
 the macro clock pins from ``make sram_slack``, both with sign-off's
 extraction. The last two rows come from ``make clock_report
-PATH_STAGE=6_final.odb`` on r42's final database with the flow's
+PATH_STAGE=6_final.odb`` on r44's final database with the flow's
 extraction, latest over ss and ff, and count the macro clock pins among
 the ``clk`` sinks. The spread of the port registers is the largest
 distance of one of them from their mean.
@@ -247,32 +260,32 @@ distance of one of them from their mean.
 ================================  =================================  ======================
 Sinks                             Arrival from the clock pin         Run and source
 ================================  =================================  ======================
-clk port registers (94), ss       mean 7.231 ns, latest 7.450 ns     r42 sign-off, clocks
-clk port registers, tt and ff     mean 3.933 ns tt, 2.575 ns ff      r42 sign-off, clocks
-clk port registers, spread        0.219 ns ss, 0.129 tt, 0.077 ff    r42 sign-off, clocks
-hclk port registers (90), ss      mean 1.800 ns, earliest 1.571 ns   r42 sign-off, clocks
-hclk port registers, tt and ff    mean 0.977 ns tt, 0.637 ns ff      r42 sign-off, clocks
-hclk port registers, spread       0.229 ns ss, 0.114 tt, 0.072 ff    r42 sign-off, clocks
-clk flops (7,382), ss             5.919 to 8.336 ns                  r42 sign-off, sta.tsv
-clk macro clock pins, ss          6.415 to 7.545 ns                  r42 sram_slack
-hclk flops (99), ss               1.501 to 1.897 ns                  r42 sign-off, sta.tsv
-clk, all sinks (7,402)            6.061 to 8.561 ns                  r42 clock_report
-hclk, all sinks (99)              1.631 to 1.955 ns                  r42 clock_report
+clk port registers (94), ss       mean 6.493 ns, latest 6.870 ns     r44 sign-off, clocks
+clk port registers, tt and ff     mean 3.520 ns tt, 2.308 ns ff      r44 sign-off, clocks
+clk port registers, spread        0.377 ns ss, 0.184 tt, 0.109 ff    r44 sign-off, clocks
+hclk port registers (90), ss      mean 1.690 ns, earliest 1.515 ns   r44 sign-off, clocks
+hclk port registers, tt and ff    mean 0.918 ns tt, 0.607 ns ff      r44 sign-off, clocks
+hclk port registers, spread       0.175 ns ss, 0.084 tt, 0.052 ff    r44 sign-off, clocks
+clk flops (7,382), ss             4.712 to 7.904 ns                  r44 sign-off, sta.tsv
+clk macro clock pins, ss          5.606 to 8.029 ns                  r44 sram_slack
+hclk flops (99), ss               1.487 to 1.794 ns                  r44 sign-off, sta.tsv
+clk, all sinks (7,402)            4.799 to 8.078 ns                  r44 clock_report
+hclk, all sinks (99)              1.553 to 1.836 ns                  r44 clock_report
 ================================  =================================  ======================
 
 Because the budgets count from the mean port-register arrival, the
-chip's tree must reach the block's ``clk`` pin that much earlier (7.231
-ns at ss in r42, against 6.188 ns in 1.1) than the chip flops that drive
-or capture the ``clk`` ports, and the ``hclk`` pin 1.800 ns earlier
-(1.680 ns in 1.1) than those of the ``hclk`` ports. The latest ``clk``
-port register is ``car_index_q[1]``, 0.219 ns after the mean at ss,
+chip's tree must reach the block's ``clk`` pin that much earlier (6.493
+ns at ss in r44, against 7.231 ns in 1.2) than the chip flops that drive
+or capture the ``clk`` ports, and the ``hclk`` pin 1.690 ns earlier
+(1.800 ns in 1.2) than those of the ``hclk`` ports. The latest ``clk``
+port register is ``car_data_q[18]``, 0.377 ns after the mean at ss,
 inside the specification's 0.5 ns. The earliest ``hclk`` port register
-(``u_ahb_slave.hresp``) is 0.229 ns before its mean. The latest ``clk``
-sink at ss is the flop ``u_sp_estimator.partial_first_q`` (8.336 ns),
-and the macro clock pins end at 7.545 ns. The flow's extraction puts the
-same flop latest, at 8.561 ns. Its figures are given for comparison with
-the flow's own reports, and the sign-off figures are the ones that the
-budgets assume.
+(``u_ahb_slave.hreadyout_q``) is 0.175 ns before its mean. The latest
+``clk`` sink at ss is a macro clock pin (8.029 ns), and the latest flop
+is ``u_sp_estimator.previous_sign_q`` (7.904 ns). The flow's extraction
+puts that flop latest of all, at 8.078 ns. Its figures are given for
+comparison with the flow's own reports, and the sign-off figures are
+the ones that the budgets assume.
 
 4. Resets
 =========
@@ -330,16 +343,17 @@ Each pitch holds one VDD and one VSS strap. The rails connect to met4
 and met4 to met5. Each macro has its own grid with a 2.0 um halo, which
 connects the macro's met4 supply pins to the met5 straps above it.
 
-The power figure is 43.75 mW at tt over the full-load window of the
+The power figure is 43.20 mW at tt over the full-load window of the
 workload, and the static drop 0.015% (0.274 mV on VDD, 0.27 mV on VSS)
-against the specification's limit of 3% on each net (r42 sign-off,
+against the specification's limit of 3% on each net (r44 sign-off,
 power and ir checks). The ten macros take 30.31 mW of it, of which 30 mW
 is the 3 mW estimate for each macro (section 8), and the static drop
-rests on the same estimate. The standard cells take 13.44 mW in the
-sign-off figure (clock 6.44, sequential 2.07 and combinational
-4.94 mW), more than 1.1's 12.44 mW. r42's ``make idle_power``, which
-reads the flow's extraction, gives 13.474 mW at full load and 1.133 mW
-in idle at tt (8.41%), against 1.1's 12.459 and 0.930 mW (7.47%).
+rests on the same estimate. The standard cells take 12.89 mW in the
+sign-off figure (clock 5.92, sequential 2.07 and combinational
+4.90 mW), less than 1.2's 13.44 mW and more than 1.1's 12.44 mW. r44's
+``make idle_power``, which reads the flow's extraction, gives 12.907 mW
+at full load and 0.938 mW in idle at tt (7.27%), against 1.2's 13.474
+and 1.133 mW (8.41%).
 
 5.3 Routing over the block
 --------------------------
@@ -369,7 +383,7 @@ offsets and writes to read-only registers end OKAY.
 
 While ``hresetn`` is low the master must drive ``htrans`` IDLE. The
 slave holds ``hreadyout`` high and ``hresp`` low from the fall of
-``hresetn``, before any ``hclk`` edge. In r42's ``make xcheck`` and
+``hresetn``, before any ``hclk`` edge. In r44's ``make xcheck`` and
 ``make xcheck_final`` both outputs were known 2 ns after the reset fell
 and held their reset values 4 ns after it, ahead of the first ``hclk``
 edge, on the synthesized and the final netlist. A transfer may
@@ -408,7 +422,7 @@ last enabled status bit, it is low within four ``hclk`` cycles.
 
 Full scan runs on eight chains, seven on ``clk`` and one on ``hclk``,
 and no chain crosses a clock domain. The SRAM macros are in no chain.
-The following table gives the chains of r42 (``make scan_shift`` on the
+The following table gives the chains of r44 (``make scan_shift`` on the
 final netlist, passed). The lengths follow from the 7,382 core and 99
 fabric flops and the split of flow/scripts/scan_stitch.tcl, which
 spreads the core flops evenly over the seven ``clk`` chains.
@@ -421,7 +435,7 @@ Chain       Clock  Flops  First flop                      Last flop
                           ``[13]``)                       ``[13]``)
 1, 3, 5, 6  clk    1,055  ``car_data_q[10]``, ``[12]``,   ``fft_data[10]``, ``[12]``,
                           ``[14]``, ``[15]``              ``[14]``, ``[15]``
-7           hclk   99     ``u_fabric_reset.stage2_q``     ``u_ahb_slave.acc_wdata[11]``,
+7           hclk   99     ``u_fabric_reset.stage2_q``     ``u_ahb_slave.acc_wdata[12]``,
                           (falling edge of ``hclk``)      no synchronizer's first stage
 ==========  =====  =====  ==============================  ==============================
 
@@ -432,18 +446,18 @@ cycle. Chain 7 takes ``scan_in[7]`` on the falling edge of ``hclk``, so
 that input has half a tester cycle less than the other scan inputs. In
 ``test_mode`` both chip selects of every macro are held high and each
 macro wrapper returns its own write data, so shift and capture never
-access a macro and capture loads only known values. r42 shows no
+access a macro and capture loads only known values. r44 shows no
 unknown scan flop, no unknown unloaded bit and no selected SRAM port in
 test mode over two patterns (``make scan_capture``).
 
 In the shift mode the path from ``scan_in[7]`` to its falling-edge flop
-has 1.759 ns of setup slack at ss (r42 sign-off,
+has 1.877 ns of setup slack at ss (r44 sign-off,
 timing/shift/ss_100C_1v60/sta.tsv). Because ``scan_in`` has no function
 in the functional mode, the functional SDC does not time setup from it.
 The flow's SDC leaves the test controls free and times the same path
 against the functional 8.0 ns budget, and there it is the worst setup
-path of the block at -0.226 ns (1.1: -0.062 ns), from ``make
-path_classes PATH_STAGE=6_final.odb`` on r42 at the slow corner with the
+path of the block at -0.141 ns (1.2: -0.226 ns), from ``make
+path_classes PATH_STAGE=6_final.odb`` on r44 at the slow corner with the
 flow's extraction. The functional budget of ``scan_in[7]`` in section 2
 is therefore not met at that flop.
 
@@ -460,8 +474,8 @@ The kit provides the SRAM macro with a typical Liberty view only
 (``TT_1p8V_25C``), and the flow uses it at ss and at ff. Its tables stop
 at 0.04 ns of input slew, while the SDCs allow 0.5 ns on every pin, so
 figures on paths through the macros are estimates. The following table
-gives what the SDCs add for them and what r42 measured. ``make
-sram_slack`` and ``make sram_margin`` ran on r42's final database with
+gives what the SDCs add for them and what r44 measured. ``make
+sram_slack`` and ``make sram_margin`` ran on r44's final database with
 sign-off's extraction, ``make path_classes`` with the flow's, and the
 input slew is taken from sign-off's max_slew.rpt of each corner.
 
@@ -474,17 +488,17 @@ Setup check at the macro         0.5 ns guard band on the clock's        SDCs
                                  0.36 ns, 0.86 ns in all
 Hold check at the macro          0.2 ns guard band on the clock's        SDCs
                                  0.05 ns, 0.25 ns in all
-Input slew at the macro          up to 0.068 ns at ss (``addr0[0]`` of   r42 sign-off
-                                 ``g_col[4].u_ram_hi``), 0.042 ns at tt
-Half-cycle read path             2.385 ns slack at ss                    r42 sram_slack
-                                 (``g_col[4].u_ram_lo``)
-Read path, flow's extraction     2.380 ns slack at ss                    r42 path_classes
-Macro clock, capture registers   6.415 to 7.545 ns, 6.378 to 7.744 ns    r42 sram_slack
+Input slew at the macro          up to 0.070 ns at ss (``addr1[7]`` of   r44 sign-off
+                                 ``g_col[3].u_ram_hi``), 0.043 ns at tt
+Half-cycle read path             1.288 ns slack at ss                    r44 sram_slack
+                                 (``g_col[4].u_ram_hi``)
+Read path, flow's extraction     1.290 ns slack at ss                    r44 path_classes
+Macro clock, capture registers   5.606 to 8.029 ns, 5.575 to 5.963 ns    r44 sram_slack
                                  at ss
-Worst input setup, ss            1.571 ns (``din0[27]`` of               r42 sram_slack
+Worst input setup, ss            0.296 ns (``din0[21]`` of               r44 sram_slack
                                  ``g_col[0].u_ram_lo``)
-Worst input hold, ff             0.090 ns (``din0[15]`` of               r42 sram_slack
-                                 ``g_col[4].u_ram_hi``)
+Worst input hold, ff             0.193 ns (``din0[31]`` of               r44 sram_slack
+                                 ``g_col[2].u_ram_hi``)
 Power of each macro              3 mW                                    Specification
                                                                          section 16
 ===============================  ======================================  ==================
@@ -494,20 +508,21 @@ is why the guard band is added as clock uncertainty on the macro's clock
 pins.
 
 Every SRAM input is driven by a ``buf_12`` beside the pin (520 inserted
-in r42's tree stage, 4_1_cts.log). The input slew still exceeds the
+in r44's tree stage, 4_1_cts.log). The input slew still exceeds the
 view's 0.04 ns table at ss and tt, so the guard band stays. The read
 path would fail only if the macro's clock-to-``dout1`` delay grew to
-6.25 times its derated value, and the worst input only if the macro's
-setup time grew 16.25 times (r42, ``make sram_margin``). The input
-margins are smaller than 1.1's (2.302 ns setup at ss, 0.130 ns hold at
-ff and 23.35 times), and the read path's is larger (1.563 ns, 3.94
-times).
+3.96 times its derated value, and the worst input only if the macro's
+setup time grew 3.87 times (r44, ``make sram_margin``). Both margins are
+smaller than 1.2's (2.385 ns and 6.25 times for the read path, 1.571 ns
+and 16.25 times for the input), and the input hold margin is larger
+(1.2: 0.090 ns at ff). The macro clock pins now spread over 2.42 ns at
+ss, against 1.13 ns in 1.2.
 
 9. Open items
 =============
 
-The following table lists every item still open after r42. No check of
-r42's recording run failed, and signoff/pending holds no entry. The
+The following table lists every item still open after r44. No check of
+r44's recording run failed, and signoff/pending holds no entry. The
 items come from the README, RELEASE.md, the specification and the run
 records.
 
@@ -518,24 +533,29 @@ Unit placement order                  Units off the planned data-flow order. Wit
                                       regions only registers join them and the wire
                                       length doubles (r12); with the hierarchy kept,
                                       timed placement diverges (r25).
-Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r42 sign-off
+Surviving mutants                     2 and 14 (all), 106 and 109 (control). The check    r44 sign-off
                                       passes with 28 of 30 and 18 of 20 caught.
-Bench run time                        99 s for the bench's runs, against the 40 s that    r42 sign-off
+Bench run time                        106 s for the bench's runs, against the 40 s that   r44 sign-off
                                       keeps gate-level and mutant runs short
-Hold margin at ff                     0.055 ns on the ``car_data[15]`` input path, in     r42 sign-off
+Setup margin at ss                    0.025 ns in the functional mode on the path into    r44 sign-off
+                                      ``u_gi_correlator.u_cordic.vector_q[54]``
+                                      (1.2: 0.242 ns)
+Hold margin at ff                     0.055 ns on the ``car_data[17]`` input path, in     r44 sign-off
                                       both modes
-Mean ``clk`` arrival                  7.409 ns at ss on the flow's extraction (1.1:       r42 clock_tree_power
-                                      6.326 ns), against the 4.5 ns that 1.1 aimed at.
-                                      The tree builder balances every subtree to the
-                                      delay line's.
-Tree depth                            22.5 stages to a ``clk`` register on average and    r42 clock_tree_power
-                                      1,833 tree cells (1.1: 19.0 stages, 1,743 cells)
-Power targets of 1.1                  13.474 mW at full load and 1.133 mW idle            r42 idle_power
-                                      standard-cell power, against 1.1's targets of
-                                      12.5 and 0.95 mW
-Clock net slew at ss                  0.4956 ns on ``clknet_3_6_0_clk_gi_regs``, a        r42 OpenSTA
-                                      ``clkbuf_8`` with five ``clkbuf_16`` loads, 4.4 ps
-                                      inside the 0.5 ns limit
+Mean ``clk`` arrival                  6.638 ns at ss on the flow's extraction (1.2:       r44 clock_tree_power
+                                      7.409 ns, 1.1: 6.326 ns), against the 4.5 ns that
+                                      1.1 aimed at. The tree builder balances every
+                                      subtree to the delay line's.
+Tree depth                            20.2 stages to a ``clk`` register on average and    r44 clock_tree_power
+                                      1,784 tree cells (1.2: 22.5 stages and 1,833
+                                      cells, 1.1: 19.0 stages and 1,743 cells)
+Power target of 1.1                   12.907 mW standard-cell power at full load,         r44 idle_power
+                                      against 1.1's target of 12.5 mW. The idle power
+                                      of 0.938 mW meets 1.1's target of 0.95 mW.
+SRAM input margin at ss               0.296 ns into ``din0[21]`` of                       r44 sram_slack,
+                                      ``g_col[0].u_ram_lo``, where the macro's setup      sram_margin
+                                      time may grow 3.87 times (1.2: 1.571 ns and
+                                      16.25 times)
 ====================================  ==================================================  ===================
 
 r18 left ``fe_valid_q`` 0.622 ns after the mean ``clk`` arrival, 17 pins
@@ -546,14 +566,17 @@ repairs at global routing to 0.36 ns and 15% below each capacitance
 limit, and adds channel buffers on nets routed around an SRAM. Since
 1.1 it also sizes every driver of a net over 0.34 ns on the global
 routes after the antenna repair (flow/scripts/grt_slew_sizing.tcl). On
-r42 the worst port register is 0.219 ns from the mean, and no pin
+r44 the worst port register is 0.377 ns from the mean, and no pin
 exceeds its slew or capacitance limit at any corner (sign-off, clocks
-and electrical). On sign-off's extraction at ss the worst logic pin
-reads 0.4300 ns (the D pin of ``u_loop_filters.sp_error_q[15]``; 1.1:
-0.4432 ns), and the ``clk`` tree net ``clknet_3_6_0_clk_gi_regs``, a
-``clkbuf_8`` that drives five ``clkbuf_16`` of the tree stage, reads
-0.4956 ns, 4.4 ps inside the limit (OpenSTA, section 6 of
-runs/r42_release.rst).
+and electrical). OpenSTA on sign-off's extraction at ss, with the limit
+set to 0.40 ns, finds 97 pins over it (1.2: 146). The worst of them
+reads 0.4496 ns at the input of ``datacross_6258130``, a ``buf_12``
+that global routing places in a macro channel on a long data net
+(flow/scripts/grt_setup.tcl). 1.2's worst signal pin read 0.4300 ns.
+The worst clock-tree pin is the input of
+``clkbuf_4_9_0_u_reg_file.gclk_config`` at 0.4115 ns. The ``clk`` tree
+net ``clknet_3_6_0_clk_gi_regs``, which read 0.4956 ns in 1.2, reads
+below 0.40 ns, and its driver is a ``clkbuf_16`` in r44.
 
 A repair round on the routed database (``make eco``, commit 266d1b6)
 was tried on a copy of r18's final database. Its detailed route first
