@@ -542,6 +542,14 @@ Setup margin at ss                    0.025 ns in the functional mode on the pat
                                       (1.2: 0.242 ns)
 Hold margin at ff                     0.055 ns on the ``car_data[17]`` input path, in     r44 sign-off
                                       both modes
+Clock-pin slew at tt                  149.2 ps at ``u_fe_farrow.g_part[1].b2_q[15]``,     r44 sign-off
+                                      0.8 ps under the 150 ps limit (1.2: 141.8 ps)
+Test controls on the flow's SDC       ``scan_en`` to the scan-enable pins of              r44 path_classes,
+                                      ``u_reg_file`` entries and ``test_mode`` through    OpenSTA
+                                      the core reset's bypass read down to -0.416 ns
+                                      of hold at ss on the flow's extraction. Sign-off
+                                      holds both ports constant, so the tester must
+                                      change them away from the ``clk`` edge.
 Mean ``clk`` arrival                  6.638 ns at ss on the flow's extraction (1.2:       r44 clock_tree_power
                                       7.409 ns, 1.1: 6.326 ns), against the 4.5 ns that
                                       1.1 aimed at. The tree builder balances every
