@@ -45,7 +45,7 @@ below differs from 1.2's.
 r44's sign-off run (signoff 1.6d, ``--record``) printed SIGNOFF PASS
 with 31 checks passed, and its release run (``make signoff_release
 NUM_CORES=12``, alone on the same build folder) printed SIGNOFF PASS
-with RELEASE_COUNT checks passed, the lock and record checks among
+with 32 checks passed, the lock and record checks among
 them. Setup passes with 0.025 ns at ss in the functional mode (1.2:
 0.242 ns) and 0.486 ns in shift (1.2: 0.625 ns), and hold with 0.055 ns
 at ff in both modes, as in 1.2. Clocks and electrical pass at every
