@@ -12,7 +12,7 @@ without adder, majority, mux4, latch or drive-16 logic cells.
 
 ![Routed design, units coloured](runs/routed.png)
 
-The picture shows the routed design of r42, the release build of 1.2,
+The picture shows the routed design of r44, the release build of 1.3,
 made by `make image_final` (grey: macros and unnamed logic; blue and
 cyan: front end; brown: delay line; orange: guard correlator; green:
 continual-pilot correlator; purple: scattered pilots; red: loops; pink:
@@ -20,80 +20,78 @@ symbol timing; olive: registers).
 
 ## Status
 
-The released block is 1.2 (RELEASE.md). Its release build is r42
-(runs/r42_release.rst): one clean clone of main beside the project's
-lock, an empty build folder and `make signoff NUM_CORES=12` with nothing
-else on the command line. The flow ran at commit 998173e (17:25 to
-18:32 UTC on 2026-12-27) and repeated the final database and netlists
-of the candidate r41 byte for byte. The sign-off run with `--record`
-(at 1269ed2, whose changes since 998173e touch no flow input) printed
-SIGNOFF PASS (31 passed; frozen, levels and record not applicable), and
-every own check passed beside it. The release run on the same build
-folder, `make signoff_release NUM_CORES=12` alone on the machine (19:52
-to 20:44 UTC), printed SIGNOFF PASS (32 passed, lock and record among
-them; frozen and levels not applicable), with signoff/pending empty.
+The released block is 1.3 (RELEASE.md). Its release build is r44
+(runs/r44_release.rst): one clean clone of main beside the project's
+lock and an empty build folder. The clone was made at commit c4a0947
+and brought to d024536 during global placement, before the tree stage;
+the two commits differ only in the tree stage's clock_balance.tcl.
+`make final NUM_CORES=12` ran from 23:41 UTC on 2026-12-27 to 00:51 on
+2026-12-28. `make signoff NUM_CORES=12` at 15b4e3b, which adds r44's
+views and no flow input, printed SIGNOFF PASS (31 passed; frozen,
+levels and record not applicable), and every own check passed beside
+it. The release run on the same build folder, `make signoff_release
+NUM_CORES=12` alone on the machine (01:49 to 02:38 UTC), printed
+SIGNOFF PASS (32 passed, lock and record among them; frozen and levels
+not applicable), with signoff/pending empty.
 
-Release 1.2 mends five faults of 1.1's RTL. The span timing error of
-specification 7.4 is taken modulo N + G the short way round, a W that
-moves across the next sample keeps one window start a window (section
-8), pilots in consecutive cycles keep their in-phase products (6.3),
-continual-pilot positions one apart are each counted (6.2), and GAINS
-resets to 0x00066206 (interface 2). Each repair has a case in
-tests/cases that failed on 1.1's RTL (runs/r39_candidate.rst). The
-timing views are written on sign-off's extraction of their own corner,
-and the reset exceptions' reasons name their endpoints. The tree stage
-splits long leaves again and gives early port registers clock stages of
-their own, without which the first layout of the repairs (r39) failed
-the clocks check.
+Release 1.3 mends the FFT window start where a tracking change of W
+moves it across 0: each change is judged on the window's next start
+with the offset unwrapped, so every window gets one start (specification
+8). Two cases in tests/cases, window_wrap_pause and window_wrap_stream,
+failed on 1.2's RTL (runs/r43_candidate.rst). The first layout of the
+repair, r43, failed sign-off on two faults of the tree stage, which 1.3
+also mends: a light tree buffer that the leaf splits left with six
+loads over 667 um read 0.5098 ns at ss, and the output registers behind
+`u_lgate_output` came 0.733 ns after the mean. The pin names, sides and
+counts are 1.2's, but 191 of the 203 signal pins lie elsewhere along
+their edge.
 
-Release 1.2 misses two targets of release 1.1 that no check holds:
-standard-cell power at tt is 13.474 mW at full load and 1.133 mW in
-idle (`make idle_power` on r42), against 12.5 and 0.95 mW. Its tree has
-22.5 stages on average against 19.0, and the mean `clk` arrival at ss
-is 7.409 ns on the flow's extraction (1.1: 6.326 ns), so the block's
-timing views changed (RELEASE.md). The RTL repairs add 136 flops and
-3,201 synthesized cells.
+Release 1.3 meets 1.1's idle power target (0.938 mW against 0.95 mW)
+and misses its full-load target, 12.907 against 12.5 mW (`make
+idle_power` on r44). Setup at ss keeps +0.025 ns in the functional
+mode, under the +0.10 ns of 1.1 and 1.2, and the worst clock pin at tt
+reads 149.2 ps against the limit of 150 ps.
 
-Release 1.1 (r37, commit 46460da, runs/r37_release.rst) recovered
-clock-tree power in 1.0's outline, and release 1.0 (r23, commit
-63763db, runs/r23_release.rst) was the first release. Each is rebuilt
-from a clean clone of its commit with an empty build folder: `make
-signoff NUM_CORES=12`, then `make signoff_release` alone on the machine
-(RELEASE.md).
+Release 1.2 (r42, commit 890e6af, runs/r42_release.rst), release 1.1
+(r37, commit 46460da, runs/r37_release.rst) and release 1.0 (r23,
+commit 63763db, runs/r23_release.rst) are each rebuilt from a clean
+clone of their commit with an empty build folder: `make signoff
+NUM_CORES=12`, then `make signoff_release` alone on the machine
+(RELEASE.md). 1.0's figures are in RELEASE.md.
 
-| Target | Limit | 1.0 (r23) | 1.1 (r37) | 1.2 (r42) |
+| Target | Limit | 1.1 (r37) | 1.2 (r42) | 1.3 (r44) |
 |---|---|---|---|---|
 | Throughput | 9.0 cycles a sample | 9.000 | 9.000 | 9.000 |
 | Sample latency | at most 17 cycles | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) | 15 (16 for a burst's second output) |
 | Pilot latency | at most 26 cycles | 18 | 18 | 18 |
-| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12 runs (16 of 16 items), 98.9% lines, 98.1% branches |
+| Bench, coverage | all pass, 90% | 12 of 12, 98.7% lines, 97.9% branches | 12 of 12 runs (16 of 16 items), 98.9% lines, 98.1% branches | 12 of 12 runs (16 of 16 items), 99.2% lines, 98.5% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.194 ns (func), +0.408 ns (shift) | +0.360 ns (func), +0.373 ns (shift) | +0.242 ns (func), +0.625 ns (shift) |
-| Hold at ff 1.95 V -40 C | not negative | +0.050 ns (func and shift) | +0.010 ns (func and shift) | +0.055 ns (func and shift) |
+| Setup at ss 1.60 V 100 C, OCV 5% | not negative | +0.360 ns (func), +0.373 ns (shift) | +0.242 ns (func), +0.625 ns (shift) | +0.025 ns (func), +0.486 ns (shift) |
+| Hold at ff 1.95 V -40 C | not negative | +0.010 ns (func and shift) | +0.055 ns (func and shift) | +0.055 ns (func and shift) |
 | Routing, antennas, DRC, LVS | clean | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes | 0 router violations, antennas pass, 0 DRC markers, LVS passes |
 | Static IR drop | at most 3% a rail | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) | 0.015% (macros at 3 mW each, estimate) |
-| Power at tt | none | 45.46 mW (15.16 mW cells, 30.31 mW macros at the estimate) | 42.74 mW (12.44 mW cells, 30.31 mW macros at the estimate) | 43.75 mW (13.44 mW cells, 30.31 mW macros at the estimate) |
-| Idle standard-cell power | at most 15% of full load | 12.37% (1.879 of 15.194 mW, tt) | 7.47% (0.930 of 12.459 mW, tt) | 8.41% (1.133 of 13.474 mW, tt) |
-| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | 99.56% (7,313 of 7,345) | 99.57% (7,449 of 7,481) |
+| Power at tt | none | 42.74 mW (12.44 mW cells, 30.31 mW macros at the estimate) | 43.75 mW (13.44 mW cells, 30.31 mW macros at the estimate) | 43.20 mW (12.89 mW cells, 30.31 mW macros at the estimate) |
+| Idle standard-cell power | at most 15% of full load | 7.47% (0.930 of 12.459 mW, tt) | 8.41% (1.133 of 13.474 mW, tt) | 7.27% (0.938 of 12.907 mW, tt) |
+| Flops behind a clock gate | at least 85% | 99.56% (7,313 of 7,345) | 99.57% (7,449 of 7,481) | 99.57% (7,449 of 7,481) |
 | Cells outside the reduced list | 0 | 0 | 0 | 0 |
-| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.69% placed | fixed; 45.12% at start, 50.56% placed | fixed; 45.38% at start, 51.15% placed |
-| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 3 x 1,054 and 4 x 1,055 on clk, 99 on hclk, all shift |
+| Outline | fixed, 45% at freeze | fixed; 45.12% at start, 50.56% placed | fixed; 45.38% at start, 51.15% placed | fixed; 45.39% at start, 51.08% placed |
+| Scan chains | 8, shift through each | 6 x 1,035 and 1,036 on clk, 99 on hclk, all shift | 3 x 1,054 and 4 x 1,055 on clk, 99 on hclk, all shift | 3 x 1,054 and 4 x 1,055 on clk, 99 on hclk, all shift |
 | Scan capture | no unknown, no SRAM access in test mode | none | none | none |
 | Control outputs after reset | never unknown | known from reset on, both netlists | known from reset on, both netlists | known from reset on, both netlists |
-| Clock slew at tt | at most 150 ps | 136.6 ps | 120.3 ps | 141.8 ps |
-| Port register skew | within 0.5 ns of the mean | 0.415 ns (`fe_valid_q`, ss) | 0.441 ns (`car_data_q[10]`, ss) | 0.219 ns (`car_index_q[1]`, ss) |
-| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4685 ns | no pin over; worst logic pin 0.4432 ns | no pin over; worst logic pin 0.4300 ns, worst clock net 0.4956 ns |
+| Clock slew at tt | at most 150 ps | 120.3 ps | 141.8 ps | 149.2 ps |
+| Port register skew | within 0.5 ns of the mean | 0.441 ns (`car_data_q[10]`, ss) | 0.219 ns (`car_index_q[1]`, ss) | 0.377 ns (`car_data_q[18]`, ss) |
+| Slew at ss | at most 0.5 ns | no pin over; worst logic pin 0.4432 ns | no pin over; worst logic pin 0.4300 ns, worst clock net 0.4956 ns | no pin over; worst logic pin 0.4496 ns, worst clock net 0.4115 ns |
 | Capacitance | Liberty's limits | within every limit | within every limit | within every limit |
-| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | 64,962 logic cells (66,907 with buffers and ties) | 70,108 with buffers and ties |
-| SRAM read margin at ss | none (estimate) | 1.262 ns; the macro may be 3.37 times slower (`make sram_margin`) | 1.563 ns; the macro may be 3.94 times slower (`make sram_margin`) | 2.385 ns; the macro may be 6.25 times slower (`make sram_margin`) |
-| CI time | about 20 minutes | 1,101 s, `.ci/run` on a clean clone of 63763db | 1,049 s, `.ci/run` on a clean clone of 3394aed | 528 s, `.ci/run` on a clean clone of 998173e |
+| Synthesized cells | at most 76,000 | 64,962 logic cells (66,907 with buffers and ties) | 70,108 with buffers and ties | 70,483 with buffers and ties |
+| SRAM read margin at ss | none (estimate) | 1.563 ns; the macro may be 3.94 times slower (`make sram_margin`) | 2.385 ns; the macro may be 6.25 times slower (`make sram_margin`) | 1.288 ns; the macro may be 3.96 times slower (`make sram_margin`) |
+| CI time | about 20 minutes | 1,049 s, `.ci/run` on a clean clone of 3394aed | 528 s, `.ci/run` on a clean clone of 998173e | 565 s, `.ci/run` on a clean clone of a1e759b |
 | CP_CANDIDATES | 65 to 97 | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) | 65 (r01, 5df5ad5) |
 
 Every figure in the table but the last two comes from each release
 build: sign-off's run of `make signoff` and the own checks beside it,
 `make sram_margin` on its database, and the worst slew pins from
-sign-off's ss parasitics read into OpenSTA (r23: runs/r23_release.rst;
-r37: runs/r37_release.rst; r42: runs/r42_release.rst). The CI times are
+sign-off's ss parasitics read into OpenSTA (r37: runs/r37_release.rst;
+r42: runs/r42_release.rst; r44: runs/r44_release.rst). The CI times are
 those of `.ci/run` on a clean clone with an empty HOME.
 
 Figures on paths through the SRAM and its power rest on the macro's
@@ -108,24 +106,26 @@ hierarchy kept, converged untimed and diverged in timed placement
 
 Known weaknesses:
 
-- Mutants 2, 14, 106 and 109 survive the sign-off runs of r23, r37 and
-  r42 (`make mutants` lists them). Mutant 14 is equivalent, and the
+- Setup at ss is +0.025 ns in the functional mode, on the guard
+  correlator's CORDIC (`phase_q[1]` to `vector_q[54]`), and the
+  clock-pin slew at tt is 149.2 ps (`u_fe_farrow.g_part[1].b2_q[15]`),
+  0.8 ps under the limit.
+- Mutants 2, 14, 106 and 109 survive the sign-off runs of r23, r37, r42
+  and r44 (`make mutants` lists them). Mutant 14 is equivalent, and the
   other three show only after about 256 tracking spans or after a
   register write whose result the specification leaves undefined
   (specification 17.1).
-- The bench's runs took 210 s in r23, 202 s in r37 and 99 s in r42,
-  against the 40 s that keeps sign-off's gate-level and mutant runs
-  short.
-- Hold at ff is +0.055 ns, on the `car_data[15]` input path.
-- The `clk` tree net `clknet_3_6_0_clk_gi_regs` behind the guard
-  correlator's unit gate, a `clkbuf_8` that drives four leaf-split
-  buffers of the tree stage and one wire cut (all `clkbuf_16`), reads
-  0.4956 ns at ss on sign-off's extraction, 4.4 ps inside the 0.5 ns
-  limit (runs/r42_release.rst, section 6).
+- The bench's runs took 210 s in r23, 202 s in r37, 99 s in r42 and
+  106 s in r44, against the 40 s that keeps sign-off's gate-level and
+  mutant runs short.
+- Hold at ff is +0.055 ns, on the `car_data[17]` input path.
+- The SRAM read path keeps 1.288 ns and the worst SRAM input 0.295 ns
+  of setup at ss on the macro's typical-only view (`make sram_margin`).
 - On the flow's SDC, which leaves the test controls free, the scan input
-  of `u_fabric_reset.stage2_q` misses the functional budget by 0.226 ns
-  (1.1: 0.062 ns); sign-off times it in the shift mode, where it has
-  +1.759 ns.
+  of `u_fabric_reset.stage2_q` misses the functional budget by 0.141 ns
+  (1.2: 0.226 ns), and `scan_en` and `test_mode` read down to -0.416 ns
+  of hold at ss; sign-off holds both by case analysis, where the scan
+  input has +1.877 ns in the shift mode.
 - `make clock_eco`, the clock ECO on the routed database, left four
   shorts on a copy of r39 and is not part of any build.
 

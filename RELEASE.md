@@ -1,10 +1,189 @@
 # Hunter-SYNC release notes
 
+## 1.3
+
+Release 1.3 of `hunter_sync` mends the FFT window start where a
+tracking change of W moves it across 0, and repairs two steps of the
+tree stage that the new layout needed. It keeps 1.2's outline, pin
+names, pin sides and counts, floorplan and limits. It is the final
+database of the release build r44 (runs/r44_release.rst): one clean
+clone of main beside the project's lock and an empty build folder. The
+clone was made at commit c4a0947 and brought to d024536 during global
+placement, before the tree stage; the two commits differ only in
+flow/scripts/clock_balance.tcl, which the tree stage reads first.
+`make final NUM_CORES=12` ran from 23:41 UTC on 2026-12-27 to 00:51
+on 2026-12-28, and `make views`, then `make signoff NUM_CORES=12`
+(views, the sign-off run with `--record` and the own checks) at
+15b4e3b from 00:51 to 01:48. The release run, `make signoff_release
+NUM_CORES=12` on the same build folder at 49427d5 with nothing else
+running, ran from 01:49 to 02:38 and printed SIGNOFF PASS. The
+commits after d024536 change views/, runs/, documents and records, and
+no flow input.
+
+### What changed
+
+| Item | 1.2 | 1.3 | Where |
+|---|---|---|---|
+| Window start when W moves across 0 | plain match: a start lost (W down) or doubled (W up) | judged on the window's next start with the offset unwrapped: one start a window | specification 8, `sym_timing.sv` |
+| Light tree buffers after the leaf splits | kept at `clkbuf_8` | `clkbuf_16` again where the net now has more than six loads or spans more than 400 um | specification 13.1, `clock_balance.tcl` |
+| Late registers behind a port gate | leaves moved up to the gate's output | the gate's clock input moves up too, one stage a round | specification 13.1, `clock_balance.tcl` |
+| Pin positions | as placed in r42 | 191 of the 203 signal pins lie elsewhere along the same edge | views/hunter_sync.lef |
+
+The window-start repair has two cases in tests/cases,
+window_wrap_pause (W crosses 0 with p = 0, through input pauses after
+each span) and window_wrap_stream (a continuous stream, p = 2). Both
+failed on 1.2's RTL and pass on 1.3's (runs/r43_candidate.rst, section
+1). Where W does not move across 0, 1.3 gives 1.2's starts: every
+earlier case is unchanged. The first layout of the repair, r43, failed
+sign-off on the two tree-stage faults (a light tree buffer at 0.5098 ns
+of slew and the output registers behind `u_lgate_output` 0.733 ns
+late), which the second and third rows mend.
+
+### Sign-off of r44
+
+The sign-off run of `make signoff` (signoff 1.6d, `--record`, 00:54 to
+01:48 UTC) printed
+
+    SIGNOFF PASS hunter_sync: 31 passed; not applicable: frozen, levels, record
+
+The lock check passed (0 of 90 locked files missing or changed),
+signoff/pending was empty, rebuilt found the committed views equal to
+the rebuilt ones, and the run wrote runs/signoff.csv. Every own check
+passed beside it (runs/r44_release.rst, section 5).
+
+### Release run
+
+The release run on r44's own build, `make signoff_release
+NUM_CORES=12` run alone (01:48:45 to 02:37:32 UTC), printed
+
+    SIGNOFF PASS hunter_sync: 32 passed; not applicable: frozen, levels
+
+with lock 3 of 3, rebuilt 3 of 3 on the committed views, faults 8 of 8,
+routing 6 of 6, drc 3 of 3, lvs 10 of 10 and record 22 of 22 against
+runs/signoff.csv. Its figures line gives setup +0.025 ns, hold +0.055
+ns and 43.20 mW, as the recording run did.
+
+### 1.2 against 1.3
+
+Every power figure is at tt (1.80 V, 25 C) from `make idle_power` and
+`make clock_tree_power` on the same workload windows; slack, slew, skew
+and sign-off power are those of each build's sign-off run, and the worst
+pin slews are OpenSTA readings on sign-off's ss extraction
+(runs/r42_release.rst, runs/r44_release.rst).
+
+| Item | Target | 1.2 (r42) | 1.3 (r44) |
+|---|---|---|---|
+| Full-load standard-cell power | at most 12.5 mW (1.1's) | 13.474 mW | 12.907 mW, missed |
+| Idle standard-cell power | at most 0.95 mW (1.1's) | 1.133 mW | 0.938 mW |
+| Idle ratio | at most 15% | 8.41% | 7.27% |
+| Clock tree, full load and idle | none | 6.436, 1.048 mW | 5.907, 0.852 mW |
+| Ungated `clk` trunk | none | 81 buffers, 0.937 mW | 70 buffers, 0.741 mW |
+| Clock-tree cells (tree walk) | none | 1,833 | 1,784 |
+| Stages to a `clk` register | none | 22.5 | 20.2 |
+| Mean `clk` arrival at ss, flow SPEF | 4.5 ns aimed at | 7.409 ns (6.061 to 8.561), missed | 6.638 ns (4.799 to 8.078), missed |
+| Setup at ss, func and shift | at least +0.10 ns (1.1's) | +0.242, +0.625 ns | +0.025, +0.486 ns, missed in func |
+| Hold at ff | positive | +0.055 ns | +0.055 ns |
+| Worst logic-pin slew at ss | at most 0.475 ns (1.1's) | 0.4300 ns | 0.4496 ns |
+| Clock-pin slew at tt | under 150 ps | 141.8 ps | 149.2 ps |
+| Port-register skew, `clk` | within 0.5 ns | 0.219 ns (`car_index_q[1]`) | 0.377 ns (`car_data_q[18]`) |
+| Power at tt, sign-off (macros at the estimate) | none | 43.749 mW | 43.200 mW |
+| Cell area, wire length | none | 802,028 um2, 3.545 m | 797,380 um2, 3.480 m |
+| Flops, synthesized cells | at most 76,000 cells | 7,481, 70,108 | 7,481, 70,483 |
+| Flops behind a gate | at least 85% | 99.57% | 99.57% |
+| SRAM read and input setup at ss (estimate) | none | 2.385, 1.571 ns | 1.288, 0.295 ns |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 18 of 20; 98.9%, 98.1% | 28 of 30, 18 of 20; 99.2%, 98.5% |
+
+The tree is 2.3 stages shallower than 1.2's and takes 0.53 mW less at
+full load and 0.20 mW less in idle, so 1.3 meets 1.1's idle target and
+misses its full-load target by 0.41 mW. The worst setup path, from
+`phase_q[1]` to `vector_q[54]` in the guard correlator's CORDIC, has
+0.025 ns, under the 0.10 ns that 1.1 and 1.2 kept, and the worst clock
+pin at tt (`u_fe_farrow.g_part[1].b2_q[15]`) lies 0.8 ps under the
+150 ps limit.
+
+### Missed and known
+
+- Setup at ss in the functional mode is +0.025 ns, under the +0.10 ns
+  of 1.1 and 1.2.
+- The clock-pin slew at tt is 149.2 ps, 0.8 ps under the limit.
+- 1.1's full-load power target is missed: 12.907 mW against 12.5 mW.
+- The mean `clk` arrival of 4.5 ns aimed at is missed: 6.638 ns.
+- The SRAM read path keeps 1.288 ns and the worst SRAM input 0.295 ns
+  at ss on the macro's typical-only view: the macro may be 3.96 times
+  slower on its read and its setup time 3.87 times longer (`make
+  sram_margin`), against 6.25 and 16.25 times in 1.2.
+- Hold at ff is +0.055 ns, on the `car_data[17]` input path.
+- On the flow's SDC, which leaves the test controls free, the scan
+  input of `u_fabric_reset.stage2_q` misses the functional budget by
+  0.141 ns, and `scan_en` to the scan-enable pins of the register file
+  and `test_mode` to the reset bypass read down to -0.416 ns of hold at
+  ss. Sign-off holds both controls by case analysis (+1.877 ns in shift
+  at ss), so a tester must change them away from the `clk` edge.
+- Mutants 2, 14, 106 and 109 survive, as in 1.0 to 1.2.
+- `make clock_eco` (commit 8e00644) and `make eco` (last run with the
+  script of commit 0957b43) are not part of the build: on copies of
+  routed databases their detailed routes left shorts or violations.
+
+### Open
+
+signoff/pending is empty, so no row is open, 'tool:' or other.
+
+### What changed in the views
+
+The LEF keeps 1.2's size, pin names, sides and counts
+(hunter_sync_lef.rpt has 1.2's hash) and supply shapes, but 191 of the
+203 signal pins lie elsewhere along their edge, so a top must take the
+new pin positions. The Liberty models, compared by `python3
+flow/scripts/lib_compare.py` (1.2 from 71dffae against 1.3), give:
+
+| Timing type | Arcs | ss: worst 1.2, 1.3, mean change | ff: worst 1.2, 1.3, mean change |
+|---|---|---|---|
+| clock insertion, late | 2 | 7.964, 7.529, -0.226 ns | 2.866, 2.658, -0.110 ns |
+| clock insertion, early | 2 | 1.223, 1.249, -0.585 ns | 0.452, 0.464, -0.221 ns |
+| setup before `clk` | 113 | 1.962, 3.349, +0.725 ns | 0.553, 0.977, +0.258 ns |
+| hold after `clk` | 118 | 5.926, 5.263, -0.673 ns | 2.111, 1.860, -0.242 ns |
+| clock to output | 72 | 11.243, 9.496, -0.651 ns | 3.934, 3.286, -0.235 ns |
+| setup and hold on the falling edge | 1 each | -1.346 to -1.443, 0.913 to 0.897 ns | -0.481 to -0.520, 0.367 to 0.365 ns |
+
+The block's clock arrives earlier than in 1.2, so outputs come earlier
+and inputs need more setup and less hold: at ss `fft_data[23]` leaves
+8.175 ns after `clk` instead of 11.243 ns, and the setup requirement of
+`car_data[12]` rises from -5.563 to -3.583 ns. A top that was closed on
+1.2's views is to be timed again on 1.3's.
+
+### Views
+
+SHA-256 of the files that r44's `make views` wrote (the LEF and the two
+Liberty models are in views/ since commit 15b4e3b). The SPEF and the
+GDS carry the time of their making and are left out:
+
+| File | SHA-256 |
+|---|---|
+| hunter_sync.lef | 02bfb27c5acd3779391e1eafffc176c03bd12528a3f058e0c504d158b6c7c071 |
+| hunter_sync_ss_100C_1v60.lib | 1ee1464212a7c0d8a1c5440254750844e90b1d21f6a2c8e0b616eeab51002ec9 |
+| hunter_sync_ff_n40C_1v95.lib | 367c9e245ed4bfd5261824cc6309d698da432048ded48635714cd0eed944b5ed |
+| hunter_sync.v | cb22f8483beeab64d8591bda78476dfe632a3ff41d11677f79a5755d30b2ed2c |
+| hunter_sync_pg.v | 72fb83af919e122441c7f901bcc6310748556e11242469804c614fbbd26ceb8e |
+| hunter_sync_func.sdc | 31275040f079048d6823c451e32f0cca23ac424a354c738d610946d33aaf2d4e |
+| hunter_sync_shift.sdc | e6de7a340af295d351d517b043332667836bea80e767f47cb742f96383ea3294 |
+
+### Rebuilding
+
+1.3, from a clean clone of 49427d5 (or of any later commit that
+changes no flow input) beside the lock, with `build` free or a link to
+an empty folder:
+
+    make signoff NUM_CORES=12            # flow to GDS, views, sign-off with --record and own checks
+    make signoff_release NUM_CORES=12    # release run, with nothing else on the machine
+
+1.2, from a clean clone of 890e6af, 1.1, from a clean clone of 46460da,
+and 1.0, from a clean clone of 63763db, as in their sections below.
+
 ## 1.2
 
 Release 1.2 of `hunter_sync` mends five faults of 1.1's RTL, writes its
 timing views on sign-off's extraction of each corner, and keeps 1.1's
-outline, pins, pin layout, floorplan and limits. It is the final
+outline, pin names, pin sides and counts, floorplan and limits. It is the final
 database of the release build r42 (runs/r42_release.rst): one clean
 clone of main beside the project's lock, an empty build folder, `make
 signoff NUM_CORES=12` and no other setting. The flow ran at commit
@@ -115,8 +294,9 @@ signoff/pending is empty, so no row is open, 'tool:' or other.
 
 ### What changed in the views
 
-The LEF keeps 1.1's size, pins (hunter_sync_lef.rpt has 1.1's hash) and
-pin layout; its obstructions follow the new layout. The Liberty models,
+The LEF keeps 1.1's size, pin names, sides and counts
+(hunter_sync_lef.rpt has 1.1's hash), but 193 of the 203 signal pins
+lie elsewhere along their edge; its obstructions follow the new layout. The Liberty models,
 compared by `python3 flow/scripts/lib_compare.py` (1.1 from 46460da
 against 1.2), give:
 
